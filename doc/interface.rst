@@ -1,0 +1,233 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst : Bellwort-AFC ports, buses and registers
+.. ---------------------------------------------------------------------------
+
+========================================
+Bellwort-AFC interface specification
+========================================
+
+1. Ports
+========
+
+The chip has 48 pads, 24 for signals and 24 for supplies. Inputs use
+sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA. Every output is driven at all
+times. The signal ports are listed below.
+
+.. table:: Signal ports
+
+   ================ ===== ====== ==============================================================
+   Port             Dir   Side   Function
+   ================ ===== ====== ==============================================================
+   ``tdm_bclk``     in    West   TDM bit clock, 8.192 MHz
+   ``tdm_fsync``    in    West   TDM frame pulse, high for the first bit of slot 0
+   ``tdm_mic_in``   in    West   Microphones 0 to 3 in slots 0 to 3
+   ``tdm_feed_in``  in    West   Loudspeaker feed in slot 0
+   ``tdm_mic_out``  out   West   Cancelled microphones 0 to 3 in slots 0 to 3
+   ``tdm_dac_out``  out   West   DAC sample in slot 0
+   ``spi_sclk``     in    North  SPI clock, mode 0, 10 MHz at most
+   ``spi_cs_n``     in    North  SPI chip select, active low
+   ``spi_mosi``     in    North  SPI data in
+   ``spi_miso``     out   North  SPI data out, driven at all times
+   ``irq``          out   North  Interrupt, active-high level
+   ``bypass``       in    North  Static strap: feed to DAC and microphones to host unchanged
+   ``clk``          in    South  Core clock, 103 MHz
+   ``rst_n``        in    South  Chip reset, active low, asynchronous
+   ``scan_en``      in    South  Scan shift enable
+   ``test_mode``    in    South  Test mode: scan clocking and reset bypass
+   ``scan_in[3:0]`` in    East   Scan chain inputs
+   ``scan_out[3:0]`` out  East   Scan chain outputs, low while ``test_mode`` is 0
+   ================ ===== ====== ==============================================================
+
+In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are tied low.
+
+2. TDM interface
+================
+
+2.1 Framing
+-----------
+
+A frame has 8 slots of 32 bits, 256 BCLK periods at 32 kHz. Data is sent
+most significant bit first. The chip samples ``tdm_fsync``, ``tdm_mic_in`` and
+``tdm_feed_in`` on the rising edge of ``tdm_bclk`` and launches
+``tdm_mic_out`` and ``tdm_dac_out`` on the falling edge.
+
+The rising edge at which ``tdm_fsync`` is sampled high also samples bit 31 of
+slot 0 (bit position 0 of the frame). The frame counter then counts the bit
+positions 0 to 255 and wraps. A frame pulse at any other position restarts
+the count at 0. The falling edge after the rising edge of position b launches
+output position b + 1 (modulo 256), so bit 31 of slot 0 is launched by the
+falling edge after position 255 of the previous frame.
+
+A 24-bit sample occupies bits 31 to 8 of its slot. Input bits 7 to 0 are
+ignored. Output bits 7 to 0 and slots 4 to 7 of both outputs, and slots 1
+to 7 of ``tdm_dac_out``, are driven low.
+
+2.2 Words and timing
+--------------------
+
+The frame tick is raised at the rising edge of position 127, when bit 0 of
+slot 3 has been received. Microphone words d(0) to d(3) (slots 0 to 3 of
+``tdm_mic_in``) and the feed word f (slot 0 of ``tdm_feed_in``) are then
+moved into held registers, where they stay for 256 BCLK periods.
+
+The core hands over one transmit group a frame, e(0) to e(3) and ``x_new``,
+about 160 core cycles after the tick. At the falling edge that launches
+position 0 of the next frame, the TDM interface loads the last group that it
+has received. An output frame therefore carries the group of the previous
+frame's tick. If no new group has arrived since the last frame, as after an
+overrun, the last group is sent again.
+
+While the frame counter has not seen a frame pulse since the chip reset or a
+TDM reset, both outputs are low and no tick is raised.
+
+2.3 Bypass
+----------
+
+While ``bypass`` is high, the core's datapath is held in its cleared state,
+and each frame's received words are handed over unchanged: d(l) in slot l of
+``tdm_mic_out`` and f in slot 0 of ``tdm_dac_out``, one frame later. When
+``bypass`` falls, the datapath clears its memories as after a core datapath
+reset. ``bypass`` is synchronized into ``clk``.
+
+3. SPI interface
+================
+
+3.1 Transfers
+-------------
+
+The port is an SPI slave in mode 0: ``spi_sclk`` idles low, ``spi_mosi`` is
+sampled on the rising edge and ``spi_miso`` is launched on the falling edge.
+A transfer starts when ``spi_cs_n`` falls and ends when it rises. The bits are
+sent most significant first.
+
+.. table:: Transfer formats
+
+   ====== ============================================================================ =====
+   Kind   Bits, in order                                                               Total
+   ====== ============================================================================ =====
+   Write  1 bit 0, 7 address bits, 32 data bits                                        40
+   Read   1 bit 1, 7 address bits, 8 turnaround bits, 32 data bits on ``spi_miso``     48
+   ====== ============================================================================ =====
+
+A write takes effect once its 40th bit has been sampled. Bits after the 40th
+are ignored. A write that ends early, with ``spi_cs_n`` rising before bit 40,
+is discarded. A read samples the register after the 8th bit. The turnaround
+bits give the request time to reach the core and the data time to return as a
+held word. The data bit 31 is launched on the falling edge after the 16th
+rising edge. ``spi_miso`` is low outside the data bits of a read.
+
+3.2 Resets of the port
+----------------------
+
+While ``spi_cs_n`` is high, the shift register and bit counter are cleared.
+The request and reply toggles, their held words and synchronizers are reset by
+the chip reset alone, so raising ``spi_cs_n`` right after the last bit of a
+transfer never starts another access. After a chip reset, the port ignores
+every transfer until ``spi_cs_n`` has been seen high in the core clock
+domain. A transfer that begins while ``rst_n`` is low, or that is running when
+the chip reset ends, is therefore ignored to its end, and the first transfer
+that starts after that is taken in full.
+
+4. Registers
+============
+
+Registers are 32 bits wide at 7-bit addresses. Unused bits and unused
+addresses read 0, and writes to them are ignored. The reset values below are
+taken at the chip reset. The core datapath reset does not change registers.
+
+.. table:: Register map
+
+   ======= =============== ====== ============= =====================================================================
+   Address Name            Access Reset         Fields
+   ======= =============== ====== ============= =====================================================================
+   0x00    ID              RO     0xAFC0_0104   [31:8] 0xAFC001, [7:4] 0 version, [3:0] LANES
+   0x01    CTRL            RW     0x0000_000C   [0] CORE_RST (writing 1 starts a core datapath reset, reads 0),
+                                                [1] TDM_RST, [2] HOWL_EN, [3] SHIFT_EN, [7:4] NOTCH_EN for notches 0 to 3
+   0x02    STATUS          RW1C   0             [0] HOWL_ENGAGE, [1] HOWL_RELEASE, [2] OVERRUN; a 1 written clears
+   0x03    IRQ_EN          RW     0             [2:0] enables for the STATUS bits
+   0x04    OVERRUNS        RO/WC  0             [15:0] overrun count, saturating; any write clears it
+   0x05    FRAME_LAST      RO     0             [15:0] busy cycles of the last processed frame
+   0x06    FRAME_MAX       RO/WC  0             [15:0] largest busy cycles since cleared; any write clears it
+   0x07    HOWL_STATE      RO     0             [31] engaged, [17:0] frozen notch coefficient
+   0x08    MU0             RW     0x0000_0CCD   [15:0] step size of lane 0 (Q0.16)
+   0x09    MU1             RW     0x0000_0CCD   [15:0] lane 1
+   0x0A    MU2             RW     0x0000_0CCD   [15:0] lane 2
+   0x0B    MU3             RW     0x0000_0CCD   [15:0] lane 3
+   0x0C    DELTA           RW     0x0002_0000   [31:0] regularisation delta, in units of P
+   0x0D    SHIFT           RW     0x0000_0050   [7:0] frequency shift in 1/16 Hz, used clamped to 32 to 192
+   0x0E    HOWL_ON         RW     0x0020_0000   [23:0] engage level of L
+   0x0F    HOWL_OFF        RW     0x0008_0000   [23:0] release level of L
+   0x10    HOWL_STEP       RW     0x0000_0010   [7:0] adaptive-notch step
+   0x11    ANF_RHO         RW     0x0000_F852   [15:0] adaptive-notch radius (Q0.16)
+   0x12    ANF_COEF        RO     0             [17:0] adaptive-notch coefficient a
+   0x14    NOTCH0_C        RW     0             [17:0] coefficient c of notch 0 (Q2.16)
+   0x15    NOTCH0_RHO      RW     0             [15:0] radius of notch 0 (Q0.16)
+   0x16    NOTCH1_C        RW     0             notch 1, as notch 0
+   0x17    NOTCH1_RHO      RW     0
+   0x18    NOTCH2_C        RW     0             notch 2
+   0x19    NOTCH2_RHO      RW     0
+   0x1A    NOTCH3_C        RW     0             notch 3
+   0x1B    NOTCH3_RHO      RW     0x0000_F852
+   ======= =============== ====== ============= =====================================================================
+
+``irq`` is high while any STATUS bit is set together with its IRQ_EN bit.
+Read-only fields of 18 bits read sign-extended to 32 bits (HOWL_STATE bits
+30 to 18 read 0). With ``LANES`` = 2, MU0 and MU1 serve microphones 0 and 1,
+MU2 and MU3 microphones 2 and 3, each model with its own step size.
+
+The datapath reads a configuration register at its point of use. A write
+that completes while no frame is being processed takes effect from the next
+frame. A write that completes during a frame's processing takes effect in
+that frame or the next; the order is free.
+
+5. Meeting requests
+===================
+
+The outcome where two requests meet on one register or resource is given
+below.
+
+.. table:: Meeting requests
+
+   ===================================================== ============================================================
+   Requests                                              Outcome
+   ===================================================== ============================================================
+   SPI write of 1 to a STATUS bit, core sets the bit     The bit stays set
+   in the same cycle
+   SPI write to OVERRUNS, overrun in the same cycle      The count is 0; that overrun is not counted
+   SPI write to FRAME_MAX, end of a frame in the same    FRAME_MAX is 0; FRAME_LAST takes the frame's count
+   cycle
+   SPI write to CTRL with CORE_RST, tick in the same     The tick is ignored; the clear starts
+   cycle
+   Tick while a frame is processed                       Overrun (specification, section 7)
+   Tick during a clear, a TDM reset or bypass            Ignored, not counted
+   Chip reset during an SPI transfer                     The transfer is ignored to its end (section 3.2)
+   Core datapath reset during a transfer                 The transfer completes normally
+   TDM reset during a frame                              Shifters stop; outputs low; the core takes no tick; the held
+                                                         transmit group stays and is sent once the counter has seen
+                                                         a frame pulse again
+   Detector engage and SPI write of NOTCH3_* while       The detector owns notch 3; the registers take effect when the
+   HOWL_EN is 1                                          detector is disabled
+   ===================================================== ============================================================
+
+6. Reset outcomes
+=================
+
+Each reset, applied alone, has the outcome below. Every reset is accepted at
+any time.
+
+.. table:: Reset outcomes
+
+   ===================== ============================================================================================
+   Reset                 Outcome at the ports
+   ===================== ============================================================================================
+   Chip reset            All outputs low. Registers take their reset values. After release the core clears its
+                         memories (1,024 cycles), the TDM interface waits for a frame pulse, and the SPI port waits
+                         for ``spi_cs_n`` high. The first frame after the frame pulse is processed, with zero state.
+   Core datapath reset   The core hands over an all-zero transmit group, clears the datapath state and memories,
+                         and then takes the next tick as sweep 0. Registers, the overrun count, the TDM and SPI
+                         interfaces are unchanged.
+   TDM reset             While set, TDM outputs are low and no tick is raised or taken. After release the interface
+                         waits for the next frame pulse, and the core takes ticks again from the first one that
+                         follows. The datapath state is kept.
+   SPI transfer reset    The transfer in progress is abandoned; a write not yet complete is discarded.
+   ===================== ============================================================================================

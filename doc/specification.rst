@@ -1,0 +1,519 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : Bellwort-AFC design specification
+.. ---------------------------------------------------------------------------
+
+=====================================
+Bellwort-AFC design specification
+=====================================
+
+1. Design
+=========
+
+Bellwort-AFC is a four-microphone acoustic feedback canceller on one IHP
+SG13G2 die in a 48-lead QFN. It sits on an 8-slot, 32-bit TDM bus at 32 kHz
+between a four-channel ADC, the host mixer and the amplifier's DAC. The
+forward path takes the host's loudspeaker feed through four notch biquads and
+a frequency shifter to the DAC. Four canceller lanes, one per microphone,
+each model the 2,048-tap path from loudspeaker to microphone and subtract the
+estimate. A howling detector engages a notch when the canceller loses the
+dominant tone at the DAC. An SPI port sets steps, shift and thresholds.
+
+The core runs at 103 MHz (9.708 ns), so one 32 kHz frame holds 3,218 core
+cycles. Each lane filters and updates one tap per cycle, so a model takes
+2,048 cycles of the frame.
+
+The design is implemented and signed off flat as one level, ``afc_chip``,
+which is the whole die with its pad ring. The RTL hierarchy is logical only.
+Ports, registers and the behaviour seen at them are given in the interface
+specification (Bellwort-AFC interface specification). This document gives the
+processing, the number formats, the schedule and the physical plan.
+
+2. Units
+========
+
+The core is divided into the units below. Cell counts are the plan's
+estimates, replaced by the figures of the first synthesis in section 12.
+
+.. table:: Units of the core
+
+   ============== ========================================================== ======= =======
+   Unit           Function                                                   Clock   Cells
+   ============== ========================================================== ======= =======
+   ``afc_chip``   Pad ring, pad wrappers, ``afc_core``                       all     100
+   ``tdm_if``     Receive and transmit shifters, frame counter, held words   bclk    1,300
+   ``spi_if``     Mode 0 slave shifter, cleared while ``spi_cs_n`` is high   sclk    300
+   ``csr``        Register file, status, interrupt, frame-load counters     clk     1,000
+   ``sequencer``  Frame schedule, sweep addresses, clear sweeps              clk     500
+   ``history``    History SRAM control and sample-pair broadcast            clk     500
+   ``notch_bank`` Four notch biquads on one time-shared multiplier          clk     2,000
+   ``shifter``    63-tap Hilbert FIR, NCO and complex mixer                  clk     2,500
+   ``howl_detect`` Dominant-tone tracker, residual level, notch control     clk     1,500
+   ``step_unit``  Partition powers, reciprocals, step factors                clk     4,000
+   ``lane`` (x4)  Coefficient SRAM pair, filter MAC, update, error           clk     5,000
+   ============== ========================================================== ======= =======
+
+The lane count is the parameter ``LANES`` of ``afc_core``. The values 4 and 2
+are supported (section 5.6). SRAMs, clock gates, clock multiplexers,
+synchronizers and pad cells are instantiated only inside wrapper modules.
+
+3. Memories
+===========
+
+Ten SRAM macros of the IHP kit are used at ``LANES`` = 4.
+
+.. table:: SRAM instances
+
+   ============================ ================================== =========================== ===================================
+   Instance                     Macro                              Contents                    Accesses in one frame
+   ============================ ================================== =========================== ===================================
+   ``g_lane[l].u_lane.u_coef_a`` RM_IHPSG13_2P_1024x32_c2_bm_bist  Taps 0 to 1,023 of lane l   1,024 reads on port A, 1,024 writes on port B
+   ``g_lane[l].u_lane.u_coef_b`` RM_IHPSG13_2P_1024x32_c2_bm_bist  Taps 1,024 to 2,047         as above
+   ``u_history.u_ram``          RM_IHPSG13_1P_1024x64_c2_bm_bist   2,048 DAC samples, two a word 1,024 reads, 1 masked write
+   ``u_shifter.u_delay``        RM_IHPSG13_1P_64x64_c2_bm_bist     Hilbert delay line, two a word 32 reads, 1 masked write
+   ============================ ================================== =========================== ===================================
+
+Coefficients are stored at 32 bits, and the top 18 bits are used in
+filtering. The BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are
+tied high. Every 1,024-word read is captured in a register with no logic
+between the macro output and the register.
+
+Every SRAM content is undefined at power-up. After a chip reset, a core
+datapath reset or the release of the bypass strap, the sequencer clears every
+coefficient, history and delay-line word. The clears run in parallel and take
+1,024 cycles, which is less than one frame.
+
+4. Number formats and rounding
+==============================
+
+Audio samples are 24-bit two's complement fractions (Q1.23), left-justified in
+the 32-bit TDM slot. The low 8 bits of a slot are ignored on input and driven
+low on output.
+
+Two operations are used at every rounding point. ``rsh(v, s)`` rounds to
+nearest with ties toward plus infinity, ``floor((v + 2^(s-1)) / 2^s)`` for
+s > 0. ``satN(v)`` clamps v to the N-bit two's complement range. A plain
+``>>`` is an arithmetic shift that rounds toward minus infinity.
+
+.. table:: Formats
+
+   ====================== ======== ============ ==========================================
+   Quantity               Bits     Format       Note
+   ====================== ======== ============ ==========================================
+   Sample x, d, f, e, y   24       Q1.23        saturated at every unit output
+   Coefficient w          32       Q1.31        stored; saturated at the update
+   Filter coefficient     18       Q1.17        ``w >> 14``
+   Power sample xs        16       Q1.15        ``x >> 8``
+   Partition power P      38       unsigned     sum of 128 ``xs^2``, real value P / 2^30
+   Step factor g          24       Q4.20        saturated
+   Step size mu           16       Q0.16        unsigned, per lane
+   Regularisation delta   32       unsigned     same units as P
+   Notch coefficient c    18       Q2.16        signed
+   Notch radius rho       16       Q0.16        unsigned
+   Hilbert coefficient    18       Q1.17        table in section 6.2
+   Sine table value       18       Q1.17        table in section 6.3
+   NCO phase              32       unsigned     one turn is 2^32
+   ====================== ======== ============ ==========================================
+
+Each multiply-accumulate keeps the full product and enough guard bits for its
+longest sum: 11 for the 2,048-tap filter, 3 for a biquad and 6 for the
+Hilbert filter.
+
+5. Canceller
+============
+
+5.1 Frame processing
+--------------------
+
+A frame is processed when the core takes its tick (section 7). The
+processing of a frame, called sweep s, uses the microphone words d(l), the
+feed word f, the filter outputs y(l) of the previous sweep (0 after a clear)
+and the history of DAC samples. In the order of the model:
+
+1. Error: ``e(l) = sat24(d(l) - y(l))`` for each microphone l.
+2. Forward path (section 6) on f, giving the next DAC sample ``x_new``.
+3. Howling detector update (section 6.4) with ``x_new`` and the errors.
+4. Step factors ``g(l, p)`` (section 5.3) from the errors.
+5. Sweep of every lane (section 5.2), giving y(l) for the next frame.
+6. History write of ``x_new``.
+
+The transmit group of the frame is e(0) to e(3) on ``tdm_mic_out`` and
+``x_new`` on ``tdm_dac_out``. It is sent in the next TDM frame, so a
+microphone sample leaves one frame after it arrives, and the feed reaches the
+DAC one frame plus the shifter's 31-sample delay after it arrives.
+
+5.2 Sweep
+---------
+
+Let h(0) be ``x_new`` and h(j), for j = 1 to 2,048, the sample that was
+``x_new`` j processed frames earlier (0 where no such frame has been
+processed since the last clear). For tap k = 0 to 2,047 of lane l, in
+partition ``p = k >> 7``::
+
+    xs   = h(k + 1) >> 8
+    w(k) = sat32(w(k) + rsh(g(l, p) * xs, 4))
+    acc  = acc + (w(k) >> 14) * h(k)
+
+with ``acc`` starting at 0. After tap 2,047, ``y(l) = sat24(rsh(acc, 17))``.
+A tap is therefore filtered after its update in the same sweep. The product
+``g * xs`` has 40 bits, the filter product 42 bits and ``acc`` 53 bits.
+
+Sample h(0) reaches tap 0 from a register, because it shares its history slot
+with h(2,048), which the sweep still reads. ``x_new`` is written to the
+history SRAM only after the sweep has read h(2,048).
+
+5.3 Step factors
+----------------
+
+Each lane's step factor in partition p is::
+
+    g(l, p) = sat24(rsh(mu(l) * e(l) * rm(p), n(p) + 5))
+
+where ``rm(p)`` and ``n(p)`` are the reciprocal mantissa and exponent of the
+normalizer Q(p) of the power set in use (section 5.4). The real step is
+``mu * e / Q`` with Q in units of P. The product ``mu * e * rm`` has 56
+bits. When the partition-0 hold of section 5.5 is set, ``g(l, 0)`` is 0 for
+every lane.
+
+5.4 Partition powers and reciprocals
+------------------------------------
+
+Every 32nd sweep (sweep index s with ``s mod 32 = 0``, counted from 0 after
+each clear) is a power sweep. It sums the power of each partition afresh from
+the update samples that it broadcasts::
+
+    P(p) = sum of (h(k + 1) >> 8)^2 for k = 128 p to 128 p + 127
+
+There is no running sum that can drift. The normalizer of each partition also
+covers the partition before it, because samples move from partition p - 1
+into partition p while a power set is in use (section 5.5)::
+
+    Q(0) = 2 P(0) + delta
+    Q(p) = P(p) + P(p - 1) + delta      for p = 1 to 15
+
+Q has 40 bits. Where Q is 0 it is taken as 1. The shared divider then forms
+each reciprocal as a 16-bit mantissa and an exponent:
+
+- n is the index of the most significant one of Q (0 to 39).
+- ``m = floor(Q * 2^(15 - n))``, so that 2^15 <= m < 2^16.
+- ``rm = min(floor(2^31 / m), 65535)``.
+
+The powers of power sweep s come into use at the step factors of sweep s + 2,
+and stay in use up to and including sweep s + 33. Before the first set comes
+into use after a clear, the powers in use are all 0, so every Q equals delta.
+The steady-state step of partitions 1 to 15 is therefore about mu / 2, and
+that of partition 0 the same.
+
+5.5 Partition-0 hold
+--------------------
+
+A power set ages by up to 33 frames before the next one replaces it. For
+partitions 1 to 15 the normalizer already counts the samples that enter from
+the partition before, as long as fewer than 128 frames pass. New samples
+enter partition 0 from outside any sum, so after a pause the first loud
+samples would meet a normalizer of about delta and make the lane diverge.
+
+The step unit therefore sums ``xs^2`` of every ``x_new`` since the power
+sweep whose set is in use, E in the formulas below, and holds the update of
+partition 0 while E > P(0) + delta, with P(0) of the set in use. Exactly:
+
+- The sum ``E_pend`` is cleared at the start of each power sweep.
+- After each sweep, ``(x_new >> 8)^2`` is added to both ``E_use`` and
+  ``E_pend`` (40 bits each, saturating).
+- When a new power set comes into use (sweep s + 2), ``E_use`` takes the value
+  of ``E_pend``.
+- ``E_use`` and ``E_pend`` are 0 after a clear.
+
+The hold of sweep s is decided with ``E_use`` as it stands before sweep s.
+
+5.6 Two lanes
+-------------
+
+With ``LANES`` = 2, lane l serves microphones 2l and 2l + 1 with models of
+1,024 taps. Its SRAM A holds the model of microphone 2l and its SRAM B that of
+microphone 2l + 1. The sweep runs the same 2,048 cycles: cycles 0 to 1,023
+process taps 0 to 1,023 of the first model with h(0) to h(1,024), and cycles
+1,024 to 2,047 the same taps of the second model with the same samples. Each
+model has 8 partitions, with the power and normalizer rules above for
+p = 0 to 7, and its own step factors.
+
+6. Forward path and detector
+============================
+
+6.1 Notch biquads
+-----------------
+
+The feed passes notch 0 to notch 3 in order. An enabled notch n with
+coefficient c and radius rho computes, once a frame::
+
+    a1  = rsh(rho * c, 16)
+    a2  = rsh(rho * rho, 16)
+    acc = (v << 16) + c * v1 + (v2 << 16) - a1 * u1 - a2 * u2
+    u   = sat24(rsh(acc, 16))
+
+where v is its input, v1 and v2 its previous two inputs, and u1 and u2 its
+previous two outputs. Its response is
+``(1 + c z^-1 + z^-2) / (1 + rho c z^-1 + rho^2 z^-2)``, a notch at the
+frequency where ``c = -2 cos(w0)``. A notch that is not enabled passes v
+unchanged and holds its state at 0. Notch 3 is controlled by the detector
+while the detector is enabled (section 6.4).
+
+6.2 Hilbert filter
+------------------
+
+The delay line holds the last 63 inputs v(0) (the newest) to v(62). The
+in-phase output is ``I = v(31)`` and the quadrature output is::
+
+    Q = sat24(rsh(sum of H(m) * v(31 - m) for odd m, -31 <= m <= 31, 17))
+
+with ``H(-m) = -H(m)`` and the values below, ``round(2^17 * 2 / (pi m) *
+(0.54 + 0.46 cos(pi m / 32)))``.
+
+.. table:: Hilbert coefficients H(m)
+
+   ===== ======= ===== ======= ===== ======= ===== =======
+   m     H(m)    m     H(m)    m     H(m)    m     H(m)
+   ===== ======= ===== ======= ===== ======= ===== =======
+   1     83258   9     7712    17    2429    25    616
+   3     27263   11    5741    19    1785    27    415
+   5     15782   13    4323    21    1284    29    287
+   7     10676   15    3255    23    900     31    221
+   ===== ======= ===== ======= ===== ======= ===== =======
+
+The delay line is stored two samples a word in the 64x64 SRAM, as a circular
+buffer of 64 slots. Each of the 32 reads of a frame gives one sample at an odd
+distance from the centre and the other at an even one, so every read feeds
+one tap.
+
+6.3 NCO and mixer
+-----------------
+
+The shift register gives the shift in 1/16 Hz. Its value is clamped to 32 to
+192 (2 to 12 Hz), and the phase increment is that value times 8,389, so one
+unit is 1.0000458 / 16 Hz. For phase ph, with ``i = ph >> 22`` (10 bits)::
+
+    sin(i) = T(i mod 256)        for i >> 8 = 0
+             T(255 - i mod 256)  for i >> 8 = 1
+            -T(i mod 256)        for i >> 8 = 2
+            -T(255 - i mod 256)  for i >> 8 = 3
+    cos(i) = sin((i + 256) mod 1024)
+
+with ``T(j) = round((2^17 - 1) sin((2 j + 1) pi / 1024))`` for j = 0 to 255.
+The mixer output, and the forward path's result, is::
+
+    x_new = sat24(rsh(I * cos(i) - Q * sin(i), 17))
+
+after which the phase advances by the increment, modulo 2^32. This shifts
+every frequency up by the programmed amount. With the shifter disabled,
+``x_new = I``, so the delay is the same, and the phase does not advance.
+
+6.4 Howling detector
+--------------------
+
+The detector tracks the dominant tone at the DAC with a second-order
+adaptive notch on ``x_new``, with coefficient a (18 bits, Q2.16) and radius
+``rho_a`` (the register ANF_RHO)::
+
+    b1  = rsh(rho_a * a, 16)
+    b2  = rsh(rho_a * rho_a, 16)
+    q0  = sat24(x_new - rsh(b1 * q1 + b2 * q2, 16))
+    o   = sat24(q0 + rsh(a * q1, 16) + q2)
+
+where q1 and q2 are the previous two values of q0. While the detector is
+enabled and not engaged, a is then updated by sign-sign LMS,
+``a = clamp(a - step * sgn(o) * sgn(q1))`` to the 18-bit range, with
+``sgn(0) = 0`` and step the register HOWL_STEP. Then q2 takes q1 and q1 takes
+q0. The sum ``rsh(b1 * q1 + b2 * q2, 16)`` rounds the sum of both products
+once.
+
+The residual level L follows the largest error magnitude over the
+microphones, ``r = max |e(l)|``, as ``L = max(r, L - (L >> 7))`` (24 bits,
+unsigned). The detector engages when it is enabled, not engaged and
+L > HOWL_ON: it freezes a into the notch coefficient of notch 3 and sets the
+engage status bit. It releases when engaged and L < HOWL_OFF, and sets the
+release status bit. While the detector is enabled, notch 3 is enabled exactly
+when engaged, with the frozen coefficient and the radius of NOTCH3_RHO. A
+change takes effect from the next frame's forward path. A disabled detector
+is not engaged, leaves a and L unchanged, and returns notch 3 to its
+register settings.
+
+7. Frame schedule
+=================
+
+The TDM interface raises one frame tick per frame, when the last bit of slot
+3 has been received. The four microphone words and the feed word are then in
+held registers that stay stable for 256 BCLK periods. The tick crosses into
+the core as a toggle through a two-flop synchronizer. After the synchronized
+tick the core runs the steps below, in core cycles.
+
+.. table:: Frame schedule (plan; the RTL's figures are in section 12)
+
+   ================================================== ============ ===========================
+   Step                                               Start        Cycles
+   ================================================== ============ ===========================
+   Capture the received words                         3            1
+   Errors e(l)                                        5            10
+   Forward path on f, giving x_new                    5            about 150
+   Transmit group handed over as one held group       about 160    1
+   Step factors g(l, p)                               15           about 100
+   Sweep with filter and update                       about 250    2,048 plus pipeline depth
+   History write of x_new                             end of sweep 2
+   ================================================== ============ ===========================
+
+The busy time is about 2,350 cycles of the 3,218. Slot 0 of the next frame
+starts 128 BCLK periods (about 1,609 core cycles) after the tick, so the
+handover leaves ample margin. The divider of section 5.4 runs in the frame
+after a power sweep, alongside it.
+
+A tick is taken when the core is idle. A tick that arrives while the core is
+still busy with the previous frame is an overrun: the frame is not processed,
+the overrun counter and status bit are set, and the next TDM frame repeats the
+last transmit group. Ticks are ignored, without an overrun, during a clear,
+while the TDM reset bit is set and while the bypass strap holds the datapath.
+The csr counts the cycles from the synchronized tick to the end of the busy
+time of each frame, keeping the last value and the largest since it was
+cleared.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ========= ============= ============================================== ==============
+   Clock     Port          Period                                         Domain
+   ========= ============= ============================================== ==============
+   ``clk``   ``clk``       9.708 ns (103 MHz), 40 ns in scan shift        core
+   ``bclk``  ``tdm_bclk``  122.0 ns (8.192 MHz)                           TDM interface
+   ``sclk``  ``spi_sclk``  100.0 ns (10 MHz at most)                      SPI shifter
+   ========= ============= ============================================== ==============
+
+All three clocks are mutually asynchronous. Every crossing uses a wrapped
+two-flop synchronizer on a toggle or a level, and data crosses only as held
+words qualified by a synchronized toggle. The toggles, the held words and the
+synchronizers of a crossing are reset only by the chip reset, because a
+domain reset that changed a toggle would be taken as a transfer by the far
+side. Each crossing and asynchronous input is bounded by a maximum delay of
+9.7 ns.
+
+8.2 Resets
+----------
+
+.. table:: Resets
+
+   ===================== =============================== ==============================================================
+   Reset                 Source                          Scope
+   ===================== =============================== ==============================================================
+   Chip reset            ``rst_n`` pad                   All three domains, asserted asynchronously, released through
+                                                         synchronizers in ``clk`` and ``bclk``; the SPI shifter from
+                                                         the ``clk`` synchronizer
+   Core datapath reset   Self-clearing bit CTRL.CORE_RST Lanes, history, forward path, detector, step unit and
+                                                         sequencer, as a synchronous clear in ``clk``, followed by the
+                                                         clear sweeps
+   TDM reset             Level bit CTRL.TDM_RST          TDM shifters and frame counter, through a reset synchronizer
+                                                         in ``bclk``; they wait for the next frame pulse
+   SPI transfer reset    ``spi_cs_n`` high               SPI shift register and bit counter only
+   ===================== =============================== ==============================================================
+
+The core datapath reset is a synchronous clear, timed as ordinary data in
+``clk``. An asynchronous clear of part of the core would let the registers
+outside its scope, such as the transmit held words, capture a value that is
+neither old nor new while the clear spreads, and static timing does not check
+clear-to-output arcs. Only the chip reset and the resets of the TDM and SPI
+interfaces are asynchronous.
+
+The SPI shifter is cleared while ``spi_cs_n`` is high or its chip-reset hold
+is set, and is released asynchronously when ``spi_cs_n`` falls, so that the
+first rising edge of ``spi_sclk`` samples bit 0. The release is timed as
+recovery and removal against ``spi_sclk``. The hold is a register in ``clk``,
+set by the chip reset and cleared only once a synchronized ``spi_cs_n`` has
+been seen high. A transfer that is in progress when the chip reset ends is
+therefore ignored to its end, and the shifter's release always comes from
+``spi_cs_n`` itself.
+
+In test mode the reset synchronizers are bypassed, so ``rst_n`` drives the
+asynchronous resets directly.
+
+8.3 Modes
+---------
+
+.. table:: Timing modes
+
+   ======== ========== ==================== ============= ==========================================
+   Mode     ``clk``    ``bclk``, ``sclk``   ``test_mode`` ``scan_en``
+   ======== ========== ==================== ============= ==========================================
+   func     9.708 ns   122.0 ns, 100.0 ns   0             0
+   shift    40 ns      not defined          1             free, so that shift and capture are timed
+   ======== ========== ==================== ============= ==========================================
+
+In test mode two wrapped clock multiplexers replace ``tdm_bclk`` and
+``spi_sclk`` by ``clk``, so every flip-flop shifts on the core clock pad.
+
+9. Test
+=======
+
+Scan is full, with four chains of equal length stitched by location after the
+first global placement. Flip-flops clocked on the falling edge stand at the
+scan-in ends of their chains, because at the scan-out end a falling-edge
+flip-flop would copy its rising-edge neighbour in the same cycle. No chain
+ends on the first stage of a synchronizer. Clock gates are kit cells with a
+test enable, driven by ``scan_en``. The scan outputs are gated by
+``test_mode``, so they are constant in functional mode. SRAMs are not in the
+chains. The scan ports stand in the RTL, with outputs held low until the
+chains are stitched.
+
+10. Floorplan
+=============
+
+The first outline is a square die of about 3.15 mm with a core of about
+2.40 mm, about 370 um inside the die edge for seal ring, bond pads, pad cells
+and core ring. The outline is set at RTL freeze from 56% utilization.
+
+The lanes sit in four quadrants, lanes 0 and 1 on the west side and lanes 2
+and 3 on the east side. Each lane is built against its own pair of
+coefficient SRAMs. Its SRAM A stands in R0 above a logic channel with its pins
+facing down, and its SRAM B stands in MX below the channel with its pins
+facing up. The lane logic fills that channel of about 685 by 350 um, so every
+read lands in a register close to its pin. A spine about 900 um wide runs
+north to south between the lane columns. It holds the history SRAM at
+mid-height with its broadcast registers, the forward path and the Hilbert
+SRAM toward the south clock pad, the step unit and detector beside it, and
+the SPI interface and registers at the north edge. The TDM interface stands in
+the spine south of the history SRAM, on its west side. The gap between lanes 0
+and 1 is at most about 160 um high and carries only the west pad nets. The
+history pair reaches each lane through one register stage inside the lane
+channel. SRAMs get halos of at least 40 um.
+
+The core ring is on TopMetal1 and TopMetal2 and joins the supply pads. The
+standard-cell grid is Metal1 rails with TopMetal1 and TopMetal2 straps. Over
+each SRAM, Metal5 straps cross the macro's Metal4 supply pins and join
+TopMetal1. Signals use Metal1 to Metal5.
+
+11. Budgets
+===========
+
+.. table:: Main budgets
+
+   ================================== ========================================================================
+   Path                               Budget
+   ================================== ========================================================================
+   Coefficient SRAM read to register  9.708 - 0.292 = 9.416 ns at the slow corner, of which the macro takes
+                                      7.41 to 7.70 ns, or 7.78 to 8.09 ns with 5% OCV, so wire, setup and
+                                      skew share about 1.3 ns
+   History SRAM read to register      7.32 to 7.58 ns in the macro, 7.69 to 7.96 ns with OCV, same rule
+   18 x 24 multiply                   two pipeline stages
+   TDM board path                     61 - 43 - 3.66 = 14.3 ns for pad, tree, register and pad, of which the
+                                      output pad takes about 4.6 ns at 10 pF
+   SPI board path                     50 - 35 - 3.0 = 12.0 ns on the same terms
+   Crossing or asynchronous input     9.7 ns
+   ================================== ========================================================================
+
+The SRAM clock pins may arrive up to 1 ns before the lane registers, because
+the SRAM inputs have about 8 ns of setup margin while the read path has
+little.
+
+12. Implementation figures
+==========================
+
+This section is filled from the runs recorded in the run table.
