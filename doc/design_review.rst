@@ -1,0 +1,67 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings on the plan and their cover
+.. ---------------------------------------------------------------------------
+
+===============================
+Bellwort-AFC design review
+===============================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and worked concrete cases through it. A second
+review of the plan followed. Each finding below held for the plan, and the
+specification has been corrected for each. The last column names the test or
+run that covers it and says whether it exists yet.
+
+2. Findings
+===========
+
+The findings are listed below with their failing case, severity and fix.
+
+.. table:: Review findings
+
+   ==== ======== ======================================== ======================================== ==========================================
+   Case Severity Failing case                             Fix                                      Cover
+   ==== ======== ======================================== ======================================== ==========================================
+   R1   high     A release synchronizer on ``spi_sclk``   Shift register and bit counter cleared   Bench run ``registers`` (first transfer
+                 holds the SPI shifter through the first  while ``spi_cs_n`` is high or the chip   after ``rst_n``, back-to-back transfers);
+                 two edges, so bits 0 and 1 of every      reset hold is set, released              recovery and removal of the clear in the
+                 transfer are lost.                       asynchronously when ``spi_cs_n`` falls.  ``func`` timing. Bench run: exists.
+                                                                                                   Timing: sign-off run, not yet.
+   R2   high     The history SRAM was not cleared, so     Clear sweeps cover every coefficient,    Bench compares every output word from
+                 the first frames adapt on power-up       history and delay-line word, in          the first frame after each reset: exists.
+                 contents and gate-level runs go          parallel, in 1,024 cycles.               Gate-level runs and the four-state
+                 unknown.                                                                          netlist simulation: not yet.
+   R3   medium   The DAC word was handed over before      The five transmit words cross as one     Bench run ``workload`` asserts one frame
+                 the forward path produced it, so the     held group at about cycle 160.           of microphone latency and one frame plus
+                 feed reached the DAC a frame late.                                                31 samples of feed latency: exists.
+   R4   medium   A TDM reset cleared the tick toggle      Toggles, held words and crossing         Bench runs ``tdm_reset_odd`` and
+                 after an odd frame count, giving the     synchronizers are reset by the chip      ``tdm_reset_even``: exist.
+                 core a false tick.                       reset only; the core re-references the
+                                                          toggle on release.
+   R5   medium   ``spi_cs_n`` cleared the request         ``spi_cs_n`` clears only the shift       Bench run ``registers`` with
+                 toggle after a write, so the core saw a  register and bit counter.                ``spi_cs_n`` raised right after the last
+                 second, false write.                                                              bit: exists.
+   R6   medium   A falling-edge flip-flop at the          Falling-edge flip-flops stand at the     Scan shift simulation of the final
+                 scan-out end copies its neighbour, so    scan-in ends of their chains.            netlist through every chain: not yet.
+                 the chain is one stage short.
+   R7   medium   The TDM interface does not fit in the    The TDM interface stands in the spine    Floorplan check on the placed design
+                 158 um gap between lanes 0 and 1.        south of the history SRAM.               (region of the TDM interface, nothing
+                                                                                                   placed in the gap): exists.
+   R8   high     After a pause all partition powers are   Normalizer of partition p covers         Model test of a speech onset after 2,048
+                 0, and the stale reciprocal lets the     partitions p and p - 1; partition 0 is   silent frames: exists.
+                 first loud frames diverge the lanes.     held while the power of newer samples
+                                                          exceeds its sum.
+   R9   high     A chip reset that ends inside an SPI     The shifter's clear is held from the     Bench run ``reset_during_spi``: exists.
+                 read restarts the bit count mid-frame,   core clock domain until ``spi_cs_n`` has
+                 so the rest of the read can act as a     been seen high.
+                 write.
+   R10  medium   An asynchronous core datapath clear      The core datapath reset is a             Netlist check that every asynchronous
+                 spreading late through a large tree      synchronous clear in ``clk``; only the   reset pin is driven from a reset
+                 lets unreset registers, such as the      chip, TDM and SPI resets are             synchronizer or the SPI clear: exists.
+                 transmit held words, capture a torn      asynchronous.
+                 value, unseen by timing and
+                 zero-delay simulation.
+   ==== ======== ======================================== ======================================== ==========================================
