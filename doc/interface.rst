@@ -85,9 +85,10 @@ TDM reset, both outputs are low and no tick is raised.
 
 While ``bypass`` is high, the core's datapath is held in its cleared state,
 and each frame's received words are handed over unchanged: d(l) in slot l of
-``tdm_mic_out`` and f in slot 0 of ``tdm_dac_out``, one frame later. When
-``bypass`` falls, the datapath clears its memories as after a core datapath
-reset. ``bypass`` is synchronized into ``clk``.
+``tdm_mic_out`` and f in slot 0 of ``tdm_dac_out``, one frame later. Ticks in
+bypass are never overruns. When ``bypass`` falls, the datapath clears its
+memories as after a core datapath reset, with an all-zero transmit group, and
+the next tick taken is sweep 0. ``bypass`` is synchronized into ``clk``.
 
 3. SPI interface
 ================
@@ -171,8 +172,9 @@ taken at the chip reset. The core datapath reset does not change registers.
    ======= =============== ====== ============= =====================================================================
 
 ``irq`` is high while any STATUS bit is set together with its IRQ_EN bit.
-Read-only fields of 18 bits read sign-extended to 32 bits (HOWL_STATE bits
-30 to 18 read 0). With ``LANES`` = 2, MU0 and MU1 serve microphones 0 and 1,
+ANF_COEF reads sign-extended to 32 bits. HOWL_STATE bits 30 to 18 read 0, and
+its bits 17 to 0 and the NOTCHn_C registers read the 18 stored bits. Writing
+CTRL with CORE_RST set also stores the other CTRL bits. With ``LANES`` = 2, MU0 and MU1 serve microphones 0 and 1,
 MU2 and MU3 microphones 2 and 3, each model with its own step size.
 
 The datapath reads a configuration register at its point of use. A write

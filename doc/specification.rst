@@ -198,8 +198,11 @@ each reciprocal as a 16-bit mantissa and an exponent:
 - ``rm = min(floor(2^31 / m), 65535)``.
 
 The powers of power sweep s come into use at the step factors of sweep s + 2,
-and stay in use up to and including sweep s + 33. Before the first set comes
-into use after a clear, the powers in use are all 0, so every Q equals delta.
+and stay in use up to and including sweep s + 33. The divider reads delta in
+the frame after the power sweep (s + 1), so a write of DELTA reaches the
+normalizers at the next change of set. Before the first set comes into use
+after a clear, the powers in use are all 0, and every Q equals the delta that
+stood at the clear.
 The steady-state step of partitions 1 to 15 is therefore about mu / 2, and
 that of partition 0 the same.
 
@@ -223,7 +226,8 @@ partition 0 while E > P(0) + delta, with P(0) of the set in use. Exactly:
   of ``E_pend``.
 - ``E_use`` and ``E_pend`` are 0 after a clear.
 
-The hold of sweep s is decided with ``E_use`` as it stands before sweep s.
+The hold of sweep s is decided with ``E_use`` as it stands before sweep s,
+after a change of set at sweep s has loaded it, and with the current delta.
 
 5.6 Two lanes
 -------------
@@ -263,7 +267,7 @@ while the detector is enabled (section 6.4).
 The delay line holds the last 63 inputs v(0) (the newest) to v(62). The
 in-phase output is ``I = v(31)`` and the quadrature output is::
 
-    Q = sat24(rsh(sum of H(m) * v(31 - m) for odd m, -31 <= m <= 31, 17))
+    Q = sat24(rsh(sum of H(m) * v(31 + m) for odd m, -31 <= m <= 31, 17))
 
 with ``H(-m) = -H(m)`` and the values below, ``round(2^17 * 2 / (pi m) *
 (0.54 + 0.46 cos(pi m / 32)))``.
@@ -332,9 +336,12 @@ L > HOWL_ON: it freezes a into the notch coefficient of notch 3 and sets the
 engage status bit. It releases when engaged and L < HOWL_OFF, and sets the
 release status bit. While the detector is enabled, notch 3 is enabled exactly
 when engaged, with the frozen coefficient and the radius of NOTCH3_RHO. A
-change takes effect from the next frame's forward path. A disabled detector
-is not engaged, leaves a and L unchanged, and returns notch 3 to its
-register settings.
+change takes effect from the next frame's forward path. Within a frame the
+order is: adaptive notch output, update of a, shift of q1 and q2, level L,
+then engage or release; both never happen in one frame. A disabled detector
+keeps running q1 and q2, leaves a, L and the frozen coefficient unchanged, and
+drops the engaged state at its next frame without setting the release bit, so
+notch 3 returns to its register settings.
 
 7. Frame schedule
 =================
