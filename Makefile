@@ -1,0 +1,92 @@
+# ---------------------------------------------------------------------------
+# Makefile : build of the afc_chip die
+# ---------------------------------------------------------------------------
+
+SHELL     := /bin/bash
+NUM_CORES ?= 8
+
+FLOW_BUILD  = $(CURDIR)/build/flow
+RESULTS_DIR = $(FLOW_BUILD)/results
+REPORTS_DIR = $(FLOW_BUILD)/reports
+LOG_DIR     = $(FLOW_BUILD)/logs
+OBJECTS_DIR = $(FLOW_BUILD)/objects
+STAMP_DIR   = $(FLOW_BUILD)/stamps
+
+# The RTL in the order of design.json, else every file under rtl/
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+
+include tools/flow.mk
+
+.PHONY: synth floorplan place early check-floorplan FORCE
+
+synth:     $(RESULTS_DIR)/1_synth.odb
+floorplan: $(RESULTS_DIR)/2_floorplan.def
+place:     $(RESULTS_DIR)/3_place.def
+
+# ===========================================================================
+# Stamps
+# ===========================================================================
+# A stage runs again only when the content of its inputs changes. Its stamp
+# holds their hash and gets a new date only when the hash differs. Settings
+# count for a stage up to the section of the next one in flow/config.mk.
+define stamp
+	@mkdir -p $(STAMP_DIR)
+	@hash=$$( { sha256sum $(2); $(3); } | sha256sum | cut -c1-64 ); \
+	if [ "$$(cat $(1) 2>/dev/null)" != "$$hash" ]; then echo $$hash > $(1); fi
+endef
+
+settings_before = sed '/^\# $(1)$$/,$$d' flow/config.mk
+
+SYNTH_INPUTS     = $(RTL_FILES) constraints/afc_chip_func.sdc tools/synth.tcl tools/flow.mk
+FLOORPLAN_INPUTS = $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc tools/flow.mk \
+                   $(addprefix flow/scripts/,pad_ring.tcl tracks.tcl route_layers.tcl scan_swap.tcl \
+                     macro_place.tcl keepouts.tcl cut_rows.tcl pdn.tcl write_def.tcl save_images.tcl)
+PLACE_INPUTS     = $(STAMP_DIR)/floorplan.hash tools/flow.mk $(wildcard flow/scripts/*.tcl)
+
+$(STAMP_DIR)/synth.hash: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),$(call settings_before,Floorplan))
+
+$(STAMP_DIR)/floorplan.hash: $(RESULTS_DIR)/1_synth.odb FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(call settings_before,Placement))
+
+$(STAMP_DIR)/place.hash: $(RESULTS_DIR)/2_floorplan.def FORCE
+	$(call stamp,$@,$(PLACE_INPUTS),cat flow/config.mk)
+
+# ===========================================================================
+# Stages
+# ===========================================================================
+$(RESULTS_DIR)/1_synth.odb: $(STAMP_DIR)/synth.hash
+	@test -n "$(RTL_FILES)" || { echo "no RTL: give RTL_FILES"; exit 1; }
+	$(run_synthesis)
+
+$(RESULTS_DIR)/2_floorplan.def: $(STAMP_DIR)/floorplan.hash
+	$(run_floorplan)
+	$(call write_def,$(RESULTS_DIR)/2_floorplan.odb,$@)
+	$(call save_images,$@,floorplan)
+
+$(RESULTS_DIR)/3_place.def: $(STAMP_DIR)/place.hash
+	$(run_place)
+	$(call write_def,$(RESULTS_DIR)/3_place.odb,$@)
+	$(call save_images,$@,place)
+
+# ===========================================================================
+# Pictures
+# ===========================================================================
+define save_images
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE=$(FLOW_BUILD)/afc_chip_$(2) \
+	    LEF_FILES="$(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)" \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/save_images.tcl \
+	  > $(LOG_DIR)/$(2)_images.log 2>&1
+endef
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+early: place
+	signoff run signoff/afc_chip.toml --early $(RESULTS_DIR)/3_place.def
+
+check-floorplan: place
+	python3 flow/check_floorplan.py $(RESULTS_DIR)/3_place.def --config flow/config.mk \
+	  --core $(call flow_var,CORE_AREA) \
+	  --lef $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)

@@ -1,0 +1,84 @@
+# ---------------------------------------------------------------------------
+# config.mk : layout flow settings of afc_chip
+# ---------------------------------------------------------------------------
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ===========================================================================
+# Design
+# ===========================================================================
+export DESIGN_NAME     = afc_chip
+export DESIGN_NICKNAME = afc_chip
+export PLATFORM        = ihp-sg13g2
+export SDC_FILE        = $(PROJECT_DIR)/constraints/afc_chip_func.sdc
+export NUM_CORES      ?= 8
+
+# Every SRAM view comes from the PDK, because the platform lacks the
+# two-port macro and its copies of the others equal the PDK's.
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist \
+              RM_IHPSG13_1P_1024x64_c2_bm_bist \
+              RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS              = slow fast
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+# Pads are instantiated only in their wrappers, and synthesis must not use
+# an input pad as a buffer.
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# Cells of the TDM interface keep its instance path, so that the floorplan
+# can hold them to their region.
+export SYNTH_KEEP_MODULES = tdm_if
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+# Core of 2,400 um: two lanes of 385.37 + 350 + 385.37 um stacked on each
+# side leave a gap of about 155 um between lanes 0 and 1, and the spine of about
+# 1,030 um holds the 784.48 um history SRAM with its halos. The die adds
+# 375 um a side: seal ring offset (70), bond pad (70), pad cell (180) and
+# 55 um for the core ring. The core origin snaps to the site width and row
+# height, so that the cells sit on the routing tracks.
+DIE_SIZE  = 3150
+CORE_SIZE = 2400
+
+export DIE_AREA  = 0 0 $(DIE_SIZE) $(DIE_SIZE)
+export CORE_AREA = $(shell awk -v die=$(DIE_SIZE) -v core=$(CORE_SIZE) 'BEGIN { \
+  x = int((die - core) / 2 / 0.48) * 0.48; \
+  y = int((die - core) / 2 / 3.78) * 3.78; \
+  printf "%.2f %.2f %.2f %.2f", x, y, x + int(core / 0.48) * 0.48, y + int(core / 3.78 + 0.5) * 3.78 }')
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/pad_ring.tcl
+export DONT_BUFFER_PORTS   = 1
+export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/scripts/route_layers.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
+
+export MACRO_PLACE_HALO     = 40 40
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/keepouts.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/scripts/cut_rows.tcl
+
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/group_buffers.tcl
+
+# Scan chains are stitched by location after the first global placement,
+# from the script that this variable names.
+export POST_GLOBAL_PLACE_TCL ?=

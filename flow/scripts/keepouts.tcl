@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------------------
+# keepouts.tcl : placement blockages and the TDM interface region
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set halo  [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+
+# Placed SRAMs: coefficient SRAMs by lane and half, and the history SRAM
+set coef [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {g_lane\[(\d+)\]\.u_lane\.u_coef_(a|b)\.u_macro$} $name -> lane half]} {
+    dict set coef $lane $half [$inst getBBox]
+  } elseif {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
+    set history [$inst getBBox]
+  }
+}
+
+# ===========================================================================
+# Gaps between the lanes of a side
+# ===========================================================================
+# The gap between lanes 0 and 1 carries only the west pad nets into the
+# spine: no cell may stand there. The gap between lanes 2 and 3 takes only
+# repair buffers, so that no logic is stranded between two lanes.
+foreach {north south soft} {0 1 0 2 3 1} {
+  set top    [dict get $coef $north b]
+  set bottom [dict get $coef $south a]
+  set blockage [odb::dbBlockage_create $block \
+    [$bottom xMin] [$bottom yMax] [$bottom xMax] [$top yMin]]
+  if {$soft} {
+    $blockage setSoft
+  }
+}
+
+# ===========================================================================
+# TDM interface
+# ===========================================================================
+# The interface stands in the spine south of the history SRAM, on its west
+# side, in a square that holds its cells at half density. The region is
+# inclusive: its cells must stand inside, and others may join them.
+set members {}
+set area 0
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_tdm_if.* [$inst getName]]} {
+    lappend members $inst
+    set area [expr {$area + [[$inst getMaster] getArea]}]
+  }
+}
+if {![llength $members]} {
+  error "no cell of u_core.u_tdm_if in the netlist"
+}
+
+set side [expr {round(sqrt($area / 0.5))}]
+set llx  [expr {[[dict get $coef 1 a] xMax] + $halo}]
+set ury  [expr {[$history yMin] - $halo}]
+
+set region [odb::dbRegion_create $block tdm_if]
+odb::dbBox_create $region $llx [expr {$ury - $side}] [expr {$llx + $side}] $ury
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region tdm_if]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "TDM region: %d cells in a square of %.0f um" [llength $members] [expr {double($side) / $dbu}]]

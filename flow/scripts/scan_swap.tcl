@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------------------
+# scan_swap.tcl : every flip-flop replaced by its scan twin
+# ---------------------------------------------------------------------------
+
+# The swap runs on the database, before the power grid is built. Each scan
+# flip-flop takes the enable from the scan_en pad and, until the chains are
+# stitched by location, its own output as scan data.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set scan_twin {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# ===========================================================================
+# Scan enable
+# ===========================================================================
+set scan_enable NULL
+foreach inst [$block getInsts] {
+  if {[string match u_pad_scan_en.* [$inst getName]]
+      && [[$inst getMaster] getName] eq "sg13g2_IOPadIn"} {
+    set scan_enable [[$inst findITerm p2c] getNet]
+  }
+}
+if {$scan_enable eq "NULL"} {
+  error "no net leaves the scan_en pad"
+}
+
+# ===========================================================================
+# Swap
+# ===========================================================================
+# The masters differ in pin count, so each flip-flop is built anew under its
+# own name and takes over the connections of the old one.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $scan_twin $master_name]} {
+    continue
+  }
+  set name [$inst getName]
+  $inst rename "${name}.unswapped"
+  set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] $name]
+
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+
+  set data [[$twin findITerm Q] getNet]
+  if {$data eq "NULL"} {
+    set data [odb::dbNet_create $block "${name}.scan_data"]
+    [$twin findITerm Q] connect $data
+  }
+  [$twin findITerm SCD] connect $data
+  [$twin findITerm SCE] connect $scan_enable
+  incr swapped
+}
+
+puts "Scan swap: $swapped flip-flops replaced by scan flip-flops"
+
+# Exceptions that named pins of the old cells went with them, so the
+# constraints of the stage are read again.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
