@@ -1,0 +1,57 @@
+# ---------------------------------------------------------------------------
+# synth.tcl : gatesyn synthesis of the chip for the layout flow
+# ---------------------------------------------------------------------------
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+set_thread_count $::env(NUM_CORES)
+
+# ===========================================================================
+# Libraries
+# ===========================================================================
+# Slow corner only. The standard cells come first, because the first file
+# sets the units.
+read_liberty -dont_use $::env(DONT_USE_CELLS) {*}$::env(SYNTH_LIB_FILES)
+read_lef -tech $::env(TECH_LEF)
+read_lef -library $::env(SC_LEF)
+
+# ===========================================================================
+# Design
+# ===========================================================================
+read_rtl -top $::env(DESIGN_NAME) {*}$::env(VERILOG_FILES)
+
+# Registers keep their names and values, so that equivalence and the
+# register-level checks of sign-off can pair them with the RTL.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Kept modules are flattened again on writing, with their path in every
+# cell name.
+if {[string trim $::env(SYNTH_KEEP_MODULES)] ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
+
+# The pad ring holds every pad, also the scan inputs that nothing reads
+# until the chains are stitched.
+set_dont_touch [get_cells u_pad_*]
+
+set_tie_cells -per_port -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# The pads drive the ports, so placement adds no port buffers.
+set_layout_estimate -no_port_buffers
+
+read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
+
+# ===========================================================================
+# Build
+# ===========================================================================
+synthesize
+
+report_results                       > $reports/synth_results.txt
+report_cell_usage                    > $reports/synth_stat.txt
+report_estimate                      > $reports/synth_estimate.txt
+report_checks -path_count 20         > $reports/synth_checks.txt
+
+write_netlist -flat -paths $results/1_2_yosys.v
