@@ -2,7 +2,9 @@
 // afc_chip.sv : die top with pad ring and core
 // ---------------------------------------------------------------------------
 
-module afc_chip (
+module afc_chip #(
+  parameter int LANES = 4
+) (
   // west
   input  wire       tdm_bclk,
   input  wire       tdm_fsync,
@@ -222,7 +224,7 @@ module afc_chip (
   // ==========================================================================
 
   afc_core #(
-    .LANES (4)
+    .LANES (LANES)
   ) u_core (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
