@@ -55,10 +55,22 @@
       "tb/afc_chip_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": null,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_chip",
+      "+test=reset_core",
+      "+test=reset_tdm",
+      "+test=spi_abort",
+      "+test=reset_in_read",
+      "+test=overrun",
+      "+test=bypass",
+      "+test=howl"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,878 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# gen_cases.py : testbench vectors from the reference model
+# -----------------------------------------------------------------------------
+
+import argparse
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.afc_model import AfcChip  # noqa: E402
+
+
+# =============================================================================
+# File formats shared with tb/afc_chip_tb.sv
+# =============================================================================
+
+BEFORE = -1                      # frame index of operations before the traffic
+
+# frame check modes
+EXACT        = 0
+LENIENT      = 1
+SKIP         = 2
+LATENCY      = 4                 # output N carries d(N-1) and f(N-32) unchanged
+PASSTHROUGH  = 8                 # output N carries d(N-1) and f(N-1) unchanged
+LENGTH_SHIFT = 16                # [23:16] length of a short frame in BCLK periods
+
+IRQ_ANY = 2
+
+# operation kinds
+OP_WRITE      = 1
+OP_READ       = 2
+OP_RESET_LOW  = 3
+OP_RESET_HIGH = 4
+OP_BYPASS     = 5
+OP_CLOCK      = 6
+OP_FIGURE     = 7
+OP_READ_RESET = 8
+
+# operation flags
+EARLY_CS      = 1 << 0           # spi_cs_n rises 10 ns after the last rising edge
+CHAIN         = 1 << 1           # starts after the previous operation, shortest gap
+NONZERO       = 1 << 3           # read value must not be 0
+BEFORE_TICK   = 1 << 4           # must end before position 122 of its frame
+ABORT_SHIFT   = 8                # [15:8] rising edges before spi_cs_n rises, 0 = all
+BITS_SHIFT    = 16               # [23:16] transfer length, 0 = standard
+RELEASE_SHIFT = 24               # [31:24] rst_n rises after this falling edge, 0 = none
+
+# schedule inside a frame, in BCLK periods
+IRQ_POSITION    = 124
+WINDOW_POSITION = 80
+WINDOW_END      = 118
+WRITE_LENGTH    = 35
+READ_LENGTH     = 42
+CHAIN_GAP       = 2
+
+FULL_MASK = 0xFFFF_FFFF
+
+# register addresses
+ID, CTRL, STATUS, IRQ_EN, OVERRUNS, FRAME_LAST, FRAME_MAX, HOWL_STATE = range(8)
+MU0, MU1, MU2, MU3 = 0x08, 0x09, 0x0A, 0x0B
+DELTA, SHIFT, HOWL_ON, HOWL_OFF, HOWL_STEP, ANF_RHO, ANF_COEF = range(0x0C, 0x13)
+NOTCH_C   = [0x14, 0x16, 0x18, 0x1A]
+NOTCH_RHO = [0x15, 0x17, 0x19, 0x1B]
+
+WRITABLE = [CTRL, IRQ_EN, MU0, MU1, MU2, MU3, DELTA, SHIFT, HOWL_ON, HOWL_OFF,
+            HOWL_STEP, ANF_RHO] + [a for pair in zip(NOTCH_C, NOTCH_RHO) for a in pair]
+READ_ONLY = [ID, FRAME_LAST, HOWL_STATE, ANF_COEF]
+CLEARING  = [STATUS, OVERRUNS, FRAME_MAX]
+KNOWN     = sorted(WRITABLE + READ_ONLY + CLEARING)
+UNUSED    = [a for a in range(128) if a not in KNOWN]
+
+# CTRL fields
+CORE_RST = 1 << 0
+TDM_RST  = 1 << 1
+HOWL_EN  = 1 << 2
+SHIFT_EN = 1 << 3
+
+# STATUS and IRQ_EN fields
+STATUS_ENGAGE  = 1 << 0
+STATUS_RELEASE = 1 << 1
+STATUS_OVERRUN = 1 << 2
+
+
+def notch_enable(mask):
+    return (mask & 0xF) << 4
+
+
+def notch_coefficient(frequency, rate=32000):
+    # c = -2 cos(w0) in Q2.16
+    return int(round(-2 * math.cos(2 * math.pi * frequency / rate) * 65536)) & 0x3_FFFF
+
+
+# =============================================================================
+# Signals
+# =============================================================================
+
+SAMPLE_MAXIMUM = (1 << 23) - 1
+SAMPLE_MINIMUM = -(1 << 23)
+
+
+def clip(value):
+    return int(min(max(int(round(value)), SAMPLE_MINIMUM), SAMPLE_MAXIMUM))
+
+
+def tone(index, frequency, amplitude, phase=0.0, rate=32000):
+    return amplitude * (1 << 23) * math.sin(2 * math.pi * frequency * index / rate + phase)
+
+
+class Signals:
+
+    def __init__(self, seed):
+        self.random = np.random.default_rng(seed)
+
+    def full_scale(self):
+        return int(self.random.integers(SAMPLE_MINIMUM, SAMPLE_MAXIMUM + 1))
+
+    def noise(self, amplitude):
+        return amplitude * (1 << 23) * float(self.random.normal())
+
+    def extreme(self):
+        return int(self.random.choice([SAMPLE_MINIMUM, SAMPLE_MAXIMUM, -1, 0, 1]))
+
+    def mixed_microphones(self, index):
+        # full-scale, extreme and quiet frames in turn
+        kind = index % 4
+        if kind == 0:
+            return [self.full_scale() for _ in range(4)]
+        if kind == 1:
+            return [self.extreme() for _ in range(4)]
+        return [clip(self.noise(0.05) + tone(index, 500 + 300 * m, 0.3)) for m in range(4)]
+
+
+# =============================================================================
+# Scenario
+# =============================================================================
+
+class Scenario:
+
+    def __init__(self, name, lanes, seed):
+        self.name = name
+        self.lanes = lanes
+        self.chip = AfcChip(lanes)
+        self.signals = Signals(seed)
+        self.frames = []
+        self.operations = []
+        self.frame_operations = []
+        self.frame_irq = None
+        self.frame_open = False
+        self.played = []
+
+    # -------------------------------------------------------------------------
+    # Operations
+    # -------------------------------------------------------------------------
+    # An operation applies to the model when it is added. Operations of a
+    # frame without a position share the register window before its tick.
+
+    def add(self, frame, position, kind, flags=0, address=0, data=0, expected=0, mask=0):
+        record = dict(frame=frame, position=position, kind=kind, flags=flags,
+                      address=address, data=data & FULL_MASK, expected=expected & FULL_MASK,
+                      mask=mask & FULL_MASK)
+        if frame == BEFORE:
+            self.operations.append(record)
+        else:
+            # irq is checked at position 124, before a pinned operation after it
+            if self.frame_irq is None and position is not None and position >= IRQ_POSITION:
+                self.frame_irq = int(self.chip.irq)
+            self.frame_operations.append(record)
+        return record
+
+    def current(self):
+        return len(self.frames) - 1 if self.frame_open else BEFORE
+
+    def write(self, address, value, flags=0, abort=0, bits=0):
+        kind_flags = flags | (abort << ABORT_SHIFT) | (bits << BITS_SHIFT)
+        self.add(self.current(), None, OP_WRITE, kind_flags, address, value)
+        complete = abort == 0 or abort >= 40
+        if complete:
+            self.chip.write(address, value)
+
+    def read(self, address, flags=0, mask=FULL_MASK, abort=0):
+        expected = self.chip.read(address)
+        if abort:
+            mask = 0
+        self.add(self.current(), None, OP_READ, flags | (abort << ABORT_SHIFT),
+                 address, 0, expected, mask)
+        return expected
+
+    def read_all(self, flags=0, counters=False):
+        # frame counters read 0 in the model, so only a run without traffic compares them
+        for address in KNOWN:
+            mask = FULL_MASK if counters or address not in (FRAME_LAST, FRAME_MAX) else 0
+            self.read(address, flags, mask)
+
+    def figure(self):
+        self.add(self.current(), None, OP_FIGURE, 0, FRAME_MAX)
+
+    def chip_reset(self, low_position, high_position):
+        self.add(self.current(), low_position, OP_RESET_LOW)
+        self.chip = AfcChip(self.lanes)
+        self.add(self.current(), high_position, OP_RESET_HIGH)
+
+    def write_across_reset(self, address, value, low_position, release_edge):
+        # rst_n is low when the write starts and rises during it
+        self.add(self.current(), low_position, OP_RESET_LOW)
+        self.chip = AfcChip(self.lanes)
+        self.add(self.current(), None, OP_WRITE, release_edge << RELEASE_SHIFT, address, value)
+
+    def read_across_reset(self, address):
+        # the read's shifter must stay held until spi_cs_n rises
+        self.add(self.current(), None, OP_READ_RESET, 56 << BITS_SHIFT, address)
+        self.chip = AfcChip(self.lanes)
+
+    def set_bypass(self, level, position):
+        self.add(self.current(), position, OP_BYPASS, 0, 0, int(level))
+        self.chip.set_bypass(level)
+
+    def set_clock(self, period_ps, position):
+        # 0 returns to the period given on the command line
+        self.add(self.current(), position, OP_CLOCK, 0, 0, period_ps)
+
+    # -------------------------------------------------------------------------
+    # Frames
+    # -------------------------------------------------------------------------
+
+    def open(self, microphones, feed, mode=EXACT, silent=False, length=256):
+        # a TDM interface in reset or without a frame pulse sends zeros
+        group = [0] * 5 if silent else list(self.chip.last_group)
+        if length != 256:
+            mode |= length << LENGTH_SHIFT
+        self.frames.append(dict(microphones=[clip(v) for v in microphones], feed=clip(feed),
+                                expected=group, mode=mode, irq=None))
+        self.played.append(group[4])
+        self.frame_open = True
+        self.frame_operations = []
+        self.frame_irq = None
+
+    def close(self, tick="taken", irq=None):
+        frame = self.frames[-1]
+        self.schedule()
+        if irq is not None:
+            frame["irq"] = irq
+        elif self.frame_irq is not None:
+            frame["irq"] = self.frame_irq
+        else:
+            frame["irq"] = int(self.chip.irq)
+        self.operations.extend(self.frame_operations)
+        self.frame_open = False
+
+        if tick == "taken":
+            self.chip.frame(frame["microphones"], frame["feed"])
+        elif tick == "overrun":
+            self.chip.overrun()
+        elif tick not in ("ignored", "none"):
+            raise ValueError(tick)
+
+    def schedule(self):
+        # SPI operations ahead of the first pinned one share the window
+        # before the tick, and their writes must land before position 118.
+        # Later ones follow the pinned operation at the shortest gap.
+        window = []
+        for record in self.frame_operations:
+            if record["position"] is not None:
+                break
+            window.append(record)
+        changing = [i for i, r in enumerate(window) if self.changes_state(r)]
+        if changing:
+            length = sum(self.length(r) for r in window[: changing[-1] + 1])
+            start = min(WINDOW_POSITION, WINDOW_END - length)
+            if start < 40:
+                raise ValueError(f"{self.name}: frame {len(self.frames) - 1} window overfull")
+        else:
+            start = WINDOW_POSITION
+        for i, record in enumerate(window):
+            if i == 0:
+                record["position"] = start
+            else:
+                record["flags"] |= CHAIN
+                record["position"] = 0
+            if self.changes_state(record):
+                record["flags"] |= BEFORE_TICK
+
+        end = start + sum(self.length(r) for r in window) if window else 0
+        for record in self.frame_operations[len(window):]:
+            if record["position"] is None:
+                record["flags"] |= CHAIN
+                record["position"] = 0
+            elif record["position"] < end:
+                raise ValueError(f"{self.name}: frame {len(self.frames) - 1} pinned operation "
+                                 f"at {record['position']} falls inside the window")
+
+    @staticmethod
+    def changes_state(record):
+        aborted = (record["flags"] >> ABORT_SHIFT) & 0xFF
+        released = (record["flags"] >> RELEASE_SHIFT) & 0xFF
+        return record["kind"] == OP_WRITE and (aborted == 0 or aborted >= 40) and not released
+
+    @staticmethod
+    def length(record):
+        base = WRITE_LENGTH if record["kind"] == OP_WRITE else READ_LENGTH
+        return base + CHAIN_GAP
+
+    def frame(self, microphones, feed, tick="taken", mode=EXACT, silent=False):
+        self.open(microphones, feed, mode, silent)
+        self.close(tick)
+
+    def finish(self):
+        # one more frame shows the group of the last tick
+        self.frame([0, 0, 0, 0], 0)
+
+    # -------------------------------------------------------------------------
+    # Output
+    # -------------------------------------------------------------------------
+
+    def save(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        self.save_frames(folder / "frames.hex")
+        self.save_operations(folder / "operations.hex")
+
+    def save_frames(self, path):
+        lines = [
+            "// generated by tests/gen_cases.py from the reference model, do not edit",
+            "// frame count, then per frame: d0 d1 d2 d3 f, expected e0 e1 e2 e3 x, mode, irq",
+            f"{len(self.frames):08x}",
+        ]
+        for frame in self.frames:
+            inputs = [v & 0xFF_FFFF for v in frame["microphones"] + [frame["feed"]]]
+            outputs = [v & 0xFF_FFFF for v in frame["expected"]]
+            words = inputs + outputs + [frame["mode"], frame["irq"]]
+            lines.append(" ".join(f"{w:08x}" for w in words))
+        path.write_text("\n".join(lines) + "\n")
+
+    def save_operations(self, path):
+        lines = [
+            "// generated by tests/gen_cases.py from the reference model, do not edit",
+            "// operation count, then per operation:",
+            "// frame position kind flags address data expected mask",
+            f"{len(self.operations):08x}",
+        ]
+        for record in self.operations:
+            words = [record["frame"] & FULL_MASK, record["position"] or 0, record["kind"],
+                     record["flags"], record["address"], record["data"], record["expected"],
+                     record["mask"]]
+            lines.append(" ".join(f"{w:08x}" for w in words))
+        path.write_text("\n".join(lines) + "\n")
+
+
+# =============================================================================
+# Common pieces
+# =============================================================================
+
+def traffic(scenario, count, feed_amplitude=0.25):
+    # tone-like feed and full-scale or quiet microphones
+    for _ in range(count):
+        index = len(scenario.frames)
+        feed = tone(index, 700, feed_amplitude) + scenario.signals.noise(0.02)
+        scenario.frame(scenario.signals.mixed_microphones(index), feed)
+
+
+# delay in frames and gain from the DAC to each microphone
+ECHO_PATHS = [
+    [(3, 0.5), (7, -0.25), (19, 0.125)],
+    [(4, 0.375), (11, 0.25)],
+    [(2, -0.5), (5, 0.25), (31, 0.0625)],
+    [(6, 0.25), (9, 0.25), (40, -0.125)],
+]
+
+
+def echo(scenario, paths, talker=0.02):
+    # microphones hear the DAC through short paths, plus a talker
+    index = len(scenario.frames)
+    played = scenario.played
+    result = []
+    for path in paths:
+        total = scenario.signals.noise(talker)
+        for delay, gain in path:
+            if index - delay >= 0 and index - delay < len(played):
+                total += gain * played[index - delay]
+        result.append(clip(total))
+    return result
+
+
+def settings(scenario, shift=0x70):
+    # a large delta keeps partition 0 from being held in a short run
+    scenario.write(DELTA, FULL_MASK)
+    scenario.write(MU0, 0x2000)
+    scenario.write(MU1, 0x1800)
+    scenario.write(MU2, 0x3000)
+    scenario.write(MU3, 0x0800)
+    scenario.write(SHIFT, shift)
+    scenario.write(NOTCH_C[0], notch_coefficient(2500))
+    scenario.write(NOTCH_RHO[0], 0xF000)
+    scenario.write(CTRL, HOWL_EN | SHIFT_EN | notch_enable(0b0001))
+
+
+# =============================================================================
+# Runs
+# =============================================================================
+
+def workload(lanes):
+    scenario = Scenario("workload", lanes, 101)
+
+    # latency phase: no adaptation, notches or shift, so e = d and x = f delayed
+    scenario.read(ID)
+    scenario.write(DELTA, FULL_MASK)
+    scenario.write(CTRL, 0)
+    for lane in range(4):
+        scenario.write(MU0 + lane, 0)
+    scenario.read(CTRL)
+    latency_frames = 40
+    for index in range(latency_frames + 1):
+        microphones = scenario.signals.mixed_microphones(index)
+        feed = tone(index, 1100, 0.5) + scenario.signals.noise(0.1)
+        mode = EXACT | (LATENCY if index >= 1 else 0)
+        scenario.open(microphones, feed, mode)
+        if index == latency_frames:
+            scenario.write(MU0, 0x2000)
+        scenario.close()
+
+    # canceller phase with echo paths and non-default settings
+    writes = [
+        (MU1, 0x1000), (MU2, 0x4000), (MU3, 0x0C00),
+        (SHIFT, 0x00A0), (NOTCH_C[0], notch_coefficient(3000)), (NOTCH_RHO[0], 0xF400),
+        (NOTCH_C[1], notch_coefficient(5200)), (NOTCH_RHO[1], 0xE800),
+        (NOTCH_C[2], notch_coefficient(7000)), (NOTCH_RHO[2], 0xF800),
+        (HOWL_STEP, 0x40), (ANF_RHO, 0xF000),
+        (CTRL, HOWL_EN | SHIFT_EN | notch_enable(0b0111)),
+    ]
+    checks = [ANF_COEF, HOWL_STATE, STATUS, OVERRUNS, CTRL, MU2]
+    total = 72
+    while len(scenario.frames) < total:
+        index = len(scenario.frames)
+        feed = (tone(index, 440, 0.2) + tone(index, 2700, 0.1, 0.5)
+                + scenario.signals.noise(0.03))
+        if index % 9 == 0:
+            microphones = [scenario.signals.full_scale() for _ in range(4)]
+        else:
+            microphones = echo(scenario, ECHO_PATHS)
+        scenario.open(microphones, feed)
+        step = index - latency_frames - 1
+        if 0 <= step < len(writes):
+            scenario.write(*writes[step])
+        elif index == 62:
+            # partition 0 is held from here to the next power set
+            scenario.write(DELTA, 0x0800_0000)
+        elif index == total - 3:
+            scenario.figure()
+        elif index == total - 2:
+            scenario.read(FRAME_LAST, NONZERO, 0)
+        else:
+            scenario.read(checks[index % len(checks)])
+        scenario.close()
+    scenario.finish()
+    return scenario
+
+
+def registers(lanes):
+    scenario = Scenario("registers", lanes, 202)
+    signals = scenario.signals
+
+    # first transfers after the reset at start, then reset values back to back
+    scenario.write(MU0, 0x0000_5A5A, CHAIN)
+    scenario.read(MU0, CHAIN)
+    scenario.read_all(CHAIN, counters=True)
+
+    # every writable register, spi_cs_n raised right after the last bit,
+    # and a full read-back after each write
+    for pattern in ("ones", "random"):
+        for address in WRITABLE:
+            if pattern == "ones":
+                value = FULL_MASK
+            else:
+                value = int(signals.random.integers(0, 1 << 32))
+            if address == CTRL:
+                # keep the TDM interface out of reset and leave CORE_RST for later
+                value &= ~(CORE_RST | TDM_RST)
+            scenario.write(address, value, EARLY_CS | CHAIN)
+            if pattern == "ones":
+                scenario.read(address, EARLY_CS | CHAIN)
+                for neighbour in (address - 1, address + 1):
+                    scenario.read(neighbour, EARLY_CS | CHAIN,
+                                  0 if neighbour in (FRAME_LAST, FRAME_MAX) else FULL_MASK)
+            else:
+                scenario.read_all(EARLY_CS | CHAIN, counters=True)
+
+    # CORE_RST reads 0 and leaves registers; TDM_RST reads back
+    scenario.write(CTRL, 0xFF, EARLY_CS | CHAIN)
+    scenario.read(CTRL, CHAIN)
+    scenario.write(CTRL, 0x0C, CHAIN)
+    scenario.read_all(CHAIN, counters=True)
+
+    # read-only, write-to-clear and write-one-to-clear registers
+    for address in READ_ONLY + CLEARING:
+        scenario.write(address, FULL_MASK, EARLY_CS | CHAIN)
+        scenario.read(address, CHAIN, 0 if address in (FRAME_LAST, FRAME_MAX) else FULL_MASK)
+
+    # unused addresses read 0 and take no writes
+    for address in UNUSED:
+        scenario.write(address, FULL_MASK, EARLY_CS | CHAIN)
+        scenario.read(address, EARLY_CS | CHAIN)
+    scenario.read_all(CHAIN, counters=True)
+
+    # back to back, shortest spi_cs_n high time
+    for lane in range(4):
+        scenario.write(MU0 + lane, 0x1111 * (lane + 1), CHAIN)
+    for lane in range(4):
+        scenario.read(MU0 + lane, CHAIN)
+
+    # a transfer that starts with rst_n low is ignored, and the write in the
+    # first transfer after rst_n rises is taken
+    scenario.add(BEFORE, 0, OP_RESET_LOW)
+    scenario.chip = AfcChip(lanes)
+    scenario.add(BEFORE, 0, OP_WRITE, CHAIN, MU1, 0x7777)
+    scenario.add(BEFORE, 0, OP_RESET_HIGH)
+    scenario.write(MU2, 0x2468, CHAIN)
+    scenario.read(MU1, CHAIN)
+    scenario.read_all(CHAIN, counters=True)
+    return scenario
+
+
+def reset_chip(lanes):
+    scenario = Scenario("reset_chip", lanes, 303)
+    settings(scenario)
+    traffic(scenario, 8)
+
+    # reset in the middle of the sweep, then the first transfer after it
+    microphones = scenario.signals.mixed_microphones(8)
+    scenario.open(microphones, 0, SKIP)
+    scenario.chip_reset(200, 216)
+    scenario.write(MU1, 0x3000)
+    scenario.read(MU0)
+    scenario.read(CTRL)
+    scenario.close("none")
+    traffic(scenario, 8)
+    scenario.finish()
+    return scenario
+
+
+def reset_core(lanes):
+    scenario = Scenario("reset_core", lanes, 404)
+
+    # a shift above 12 Hz is used as 12 Hz
+    settings(scenario, 0xF0)
+    for lane, step in enumerate((0x8000, 0x6000, 0x4000, 0x2000)):
+        scenario.write(MU0 + lane, step)
+
+    # the feed reaches the DAC only after the Hilbert delay, so the history,
+    # the coefficients and the delay line hold real signal after 40 frames
+    for index in range(40):
+        feed = tone(index, 600, 0.3) + scenario.signals.noise(0.05)
+        scenario.frame(echo(scenario, ECHO_PATHS), feed)
+
+    # the clear starts before the tick, which is then ignored
+    scenario.open(echo(scenario, ECHO_PATHS), 0)
+    scenario.write(CTRL, CORE_RST | HOWL_EN | SHIFT_EN | notch_enable(0b0001))
+    scenario.read(MU0)
+    scenario.read(CTRL)
+    scenario.read(OVERRUNS)
+    scenario.close("ignored")
+
+    # first frame after the clear, with a write before its tick
+    scenario.open(scenario.signals.mixed_microphones(9), tone(41, 600, 0.3))
+    scenario.write(MU2, 0x5000)
+    scenario.close()
+    for index in range(42, 50):
+        scenario.frame(echo(scenario, ECHO_PATHS), tone(index, 600, 0.3))
+    scenario.finish()
+    return scenario
+
+
+def tdm_reset_cycle(scenario, held):
+    # reset over two frames, release, then a lenient frame
+    signals = scenario.signals
+    scenario.open(signals.mixed_microphones(0), 0, SKIP)
+    scenario.write(CTRL, 0x0C | TDM_RST)
+    scenario.close("none")
+    for _ in range(held):
+        scenario.frame(signals.mixed_microphones(1), 0, "none", silent=True)
+    scenario.open(signals.mixed_microphones(2), 0, silent=True)
+    scenario.write(CTRL, 0x0C)
+    scenario.close("none")
+    scenario.open(signals.mixed_microphones(3), 1000, LENIENT)
+    scenario.read(OVERRUNS)
+    scenario.close()
+
+
+def reset_tdm(lanes):
+    scenario = Scenario("reset_tdm", lanes, 505)
+    scenario.write(MU0, 0x3000)
+
+    # after five ticks, then after ten
+    traffic(scenario, 5)
+    tdm_reset_cycle(scenario, 2)
+    traffic(scenario, 4)
+    tdm_reset_cycle(scenario, 1)
+    traffic(scenario, 4)
+
+    # a frame pulse 224 periods after the last one restarts the count, and
+    # the frame that it starts may carry any group with its low bits clear
+    scenario.open(scenario.signals.mixed_microphones(0), 0, length=224)
+    scenario.close()
+    scenario.open(scenario.signals.mixed_microphones(1), 0, LENIENT)
+    scenario.read(OVERRUNS)
+    scenario.close()
+    scenario.open(scenario.signals.mixed_microphones(1), 0)
+    scenario.read(STATUS)
+    scenario.close()
+    scenario.finish()
+    return scenario
+
+
+def spi_abort(lanes):
+    scenario = Scenario("spi_abort", lanes, 606)
+
+    # a shift below 2 Hz is used as 2 Hz
+    settings(scenario, 0x05)
+    traffic(scenario, 4)
+    signals = scenario.signals
+
+    # write cut one bit short, then a full transfer
+    scenario.open(signals.mixed_microphones(4), 0)
+    scenario.write(MU0, 0xFFFF, abort=39)
+    scenario.read(MU0, CHAIN)
+    scenario.close()
+
+    # cut early, with every CTRL bit set, then a write
+    scenario.open(signals.mixed_microphones(5), 0)
+    scenario.write(CTRL, FULL_MASK, abort=20)
+    scenario.write(MU1, 0x2000)
+    scenario.close()
+
+    # read cut in its data, then a read
+    scenario.open(signals.mixed_microphones(6), 0)
+    scenario.read(MU1, abort=30)
+    scenario.read(MU1)
+    scenario.close()
+
+    # one bit only, then a write with four extra bits
+    scenario.open(signals.mixed_microphones(7), 0)
+    scenario.write(CTRL, CORE_RST, abort=1)
+    scenario.write(MU3, 0x0400, bits=44)
+    scenario.close()
+
+    # cut after the address, then a read
+    scenario.open(signals.mixed_microphones(8), 0)
+    scenario.write(MU2, 0, abort=8)
+    scenario.read(MU2)
+    scenario.close()
+    traffic(scenario, 4)
+    scenario.finish()
+    return scenario
+
+
+def reset_in_read(lanes):
+    scenario = Scenario("reset_in_read", lanes, 707)
+    settings(scenario)
+    scenario.write(IRQ_EN, 0)
+    traffic(scenario, 5)
+
+    # the read's tail would be a write of CTRL or IRQ_EN if it were taken
+    scenario.open(scenario.signals.mixed_microphones(5), 0, SKIP)
+    scenario.read_across_reset(MU0)
+    scenario.read(CTRL, CHAIN)
+    scenario.read(IRQ_EN, CHAIN)
+    scenario.read(MU0, CHAIN)
+    scenario.close("none", irq=IRQ_ANY)
+    traffic(scenario, 4)
+
+    # a write that starts in the reset and ends after it is ignored
+    scenario.open(scenario.signals.mixed_microphones(10), 0)
+    scenario.write(MU1, 0x1357)
+    scenario.close()
+    scenario.open(scenario.signals.mixed_microphones(11), 0, SKIP)
+    scenario.write_across_reset(MU0, 0x2468, 60, 20)
+    scenario.read(MU0, CHAIN)
+    scenario.read(MU1, CHAIN)
+    scenario.close("none", irq=IRQ_ANY)
+    traffic(scenario, 4)
+    scenario.finish()
+    return scenario
+
+
+def overrun(lanes):
+    scenario = Scenario("overrun", lanes, 808)
+    scenario.write(IRQ_EN, STATUS_OVERRUN)
+    scenario.write(MU0, 0x2000)
+    traffic(scenario, 4)
+    signals = scenario.signals
+
+    # a core clock of 17 ns makes the busy time longer than a frame and
+    # shorter than two, so every other tick is an overrun
+    slow = [("read", STATUS), ("read", OVERRUNS), ("write", STATUS, STATUS_OVERRUN),
+            ("write", STATUS, 0x3), ("write", OVERRUNS, 0x1234), ("read", OVERRUNS),
+            ("write", IRQ_EN, 0), ("read", FRAME_LAST), ("write", IRQ_EN, STATUS_OVERRUN)]
+    for step in range(10):
+        index = len(scenario.frames)
+        scenario.open(signals.mixed_microphones(index), tone(index, 900, 0.3))
+        if step == 0:
+            scenario.set_clock(17000, 90)
+        elif step - 1 < len(slow):
+            action = slow[step - 1]
+            if action[0] == "write":
+                scenario.write(action[1], action[2])
+            else:
+                flags = NONZERO if action[1] == FRAME_LAST else 0
+                scenario.read(action[1], flags, 0 if flags else FULL_MASK)
+        scenario.close("taken" if step % 2 == 0 else "overrun")
+
+    # back to the nominal clock, once the core is idle
+    index = len(scenario.frames)
+    scenario.open(signals.mixed_microphones(index), tone(index, 900, 0.3))
+    scenario.set_clock(0, 90)
+    scenario.close()
+    scenario.open(signals.mixed_microphones(index + 1), tone(index + 1, 900, 0.3))
+    scenario.write(STATUS, STATUS_OVERRUN)
+    scenario.close()
+    scenario.open(signals.mixed_microphones(index + 2), tone(index + 2, 900, 0.3))
+    scenario.read(OVERRUNS)
+    scenario.close()
+    scenario.open(signals.mixed_microphones(index + 3), tone(index + 3, 900, 0.3))
+    scenario.read(STATUS)
+    scenario.close()
+
+    # FRAME_MAX clears on a write and takes the next frame's count
+    scenario.open(signals.mixed_microphones(index + 4), tone(index + 4, 900, 0.3))
+    scenario.write(FRAME_MAX, 0)
+    scenario.read(FRAME_MAX)
+    scenario.close()
+    scenario.open(signals.mixed_microphones(index + 5), tone(index + 5, 900, 0.3))
+    scenario.read(FRAME_MAX, NONZERO, 0)
+    scenario.close()
+    traffic(scenario, 2)
+    scenario.finish()
+    return scenario
+
+
+def bypass(lanes):
+    scenario = Scenario("bypass", lanes, 909)
+    settings(scenario)
+    traffic(scenario, 6)
+    signals = scenario.signals
+
+    # strap raised after the window, before the tick
+    scenario.open(signals.mixed_microphones(6), tone(6, 700, 0.25))
+    scenario.set_bypass(True, 100)
+    scenario.close()
+    for step in range(5):
+        index = len(scenario.frames)
+        scenario.open(signals.mixed_microphones(index), signals.full_scale(), PASSTHROUGH)
+        if step == 1:
+            scenario.read(STATUS)
+        elif step == 2:
+            scenario.write(MU0, 0x1000)
+        elif step == 3:
+            scenario.read(OVERRUNS)
+        scenario.close()
+
+    # released early in the frame, so the clear ends before the tick
+    index = len(scenario.frames)
+    scenario.open(signals.mixed_microphones(index), tone(index, 700, 0.25), PASSTHROUGH)
+    scenario.set_bypass(False, 8)
+    scenario.close()
+    traffic(scenario, 8)
+    scenario.finish()
+    return scenario
+
+
+def howl(lanes):
+    scenario = Scenario("howl", lanes, 1010)
+    signals = scenario.signals
+    scenario.write(IRQ_EN, STATUS_ENGAGE | STATUS_RELEASE)
+    scenario.write(HOWL_STEP, 0xFF)
+    scenario.write(HOWL_ON, 0x3A_0000)
+    scenario.write(HOWL_OFF, 0x38_0000)
+    scenario.write(MU0, 0x0400)
+
+    # the feed tone reaches the DAC after the Hilbert delay, and then every
+    # microphone howls for three frames, just above HOWL_ON, so the level
+    # falls below HOWL_OFF about ten frames later
+    loud = range(31, 34)
+    engaged_at = released_at = None
+    frame_count = 60
+    for index in range(frame_count):
+        feed = tone(index, 7000, 0.3)
+        if index in loud:
+            microphones = [clip(tone(index, 7000, 0.47, m)) for m in range(4)]
+        else:
+            microphones = [clip(signals.noise(0.005)) for _ in range(4)]
+        scenario.open(microphones, feed)
+
+        state = scenario.chip.read(STATUS)
+        since_engage = index - engaged_at if engaged_at is not None else None
+        since_release = index - released_at if released_at is not None else None
+        if since_release is not None:
+            # clear the two status bits one at a time, then hand notch 3
+            # back to its registers
+            actions = {
+                1: ("read", STATUS),
+                2: ("write", STATUS, STATUS_RELEASE),
+                3: ("read", STATUS),
+                4: ("write", STATUS, STATUS_ENGAGE),
+                5: ("read", HOWL_STATE),
+                6: ("write", CTRL, SHIFT_EN | notch_enable(0b1000)),
+                7: ("write", NOTCH_RHO[3], 0xF800),
+                8: ("read", NOTCH_C[3]),
+            }
+        elif since_engage is not None:
+            # the detector owns notch 3 while it is engaged
+            actions = {
+                1: ("read", HOWL_STATE),
+                2: ("write", NOTCH_C[3], notch_coefficient(1000)),
+                3: ("read", STATUS),
+            }
+        else:
+            actions = {}
+        key = since_release if since_release is not None else since_engage
+        if key in actions:
+            action = actions[key]
+            if action[0] == "write":
+                scenario.write(action[1], action[2])
+            else:
+                scenario.read(action[1])
+        elif index % 3 == 0:
+            scenario.read(ANF_COEF)
+        scenario.close()
+
+        now = scenario.chip.read(STATUS)
+        if now & STATUS_ENGAGE and not state & STATUS_ENGAGE and engaged_at is None:
+            engaged_at = index
+        if now & STATUS_RELEASE and not state & STATUS_RELEASE and released_at is None:
+            released_at = index
+        if released_at is not None and index >= released_at + 10:
+            break
+    if engaged_at is None or released_at is None:
+        raise RuntimeError(f"howl: engage at {engaged_at}, release at {released_at}")
+    scenario.finish()
+    print(f"howl: engaged in frame {engaged_at}, released in frame {released_at}")
+    return scenario
+
+
+RUNS = {
+    "workload":      workload,
+    "registers":     registers,
+    "reset_chip":    reset_chip,
+    "reset_core":    reset_core,
+    "reset_tdm":     reset_tdm,
+    "spi_abort":     spi_abort,
+    "reset_in_read": reset_in_read,
+    "overrun":       overrun,
+    "bypass":        bypass,
+    "howl":          howl,
+}
+
+
+# =============================================================================
+# Main
+# =============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="write testbench vectors into tests/cases")
+    parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--output", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+
+    for name in arguments.runs:
+        scenario = RUNS[name](arguments.lanes)
+        scenario.save(pathlib.Path(arguments.output) / name)
+        print(f"{name}: {len(scenario.frames)} frames, {len(scenario.operations)} operations")
+
+
+if __name__ == "__main__":
+    main()
