@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module afc_chip #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // west
   input  wire       tdm_bclk,
