@@ -16,9 +16,14 @@ STAMP_DIR   = $(FLOW_BUILD)/stamps
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c \
   'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 
-include tools/flow.mk
+# Parameters of the top that override the RTL defaults, as NAME=VALUE words
+# (LANES=2); empty builds the RTL as written
+RTL_PARAMETERS ?=
 
-.PHONY: synth floorplan place early check-floorplan FORCE
+include tools/flow.mk
+include tools/eqcheck.mk
+
+.PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow eqcheck FORCE
 
 synth:     $(RESULTS_DIR)/1_synth.odb
 floorplan: $(RESULTS_DIR)/2_floorplan.def
@@ -42,15 +47,20 @@ SYNTH_INPUTS     = $(RTL_FILES) constraints/afc_chip_func.sdc tools/synth.tcl to
 FLOORPLAN_INPUTS = $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc tools/flow.mk \
                    $(addprefix flow/scripts/,pad_ring.tcl tracks.tcl route_layers.tcl scan_swap.tcl \
                      macro_place.tcl keepouts.tcl cut_rows.tcl pdn.tcl write_def.tcl save_images.tcl)
-PLACE_INPUTS     = $(STAMP_DIR)/floorplan.hash tools/flow.mk $(wildcard flow/scripts/*.tcl)
+PLACE_INPUTS     = $(STAMP_DIR)/floorplan.hash tools/flow.mk \
+                   $(filter-out $(addprefix flow/scripts/,$(CHECK_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
+CHECK_SCRIPTS    = check_stage.tcl report_timing.tcl write_netlist.tcl write_def.tcl save_images.tcl
 
 $(STAMP_DIR)/synth.hash: FORCE
-	$(call stamp,$@,$(SYNTH_INPUTS),$(call settings_before,Floorplan))
+	$(call stamp,$@,$(SYNTH_INPUTS),$(call settings_before,Floorplan); echo '$(RTL_PARAMETERS)')
 
 $(STAMP_DIR)/floorplan.hash: $(RESULTS_DIR)/1_synth.odb FORCE
 	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(call settings_before,Placement))
 
 $(STAMP_DIR)/place.hash: $(RESULTS_DIR)/2_floorplan.def FORCE
+	$(call stamp,$@,$(PLACE_INPUTS),cat flow/config.mk)
+
+$(STAMP_DIR)/global_place.hash: $(RESULTS_DIR)/2_floorplan.def FORCE
 	$(call stamp,$@,$(PLACE_INPUTS),cat flow/config.mk)
 
 # ===========================================================================
@@ -70,6 +80,10 @@ $(RESULTS_DIR)/3_place.def: $(STAMP_DIR)/place.hash
 	$(call write_def,$(RESULTS_DIR)/3_place.odb,$@)
 	$(call save_images,$@,place)
 
+$(RESULTS_DIR)/3_3_place_gp.def: $(STAMP_DIR)/global_place.hash
+	$(run_global_place)
+	$(call write_def,$(RESULTS_DIR)/3_3_place_gp.odb,$@)
+
 # ===========================================================================
 # Pictures
 # ===========================================================================
@@ -84,9 +98,47 @@ endef
 # Checks
 # ===========================================================================
 early: place
-	signoff run signoff/afc_chip.toml --early $(RESULTS_DIR)/3_place.def
+	signoff run signoff/afc_chip.toml -j $(NUM_CORES) --early $(RESULTS_DIR)/3_place.def
 
 check-floorplan: place
-	python3 flow/check_floorplan.py $(RESULTS_DIR)/3_place.def --config flow/config.mk \
+	$(call check_floorplan,$(RESULTS_DIR)/3_place.def)
+
+define check_floorplan
+	python3 flow/check_floorplan.py $(1) --config flow/config.mk \
 	  --core $(call flow_var,CORE_AREA) \
-	  --lef $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)
+	  --lef $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) $(2)
+endef
+
+# Worst paths of the placed layout in both modes, at the slow corner
+timing: place
+	$(call report_timing,func,$(RESULTS_DIR)/3_place.def,constraints/afc_chip_func.sdc)
+	$(call report_timing,shift,$(RESULTS_DIR)/3_place.def,constraints/afc_chip_shift.sdc)
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+# Synthesis, floorplan and global placement. The globally placed design must
+# have every endpoint constrained in both modes, every constraint matching
+# something, legal SRAMs and every supply pin on a connected net, and it
+# must pass the early sign-off.
+CI_EARLY_DIR = build/signoff/afc_chip.ci_early
+
+ci-flow: $(RESULTS_DIR)/3_3_place_gp.def
+	$(call check_stage,func,$(RESULTS_DIR)/3_3_place_gp.odb,constraints/afc_chip_func.sdc)
+	$(call check_stage,shift,$(RESULTS_DIR)/3_3_place_gp.odb,constraints/afc_chip_shift.sdc)
+	$(check_constraint_logs)
+	$(call check_floorplan,$<,--global-placement)
+	signoff run signoff/afc_chip.toml -j $(NUM_CORES) --early $< --out $(CI_EARLY_DIR)
+
+# Model tests, then the lock, design, bench and mutant checks on the RTL
+CI_FUNCTION_DIR = build/signoff/afc_chip.ci_function
+
+ci-function:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+	signoff run signoff/afc_chip.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI_FUNCTION_DIR)
+
+# Every asynchronous clear of the netlist comes from a reset source
+check-resets: synth
+	python3 flow/check_resets.py $(RESULTS_DIR)/1_synth.v --liberty $(call flow_var,SLOW_LIB_FILES)
+
+ci: ci-function ci-flow eqcheck check-resets

@@ -28,6 +28,7 @@ HILBERT_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 HALO_UM      = 40.0
 CHANNEL_UM   = 350.0
 GAP_MAX_UM   = 160.0
+CENTRE_UM    = 10.0
 TOP_LAYER    = "Metal5"
 TDM_PREFIX   = "u_core.u_tdm_if."
 FILL_MASTERS = re.compile(r"sg13g2_(fill|decap)_\d+$")
@@ -142,7 +143,7 @@ def grown(box, margin):
 # ===========================================================================
 # Checks
 # ===========================================================================
-def check(layout, sizes, settings, core, failures):
+def check(layout, sizes, settings, core, legalized, failures):
     components = layout["components"]
     placed = {name: entry for name, entry in components.items() if entry["placed"]}
     die = layout["die"]
@@ -161,10 +162,12 @@ def check(layout, sizes, settings, core, failures):
             history = name
         elif entry["master"] == HILBERT_MASTER:
             hilbert = name
-    if len(coef) != 8 or history is None or hilbert is None:
-        failures.append("expected 8 coefficient SRAMs, 1 history and 1 Hilbert SRAM, found %d, %s, %s"
-                        % (len(coef), history, hilbert))
+    lanes = len({lane for lane, _ in coef})
+    if (lanes not in (2, 4) or len(coef) != 2 * lanes or history is None or hilbert is None):
+        failures.append("expected 2 or 4 lanes of two coefficient SRAMs, 1 history and 1 Hilbert SRAM, "
+                        "found %d coefficient SRAMs, %s, %s" % (len(coef), history, hilbert))
         return
+    per_column = lanes // 2
     macros = list(coef.values()) + [history, hilbert]
     boxes = {name: outline(placed[name], sizes) for name in macros}
 
@@ -178,36 +181,46 @@ def check(layout, sizes, settings, core, failures):
     if placed[hilbert]["orient"] != PINS_UP:
         failures.append("Hilbert SRAM is %s, not %s" % (placed[hilbert]["orient"], PINS_UP))
 
-    # Lanes: 0 and 1 west, 2 and 3 east, the even lane north; A above the
-    # channel, B below it
+    # Lanes: the first half in the west column, the rest in the east; A
+    # above the channel, B below it
     middle_x = (core[0] + core[2]) / 2
     middle_y = (core[1] + core[3]) / 2
-    for lane in range(4):
+    history_middle_y = (boxes[history][1] + boxes[history][3]) / 2
+    for lane in range(lanes):
         a = boxes[coef[(lane, "a")]]
         b = boxes[coef[(lane, "b")]]
+        side = "west" if lane < per_column else "east"
         west = a[2] < middle_x and b[2] < middle_x
         east = a[0] > middle_x and b[0] > middle_x
-        if (lane < 2 and not west) or (lane >= 2 and not east):
-            failures.append("lane %d is not on the %s side" % (lane, "west" if lane < 2 else "east"))
-        north = b[1] > middle_y
-        south = a[3] < middle_y
-        if (lane % 2 == 0 and not north) or (lane % 2 == 1 and not south):
-            failures.append("lane %d is not in its %s quadrant" % (lane, "north" if lane % 2 == 0 else "south"))
+        if (side == "west" and not west) or (side == "east" and not east):
+            failures.append("lane %d is not in the %s column" % (lane, side))
         channel = a[1] - b[3]
         if channel < CHANNEL_UM - 1e-3:
             failures.append("lane %d channel is %.1f um, under %.0f" % (lane, channel, CHANNEL_UM))
-    for north, south in ((0, 1), (2, 3)):
-        gap = boxes[coef[(north, "b")]][1] - boxes[coef[(south, "a")]][3]
-        if gap > GAP_MAX_UM:
-            failures.append("gap between lanes %d and %d is %.1f um" % (north, south, gap))
+        if per_column == 1:
+            # One lane a column, centred on the history SRAM
+            if abs((a[3] + b[1]) / 2 - history_middle_y) > CENTRE_UM:
+                failures.append("lane %d is not centred on the history SRAM" % lane)
+        else:
+            # Two lanes a column, the even one in the north quadrant
+            north = b[1] > middle_y
+            south = a[3] < middle_y
+            if (lane % 2 == 0 and not north) or (lane % 2 == 1 and not south):
+                failures.append("lane %d is not in its %s quadrant" % (lane, "north" if lane % 2 == 0 else "south"))
+    if per_column == 2:
+        for north, south in ((0, 1), (2, 3)):
+            gap = boxes[coef[(north, "b")]][1] - boxes[coef[(south, "a")]][3]
+            if gap > GAP_MAX_UM:
+                failures.append("gap between lanes %d and %d is %.1f um" % (north, south, gap))
 
     # Spine: history at mid-height, Hilbert SRAM south of it
-    spine = [max(boxes[coef[(l, h)]][2] for l in (0, 1) for h in "ab"), core[1],
-             min(boxes[coef[(l, h)]][0] for l in (2, 3) for h in "ab"), core[3]]
+    west_lanes = [boxes[coef[(lane, half)]] for lane in range(per_column) for half in "ab"]
+    east_lanes = [boxes[coef[(lane, half)]] for lane in range(per_column, lanes) for half in "ab"]
+    spine = [max(box[2] for box in west_lanes), core[1], min(box[0] for box in east_lanes), core[3]]
     for name in (history, hilbert):
         if not inside(boxes[name], spine):
             failures.append("%s is not in the spine" % name)
-    if abs((boxes[history][1] + boxes[history][3]) / 2 - middle_y) > 50:
+    if abs(history_middle_y - middle_y) > 50:
         failures.append("history SRAM is not at mid-height")
     if boxes[hilbert][3] > boxes[history][1]:
         failures.append("Hilbert SRAM is not south of the history SRAM")
@@ -234,19 +247,31 @@ def check(layout, sizes, settings, core, failures):
     ring = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
     cells = {name: outline(entry, sizes) for name, entry in placed.items()
              if name not in macros and not entry["master"].startswith(ring)}
-    for name, box in cells.items():
+    # Cells stand where they belong only once legalized
+    legal_cells = cells if legalized else {}
+    for name, box in legal_cells.items():
         for macro, halo in halo_boxes:
             if overlaps(box, halo):
                 failures.append("cell %s stands in the halo of %s" % (name, macro))
                 break
 
-    # Gap between lanes 0 and 1: a hard blockage, and nothing but fill
-    gap = [core[0], boxes[coef[(1, "a")]][3], boxes[coef[(1, "a")]][2], boxes[coef[(0, "b")]][1]]
-    if not any(not b["soft"] and inside(gap, b["box"]) for b in layout["blockages"]):
-        failures.append("no hard placement blockage covers the gap between lanes 0 and 1")
-    for name, box in cells.items():
-        if overlaps(box, gap) and not FILL_MASTERS.match(placed[name]["master"]):
-            failures.append("cell %s stands in the gap between lanes 0 and 1" % name)
+    # Routing-only areas: a strip between the west core edge and the west
+    # lanes, and the gap between two lanes of the west column, each under a
+    # hard blockage with nothing but fill in it
+    west_edge = min(box[0] for box in west_lanes)
+    routes_only = []
+    if west_edge > core[0] + 1e-3:
+        routes_only.append(("strip west of the west lanes", [core[0], core[1], west_edge, core[3]]))
+    if per_column == 2:
+        routes_only.append(("gap between lanes 0 and 1",
+                            [core[0], boxes[coef[(1, "a")]][3], boxes[coef[(1, "a")]][2], boxes[coef[(0, "b")]][1]]))
+    for label, area in routes_only:
+        if not any(not b["soft"] and inside(area, b["box"]) for b in layout["blockages"]):
+            failures.append("no hard placement blockage covers the %s" % label)
+        for name, box in legal_cells.items():
+            if overlaps(box, area) and not FILL_MASTERS.match(placed[name]["master"]):
+                failures.append("cell %s stands in the %s" % (name, label))
+                break
 
     # TDM interface: its region lies in the spine south of the history SRAM
     # on its west side, and holds every cell of the interface
@@ -260,7 +285,7 @@ def check(layout, sizes, settings, core, failures):
         history_middle = (boxes[history][0] + boxes[history][2]) / 2
         if not (region[0] >= spine[0] and region[2] <= history_middle and region[3] <= boxes[history][1]):
             failures.append("region tdm_if is not in the spine south-west of the history SRAM")
-        outside = [name for name in tdm_cells if not inside(cells[name], region)]
+        outside = [name for name in tdm_cells if name in legal_cells and not inside(cells[name], region)]
         if outside:
             failures.append("%d cells of the TDM interface lie outside its region, such as %s"
                             % (len(outside), outside[0]))
@@ -313,13 +338,15 @@ def main():
     parser.add_argument("--core", required=True, type=float, nargs=4, metavar=("LLX", "LLY", "URX", "URY"),
                         help="core area in um")
     parser.add_argument("--lef", required=True, nargs="+", help="LEF files of every master")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="cells are not legalized yet: hold only macros, blockages, regions, pads and settings")
     args = parser.parse_args()
 
     layout = read_def(args.def_file)
     sizes = read_lef_sizes(args.lef)
     settings = read_settings(args.config)
     failures = []
-    check(layout, sizes, settings, args.core, failures)
+    check(layout, sizes, settings, args.core, not args.global_placement, failures)
 
     for failure in failures:
         print("FAIL: " + failure)

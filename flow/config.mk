@@ -38,15 +38,21 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # can hold them to their region.
 export SYNTH_KEEP_MODULES = tdm_if
 
+# Registers with a common enable share a clock gate of the kit. Its test
+# enable is joined to scan_en by the scan swap, so that every gate is open
+# while the chains shift.
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+
 # ===========================================================================
 # Floorplan
 # ===========================================================================
-# Core of 2,400 um: two lanes of 385.37 + 350 + 385.37 um stacked on each
-# side leave a gap of about 155 um between lanes 0 and 1, and the spine of about
-# 1,030 um holds the 784.48 um history SRAM with its halos. The die adds
-# 375 um a side: seal ring offset (70), bond pad (70), pad cell (180) and
-# 55 um for the core ring. The core origin snaps to the site width and row
-# height, so that the cells sit on the routing tracks.
+# The first outline holds until RTL freeze. Core of 2,400 um: a lane of
+# 385.37 + 350 + 385.37 um stands in each column, centred on the history
+# SRAM (with four lanes, two a column leave a gap of about 155 um), and the
+# spine of about 1,030 um holds the 784.48 um history SRAM with its halos.
+# The die adds 375 um a side: seal ring offset (70), bond pad (70), pad cell
+# (180) and 55 um for the core ring. The core origin snaps to the site width
+# and row height, so that the cells sit on the routing tracks.
 DIE_SIZE  = 3150
 CORE_SIZE = 2400
 

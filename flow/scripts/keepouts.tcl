@@ -5,6 +5,7 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set halo  [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+set core  [$block getCoreArea]
 
 # Placed SRAMs: coefficient SRAMs by lane and half, and the history SRAM
 set coef [dict create]
@@ -16,20 +17,44 @@ foreach inst [$block getInsts] {
     set history [$inst getBBox]
   }
 }
+set lanes      [dict size $coef]
+set per_column [expr {$lanes / 2}]
+
+# Extent of the west lane column
+set west_llx [$core xMax]
+set west_urx [$core xMin]
+for {set lane 0} {$lane < $per_column} {incr lane} {
+  foreach half {a b} {
+    set box [dict get $coef $lane $half]
+    set west_llx [expr {min($west_llx, [$box xMin])}]
+    set west_urx [expr {max($west_urx, [$box xMax])}]
+  }
+}
 
 # ===========================================================================
-# Gaps between the lanes of a side
+# Routing-only areas
 # ===========================================================================
-# The gap between lanes 0 and 1 carries only the west pad nets into the
-# spine: no cell may stand there. The gap between lanes 2 and 3 takes only
-# repair buffers, so that no logic is stranded between two lanes.
-foreach {north south soft} {0 1 0 2 3 1} {
-  set top    [dict get $coef $north b]
-  set bottom [dict get $coef $south a]
-  set blockage [odb::dbBlockage_create $block \
-    [$bottom xMin] [$bottom yMax] [$bottom xMax] [$top yMin]]
-  if {$soft} {
-    $blockage setSoft
+# The west pad nets reach the spine past the west lanes. Any strip of core
+# left between the core edge and the west lanes, and the gap between two
+# lanes of the west column, carry only those nets: no cell may stand there.
+# The gap between two lanes of the east column takes only repair buffers, so
+# that no logic is stranded between two lanes.
+if {$west_llx > [$core xMin]} {
+  odb::dbBlockage_create $block [$core xMin] [$core yMin] $west_llx [$core yMax]
+  puts [format "West edge strip: %.1f um, routes only" [expr {double($west_llx - [$core xMin]) / $dbu}]]
+} else {
+  puts "West edge strip: none, the west lanes stand on the core edge"
+}
+
+if {$per_column == 2} {
+  foreach {north south soft} {0 1 0 2 3 1} {
+    set top    [dict get $coef $north b]
+    set bottom [dict get $coef $south a]
+    set blockage [odb::dbBlockage_create $block \
+      [$bottom xMin] [$bottom yMax] [$bottom xMax] [$top yMin]]
+    if {$soft} {
+      $blockage setSoft
+    }
   }
 }
 
@@ -52,7 +77,7 @@ if {![llength $members]} {
 }
 
 set side [expr {round(sqrt($area / 0.5))}]
-set llx  [expr {[[dict get $coef 1 a] xMax] + $halo}]
+set llx  [expr {$west_urx + $halo}]
 set ury  [expr {[$history yMin] - $halo}]
 
 set region [odb::dbRegion_create $block tdm_if]

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# macro_place.tcl : the ten SRAMs placed by lane and spine
+# macro_place.tcl : SRAMs placed by lane columns and spine
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -28,7 +28,7 @@ set core_ury [expr {double([$core yMax]) / $dbu}]
 # ===========================================================================
 # Coefficient SRAMs by lane index and half, parsed from the instance path
 # (u_core.g_lane[l].u_lane.u_coef_a.u_macro); one history and one Hilbert
-# SRAM.
+# SRAM. The lane count follows from the coefficient SRAMs found.
 set coef_master    RM_IHPSG13_2P_1024x32_c2_bm_bist
 set history_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set hilbert_master RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -50,9 +50,18 @@ foreach inst [$block getInsts] {
     lappend hilbert $inst
   }
 }
-if {[dict size $coef] != 4 || [llength $history] != 1 || [llength $hilbert] != 1} {
-  error "expected 4 lanes, 1 history and 1 Hilbert SRAM"
+
+set lanes [dict size $coef]
+if {$lanes ni {2 4} || [llength $history] != 1 || [llength $hilbert] != 1} {
+  error "expected 2 or 4 lanes, 1 history and 1 Hilbert SRAM, found $lanes, [llength $history], [llength $hilbert]"
 }
+dict for {lane halves} $coef {
+  if {[lsort [dict keys $halves]] ne {a b}} {
+    error "lane $lane has not both coefficient SRAMs"
+  }
+}
+set history [lindex $history 0]
+set hilbert [lindex $hilbert 0]
 
 proc macro_width  {inst} { expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc macro_height {inst} { expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]} }
@@ -61,40 +70,6 @@ proc place {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts [format "%-48s %-3s at %9.3f %9.3f" [$inst getName] $orientation $x $y]
-}
-
-# ===========================================================================
-# Lanes
-# ===========================================================================
-# Lanes 0 and 1 stand on the west side, 2 and 3 on the east, the even lane
-# to the north. Within a lane SRAM A (R0) stands above the logic channel
-# with its pins facing down and SRAM B (MX) below it with its pins facing
-# up. The lanes are flush with the core edges, so the gap between the two
-# lanes of a side takes what is left of the core height.
-set channel 350.0
-
-dict for {lane halves} $coef {
-  set a [dict get $halves a]
-  set b [dict get $halves b]
-  set width  [macro_width $a]
-  set height [macro_height $a]
-
-  if {$lane < 2} {
-    set x $core_llx
-  } else {
-    set x [snap_down [expr {$core_urx - $width}] $site_width]
-  }
-
-  if {$lane % 2 == 0} {
-    set y_a [snap_down [expr {$core_ury - $height}] $row_height]
-    set y_b [snap_down [expr {$y_a - $channel - $height}] $row_height]
-  } else {
-    set y_b [snap_up $core_lly $row_height]
-    set y_a [snap_up [expr {$y_b + $height + $channel}] $row_height]
-  }
-
-  place $a $x $y_a R0
-  place $b $x $y_b MX
 }
 
 # ===========================================================================
@@ -111,21 +86,60 @@ set spine_urx   [snap_down [expr {$core_urx - $lane_width}] $site_width]
 set spine_mid   [expr {($spine_llx + $spine_urx) / 2}]
 set south_clear 120.0
 
-set inst [lindex $history 0]
-set x [snap_down [expr {$spine_mid - [macro_width $inst] / 2}] $site_width]
-set y [snap_down [expr {($core_lly + $core_ury) / 2 - [macro_height $inst] / 2}] $row_height]
-place $inst $x $y R0
+set x [snap_down [expr {$spine_mid - [macro_width $history] / 2}] $site_width]
+set y [snap_down [expr {($core_lly + $core_ury) / 2 - [macro_height $history] / 2}] $row_height]
+place $history $x $y R0
+set history_mid [expr {$y + [macro_height $history] / 2}]
 
-set inst [lindex $hilbert 0]
-set x [snap_down [expr {$spine_mid - [macro_width $inst] / 2}] $site_width]
+set x [snap_down [expr {$spine_mid - [macro_width $hilbert] / 2}] $site_width]
 set y [snap_up [expr {$core_lly + $south_clear}] $row_height]
-place $inst $x $y MX
+place $hilbert $x $y MX
+
+# ===========================================================================
+# Lanes
+# ===========================================================================
+# The first half of the lanes stands in the west column and the rest in the
+# east column, both flush with the core edges. Within a lane SRAM A (R0)
+# stands above the logic channel with its pins facing down and SRAM B (MX)
+# below it with its pins facing up. A column of one lane is centred on the
+# history SRAM, so that the broadcast enters both channels at its own height.
+# A column of two lanes has the even lane flush with the north core edge and
+# the odd one with the south edge, and the gap between them takes what is
+# left of the core height.
+set channel 350.0
+set per_column [expr {$lanes / 2}]
+
+dict for {lane halves} $coef {
+  set a [dict get $halves a]
+  set b [dict get $halves b]
+  set width  [macro_width $a]
+  set height [macro_height $a]
+
+  if {$lane < $per_column} {
+    set x $core_llx
+  } else {
+    set x [snap_down [expr {$core_urx - $width}] $site_width]
+  }
+
+  if {$per_column == 1} {
+    set y_b [snap_down [expr {$history_mid - $height - $channel / 2}] $row_height]
+    set y_a [snap_up [expr {$y_b + $height + $channel}] $row_height]
+  } elseif {$lane % 2 == 0} {
+    set y_a [snap_down [expr {$core_ury - $height}] $row_height]
+    set y_b [snap_down [expr {$y_a - $channel - $height}] $row_height]
+  } else {
+    set y_b [snap_up $core_lly $row_height]
+    set y_a [snap_up [expr {$y_b + $height + $channel}] $row_height]
+  }
+
+  place $a $x $y_a R0
+  place $b $x $y_b MX
+}
 
 # ===========================================================================
 # Halos and checks
 # ===========================================================================
-set macros [concat [lmap {lane halves} $coef {dict values $halves}] $history $hilbert]
-set macros [concat {*}$macros]
+set macros [concat {*}[lmap {lane halves} $coef {dict values $halves}] $history $hilbert]
 set grid   [[ord::get_db_tech] getManufacturingGrid]
 set halo_dbu [expr {round($halo * $dbu)}]
 

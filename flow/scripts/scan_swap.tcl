@@ -65,6 +65,44 @@ foreach inst [$block getInsts] {
 
 puts "Scan swap: $swapped flip-flops replaced by scan flip-flops"
 
+# ===========================================================================
+# Clock gates
+# ===========================================================================
+# Synthesis ties the test enable of the gates that it infers low. Each gate
+# takes scan_en instead, and a tie cell left without a load goes.
+set joined   0
+set released {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set tie [$test_enable getNet]
+  if {$tie eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {$tie ne "NULL"} {
+    lappend released $tie
+  }
+  incr joined
+}
+
+foreach net [lsort -unique $released] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set driver [[lindex $iterms 0] getInst]
+  if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+puts "Scan swap: $joined clock gates take scan_en as test enable"
+
 # Exceptions that named pins of the old cells went with them, so the
 # constraints of the stage are read again.
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
