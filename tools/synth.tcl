@@ -19,7 +19,11 @@ read_lef -library $::env(SC_LEF)
 # ===========================================================================
 # Design
 # ===========================================================================
-read_rtl -top $::env(DESIGN_NAME) {*}$::env(VERILOG_FILES)
+set parameters {}
+foreach word $::env(RTL_PARAMETERS) {
+  lappend parameters -parameter $word
+}
+read_rtl -top $::env(DESIGN_NAME) {*}$parameters {*}$::env(VERILOG_FILES)
 
 # Registers keep their names and values, so that equivalence and the
 # register-level checks of sign-off can pair them with the RTL.
@@ -45,9 +49,30 @@ set_layout_estimate -no_port_buffers
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
 # ===========================================================================
+# Clock gating
+# ===========================================================================
+# Registers that share an enable get a kit clock gate in place of their
+# multiplexers. gatesyn takes an enable only where the clear of its
+# registers is timed or a named reset (SEQ-011: no enable can be taken).
+# Every clear here leaves the bypass multiplexer of a reset synchronizer,
+# whose select test_mode is held by case analysis and whose rst_n input has
+# only a maximum delay, so no enable would be taken. For synthesis alone,
+# rst_n and test_mode are timed on clk and the three clocks are apart; the
+# layout and sign-off read the constraints as written.
+if {$::env(CLOCK_GATE_CELL) ne ""} {
+  unset_dont_use $::env(CLOCK_GATE_CELL)
+  unset_path_exceptions -from [get_ports rst_n]
+  set_input_delay -clock clk 1.0 [get_ports {rst_n test_mode}]
+  set_clock_groups -asynchronous -group clk -group bclk -group sclk
+  set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+}
+
+# ===========================================================================
 # Build
 # ===========================================================================
-synthesize
+# The stages and hints let eqcheck follow the gating.
+synthesize -stages $results/synth_stages
+write_hints $results/synth_hints
 
 report_results                       > $reports/synth_results.txt
 report_cell_usage                    > $reports/synth_stat.txt

@@ -1,0 +1,37 @@
+# ---------------------------------------------------------------------------
+# eqcheck.mk : last netlist of the CI flow against the RTL
+# ---------------------------------------------------------------------------
+
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real build folder with its inputs one below.
+EQCHECK_EXE   := $(shell command -v eqcheck)
+EQCHECK_DIR    = $(shell realpath -m build)/eqcheck
+EQCHECK_INPUT  = $(EQCHECK_DIR)/in
+EQCHECK_STAGE  = $(RESULTS_DIR)/3_3_place_gp
+
+# The reference is read with every library, and the job with the standard
+# cells and SRAMs only, since the pads have models
+EQCHECK_REF_LIBS = $(call flow_var,SLOW_LIB_FILES)
+EQCHECK_LIBS     = $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(EQCHECK_REF_LIBS))
+
+.PHONY: eqcheck
+
+# The netlist is the globally placed database after the scan swap, written
+# anew. The reference is the RTL with the same parameters, with every pad
+# kept as the netlist keeps them, and neither has the scan outputs.
+eqcheck: $(EQCHECK_STAGE).def
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_INPUT)
+	$(call write_netlist,$(EQCHECK_STAGE).odb,$(EQCHECK_INPUT)/netlist.v,scan_out*)
+	$(SYNTH_EXE) ref --top afc_chip $(addprefix -G ,$(RTL_PARAMETERS)) \
+	  $(addprefix --lib ,$(EQCHECK_REF_LIBS)) --all-boxes --remove-port scan_out \
+	  --findings $(EQCHECK_INPUT)/findings.txt -o $(EQCHECK_INPUT)/reference.v \
+	  $(abspath $(RTL_FILES)) > $(LOG_DIR)/eqcheck_reference.log 2>&1
+	cp tools/eqcheck_pads.v $(EQCHECK_INPUT)/pads.v
+	cp -r $(RESULTS_DIR)/synth_hints $(EQCHECK_INPUT)/hints
+	libs="$(foreach lib,$(EQCHECK_LIBS),'$(lib)')"; \
+	sed -e "s|@LIBERTY@|$$(echo $$libs | sed 's/ /, /g')|" -e 's|@THREADS@|$(NUM_CORES)|' \
+	  tools/eqcheck_job.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; \
+	status=$$?; tail -n 1 run.log | cut -c1-400; \
+	if [ $$status -ne 0 ]; then echo "FAIL: eqcheck exit $$status, see $(EQCHECK_DIR)/eqcheck.log"; exit 1; fi
