@@ -59,7 +59,8 @@ synchronizers and pad cells are instantiated only inside wrapper modules.
 3. Memories
 ===========
 
-Ten SRAM macros of the IHP kit are used at ``LANES`` = 4.
+Ten SRAM macros of the IHP kit are used at ``LANES`` = 4, and six at
+``LANES`` = 2, where only lanes 0 and 1 exist.
 
 .. table:: SRAM instances
 
@@ -475,22 +476,26 @@ chains are stitched.
 
 The first outline is a square die of about 3.15 mm with a core of about
 2.40 mm, about 370 um inside the die edge for seal ring, bond pads, pad cells
-and core ring. The outline is set at RTL freeze from 56% utilization.
+and core ring. The outline is set at RTL freeze from 56% utilization of the
+core by cells and SRAMs.
 
-The lanes sit in four quadrants, lanes 0 and 1 on the west side and lanes 2
-and 3 on the east side. Each lane is built against its own pair of
-coefficient SRAMs. Its SRAM A stands in R0 above a logic channel with its pins
-facing down, and its SRAM B stands in MX below the channel with its pins
-facing up. The lane logic fills that channel of about 685 by 350 um, so every
-read lands in a register close to its pin. A spine about 900 um wide runs
-north to south between the lane columns. It holds the history SRAM at
-mid-height with its broadcast registers, the forward path and the Hilbert
-SRAM toward the south clock pad, the step unit and detector beside it, and
-the SPI interface and registers at the north edge. The TDM interface stands in
-the spine south of the history SRAM, on its west side. The gap between lanes 0
-and 1 is at most about 160 um high and carries only the west pad nets. The
-history pair reaches each lane through one register stage inside the lane
-channel. SRAMs get halos of at least 40 um.
+Each lane is built against its own pair of coefficient SRAMs. Its SRAM A
+stands in R0 above a logic channel with its pins facing down, and its SRAM B
+stands in MX below the channel with its pins facing up. The lane logic fills
+that channel of about 685 by 350 um, so every read lands in a register close
+to its pin. With ``LANES`` = 2, lane 0 stands in the west column and lane 1 in
+the east column, both flush with the core edge and centred on the history
+SRAM, so the broadcast stays short. With ``LANES`` = 4 the lanes sit in four
+quadrants, lanes 0 and 1 on the west side and lanes 2 and 3 on the east side,
+and the gap between lanes 0 and 1 carries only the west pad nets.
+
+A spine about 900 um wide runs north to south between the lane columns. It
+holds the history SRAM at mid-height with its broadcast registers, the
+forward path and the Hilbert SRAM toward the south clock pad, the step unit
+and detector beside it, and the SPI interface and registers at the north
+edge. The TDM interface stands in a region of the spine south of the history
+SRAM, on its west side. The history pair reaches each lane through one
+register stage inside the lane channel. SRAMs get halos of at least 40 um.
 
 The core ring is on TopMetal1 and TopMetal2 and joins the supply pads. The
 standard-cell grid is Metal1 rails with TopMetal1 and TopMetal2 straps. Over
@@ -523,4 +528,32 @@ little.
 12. Implementation figures
 ==========================
 
-This section is filled from the runs recorded in the run table.
+``LANES`` is 2. The first synthesis gave 52,043 cells at four lanes and
+39,938 at two, so two lanes is the supported value nearest the planned 32,000
+(run records S1 and S2). With clock gates inferred from register enables the
+die has 34,181 cells (run G2). Every register bit behind an enable of eight
+bits or more is clocked through a kit clock gate with its test enable on
+``scan_en``.
+
+The frame schedule of the RTL at two lanes is given below, in core cycles
+after the synchronized tick, as measured by the sequencer's unit bench and
+the workload run.
+
+.. table:: Frame schedule of the RTL, two lanes
+
+   ============================================ ==========
+   Step                                         Cycle
+   ============================================ ==========
+   Words captured, forward path started         1
+   Errors valid, step factors started           2
+   Transmit group handed over                   77
+   First tap of the sweep read                  110
+   Last tap read                                2,157
+   History write of x_new done                  2,162
+   Lanes done                                   2,168
+   Busy time (FRAME_LAST)                       2,170
+   ============================================ ==========
+
+A power sweep also takes 2,170 cycles, because the powers are summed from the
+stream that the sweep broadcasts. In odd frames the history SRAM is read
+1,025 times, because the word that holds h(1) and h(2,048) is read again.
