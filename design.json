@@ -70,7 +70,9 @@
       "+test=reset_in_read",
       "+test=overrun",
       "+test=bypass",
-      "+test=howl"
+      "+test=howl",
+      "+test=saturation",
+      "+test=nco_turn"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,8 +37,8 @@ The findings are listed below with their failing case, severity and fix.
    R3   medium   The DAC word was handed over before      The five transmit words cross as one     Bench run ``workload`` asserts one frame
                  the forward path produced it, so the     held group at about cycle 160.           of microphone latency and one frame plus
                  feed reached the DAC a frame late.                                                31 samples of feed latency: exists.
-   R4   medium   A TDM reset cleared the tick toggle      Toggles, held words and crossing         Bench runs ``tdm_reset_odd`` and
-                 after an odd frame count, giving the     synchronizers are reset by the chip      ``tdm_reset_even``: exist.
+   R4   medium   A TDM reset cleared the tick toggle      Toggles, held words and crossing         Bench run ``reset_tdm``, with a reset
+                 after an odd frame count, giving the     synchronizers are reset by the chip      after 5 and after 10 frames: exists.
                  core a false tick.                       reset only; the core re-references the
                                                           toggle on release.
    R5   medium   ``spi_cs_n`` cleared the request         ``spi_cs_n`` clears only the shift       Bench run ``registers`` with
@@ -48,20 +48,21 @@ The findings are listed below with their failing case, severity and fix.
                  scan-out end copies its neighbour, so    scan-in ends of their chains.            netlist through every chain: not yet.
                  the chain is one stage short.
    R7   medium   The TDM interface does not fit in the    The TDM interface stands in the spine    Floorplan check on the placed design
-                 158 um gap between lanes 0 and 1.        south of the history SRAM.               (region of the TDM interface, nothing
-                                                                                                   placed in the gap): exists.
-   R8   high     After a pause all partition powers are   Normalizer of partition p covers         Model test of a speech onset after 2,048
-                 0, and the stale reciprocal lets the     partitions p and p - 1; partition 0 is   silent frames: exists.
-                 first loud frames diverge the lanes.     held while the power of newer samples
+                 158 um gap between lanes 0 and 1.        south of the history SRAM.               (cells of the TDM interface inside their
+                                                                                                   region, nothing placed in a lane gap):
+                                                                                                   exists.
+   R8   high     After a pause all partition powers are   Normalizer of partition p covers         Model test of noise onset after 2,200
+                 0, and the stale reciprocal lets the     partitions p and p - 1; partition 0 is   silent frames, which fails on both
+                 first loud frames diverge the lanes.     held while the power of newer samples    broken normalizers: exists.
                                                           exceeds its sum.
-   R9   high     A chip reset that ends inside an SPI     The shifter's clear is held from the     Bench run ``reset_during_spi``: exists.
+   R9   high     A chip reset that ends inside an SPI     The shifter's clear is held from the     Bench run ``reset_in_read``: exists.
                  read restarts the bit count mid-frame,   core clock domain until ``spi_cs_n`` has
                  so the rest of the read can act as a     been seen high.
                  write.
-   R10  medium   An asynchronous core datapath clear      The core datapath reset is a             Netlist check that every asynchronous
-                 spreading late through a large tree      synchronous clear in ``clk``; only the   reset pin is driven from a reset
-                 lets unreset registers, such as the      chip, TDM and SPI resets are             synchronizer or the SPI clear: exists.
-                 transmit held words, capture a torn      asynchronous.
+   R10  medium   An asynchronous core datapath clear      The core datapath reset is a             Netlist check ``make check-resets``,
+                 spreading late through a large tree      synchronous clear in ``clk``; only the   which traces every asynchronous reset
+                 lets unreset registers, such as the      chip, TDM and SPI resets are             pin to a reset synchronizer or the SPI
+                 transmit held words, capture a torn      asynchronous.                            clear: exists.
                  value, unseen by timing and
                  zero-delay simulation.
    ==== ======== ======================================== ======================================== ==========================================

@@ -15,28 +15,28 @@ times. The signal ports are listed below.
 
 .. table:: Signal ports
 
-   ================ ===== ====== ==============================================================
-   Port             Dir   Side   Function
-   ================ ===== ====== ==============================================================
-   ``tdm_bclk``     in    West   TDM bit clock, 8.192 MHz
-   ``tdm_fsync``    in    West   TDM frame pulse, high for the first bit of slot 0
-   ``tdm_mic_in``   in    West   Microphones 0 to 3 in slots 0 to 3
-   ``tdm_feed_in``  in    West   Loudspeaker feed in slot 0
-   ``tdm_mic_out``  out   West   Cancelled microphones 0 to 3 in slots 0 to 3
-   ``tdm_dac_out``  out   West   DAC sample in slot 0
-   ``spi_sclk``     in    North  SPI clock, mode 0, 10 MHz at most
-   ``spi_cs_n``     in    North  SPI chip select, active low
-   ``spi_mosi``     in    North  SPI data in
-   ``spi_miso``     out   North  SPI data out, driven at all times
-   ``irq``          out   North  Interrupt, active-high level
-   ``bypass``       in    North  Static strap: feed to DAC and microphones to host unchanged
-   ``clk``          in    South  Core clock, 103 MHz
-   ``rst_n``        in    South  Chip reset, active low, asynchronous
-   ``scan_en``      in    South  Scan shift enable
-   ``test_mode``    in    South  Test mode: scan clocking and reset bypass
-   ``scan_in[3:0]`` in    East   Scan chain inputs
-   ``scan_out[3:0]`` out  East   Scan chain outputs, low while ``test_mode`` is 0
-   ================ ===== ====== ==============================================================
+   ================== ===== ====== ==============================================================
+   Port               Dir   Side   Function
+   ================== ===== ====== ==============================================================
+   ``tdm_bclk``       in    West   TDM bit clock, 8.192 MHz
+   ``tdm_fsync``      in    West   TDM frame pulse, high for the first bit of slot 0
+   ``tdm_mic_in``     in    West   Microphones 0 to 3 in slots 0 to 3
+   ``tdm_feed_in``    in    West   Loudspeaker feed in slot 0
+   ``tdm_mic_out``    out   West   Cancelled microphones 0 to 3 in slots 0 to 3
+   ``tdm_dac_out``    out   West   DAC sample in slot 0
+   ``spi_sclk``       in    North  SPI clock, mode 0, 10 MHz at most
+   ``spi_cs_n``       in    North  SPI chip select, active low
+   ``spi_mosi``       in    North  SPI data in
+   ``spi_miso``       out   North  SPI data out, driven at all times
+   ``irq``            out   North  Interrupt, active-high level
+   ``bypass``         in    North  Static strap: feed to DAC and microphones to host unchanged
+   ``clk``            in    South  Core clock, 103 MHz
+   ``rst_n``          in    South  Chip reset, active low, asynchronous
+   ``scan_en``        in    South  Scan shift enable
+   ``test_mode``      in    South  Test mode: scan clocking and reset bypass
+   ``scan_in[3:0]``   in    East   Scan chain inputs
+   ``scan_out[3:0]``  out   East   Scan chain outputs, low while ``test_mode`` is 0
+   ================== ===== ====== ==============================================================
 
 In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are tied low.
 

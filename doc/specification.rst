@@ -36,21 +36,21 @@ estimates, replaced by the figures of the first synthesis in section 12.
 
 .. table:: Units of the core
 
-   ============== ========================================================== ======= =======
-   Unit           Function                                                   Clock   Cells
-   ============== ========================================================== ======= =======
-   ``afc_chip``   Pad ring, pad wrappers, ``afc_core``                       all     100
-   ``tdm_if``     Receive and transmit shifters, frame counter, held words   bclk    1,300
-   ``spi_if``     Mode 0 slave shifter, cleared while ``spi_cs_n`` is high   sclk    300
-   ``csr``        Register file, status, interrupt, frame-load counters     clk     1,000
-   ``sequencer``  Frame schedule, sweep addresses, clear sweeps              clk     500
-   ``history``    History SRAM control and sample-pair broadcast            clk     500
-   ``notch_bank`` Four notch biquads on one time-shared multiplier          clk     2,000
-   ``shifter``    63-tap Hilbert FIR, NCO and complex mixer                  clk     2,500
-   ``howl_detect`` Dominant-tone tracker, residual level, notch control     clk     1,500
-   ``step_unit``  Partition powers, reciprocals, step factors                clk     4,000
-   ``lane`` (x4)  Coefficient SRAM pair, filter MAC, update, error           clk     5,000
-   ============== ========================================================== ======= =======
+   =============== ======================================================== ===== =====
+   Unit            Function                                                 Clock Cells
+   =============== ======================================================== ===== =====
+   ``afc_chip``    Pad ring, pad wrappers, ``afc_core``                     all   100
+   ``tdm_if``      Receive and transmit shifters, frame counter, held words bclk  1,300
+   ``spi_if``      Mode 0 slave shifter, cleared while ``spi_cs_n`` is high sclk  300
+   ``csr``         Register file, status, interrupt, frame-load counters    clk   1,000
+   ``sequencer``   Frame schedule, sweep addresses, clear sweeps            clk   500
+   ``history``     History SRAM control and sample-pair broadcast           clk   500
+   ``notch_bank``  Four notch biquads on one time-shared multiplier         clk   2,000
+   ``shifter``     63-tap Hilbert FIR, NCO and complex mixer                clk   2,500
+   ``howl_detect`` Dominant-tone tracker, residual level, notch control     clk   1,500
+   ``step_unit``   Partition powers, reciprocals, step factors              clk   4,000
+   ``lane`` (x4)   Coefficient SRAM pair, filter MAC, update, error         clk   5,000
+   =============== ======================================================== ===== =====
 
 The lane count is the parameter ``LANES`` of ``afc_core``. The values 4 and 2
 are supported (section 5.6). SRAMs, clock gates, clock multiplexers,
@@ -64,14 +64,14 @@ Ten SRAM macros of the IHP kit are used at ``LANES`` = 4, and six at
 
 .. table:: SRAM instances
 
-   ============================ ================================== =========================== ===================================
-   Instance                     Macro                              Contents                    Accesses in one frame
-   ============================ ================================== =========================== ===================================
-   ``g_lane[l].u_lane.u_coef_a`` RM_IHPSG13_2P_1024x32_c2_bm_bist  Taps 0 to 1,023 of lane l   1,024 reads on port A, 1,024 writes on port B
-   ``g_lane[l].u_lane.u_coef_b`` RM_IHPSG13_2P_1024x32_c2_bm_bist  Taps 1,024 to 2,047         as above
-   ``u_history.u_ram``          RM_IHPSG13_1P_1024x64_c2_bm_bist   2,048 DAC samples, two a word 1,024 reads, 1 masked write
-   ``u_shifter.u_delay``        RM_IHPSG13_1P_64x64_c2_bm_bist     Hilbert delay line, two a word 32 reads, 1 masked write
-   ============================ ================================== =========================== ===================================
+   ============================= ================================ ============================== =================================================
+   Instance                      Macro                            Contents                       Accesses in one frame
+   ============================= ================================ ============================== =================================================
+   ``g_lane[l].u_lane.u_coef_a`` RM_IHPSG13_2P_1024x32_c2_bm_bist Taps 0 to 1,023 of lane l      1,024 reads on port A, 1,024 writes on port B
+   ``g_lane[l].u_lane.u_coef_b`` RM_IHPSG13_2P_1024x32_c2_bm_bist Taps 1,024 to 2,047 of lane l  as above
+   ``u_history.u_ram``           RM_IHPSG13_1P_1024x64_c2_bm_bist 2,048 DAC samples, two a word  1,024 reads (1,025 in odd frames), 1 masked write
+   ``u_shifter.u_delay``         RM_IHPSG13_1P_64x64_c2_bm_bist   Hilbert delay line, two a word 32 reads, 1 masked write
+   ============================= ================================ ============================== =================================================
 
 Coefficients are stored at 32 bits, and the top 18 bits are used in
 filtering. The BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are

@@ -230,8 +230,6 @@ class Shifter:
         if not enabled:
             return in_phase
 
-        # Q as specified is minus the Hilbert transform of I, so this mixer
-        # moves every frequency down by the programmed shift.
         quadrature = self.quadrature()
         index = self.phase >> 22
         mixed = in_phase * nco_cosine(index) - quadrature * nco_sine(index)

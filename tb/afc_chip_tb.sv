@@ -10,9 +10,13 @@ module afc_chip_tb;
   // Vector formats written by tests/gen_cases.py
   // ==========================================================================
 
-  localparam int FRAME_WORDS     = 12;
+  // A full frame holds 12 words. A compact frame holds the feed and the
+  // expected DAC sample only, and its microphones, errors and irq are 0.
+  localparam int FULL_WORDS      = 12;
+  localparam int COMPACT_WORDS   = 2;
+  localparam int FRAME_HEADER    = 2;
+  localparam int FRAME_CAPACITY  = 8192;
   localparam int OPERATION_WORDS = 8;
-  localparam int MAX_FRAMES      = 256;
   localparam int MAX_OPERATIONS  = 4096;
 
   // frame check modes
@@ -32,6 +36,7 @@ module afc_chip_tb;
   localparam int OP_CLOCK      = 6;
   localparam int OP_FIGURE     = 7;
   localparam int OP_READ_RESET = 8;
+  localparam int OP_TEST_MODE  = 9;
 
   // operation flags
   localparam int EARLY_CS      = 1 << 0;
@@ -105,8 +110,9 @@ module afc_chip_tb;
   real         period_ns       = 9.708;
   real         core_period_ns  = 9.708;
   int          frame_count     = 0;
+  int          frame_size      = FULL_WORDS;
   int          operation_count = 0;
-  logic [31:0] frame_words     [0:FRAME_WORDS * MAX_FRAMES];
+  logic [31:0] frame_words     [0:FRAME_CAPACITY - 1];
   logic [31:0] operation_words [0:OPERATION_WORDS * MAX_OPERATIONS];
   bit          loaded          = 1'b0;
 
@@ -119,24 +125,36 @@ module afc_chip_tb;
 
     // a missing file leaves the count words at their fill value
     frame_words[0]     = 32'hFFFF_FFFF;
+    frame_words[1]     = 32'hFFFF_FFFF;
     operation_words[0] = 32'hFFFF_FFFF;
     $readmemh({"tests/cases/", test_name, "/frames.hex"}, frame_words);
     $readmemh({"tests/cases/", test_name, "/operations.hex"}, operation_words);
-    if ($isunknown(frame_words[0]) || $isunknown(operation_words[0])
-        || frame_words[0] > MAX_FRAMES || operation_words[0] > MAX_OPERATIONS) begin
+    if ($isunknown(frame_words[0]) || $isunknown(frame_words[1]) || $isunknown(operation_words[0])
+        || (frame_words[1] != FULL_WORDS && frame_words[1] != COMPACT_WORDS)
+        || frame_words[0] * frame_words[1] > FRAME_CAPACITY - FRAME_HEADER
+        || operation_words[0] > MAX_OPERATIONS) begin
       $display("BENCH FAIL: no vectors for run %s in tests/cases", test_name);
       $error("afc_chip_tb: vectors of %s missing or too large", test_name);
       $finish;
     end
     frame_count     = int'(frame_words[0]);
+    frame_size      = int'(frame_words[1]);
     operation_count = int'(operation_words[0]);
     $display("run %s: %0d frames, %0d operations, seed %0d, core clock %0.3f ns",
              test_name, frame_count, operation_count, seed, period_ns);
     loaded = 1'b1;
   end
 
+  // word index of a full frame: d0 to d3, f, e0 to e3, x, mode, irq
   function automatic logic [31:0] frame_word(int frame, int index);
-    return frame_words[1 + frame * FRAME_WORDS + index];
+    if (frame_size == COMPACT_WORDS) begin
+      case (index)
+        4:       return frame_words[FRAME_HEADER + frame * COMPACT_WORDS];
+        9:       return frame_words[FRAME_HEADER + frame * COMPACT_WORDS + 1];
+        default: return 32'h0;
+      endcase
+    end
+    return frame_words[FRAME_HEADER + frame * FULL_WORDS + index];
   endfunction
 
   function automatic logic [23:0] frame_sample(int frame, int index);
@@ -193,14 +211,24 @@ module afc_chip_tb;
   // Errors
   // ==========================================================================
 
+  localparam int MISMATCH_LIMIT = 40;
+
   int errors = 0;
 
   function automatic void mismatch(string message);
     errors++;
-    if (errors <= 40) begin
+    if (errors <= MISMATCH_LIMIT) begin
       $display("[%0.3f us] MISMATCH %s", $realtime / 1000.0, message);
     end
   endfunction
+
+  // a run that has gone wrong this far ends at once
+  initial begin : mismatch_limit
+    wait (errors >= MISMATCH_LIMIT);
+    $display("BENCH FAIL: %0d mismatches in run %s, stopped", errors, test_name);
+    $error("afc_chip_tb: %0d mismatches", errors);
+    $finish;
+  end
 
   // ==========================================================================
   // Chip reset at start
@@ -299,14 +327,18 @@ module afc_chip_tb;
   endtask
 
   task automatic spi_read(input logic [6:0] address, input int cut, input bit early,
-                          input int index, output logic [31:0] data);
+                          input int length, input int index, output logic [31:0] data);
     logic [63:0] mosi_bits;
     logic [63:0] miso_bits;
     logic [15:0] header;
     int          edges;
-    mosi_bits = {16'h0, 1'b1, address, 8'h00, 32'h0};
-    spi_transfer(48, mosi_bits, cut, early, 0, 0, miso_bits);
-    edges = (cut > 0 && cut < 48) ? cut : 48;
+    int          extra;
+    // spi_mosi is high after the address, which the chip must ignore
+    mosi_bits = ({16'h0, 1'b1, address, 40'h0} << (length - 48))
+                | ((64'h1 << (length - 8)) - 64'h1);
+    spi_transfer(length, mosi_bits, cut, early, 0, 0, miso_bits);
+    edges = (cut > 0 && cut < length) ? cut : length;
+    extra = edges > 48 ? edges - 48 : 0;
 
     // spi_miso stays low through the address and turnaround bits
     if (edges <= 16) begin
@@ -318,7 +350,13 @@ module afc_chip_tb;
       mismatch($sformatf("operation %0d: spi_miso high before the data of a read of 0x%02h",
                          index, address));
     end
-    data = miso_bits[31:0];
+
+    // and low again after the 48th bit of a longer read
+    if (extra > 0 && (miso_bits & ((64'h1 << extra) - 64'h1)) !== 64'h0) begin
+      mismatch($sformatf("operation %0d: spi_miso high after the data of a read of 0x%02h",
+                         index, address));
+    end
+    data = 32'(miso_bits >> extra);
   endtask
 
   // ==========================================================================
@@ -520,7 +558,7 @@ module afc_chip_tb;
       end
 
       OP_READ, OP_FIGURE: begin
-        spi_read(address, cut, early, index, value);
+        spi_read(address, cut, early, length == 0 ? 48 : length, index, value);
         if (cut == 0 && ((value ^ expected) & mask) != 0) begin
           mismatch($sformatf("operation %0d (frame %0d): register 0x%02h expected %08h got %08h",
                              index, frame, address, expected & mask, value & mask));
@@ -563,6 +601,10 @@ module afc_chip_tb;
         bypass = data[0];
       end
 
+      OP_TEST_MODE: begin
+        test_mode = data[0];
+      end
+
       OP_CLOCK: begin
         core_period_ns = data == 0 ? period_ns : real'(data) / 1000.0;
         $display("[%0.3f us] core clock %0.3f ns", $realtime / 1000.0, core_period_ns);
@@ -602,7 +644,7 @@ module afc_chip_tb;
 
   always @(posedge tdm_bclk) begin
     reset_edges <= rst_n ? 0 : reset_edges + 1;
-    if (reset_done && scan_out !== 4'b0000) begin
+    if (reset_done && !test_mode && scan_out !== 4'b0000) begin
       mismatch($sformatf("scan_out %b in functional mode", scan_out));
     end
     if (!rst_n && (reset_done || reset_edges > 0)
