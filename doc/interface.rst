@@ -78,7 +78,12 @@ frame's tick. If no new group has arrived since the last frame, as after an
 overrun, the last group is sent again.
 
 While the frame counter has not seen a frame pulse since the chip reset or a
-TDM reset, both outputs are low and no tick is raised.
+TDM reset, both outputs are low and no tick is raised. The frame whose pulse
+is the first one seen is also sent as zeros, because its first bit was
+launched before the pulse; the held group goes out from the next frame. A
+frame pulse at an unexpected position restarts the count without reloading
+the output shifters, so the rest of that output frame carries the remaining
+bits of the group being sent, and the next frame is complete again.
 
 2.3 Bypass
 ----------
@@ -127,7 +132,9 @@ transfer never starts another access. After a chip reset, the port ignores
 every transfer until ``spi_cs_n`` has been seen high in the core clock
 domain. A transfer that begins while ``rst_n`` is low, or that is running when
 the chip reset ends, is therefore ignored to its end, and the first transfer
-that starts after that is taken in full.
+that starts after that is taken in full. The host keeps ``spi_cs_n`` high for
+at least 100 ns after ``rst_n`` rises and between transfers; this covers the
+synchronizer and the release of the hold, which take 6 core cycles.
 
 4. Registers
 ============
@@ -205,8 +212,8 @@ below.
    Chip reset during an SPI transfer                     The transfer is ignored to its end (section 3.2)
    Core datapath reset during a transfer                 The transfer completes normally
    TDM reset during a frame                              Shifters stop; outputs low; the core takes no tick; the held
-                                                         transmit group stays and is sent once the counter has seen
-                                                         a frame pulse again
+                                                         transmit group stays and is sent from the frame after the
+                                                         first frame pulse seen again
    Detector engage and SPI write of NOTCH3_* while       The detector owns notch 3; the registers take effect when the
    HOWL_EN is 1                                          detector is disabled
    ===================================================== ============================================================
