@@ -23,7 +23,7 @@ RTL_PARAMETERS ?=
 include tools/flow.mk
 include tools/eqcheck.mk
 
-.PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow eqcheck FORCE
+.PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow equivalence FORCE
 
 synth:     $(RESULTS_DIR)/1_synth.odb
 floorplan: $(RESULTS_DIR)/2_floorplan.def
@@ -141,5 +141,5 @@ ci-function:
 check-resets: synth
 	python3 flow/check_resets.py $(RESULTS_DIR)/1_synth.v --liberty $(call flow_var,SLOW_LIB_FILES)
 
-ci: ci-function ci-flow eqcheck check-resets
+ci: ci-function ci-flow equivalence check-resets
 	@echo "ci: 5 passed, 0 failed (model tests, function checks, flow checks, equivalence, reset trace)"

@@ -67,8 +67,8 @@ area away.
 =========
 
 The globally placed netlist of run C1, with the gates and after the scan
-swap, is equal to the RTL by eqcheck in functional mode, with ``scan_en``
-and ``test_mode`` held at 0 (``make eqcheck``, 31 s). The placed layout meets setup in both
+swap, is equal to the RTL by the equivalence check in functional mode, with ``scan_en``
+and ``test_mode`` held at 0 (``make equivalence``, 31 s). The placed layout meets setup in both
 modes at the slow corner with ideal clocks (run P2). The worst gate enable in
 run P2, ``clockgate$_582/GATE``, has 2.16 ns of slack.
 
