@@ -14,12 +14,12 @@ EQCHECK_STAGE  = $(RESULTS_DIR)/3_3_place_gp
 EQCHECK_REF_LIBS = $(call flow_var,SLOW_LIB_FILES)
 EQCHECK_LIBS     = $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(EQCHECK_REF_LIBS))
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # The netlist is the globally placed database after the scan swap, written
 # anew. The reference is the RTL with the same parameters, with every pad
 # kept as the netlist keeps them, and neither has the scan outputs.
-eqcheck: $(EQCHECK_STAGE).def
+equivalence: $(EQCHECK_STAGE).def
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_INPUT)
 	$(call write_netlist,$(EQCHECK_STAGE).odb,$(EQCHECK_INPUT)/netlist.v,scan_out*)
