@@ -22,8 +22,9 @@ RTL_PARAMETERS ?=
 
 include tools/flow.mk
 include tools/eqcheck.mk
+include tools/own_checks.mk
 
-.PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow equivalence FORCE
+.PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow equivalence utilization em FORCE
 
 synth:     $(RESULTS_DIR)/1_synth.odb
 floorplan: $(RESULTS_DIR)/2_floorplan.def
@@ -130,6 +131,23 @@ ci-flow: $(RESULTS_DIR)/3_3_place_gp.def
 	$(call check_floorplan,$<,--global-placement)
 	signoff run signoff/afc_chip.toml -j $(NUM_CORES) --early $< --out $(CI_EARLY_DIR)
 
+# Core utilization of the placed layout, and the outline at the target
+UTILIZATION_DEF ?= $(RESULTS_DIR)/3_place.def
+
+utilization: $(if $(filter $(RESULTS_DIR)/3_place.def,$(UTILIZATION_DEF)),place)
+	python3 flow/check_utilization.py $(UTILIZATION_DEF) --config flow/config.mk \
+	  --core $(call flow_var,CORE_AREA) \
+	  --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)
+
+# DC electromigration of the supply pads and core ring, from the currents
+# of the sign-off IR check
+EM_IR_DIR ?= build/signoff/afc_chip/ir
+EM_DEF    ?= $(RESULTS_DIR)/6_final.def
+
+em:
+	python3 flow/check_em.py --ir-dir $(EM_IR_DIR) --def $(EM_DEF) \
+	  --tech-lef $(call flow_var,TECH_LEF) --nets VDD VSS
+
 # Model tests, then the lock, design, bench and mutant checks on the RTL
 CI_FUNCTION_DIR = build/signoff/afc_chip.ci_function
 
@@ -141,5 +159,5 @@ ci-function:
 check-resets: synth
 	python3 flow/check_resets.py $(RESULTS_DIR)/1_synth.v --liberty $(call flow_var,SLOW_LIB_FILES)
 
-ci: ci-function ci-flow equivalence check-resets
-	@echo "ci: 5 passed, 0 failed (model tests, function checks, flow checks, equivalence, reset trace)"
+ci: ci-function ci-flow equivalence check-resets four-state
+	@echo "ci: 6 passed, 0 failed (model tests, function checks, flow checks, equivalence, reset trace, four-state run)"
