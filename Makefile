@@ -161,3 +161,23 @@ check-resets: synth
 
 ci: ci-function ci-flow equivalence check-resets four-state
 	@echo "ci: 6 passed, 0 failed (model tests, function checks, flow checks, equivalence, reset trace, four-state run)"
+
+# ===========================================================================
+# Board timing
+# ===========================================================================
+# Board paths of the TDM, SPI and scan ports through the pads, at the slow
+# and fast corners. The final layout is timed with sign-off's extraction
+# when both exist, else the placed layout with estimated wires. The release
+# of spi_cs_n is timed from its own constraints, read after the functional
+# ones.
+BOARD_TIMING_DEF  ?= $(firstword $(wildcard $(RESULTS_DIR)/6_final.def) $(RESULTS_DIR)/3_place.def)
+BOARD_TIMING_SPEF ?= build/signoff/afc_chip/parasitics
+BOARD_TIMING_OUT  ?= build/board_timing/board_timing.rst
+
+.PHONY: board-timing
+board-timing:
+	python3 flow/board_timing.py --def $(BOARD_TIMING_DEF) --spef-dir $(BOARD_TIMING_SPEF) \
+	  $(addprefix --overlay func=,$(wildcard constraints/afc_chip_spi_release.sdc)) \
+	  --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) \
+	  --slow-libs $(call flow_var,SLOW_LIB_FILES) --fast-libs $(call flow_var,FAST_LIB_FILES) \
+	  --platform-dir $(call flow_var,PLATFORM_DIR) --jobs 2 --out $(BOARD_TIMING_OUT)

@@ -29,9 +29,12 @@ The findings are listed below with their failing case, severity and fix.
                  holds the SPI shifter through the first  while ``spi_cs_n`` is high or the chip   after ``rst_n``, back-to-back transfers);
                  two edges, so bits 0 and 1 of every      reset hold is set, released              recovery and removal of the clear in the
                  transfer are lost.                       asynchronously when ``spi_cs_n`` falls.  ``func`` timing. Bench run: exists.
-                                                                                                   Timing: not yet; the SDC bounds
-                                                                                                   ``spi_cs_n`` only as an asynchronous
-                                                                                                   input of 9.7 ns so far.
+                                                                                                   Recovery and removal against
+                                                                                                   ``spi_sclk``: ``make board-timing``
+                                                                                                   with the release constraints, on the
+                                                                                                   placed design: exists. The sign-off
+                                                                                                   SDC bounds ``spi_cs_n`` only as an
+                                                                                                   asynchronous input of 9.7 ns.
    R2   high     The history SRAM was not cleared, so     Clear sweeps cover every coefficient,    Bench compares every output word from
                  the first frames adapt on power-up       history and delay-line word, in          the first frame after each reset: exists.
                  contents and gate-level runs go          parallel, in 1,024 cycles.               Gate-level runs and the four-state

@@ -1,0 +1,263 @@
+# ---------------------------------------------------------------------------
+# board_timing.tcl : board paths through the pads, one corner and mode
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Design
+# ===========================================================================
+# One corner a session, because with several loaded a clock's latency mixes
+# the corners.
+foreach lib $::env(LIB_FILES) {
+  puts "board_timing: Liberty $lib"
+  read_liberty $lib
+}
+
+if {[info exists ::env(DEF_FILE)] && $::env(DEF_FILE) ne ""} {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_def $::env(DEF_FILE)
+  set layout [file tail $::env(DEF_FILE)]
+} else {
+  read_verilog $::env(NETLIST_FILE)
+  link_design $::env(TOP)
+  set layout [file tail $::env(NETLIST_FILE)]
+}
+
+# Sign-off's extraction when given, else wires estimated from placement
+set spef ""
+if {[info exists ::env(SPEF_FILE)]} {
+  set spef $::env(SPEF_FILE)
+}
+if {$spef eq "" && ![info exists ::env(DEF_FILE)]} {
+  error "board_timing: a netlist without placement needs SPEF_FILE"
+}
+
+proc read_parasitics {spef} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef $spef
+  sta::set_path_divider /
+}
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+# Before the tree, one net carries a clock to hundreds of registers. After
+# it, no leaf net takes more than the kit's fanout limit of 8.
+set sinks_on_net {}
+foreach pin [all_registers -clock_pins] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net]} {
+    dict incr sinks_on_net [get_full_name $net]
+  }
+}
+set widest_clock_net [tcl::mathfunc::max 0 {*}[dict values $sinks_on_net]]
+set ::clock_tree_built [expr {$widest_clock_net <= 32}]
+
+# ===========================================================================
+# Constraints
+# ===========================================================================
+if {$spef ne ""} {
+  read_parasitics $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# The SDC is read from the project root, with the variables that sign-off
+# gives it.
+foreach {name value} [list SIGNOFF_MODE $::env(MODE) SIGNOFF_CORNER $::env(CORNER) SIGNOFF_ROLE $::env(ROLE)] {
+  set ::$name $value
+  set ::env($name) $value
+}
+set here [pwd]
+cd $::env(PROJECT_DIR)
+foreach file $::env(SDC_FILES) {
+  uplevel #0 [list source $file]
+}
+cd $here
+
+if {$::clock_tree_built} {
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The SDC's loads reach the timer only when the parasitics are read again,
+# because its port delays have asked for arrivals already.
+if {$spef ne ""} {
+  read_parasitics $spef
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated"
+}
+
+# ===========================================================================
+# Board paths
+# ===========================================================================
+proc ns {seconds} {
+  set value [expr {$seconds * 1e9}]
+  if {abs($value) < 0.0005} {
+    set value 0.0
+  }
+  format %.3f $value
+}
+
+# Waveform time of a clock's rise or fall, in seconds
+proc edge_time {clock mark} {
+  set waveform [$clock waveform]
+  expr {$mark eq "^" ? [lindex $waveform 0] : [lindex $waveform 1]}
+}
+
+# Input delays as the timer holds them, by port, clock, edge and side. The
+# timer has no query for them, so they are read back from write_sdc.
+proc input_delays {file} {
+  write_sdc -no_timestamp -digits 6 $file
+  set delays {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\](.*) \[get_ports \{([^\}]+)\}\]$} \
+            $line -> value clock options ports]} {
+      continue
+    }
+    set mark [expr {[string match "* -clock_fall*" $options] ? "v" : "^"}]
+    set sides {max min}
+    if {[regexp { -(max|min)( |$)} $options -> side]} {
+      set sides [list $side]
+    }
+    foreach port $ports {
+      foreach side $sides {
+        dict set delays $port $clock $mark $side [expr {$value * 1e-9}]
+      }
+    }
+  }
+  close $stream
+  return $delays
+}
+
+# The worst end of each kind of check that starts or ends at the port
+proc worst_ends {port direction side} {
+  set from_to [expr {$direction eq "in" ? "-from" : "-to"}]
+  set worst {}
+  foreach end [sta::find_timing_paths $from_to $port -path_delay $side \
+                 -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+    if {[$end is_path_delay]} {
+      set kind [expr {$side eq "max" ? "bound" : "least"}]
+    } else {
+      set kind [lindex [$end check_role] end]
+    }
+    if {![dict exists $worst $kind] || [$end slack] < [[dict get $worst $kind] slack]} {
+      dict set worst $kind $end
+    }
+  }
+  return $worst
+}
+
+# Budget, chip's share and slack of one path end, in ns. The budget is the
+# window between the edges less the board's delay and the uncertainty; for
+# hold it is the least share. The share is counted from the clock at its
+# pin, so it holds the clock pad and tree once clocks are propagated. The
+# timer may move the launch by whole periods (offset), which cancels out.
+proc board_figures {end direction side} {
+  # The launching clock edge is read from the path's tag, as the timer has
+  # no other query for it. An unclocked start has none.
+  set tag [[$end path] tag]
+  if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } $tag -> launch_name launch_mark]} {
+    return {}
+  }
+  set launch_clock [sta::find_clock $launch_name]
+  set capture_clock [$end target_clk]
+  if {$launch_clock eq "NULL" || $capture_clock eq "NULL"} {
+    return {}
+  }
+
+  set launch [edge_time $launch_clock $launch_mark]
+  set period [$capture_clock period]
+  set next_edge [[$end target_clk_edge] time]
+  while {$next_edge <= $launch + 1e-15} {
+    set next_edge [expr {$next_edge + $period}]
+  }
+  set window [expr {$next_edge - $launch - ($side eq "min" ? $period : 0.0)}]
+
+  set arrival  [$end data_arrival_time]
+  set required [$end data_required_time]
+  set margin   [$end margin]
+  set latency  [$end target_clk_delay]
+  set offset   [expr {$arrival - [[$end path] arrival]}]
+  set capture  [expr {$launch + $offset + $window}]
+
+  if {$direction eq "in"} {
+    set start [[[$end path] start_path] arrival]
+    set port [get_full_name [[[$end path] start_path] pin]]
+    set board [dict get $::input_delays $port $launch_name $launch_mark $side]
+    set reference [expr {$start - $launch - $board}]
+    set chip [expr {$arrival - $offset - $start - $latency + ($side eq "max" ? $margin : -$margin)}]
+  } else {
+    set reference $latency
+    set board [expr {$side eq "max" ? $margin : -$margin}]
+    set chip [expr {$arrival - $offset - $launch}]
+  }
+
+  if {$side eq "max"} {
+    set uncertainty [expr {$capture + $latency - $margin - $required}]
+    set budget [expr {$window - $board - $uncertainty}]
+    set pin_slack [expr {$budget - $chip}]
+  } else {
+    set uncertainty [expr {$required - $capture - $latency - $margin}]
+    set budget [expr {$window - $board + $uncertainty}]
+    set pin_slack [expr {$chip - $budget}]
+  }
+
+  set edges [format "%s:%s>%s" $launch_name \
+    [expr {$launch_mark eq "^" ? "rise" : "fall"}] \
+    [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]]
+  list $edges [ns $budget] [ns $chip] [ns $arrival] [ns $required] \
+    [ns [$end slack]] [ns $pin_slack] [ns $reference]
+}
+
+# ===========================================================================
+# Report
+# ===========================================================================
+set report [open $::env(REPORT_FILE) w]
+set clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]
+puts $report [format "board_timing begin corner=%s mode=%s layout=%s clocks=%s parasitics=%s widest_clock_net=%d" \
+  $::env(CORNER) $::env(MODE) $layout $clocks $parasitics $widest_clock_net]
+puts $report "# interface port direction check edges budget used arrival required slack pin_slack reference corner"
+
+set input_delays [input_delays $::env(REPORT_FILE).sdc]
+set lines 0
+foreach {interface name} $::env(PORTS) {
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1} {
+    puts $report [format "%s %s - absent - - - - - - - - %s" $interface $name $::env(CORNER)]
+    incr lines
+    continue
+  }
+  set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
+
+  set found 0
+  foreach side {max min} {
+    dict for {kind end} [worst_ends $port $direction $side] {
+      set figures [board_figures $end $direction $side]
+      if {![llength $figures]} {
+        set figures [list - - - [ns [$end data_arrival_time]] [ns [$end data_required_time]] \
+                       [ns [$end slack]] - -]
+      }
+      puts $report [join [list $interface $name $direction $kind {*}$figures $::env(CORNER)] " "]
+      incr lines
+      incr found
+    }
+  }
+  if {!$found} {
+    puts $report [format "%s %s %s untimed - - - - - - - - %s" $interface $name $direction $::env(CORNER)]
+    incr lines
+  }
+}
+
+puts $report "board_timing end lines=$lines"
+close $report
