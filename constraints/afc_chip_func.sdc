@@ -35,14 +35,15 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
 # ===========================================================================
 # TDM interface (bclk)
 # ===========================================================================
 set tdm_inputs  [get_ports {tdm_fsync tdm_mic_in tdm_feed_in}]
 set tdm_outputs [get_ports {tdm_mic_out tdm_dac_out}]
-set bclk_board  [at_mean_arrival bclk]
+
+# The board's delays count from the clock edge at the pad pin, as the
+# budgets of the interfaces give them.
+set bclk_board  [list -clock bclk]
 
 # The converters and the host launch on the falling edge of tdm_bclk and the
 # chip samples on the rising edge.
@@ -57,7 +58,7 @@ set_output_delay {*}$bclk_board -min  0.0 $tdm_outputs
 # ===========================================================================
 # SPI interface (sclk)
 # ===========================================================================
-set sclk_board [at_mean_arrival sclk]
+set sclk_board [list -clock sclk]
 
 # Mode 0: the host launches spi_mosi on the falling edge and the chip
 # samples it on the rising edge.

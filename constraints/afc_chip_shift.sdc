@@ -29,14 +29,14 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
 # ===========================================================================
 # Scan ports (clk)
 # ===========================================================================
 set scan_inputs  [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
-set clk_tester   [at_mean_arrival clk]
+
+# The tester's delays count from the clock edge at the pad pin.
+set clk_tester   [list -clock clk]
 
 set_input_delay  {*}$clk_tester -max 10.0 $scan_inputs
 set_input_delay  {*}$clk_tester -min  0.0 $scan_inputs

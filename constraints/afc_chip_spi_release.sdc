@@ -14,7 +14,7 @@
 unset_path_exceptions -from [get_ports spi_cs_n]
 unset_path_exceptions -hold -from [get_ports spi_cs_n]
 
-set sclk_board [at_mean_arrival sclk]
+set sclk_board [list -clock sclk]
 set_input_delay {*}$sclk_board -clock_fall -max 35.0 [get_ports spi_cs_n]
 set_input_delay {*}$sclk_board -clock_fall -min  0.0 [get_ports spi_cs_n]
 
