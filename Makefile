@@ -49,8 +49,10 @@ FLOORPLAN_INPUTS = $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc tools
                    $(addprefix flow/scripts/,pad_ring.tcl tracks.tcl route_layers.tcl scan_swap.tcl \
                      macro_place.tcl keepouts.tcl cut_rows.tcl pdn.tcl write_def.tcl save_images.tcl)
 PLACE_INPUTS     = $(STAMP_DIR)/floorplan.hash tools/flow.mk \
-                   $(filter-out $(addprefix flow/scripts/,$(CHECK_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
-CHECK_SCRIPTS    = check_stage.tcl report_timing.tcl write_netlist.tcl write_def.tcl save_images.tcl
+                   $(filter-out $(addprefix flow/scripts/,$(CHECK_SCRIPTS) $(LATER_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
+CHECK_SCRIPTS    = check_stage.tcl report_timing.tcl report_corners.tcl write_netlist.tcl write_def.tcl \
+                   save_images.tcl
+LATER_SCRIPTS    = cts_repair.tcl timing_modes.tcl
 
 $(STAMP_DIR)/synth.hash: FORCE
 	$(call stamp,$@,$(SYNTH_INPUTS),$(call settings_before,Floorplan); echo '$(RTL_PARAMETERS)')
@@ -59,10 +61,10 @@ $(STAMP_DIR)/floorplan.hash: $(RESULTS_DIR)/1_synth.odb FORCE
 	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(call settings_before,Placement))
 
 $(STAMP_DIR)/place.hash: $(RESULTS_DIR)/2_floorplan.def FORCE
-	$(call stamp,$@,$(PLACE_INPUTS),cat flow/config.mk)
+	$(call stamp,$@,$(PLACE_INPUTS),$(call settings_before,Clock tree))
 
 $(STAMP_DIR)/global_place.hash: $(RESULTS_DIR)/2_floorplan.def FORCE
-	$(call stamp,$@,$(PLACE_INPUTS),cat flow/config.mk)
+	$(call stamp,$@,$(PLACE_INPUTS),$(call settings_before,Clock tree))
 
 # ===========================================================================
 # Stages
@@ -163,6 +165,67 @@ ci: ci-function ci-flow equivalence check-resets four-state
 	@echo "ci: 6 passed, 0 failed (model tests, function checks, flow checks, equivalence, reset trace, four-state run)"
 
 # ===========================================================================
+# Clock tree, routing and GDS
+# ===========================================================================
+# Each stage starts from the database of the stage before it and reruns when
+# its inputs, its settings in flow/config.mk or an earlier stage change.
+.PHONY: cts grt route finish gds
+
+cts:    $(RESULTS_DIR)/4_cts.def
+grt:    $(RESULTS_DIR)/5_1_grt.def
+route:  $(RESULTS_DIR)/5_route.def
+finish: $(RESULTS_DIR)/6_final.def
+gds:    $(RESULTS_DIR)/6_final.gds
+
+CTS_INPUTS    = $(STAMP_DIR)/place.hash tools/flow.mk flow/scripts/cts_repair.tcl \
+                flow/scripts/timing_modes.tcl constraints/afc_chip_func.sdc constraints/afc_chip_shift.sdc
+GROUTE_INPUTS = $(STAMP_DIR)/cts.hash tools/flow.mk flow/scripts/route_layers.tcl \
+                flow/scripts/timing_modes.tcl
+ROUTE_INPUTS  = $(STAMP_DIR)/global_route.hash tools/flow.mk
+FINISH_INPUTS = $(STAMP_DIR)/route.hash tools/flow.mk
+GDS_INPUTS    = $(STAMP_DIR)/finish.hash tools/flow.mk flow/gds_finish.py
+
+$(STAMP_DIR)/cts.hash: $(RESULTS_DIR)/3_place.def FORCE
+	$(call stamp,$@,$(CTS_INPUTS),$(call settings_before,Global route))
+
+$(STAMP_DIR)/global_route.hash: $(RESULTS_DIR)/4_cts.def FORCE
+	$(call stamp,$@,$(GROUTE_INPUTS),$(call settings_before,Detailed route))
+
+$(STAMP_DIR)/route.hash: $(RESULTS_DIR)/5_1_grt.def FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS),$(call settings_before,Finish))
+
+$(STAMP_DIR)/finish.hash: $(RESULTS_DIR)/5_route.def FORCE
+	$(call stamp,$@,$(FINISH_INPUTS),$(call settings_before,GDS))
+
+$(STAMP_DIR)/gds.hash: $(RESULTS_DIR)/6_final.def FORCE
+	$(call stamp,$@,$(GDS_INPUTS),cat flow/config.mk)
+
+$(RESULTS_DIR)/4_cts.def: $(STAMP_DIR)/cts.hash
+	$(run_cts)
+	$(call write_def,$(RESULTS_DIR)/4_cts.odb,$@)
+	$(call save_images,$@,cts)
+
+$(RESULTS_DIR)/5_1_grt.def: $(STAMP_DIR)/global_route.hash
+	$(run_global_route)
+	$(call write_def,$(RESULTS_DIR)/5_1_grt.odb,$@)
+
+$(RESULTS_DIR)/5_route.def: $(STAMP_DIR)/route.hash
+	$(run_route)
+	$(call write_def,$(RESULTS_DIR)/5_route.odb,$@)
+	$(call save_images,$@,route)
+
+# The final stage writes 6_final.def and 6_final.v itself.
+$(RESULTS_DIR)/6_final.def: $(STAMP_DIR)/finish.hash
+	$(run_finish)
+	touch $@
+
+# The stream of the final DEF with the cell, pad and SRAM layouts, then the
+# seal ring and metal fill in the same top cell
+$(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.hash
+	$(run_gds_merge)
+	$(call gds_finish,$(RESULTS_DIR)/6_1_merged.gds,$@)
+
+# ===========================================================================
 # Board timing
 # ===========================================================================
 # Board paths of the TDM, SPI and scan ports through the pads, at the slow
@@ -181,3 +244,36 @@ board-timing:
 	  --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) \
 	  --slow-libs $(call flow_var,SLOW_LIB_FILES) --fast-libs $(call flow_var,FAST_LIB_FILES) \
 	  --platform-dir $(call flow_var,PLATFORM_DIR) --jobs 2 --out $(BOARD_TIMING_OUT)
+
+# Seal ring from the kit's generator, sized to the die, then density fill
+# by flow/gds_finish.py: $(1) merged GDS, $(2) final GDS
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+define gds_finish
+	env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz \
+	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$(word 3,$(call flow_var,DIE_AREA)) -rd height=$(word 4,$(call flow_var,DIE_AREA)) \
+	  -rd output=$(OBJECTS_DIR)/sealring.gds > $(LOG_DIR)/6_sealring.log 2>&1
+	klayout -b -r flow/gds_finish.py -rd in_gds=$(1) -rd seal_gds=$(OBJECTS_DIR)/sealring.gds \
+	  -rd out_gds=$(2) > $(LOG_DIR)/6_gds_finish.log 2>&1
+	tail -n 1 $(LOG_DIR)/6_gds_finish.log
+endef
+
+# ===========================================================================
+# Whole sign-off
+# ===========================================================================
+# Every stage to the filled GDS, the sign-off command on it, then the
+# project's own checks on the final layout. Each step runs even when one
+# before it failed, and the target fails if any did.
+.PHONY: signoff
+
+signoff: gds
+	@failed=""; \
+	signoff run signoff/afc_chip.toml -j $(NUM_CORES) || failed="$$failed sign-off"; \
+	for check in four-state scan-shift utilization em board-timing; do \
+	  $(MAKE) --no-print-directory $$check FOUR_STATE_NETLIST=$(RESULTS_DIR)/6_final.v \
+	    SCAN_STAGE=6_final UTILIZATION_DEF=$(RESULTS_DIR)/6_final.def \
+	    BOARD_TIMING_DEF=$(RESULTS_DIR)/6_final.def || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"

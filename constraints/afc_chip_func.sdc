@@ -145,3 +145,13 @@ set_false_path -hold -from $spi_replies -to [get_clocks sclk]
 set sclk_clears [all_registers -clock sclk -async_pins]
 set_max_delay 9.7 -ignore_clock_latency -from [get_clocks clk] -to $sclk_clears
 set_false_path -hold -from [get_clocks clk] -to $sclk_clears
+
+# Scan chains: the TDM and SPI domains each head one chain, which then enters
+# the core clock domain at one flip-flop. scan_en is 0 in functional mode, so
+# these two links carry nothing, and they are bounded like the crossings
+# above. Before the chains are stitched the netlist has no scan data pins.
+set core_scan_data [get_pins -quiet -of_objects [all_registers -clock clk] -filter "lib_pin_name == SCD"]
+if {[llength $core_scan_data]} {
+  set_max_delay 9.7 -ignore_clock_latency -from [get_clocks {bclk sclk}] -to $core_scan_data
+  set_false_path -hold -from [get_clocks {bclk sclk}] -to $core_scan_data
+}

@@ -85,6 +85,49 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/group_buffers.tcl
 
-# Scan chains are stitched by location after the first global placement,
-# from the script that this variable names.
-export POST_GLOBAL_PLACE_TCL ?=
+# Scan chains are stitched by location after the first global placement.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+# The kit's fanout limit of 8 binds clock nets too, so a leaf cluster takes
+# eight sinks at most. Buffers stand at most 160 um apart along the root,
+# just over the tree builder's least step of 40 rows.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+
+# Port budgets count from the built tree, so the tree step repairs nothing
+# and the hook reads the constraints again before it repairs. SDC_FILE is
+# not passed to the stage, hence names of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
+export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/afc_chip_func.sdc
+export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/afc_chip_shift.sdc
+
+# Hold into the SRAM inputs needs a margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# ===========================================================================
+# Global route
+# ===========================================================================
+# Layer adjustments are set in FASTROUTE_TCL (route_layers.tcl). Repair at
+# this stage times both modes, as after the tree.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/timing_modes.tcl
+
+# ===========================================================================
+# Detailed route
+# ===========================================================================
+# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ===========================================================================
+# Finish
+# ===========================================================================
+# Metal fill is drawn into the GDS after the merge, not into the database.
+export USE_FILL = 0
+
+# ===========================================================================
+# GDS
+# ===========================================================================
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)

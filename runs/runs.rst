@@ -14,7 +14,7 @@ Slack is in ns at the slow corner (1.08 V, 125 C) with 5% OCV and the clock
 uncertainty, by the estimate of synthesis or, after placement, from the
 placed DEF with ideal clocks and before hold repair. Slack and TNS are given
 as ``func`` / ``shift``. Utilization counts standard cells and SRAMs in the
-core of 2,400 by 2,400 um. No run has been routed, so no DRC count exists.
+core of 2,400 by 2,400 um.
 
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 Run   Date        Commit    Stage reached                   Worst setup      TNS          Hold     Overflow  DRC  Util.   Cells    Record
@@ -26,7 +26,28 @@ P1    2026-12-21  f033e55   detailed placement, 2 lanes     +0.683 / +0.741  0.0
 G2    2026-12-21  77bb5e5   synthesis with 766 gates        +0.16 estimate   --           --       --        --   --      34,181   ``clock_gating.rst``
 P2    2026-12-21  77bb5e5   detailed placement, 2 lanes     +0.608 / +0.163  0.0 / 0.0    -0.494   0.099     --   35.9%   34,181   ``placement_lanes2.rst``
 C1    2026-12-21  77bb5e5   global placement, CI checks     --               --           --       0.099     --   36.0%   34,181   ``placement_lanes2.rst``
+L1    2026-12-21  8e642bc   scan chains by band             -3.303 / +0.756  -7.61 / 0.0  -0.477   0.099     --   36.0%   34,181   ``scan_chains.rst``
+L2    2026-12-21  8e642bc   scan chains, domain heads       +0.606 / -0.033  0.0 / -0.03  -0.445   0.099     --   36.0%   34,181   ``scan_chains.rst``
+K1    2026-12-21  4fedabd   clock tree, func repair         +1.139 / +2.783  0.0 / 0.0    +0.072   --        --   36.4%   34,181   ``clock_tree.rst``
+R1    2026-12-21  4fedabd   global route                    --               --           --       35 (38)   --   36.5%   34,181   ``routing.rst``
+R2    2026-12-21  4fedabd   global route, history strip     --               --           --       16 (16)   --   36.5%   34,181   ``routing.rst``
+K2    2026-12-21  4fedabd   clock tree, both modes          +1.165 / +2.444  0.0 / 0.0    +0.100   --        --   36.4%   34,181   ``clock_tree.rst``
+R3    2026-12-21  4fedabd   detailed route, extracted       +1.385 / +2.141  0.0 / 0.0    +0.029   1 (1)     0    36.5%   34,181   ``routing.rst``
+F1    2026-12-21  4fedabd   GDS, seal ring, fill            --               --           --       --        --   36.5%   34,181   ``gds_fill.rst``
+F2    2026-12-21  a27c0f0   GDS, fill by layer direction    --               --           --       --        --   36.5%   34,181   ``gds_fill.rst``
+F3    2026-12-21  19a9552   GDS, density passed             --               --           --       --        --   36.5%   34,181   ``gds_fill.rst``
+K3    2026-12-21  19a9552   tree, hold reserve at SRAMs     +1.345 / +2.444  0.0 / 0.0    +0.100   --        --   36.4%   34,181   ``clock_tree.rst``
+R4    2026-12-21  19a9552   GDS, sign-off timing            +1.422 / +2.593  0.0 / 0.0    +0.076   1 (1)     0    36.5%   34,181   ``routing.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
+
+From run K1 on, slack is read with propagated clocks at both corners, and
+hold is the worst of both modes at the fast corner. K1 to K3 use placement
+wire estimates, R3 the flow's extraction of the routed layout, and R4
+sign-off's extraction (``signoff run --only slack,electrical,clocks,routing,antenna``). Overflow of
+a global route is the count of gcell edges over the adjusted capacity, with
+the tracks over it in brackets, and no edge was over its physical tracks.
+DRC is the detailed router's count. Runs L1 to R4 ran with their flow
+changes not yet committed.
 
 Cells are those of synthesis, and placement adds its repair buffers
 (39,623 instances in P2). P1 set two lanes by a parameter of the top, and

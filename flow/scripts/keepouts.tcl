@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# keepouts.tcl : placement blockages and the TDM interface region
+# keepouts.tcl : placement blockages and register regions
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -59,10 +59,44 @@ if {$per_column == 2} {
 }
 
 # ===========================================================================
+# History read registers
+# ===========================================================================
+# Every pin of the history SRAM is on its south edge. The registers that
+# drive it (address, controls and the newest sample) and those that take its
+# read word, with the broadcast pair, stand in a strip right below its halo.
+# Placed by their other ends they went to the sides and the north of the
+# SRAM, and their wires crossed round its corners, where the lane channels
+# meet the spine and global routing ran out of tracks.
+set strip [expr {round(40 * $dbu)}]
+set history_members {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern {read_word* sample_* ram_* newest*} {
+    if {[string match u_core.u_history.$pattern $name]} {
+      lappend history_members $inst
+      break
+    }
+  }
+}
+if {![llength $history_members]} {
+  error "no register at the pins of the history SRAM in the netlist"
+}
+set history_ury [expr {[$history yMin] - $halo}]
+set region [odb::dbRegion_create $block history_read]
+odb::dbBox_create $region [$history xMin] [expr {$history_ury - $strip}] [$history xMax] $history_ury
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region history_read]
+foreach inst $history_members {
+  $group addInst $inst
+}
+puts [format "History read region: %d registers in a strip of %.0f um" [llength $history_members] \
+  [expr {double($strip) / $dbu}]]
+
+# ===========================================================================
 # TDM interface
 # ===========================================================================
-# The interface stands in the spine south of the history SRAM, on its west
-# side, in a square that holds its cells at half density. The region is
+# The interface stands in the spine south of the history read strip, on its
+# west side, in a square that holds its cells at half density. The region is
 # inclusive: its cells must stand inside, and others may join them.
 set members {}
 set area 0
@@ -78,7 +112,7 @@ if {![llength $members]} {
 
 set side [expr {round(sqrt($area / 0.5))}]
 set llx  [expr {$west_urx + $halo}]
-set ury  [expr {[$history yMin] - $halo}]
+set ury  [expr {$history_ury - $strip}]
 
 set region [odb::dbRegion_create $block tdm_if]
 odb::dbBox_create $region $llx [expr {$ury - $side}] [expr {$llx + $side}] $ury

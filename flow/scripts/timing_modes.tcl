@@ -1,0 +1,36 @@
+# ---------------------------------------------------------------------------
+# timing_modes.tcl : functional and shift modes at both corners
+# ---------------------------------------------------------------------------
+
+# Repair sees both modes, because shift adds hold paths that the functional
+# constraints leave out: the chains, and the crossings, whose flip-flops all
+# run on clk behind the test clock multiplexers. Port budgets count from the
+# built tree.
+set ::clock_tree_built 1
+
+# Hold into the SRAM inputs lost 0.08 ns from repair's wire estimates to
+# sign-off's extraction at the fast corner, so repair aims 0.1 ns further
+# there, by a larger hold uncertainty at the SRAM clock pins. Only the flow
+# carries it.
+proc hold_reserve_at_srams {} {
+  set pins [get_pins -quiet *u_macro/?_CLK]
+  if {![llength $pins]} {
+    error "no SRAM clock pin found"
+  }
+  set_clock_uncertainty -hold 0.15 $pins
+}
+
+set_mode func
+read_sdc $::env(FUNC_SDC_FILE)
+hold_reserve_at_srams
+
+set_mode shift
+read_sdc $::env(SHIFT_SDC_FILE)
+hold_reserve_at_srams
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_propagated_clock [all_clocks]
+
+# The stage writes the constraints of the mode of commands.
+set_mode func
+set_propagated_clock [all_clocks]
