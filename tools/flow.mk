@@ -62,6 +62,12 @@ run_place     = $(ORFS) do-place
 
 run_global_place = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+run_cts          = $(ORFS) do-cts
+run_global_route = $(ORFS) do-5_1_grt
+run_route        = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+run_finish       = $(ORFS) do-finish
+run_gds_merge    = $(ORFS) do-gds
+
 # A stage's netlist as Verilog, without the ports that $(3) names
 define write_netlist
 	env ODB_FILE=$(1) NETLIST_FILE=$(2) REMOVE_PORTS="$(3)" $(LAYOUT_EXE) -exit -no_init \
