@@ -37,8 +37,10 @@ The findings are listed below with their failing case, severity and fix.
                                                                                                    asynchronous input of 9.7 ns.
    R2   high     The history SRAM was not cleared, so     Clear sweeps cover every coefficient,    Bench compares every output word from
                  the first frames adapt on power-up       history and delay-line word, in          the first frame after each reset: exists.
-                 contents and gate-level runs go          parallel, in 1,024 cycles.               Gate-level runs and the four-state
-                 unknown.                                                                          netlist simulation: not yet.
+                 contents and gate-level runs go          parallel, in 1,024 cycles.               Sign-off's gate-level runs from random
+                 unknown.                                                                          and all-ones starts, and ``make
+                                                                                                   four-state`` on the synthesized
+                                                                                                   netlist: exist.
    R3   medium   The DAC word was handed over before      The five transmit words cross as one     Bench run ``workload`` asserts one frame
                  the forward path produced it, so the     held group at about cycle 160.           of microphone latency and one frame plus
                  feed reached the DAC a frame late.                                                31 samples of feed latency: exists.
@@ -49,8 +51,9 @@ The findings are listed below with their failing case, severity and fix.
    R5   medium   ``spi_cs_n`` cleared the request         ``spi_cs_n`` clears only the shift       Bench run ``registers`` with
                  toggle after a write, so the core saw a  register and bit counter.                ``spi_cs_n`` raised right after the last
                  second, false write.                                                              bit: exists.
-   R6   medium   A falling-edge flip-flop at the          Falling-edge flip-flops stand at the     Scan shift simulation of the final
-                 scan-out end copies its neighbour, so    scan-in ends of their chains.            netlist through every chain: not yet.
+   R6   medium   A falling-edge flip-flop at the          Falling-edge flip-flops stand at the     ``make scan-shift`` through every chain
+                 scan-out end copies its neighbour, so    scan-in ends of their chains.            of the routed netlist, lengths against
+                                                                                                   the stitched counts: exists.
                  the chain is one stage short.
    R7   medium   The TDM interface does not fit in the    The TDM interface stands in the spine    Floorplan check on the placed design
                  158 um gap between lanes 0 and 1.        south of the history SRAM.               (cells of the TDM interface inside their
