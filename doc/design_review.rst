@@ -11,7 +11,8 @@ Bellwort-AFC design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and worked concrete cases through it. A second
-review of the plan followed. Each finding below held for the plan, and the
+review of the plan followed. R11 was found while the clock domain crossings
+were listed for sign-off. Each finding below held for the plan, and the
 specification has been corrected for each. The last column names the test or
 run that covers it and says whether it exists yet.
 
@@ -73,4 +74,11 @@ The findings are listed below with their failing case, severity and fix.
                  transmit held words, capture a torn      asynchronous.                            clear: exists.
                  value, unseen by timing and
                  zero-delay simulation.
+   R11  medium   A core datapath reset or a ``bypass``    The toggle's seen level returns to       Bench run ``reset_core``, whose core
+                 edge within one bit clock of the frame's ``clk`` as an acknowledge, and a group   datapath resets and ``bypass`` edges
+                 transmit handover changes the handover   is handed over only after the last one   step across the handover a core cycle at
+                 toggle twice between two ``bclk`` edges, was taken; a waiting group is replaced   a time: exists; the ``[[crossing]]``
+                 so the TDM side sees no change and the   by a newer one.                          entry of the acknowledge.
+                 next frame repeats the old words instead
+                 of the all-zero group.
    ==== ======== ======================================== ======================================== ==========================================

@@ -207,6 +207,9 @@ below.
    cycle
    SPI write to CTRL with CORE_RST, tick in the same     The tick is ignored; the clear starts
    cycle
+   Core datapath reset or ``bypass`` edge within about   The all-zero group is handed over once the TDM interface has
+   40 core cycles after a transmit group was handed      taken the group before it, and it goes out from the next
+   over                                                  frame that starts after that
    Tick while a frame is processed                       Overrun (specification, section 7)
    Tick during a clear, a TDM reset or bypass            Ignored, not counted
    Chip reset during an SPI transfer                     The transfer is ignored to its end (section 3.2)

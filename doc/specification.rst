@@ -405,6 +405,14 @@ domain reset that changed a toggle would be taken as a transfer by the far
 side. Each crossing and asynchronous input is bounded by a maximum delay of
 9.7 ns.
 
+The transmit group is the one crossing that can be asked for twice in quick
+succession, because a core datapath reset or an edge of ``bypass`` hands over
+an all-zero group at any time. Its toggle's seen level therefore returns to
+the core through a second synchronizer as an acknowledge, and the sequencer
+hands over a new group only after the last one was taken, which is at most
+about 40 core cycles. A group that waits is replaced by a newer one, because
+only one group can go out in a frame.
+
 8.2 Resets
 ----------
 

@@ -36,6 +36,7 @@ module sequencer #(
   input  logic               history_done,
   input  logic [LANES-1:0]   lane_done,
   output logic               handover,
+  input  logic               handover_ready,  // last group taken by the TDM side
   output logic        [95:0] transmit_mic,    // e(m) at [24m+:24]
   output logic        [23:0] transmit_dac,
   output logic               frame_end,
@@ -48,6 +49,10 @@ module sequencer #(
   localparam logic [2:0] STATE_IDLE     = 3'd2;
   localparam logic [2:0] STATE_FRAME    = 3'd3;
   localparam logic [2:0] STATE_BYPASS   = 3'd4;
+
+  localparam logic [1:0] GROUP_ZERO     = 2'd0;
+  localparam logic [1:0] GROUP_PASS     = 2'd1;
+  localparam logic [1:0] GROUP_FRAME    = 2'd2;
 
   // ==========================================================================
   // Declarations
@@ -64,6 +69,14 @@ module sequencer #(
   logic             pass;
   logic             pass_load;
   logic             finish;
+
+  // transmit group
+  logic             group_request;
+  logic [1:0]       group_asked;
+  logic             group_pending;
+  logic [1:0]       group_kind;
+  logic [1:0]       group_now;
+  logic             group_go;
 
   // frame progress
   logic [95:0]      received_mic;
@@ -280,25 +293,49 @@ module sequencer #(
 
   // The held words are reset by the chip reset alone. A clear and each edge
   // of the bypass strap hand over an all-zero group.
+  assign group_request = zero_group || pass_load || (shifter_done && state == STATE_FRAME);
+  assign group_asked   = zero_group ? GROUP_ZERO : (pass_load ? GROUP_PASS : GROUP_FRAME);
+  assign group_now     = group_request ? group_asked : group_kind;
+
+  // A group waits while the one before it is still on its way to the TDM
+  // side, so the toggle never changes twice within a bit clock period and
+  // the held words stay put until they are taken. The newest group wins,
+  // because only one group can be launched in a frame.
+  assign group_go = (group_request || group_pending) && handover_ready && !handover;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_pending <= 1'b0;
+      group_kind    <= GROUP_ZERO;
+    end else begin
+      group_pending <= (group_request || group_pending) && !group_go;
+      group_kind    <= group_now;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       handover     <= 1'b0;
       transmit_mic <= 96'd0;
       transmit_dac <= 24'd0;
-    end else if (zero_group) begin
-      handover     <= 1'b1;
-      transmit_mic <= 96'd0;
-      transmit_dac <= 24'd0;
-    end else if (pass_load) begin
-      handover     <= 1'b1;
-      transmit_mic <= received_mic;
-      transmit_dac <= feed_sample;
-    end else if (shifter_done && state == STATE_FRAME) begin
-      handover     <= 1'b1;
-      transmit_mic <= errors;
-      transmit_dac <= x_new;
     end else begin
-      handover <= 1'b0;
+      handover <= group_go;
+      if (group_go) begin
+        case (group_now)
+          GROUP_PASS: begin
+            transmit_mic <= received_mic;
+            transmit_dac <= feed_sample;
+          end
+          GROUP_FRAME: begin
+            transmit_mic <= errors;
+            transmit_dac <= x_new;
+          end
+          default: begin
+            transmit_mic <= 96'd0;
+            transmit_dac <= 24'd0;
+          end
+        endcase
+      end
     end
   end
 

@@ -13,6 +13,7 @@ module tdm_if (
   input  logic        tx_load,       // handover pulse
   input  logic [95:0] tx_mic,        // e(l) at [24l +: 24], held in clk
   input  logic [23:0] tx_dac,        // x_new, held in clk
+  output logic        tx_ready,      // last group taken by the bclk side
 
   // bit clock side
   input  logic        bclk,
@@ -54,6 +55,7 @@ module tdm_if (
   logic        tx_toggle_q;
   logic        tx_sync;
   logic        tx_seen_q;
+  logic        tx_taken;
   logic [95:0] tx_mic_q;
   logic [23:0] tx_dac_q;
 
@@ -195,6 +197,17 @@ module tdm_if (
       end
     end
   end
+
+  // The seen level returns to the core as the acknowledge of the group, so
+  // that the next handover waits until this one has been taken.
+  sync2 u_tx_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (tx_seen_q),
+    .q     (tx_taken)
+  );
+
+  assign tx_ready = (tx_taken == tx_toggle_q);
 
   // ==========================================================================
   // Transmit shifters

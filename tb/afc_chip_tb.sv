@@ -38,6 +38,10 @@ module afc_chip_tb;
   localparam int OP_READ_RESET = 8;
   localparam int OP_TEST_MODE  = 9;
 
+  // Word 7 of an operation is the compare mask of a read, and of any other
+  // kind the delay in ps from its position to its start. A delayed SPI
+  // transfer times its own edges, 50 ns apart, instead of the sclk grid.
+
   // operation flags
   localparam int EARLY_CS      = 1 << 0;
   localparam int CHAIN         = 1 << 1;
@@ -176,7 +180,7 @@ module afc_chip_tb;
   // ==========================================================================
   // The three clocks start at unrelated offsets that move with the seed.
   // spi_sclk pulses only inside transfers, on the edges of a free-running
-  // 100 ns grid.
+  // 100 ns grid, except in a delayed transfer.
 
   logic spi_grid = 1'b0;
 
@@ -265,22 +269,39 @@ module afc_chip_tb;
   // period, 100 ns, which keeps both spi_cs_n edges 50 ns from a rising edge
   // of spi_sclk. A transfer also starts at least 100 ns after rst_n rises.
 
+  task automatic spi_wait(input bit free, input bit rising);
+    if (free) begin
+      #50.0;
+    end else if (rising) begin
+      @(posedge spi_grid);
+    end else begin
+      @(negedge spi_grid);
+    end
+  endtask
+
   task automatic spi_transfer(input int length, input logic [63:0] mosi_bits, input int cut,
                               input bit early, input int reset_low_edge,
-                              input int reset_high_edge, output logic [63:0] miso_bits);
+                              input int reset_high_edge, input bit free,
+                              output logic [63:0] miso_bits);
     int edges;
     edges = (cut > 0 && cut < length) ? cut : length;
     miso_bits = '0;
 
-    // start on a launch edge after the gap
-    do begin
-      @(negedge spi_grid);
-    end while ($realtime - last_cs_rise < 99.0 || $realtime - last_reset_rise < 99.0);
+    // start on a launch edge after the gap, or at once for a free transfer
+    if (free) begin
+      while ($realtime - last_cs_rise < 99.0 || $realtime - last_reset_rise < 99.0) begin
+        #1.0;
+      end
+    end else begin
+      do begin
+        @(negedge spi_grid);
+      end while ($realtime - last_cs_rise < 99.0 || $realtime - last_reset_rise < 99.0);
+    end
     spi_cs_n = 1'b0;
     spi_mosi = mosi_bits[length - 1];
 
     for (int edge_index = 1; edge_index <= edges; edge_index++) begin
-      @(posedge spi_grid);
+      spi_wait(free, 1'b1);
       spi_sclk = 1'b1;
       miso_bits = {miso_bits[62:0], spi_miso};
       if (edge_index == reset_low_edge) begin
@@ -292,14 +313,14 @@ module afc_chip_tb;
         if (early) begin
           #10.0;
         end else begin
-          @(negedge spi_grid);
+          spi_wait(free, 1'b0);
         end
         spi_sclk = 1'b0;
         spi_cs_n = 1'b1;
         spi_mosi = 1'b0;
         last_cs_rise = $realtime;
       end else begin
-        @(negedge spi_grid);
+        spi_wait(free, 1'b0);
         spi_sclk = 1'b0;
         spi_mosi = mosi_bits[length - 1 - edge_index];
         if (edge_index == reset_high_edge) begin
@@ -313,12 +334,12 @@ module afc_chip_tb;
 
   task automatic spi_write(input logic [6:0] address, input logic [31:0] data, input int cut,
                            input bit early, input int length, input int release_edge,
-                           input int index);
+                           input bit free, input int index);
     logic [63:0] mosi_bits;
     logic [63:0] miso_bits;
     int          edges;
     mosi_bits = {24'h0, 1'b0, address, data} << (length - 40);
-    spi_transfer(length, mosi_bits, cut, early, 0, release_edge, miso_bits);
+    spi_transfer(length, mosi_bits, cut, early, 0, release_edge, free, miso_bits);
     edges = (cut > 0 && cut < length) ? cut : length;
     if (miso_bits !== 64'h0) begin
       mismatch($sformatf("operation %0d: spi_miso high during a write to 0x%02h (%0d bits: %h)",
@@ -336,7 +357,7 @@ module afc_chip_tb;
     // spi_mosi is high after the address, which the chip must ignore
     mosi_bits = ({16'h0, 1'b1, address, 40'h0} << (length - 48))
                 | ((64'h1 << (length - 8)) - 64'h1);
-    spi_transfer(length, mosi_bits, cut, early, 0, 0, miso_bits);
+    spi_transfer(length, mosi_bits, cut, early, 0, 0, 1'b0, miso_bits);
     edges = (cut > 0 && cut < length) ? cut : length;
     extra = edges > 48 ? edges - 48 : 0;
 
@@ -523,6 +544,7 @@ module afc_chip_tb;
     int          cut;
     int          length;
     int          release_edge;
+    int          delay_ps;
     bit          early;
     logic [63:0] mosi_bits;
     logic [63:0] miso_bits;
@@ -539,6 +561,7 @@ module afc_chip_tb;
     length       = (flags >> BITS_SHIFT) & 8'hFF;
     release_edge = (flags >> RELEASE_SHIFT) & 8'hFF;
     early        = (flags & EARLY_CS) != 0;
+    delay_ps     = (kind == OP_READ || kind == OP_FIGURE) ? 0 : int'(mask);
 
     // traffic starts with the first operation that belongs to a frame
     if (frame >= 0) begin
@@ -551,10 +574,14 @@ module afc_chip_tb;
         end
       end
     end
+    if (delay_ps > 0) begin
+      #(real'(delay_ps) / 1000.0);
+    end
 
     case (kind)
       OP_WRITE: begin
-        spi_write(address, data, cut, early, length == 0 ? 40 : length, release_edge, index);
+        spi_write(address, data, cut, early, length == 0 ? 40 : length, release_edge,
+                  delay_ps > 0, index);
       end
 
       OP_READ, OP_FIGURE: begin
@@ -585,7 +612,7 @@ module afc_chip_tb;
         // rst_n pulses inside a read. Had the shifter restarted when the
         // chip reset ended, the rest would write ones to CTRL or IRQ_EN.
         mosi_bits = {8'h0, 1'b1, address, 6'h00, 1'b0, 7'h01, 32'hFFFF_FFFF, 2'b11};
-        spi_transfer(length, mosi_bits, 0, 1'b0, 10, 14, miso_bits);
+        spi_transfer(length, mosi_bits, 0, 1'b0, 10, 14, 1'b0, miso_bits);
       end
 
       OP_RESET_LOW: begin

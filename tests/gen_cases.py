@@ -57,6 +57,7 @@ FULL_WORDS    = 12
 COMPACT_WORDS = 2                # feed and expected DAC sample only
 
 # schedule inside a frame, in BCLK periods
+TICK_POSITION   = 127
 IRQ_POSITION    = 124
 WINDOW_POSITION = 80
 WINDOW_END      = 118
@@ -241,6 +242,13 @@ class Scenario:
 
     def set_test_mode(self, level, position):
         self.add(self.current(), position, OP_TEST_MODE, 0, 0, int(level))
+
+    def place_after_tick(self, kind, time_ns, address=0, data=0):
+        # An operation that starts time_ns after the rising BCLK edge of the
+        # tick, as a position and a delay in ps. The model is not changed.
+        position = TICK_POSITION + math.floor(time_ns / BCLK_NS)
+        delay = round((time_ns - (position - TICK_POSITION) * BCLK_NS) * 1000)
+        self.add(self.current(), position, kind, 0, address, data, mask=max(delay, 1))
 
     # -------------------------------------------------------------------------
     # Frames
@@ -644,6 +652,9 @@ def reset_core(lanes):
     scenario.close()
     for index in range(44, 50):
         scenario.frame(echo(scenario, ECHO_PATHS), tone(index, 600, 0.3))
+
+    # core datapath resets and bypass edges across the transmit handover
+    handover_sweep(scenario)
     scenario.finish()
     return scenario
 
@@ -662,6 +673,85 @@ def tdm_reset_cycle(scenario, held):
     scenario.open(signals.mixed_microphones(3), 1000, LENIENT)
     scenario.read(OVERRUNS)
     scenario.close()
+
+
+# Transmit handover, in core cycles after the synchronized tick. A group is
+# handed over a cycle after it is asked for. A pin taken through a two-flop
+# synchronizer asks as many cycles after its edge as the tick is taken after
+# the rising BCLK edge of position 127. A write of CTRL asks two cycles later
+# than a pin would. That figure and the bypass handover were measured once
+# on the RTL, and an error in them moves the ends of the window, not its
+# steps.
+CORE_NS         = 9.708
+FRAME_HANDOVER  = 77             # frame group
+PASS_HANDOVER   = 2              # received words in bypass
+WRITE_CYCLES    = 2
+WRITE_EDGE_NS   = 3950           # spi_cs_n falling to the 40th rising sclk edge
+
+# Offsets from the handover, in core cycles, are swept from the latest down.
+# Attempts of one kind are 7 frames apart, over which the tick's phase
+# against the core clock moves by -0.0165 cycles. With steps of 0.98 cycles
+# the offset that the core sees therefore falls by 0 or 1 cycle, and no
+# cycle of the window is missed. The last cycle covers the one lost to the
+# phase.
+HANDOVER_LATEST   = 40.0
+HANDOVER_EARLIEST = -21.0
+HANDOVER_STEP     = 0.98
+
+
+def handover_sweep(scenario):
+    signals = scenario.signals
+    control = SHIFT_EN | notch_enable(0b0001)
+
+    def next_frame(mode=EXACT):
+        index = len(scenario.frames)
+        feed = tone(index, 700, 0.25) + signals.noise(0.02)
+        scenario.open(signals.mixed_microphones(index), feed, mode)
+
+    # detector off, so that only the resets and the strap change the state
+    next_frame()
+    scenario.write(CTRL, control)
+    scenario.close()
+    for _ in range(2):
+        next_frame()
+        scenario.close()
+
+    # Each change follows a frame whose group is not all zero, so a lost
+    # zero group shows as a repeat of it. The model takes each frame before
+    # the change, which also holds for a fall before the tick, because both
+    # orders leave the same state.
+    offset = HANDOVER_LATEST
+    while offset >= HANDOVER_EARLIEST:
+        frame_time = (FRAME_HANDOVER - 1 + offset) * CORE_NS
+        pass_time = (PASS_HANDOVER - 1 + offset) * CORE_NS
+
+        # core datapath reset, then sweep 0
+        next_frame()
+        write_time = frame_time - WRITE_CYCLES * CORE_NS - WRITE_EDGE_NS
+        scenario.place_after_tick(OP_WRITE, write_time, CTRL, CORE_RST | control)
+        scenario.close()
+        scenario.chip.write(CTRL, CORE_RST | control)
+        next_frame()
+        scenario.close()
+
+        # bypass raised, then one frame passed
+        next_frame()
+        scenario.place_after_tick(OP_BYPASS, frame_time, data=1)
+        scenario.close()
+        scenario.chip.set_bypass(True)
+        next_frame()
+        scenario.close()
+
+        # bypass released at the handover of the passed words, then sweeps
+        # 0 and 1
+        next_frame(PASSTHROUGH)
+        scenario.place_after_tick(OP_BYPASS, pass_time, data=0)
+        scenario.close()
+        scenario.chip.set_bypass(False)
+        for _ in range(2):
+            next_frame()
+            scenario.close()
+        offset -= HANDOVER_STEP
 
 
 def reset_tdm(lanes):

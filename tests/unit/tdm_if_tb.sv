@@ -76,6 +76,7 @@ module tdm_if_tb;
     .tx_load     (tx_load),
     .tx_mic      (tx_mic),
     .tx_dac      (tx_dac),
+    .tx_ready    (),
     .bclk        (bclk),
     .bclk_rst_n  (bclk_rst_n),
     .chip_rst_n  (rst_n),
