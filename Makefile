@@ -52,7 +52,7 @@ PLACE_INPUTS     = $(STAMP_DIR)/floorplan.hash tools/flow.mk \
                    $(filter-out $(addprefix flow/scripts/,$(CHECK_SCRIPTS) $(LATER_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
 CHECK_SCRIPTS    = check_stage.tcl report_timing.tcl report_corners.tcl write_netlist.tcl write_def.tcl \
                    save_images.tcl
-LATER_SCRIPTS    = cts_repair.tcl timing_modes.tcl
+LATER_SCRIPTS    = cts_repair.tcl timing_modes.tcl antenna_margin.tcl
 
 $(STAMP_DIR)/synth.hash: FORCE
 	$(call stamp,$@,$(SYNTH_INPUTS),$(call settings_before,Floorplan); echo '$(RTL_PARAMETERS)')
@@ -106,10 +106,13 @@ early: place
 check-floorplan: place
 	$(call check_floorplan,$(RESULTS_DIR)/3_place.def)
 
+# The pinout is frozen: the placed pads must match doc/pinout.rst, which
+# flow/pinout.py --write made from the layout at RTL freeze.
 define check_floorplan
 	python3 flow/check_floorplan.py $(1) --config flow/config.mk \
 	  --core $(call flow_var,CORE_AREA) \
 	  --lef $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) $(2)
+	python3 flow/pinout.py $(1) --check doc/pinout.rst
 endef
 
 # Worst paths of the placed layout in both modes, at the slow corner
@@ -148,21 +151,23 @@ EM_DEF    ?= $(RESULTS_DIR)/6_final.def
 
 em:
 	python3 flow/check_em.py --ir-dir $(EM_IR_DIR) --def $(EM_DEF) \
-	  --tech-lef $(call flow_var,TECH_LEF) --nets VDD VSS
+	  --tech-lef $(call flow_var,TECH_LEF) --nets VDD VSS \
+	  --pad-lefs $(filter %/sg13g2_io.lef %/bondpad_70x70.lef,$(call flow_var,ADDITIONAL_LEFS))
 
-# Model tests, then the lock, design, bench and mutant checks on the RTL
+# Model tests, then the lock, design, bench, mutant and coverage checks on
+# the RTL; coverage counts from RTL freeze on
 CI_FUNCTION_DIR = build/signoff/afc_chip.ci_function
 
 ci-function:
 	python3 -m pytest -q -p no:cacheprovider tests/model
-	signoff run signoff/afc_chip.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI_FUNCTION_DIR)
+	signoff run signoff/afc_chip.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(CI_FUNCTION_DIR)
 
 # Every asynchronous clear of the netlist comes from a reset source
 check-resets: synth
 	python3 flow/check_resets.py $(RESULTS_DIR)/1_synth.v --liberty $(call flow_var,SLOW_LIB_FILES)
 
 ci: ci-function ci-flow equivalence check-resets four-state
-	@echo "ci: 6 passed, 0 failed (model tests, function checks, flow checks, equivalence, reset trace, four-state run)"
+	@echo "ci: 6 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run)"
 
 # ===========================================================================
 # Clock tree, routing and GDS
@@ -180,7 +185,7 @@ gds:    $(RESULTS_DIR)/6_final.gds
 CTS_INPUTS    = $(STAMP_DIR)/place.hash tools/flow.mk flow/scripts/cts_repair.tcl \
                 flow/scripts/timing_modes.tcl constraints/afc_chip_func.sdc constraints/afc_chip_shift.sdc
 GROUTE_INPUTS = $(STAMP_DIR)/cts.hash tools/flow.mk flow/scripts/route_layers.tcl \
-                flow/scripts/timing_modes.tcl
+                flow/scripts/timing_modes.tcl flow/scripts/antenna_margin.tcl
 ROUTE_INPUTS  = $(STAMP_DIR)/global_route.hash tools/flow.mk
 FINISH_INPUTS = $(STAMP_DIR)/route.hash tools/flow.mk
 GDS_INPUTS    = $(STAMP_DIR)/finish.hash tools/flow.mk flow/gds_finish.py

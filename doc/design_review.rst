@@ -12,7 +12,8 @@ Bellwort-AFC design review
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and worked concrete cases through it. A second
 review of the plan followed. R11 was found while the clock domain crossings
-were listed for sign-off. Each finding below held for the plan, and the
+were listed for sign-off, and R12 to R14 by a review of the floorplan at the
+outline set at RTL freeze. Each finding below held for the plan, and the
 specification has been corrected for each. The last column names the test or
 run that covers it and says whether it exists yet.
 
@@ -81,4 +82,20 @@ The findings are listed below with their failing case, severity and fix.
                  so the TDM side sees no change and the   by a newer one.                          entry of the acknowledge.
                  next frame repeats the old words instead
                  of the all-zero group.
+   R12  low      At the frozen outline the six TDM pads   ``tdm_bclk`` and ``tdm_fsync`` stand in  Floorplan check of the pad order and the
+                 span core heights 230 to 1,202 um, and a pad slots that face the south band, next ``tdm_if`` region: exists; board timing
+                 pad order with ``tdm_bclk`` facing lane  to the outputs; the TDM region is held   with a propagated ``bclk``: exists.
+                 0's SRAM B gives the bit clock an 800 um below lane 0's halo.
+                 detour round it.
+   R13  low      The history SRAM's position in the       The floorplan text gives the placed      Floorplan check on the placed DEF:
+                 floorplan text (y 306.18 um) does not    position (y 302.40 um) and the pad pitch exists.
+                 leave the two halos and the 80 um strip  of the ring.
+                 that the floorplan check asks for.
+   R14  low      Nothing holds the SPI interface at the   Inclusive regions hold the SPI interface Floorplan check of the regions: exists;
+                 north edge or each lane's entry          with its clock multiplexer at the north  board timing of the SPI clear (recovery
+                 registers in its channel, so the placer  edge of the spine, and every register of and removal) with propagated clocks:
+                 put the SPI shifter 1.1 mm from its      a lane in its channel, with the read     exists.
+                 pads, with a 2.45 mm ``sclk`` net, and   words in strips at their SRAM's pins.
+                 the entry registers up to 250 um outside
+                 the channels.
    ==== ======== ======================================== ======================================== ==========================================

@@ -482,28 +482,52 @@ chains are stitched.
 10. Floorplan
 =============
 
-The first outline is a square die of about 3.15 mm with a core of about
-2.40 mm, about 370 um inside the die edge for seal ring, bond pads, pad cells
-and core ring. The outline is set at RTL freeze from 56% utilization of the
-core by cells and SRAMs.
+The outline was set at RTL freeze from 56% utilization of the core by cells
+and SRAMs. The frozen netlist, placed on the first outline, has 699,106 um2
+of standard cells and 1,371,104 um2 of SRAMs, so the core is 1,923 um
+square. The die adds 375 um on each side for the seal ring, bond pads, pad
+cells and core ring, as derived below.
+
+.. table:: Outline at RTL freeze
+
+   ==================================== ====================
+   Item                                 Size
+   ==================================== ====================
+   Standard cells, placed               699,106 um2
+   SRAMs (four coefficient, history,    1,371,104 um2
+   Hilbert)
+   Core at 56%                          1,923 um square
+   Seal ring and its offset             70 um
+   Bond pad                             70 um
+   Pad cell                             180 um
+   Core ring and its clearance          55 um
+   Die                                  2,673 um square, 7,144,929 um2
+   ==================================== ====================
 
 Each lane is built against its own pair of coefficient SRAMs. Its SRAM A
 stands in R0 above a logic channel with its pins facing down, and its SRAM B
-stands in MX below the channel with its pins facing up. The lane logic fills
-that channel of about 685 by 350 um, so every read lands in a register close
-to its pin. With ``LANES`` = 2, lane 0 stands in the west column and lane 1 in
-the east column, both flush with the core edge and centred on the history
-SRAM, so the broadcast stays short. With ``LANES`` = 4 the lanes sit in four
-quadrants, lanes 0 and 1 on the west side and lanes 2 and 3 on the east side,
-and the gap between lanes 0 and 1 carries only the west pad nets.
+stands in MX below the channel with its pins facing up. Lane 0 stands in the
+west column and lane 1 in the east column, both flush with the north core
+edge, so a column is 1,122 um high and its channel 351.7 um. Every register
+of a lane stands in its channel, and the read words in strips of 40 um at the
+pins of their SRAM, so that every read lands in a register close to its pin.
 
-A spine about 900 um wide runs north to south between the lane columns. It
-holds the history SRAM at mid-height with its broadcast registers, the
-forward path and the Hilbert SRAM toward the south clock pad, the step unit
-and detector beside it, and the SPI interface and registers at the north
-edge. The TDM interface stands in a region of the spine south of the history
-SRAM, on its west side. The history pair reaches each lane through one
-register stage inside the lane channel. SRAMs get halos of at least 40 um.
+The two columns leave a north spine of 551.5 um, which is too narrow for the
+784.48 um history SRAM. The history and Hilbert SRAMs therefore stand in the
+south band below the lanes, centred under the spine, both with their pins
+facing north. The history SRAM spans core heights 302.40 to 638.86 um, and
+its address and read registers stand in a strip of 40 um right above its
+halo, within the 82.5 um of rows between its halo and the lanes' halos. The history pair runs from
+there up the spine into each lane channel, where the lane's entry registers
+take it. The Hilbert SRAM stands 121 um clear of the south core edge, so that
+the south pad nets can pass below it, with 37 um of rows between its halo and
+the history's. The TDM interface and its clock multiplexer stand in a region
+at the west core edge of the south band, as near its pads as lane 0's halo
+allows, and the SPI interface with its clock multiplexer in a region at the
+north edge of the spine, centred on its pads. The step unit, detector,
+forward path and register file are placed in the spine and the south band.
+SRAMs get halos of 40 um. The pads stand at a pitch of about 162 um, in the
+order given in the pinout document (Pinout and bond table, section 2).
 
 The core ring is on TopMetal1 and TopMetal2 and joins the supply pads. The
 standard-cell grid is Metal1 rails with TopMetal1 and TopMetal2 straps. Over

@@ -13,8 +13,8 @@ import sys
 # Signal pads of each side, in order: west and east from south to north,
 # north and south from west to east.
 PAD_SIDES = {
-    "west":  ["tdm_dac_out", "tdm_mic_out", "tdm_feed_in", "tdm_mic_in", "tdm_fsync", "tdm_bclk"],
-    "north": ["spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso", "irq", "bypass"],
+    "west":  ["tdm_dac_out", "tdm_mic_out", "tdm_bclk", "tdm_fsync", "tdm_mic_in", "tdm_feed_in"],
+    "north": ["irq", "spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso", "bypass"],
     "east":  ["scan_out_0", "scan_in_0", "scan_out_1", "scan_in_1",
               "scan_out_2", "scan_in_2", "scan_out_3", "scan_in_3"],
     "south": ["rst_n", "clk", "scan_en", "test_mode"],
@@ -27,11 +27,12 @@ HILBERT_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 HALO_UM      = 40.0
 CHANNEL_UM   = 350.0
-GAP_MAX_UM   = 160.0
 CENTRE_UM    = 10.0
 TOP_LAYER    = "Metal5"
 TDM_PREFIX   = "u_core.u_tdm_if."
+SPI_PREFIX   = "u_core.u_spi_if."
 FILL_MASTERS = re.compile(r"sg13g2_(fill|decap)_\d+$")
+FLOP_MASTERS = re.compile(r"sg13g2_s?df")
 
 # DEF orientation of a macro whose pins face down (R0) or up (MX)
 PINS_DOWN = "N"
@@ -163,66 +164,50 @@ def check(layout, sizes, settings, core, legalized, failures):
         elif entry["master"] == HILBERT_MASTER:
             hilbert = name
     lanes = len({lane for lane, _ in coef})
-    if (lanes not in (2, 4) or len(coef) != 2 * lanes or history is None or hilbert is None):
-        failures.append("expected 2 or 4 lanes of two coefficient SRAMs, 1 history and 1 Hilbert SRAM, "
+    if lanes != 2 or len(coef) != 4 or history is None or hilbert is None:
+        failures.append("expected 2 lanes of two coefficient SRAMs, 1 history and 1 Hilbert SRAM, "
                         "found %d coefficient SRAMs, %s, %s" % (len(coef), history, hilbert))
         return
-    per_column = lanes // 2
     macros = list(coef.values()) + [history, hilbert]
     boxes = {name: outline(placed[name], sizes) for name in macros}
 
-    # Orientation: pins face the lane channel or, in the spine, the logic
+    # Orientation: pins face the lane channel or, in the south band, north
     for (lane, half), name in sorted(coef.items()):
         want = PINS_DOWN if half == "a" else PINS_UP
         if placed[name]["orient"] != want:
             failures.append("%s is %s, not %s" % (name, placed[name]["orient"], want))
-    if placed[history]["orient"] != PINS_DOWN:
-        failures.append("history SRAM is %s, not %s" % (placed[history]["orient"], PINS_DOWN))
-    if placed[hilbert]["orient"] != PINS_UP:
-        failures.append("Hilbert SRAM is %s, not %s" % (placed[hilbert]["orient"], PINS_UP))
+    for label, name in (("history", history), ("Hilbert", hilbert)):
+        if placed[name]["orient"] != PINS_UP:
+            failures.append("%s SRAM is %s, not %s" % (label, placed[name]["orient"], PINS_UP))
 
-    # Lanes: the first half in the west column, the rest in the east; A
-    # above the channel, B below it
-    middle_x = (core[0] + core[2]) / 2
-    middle_y = (core[1] + core[3]) / 2
-    history_middle_y = (boxes[history][1] + boxes[history][3]) / 2
+    # Lanes: lane 0 flush with the west edge, lane 1 with the east edge,
+    # both with the north edge; A above the channel, B below it
+    row_um = 3.78
     for lane in range(lanes):
         a = boxes[coef[(lane, "a")]]
         b = boxes[coef[(lane, "b")]]
-        side = "west" if lane < per_column else "east"
-        west = a[2] < middle_x and b[2] < middle_x
-        east = a[0] > middle_x and b[0] > middle_x
-        if (side == "west" and not west) or (side == "east" and not east):
-            failures.append("lane %d is not in the %s column" % (lane, side))
+        side = "west" if lane == 0 else "east"
+        edge = abs(a[0] - core[0]) if lane == 0 else abs(core[2] - a[2])
+        if edge > 0.48 or abs(a[0] - b[0]) > 1e-3:
+            failures.append("lane %d is not flush with the %s core edge" % (lane, side))
+        if core[3] - a[3] > row_um:
+            failures.append("lane %d is not flush with the north core edge" % lane)
         channel = a[1] - b[3]
         if channel < CHANNEL_UM - 1e-3:
             failures.append("lane %d channel is %.1f um, under %.0f" % (lane, channel, CHANNEL_UM))
-        if per_column == 1:
-            # One lane a column, centred on the history SRAM
-            if abs((a[3] + b[1]) / 2 - history_middle_y) > CENTRE_UM:
-                failures.append("lane %d is not centred on the history SRAM" % lane)
-        else:
-            # Two lanes a column, the even one in the north quadrant
-            north = b[1] > middle_y
-            south = a[3] < middle_y
-            if (lane % 2 == 0 and not north) or (lane % 2 == 1 and not south):
-                failures.append("lane %d is not in its %s quadrant" % (lane, "north" if lane % 2 == 0 else "south"))
-    if per_column == 2:
-        for north, south in ((0, 1), (2, 3)):
-            gap = boxes[coef[(north, "b")]][1] - boxes[coef[(south, "a")]][3]
-            if gap > GAP_MAX_UM:
-                failures.append("gap between lanes %d and %d is %.1f um" % (north, south, gap))
 
-    # Spine: history at mid-height, Hilbert SRAM south of it
-    west_lanes = [boxes[coef[(lane, half)]] for lane in range(per_column) for half in "ab"]
-    east_lanes = [boxes[coef[(lane, half)]] for lane in range(per_column, lanes) for half in "ab"]
-    spine = [max(box[2] for box in west_lanes), core[1], min(box[0] for box in east_lanes), core[3]]
-    for name in (history, hilbert):
-        if not inside(boxes[name], spine):
-            failures.append("%s is not in the spine" % name)
-    if abs(history_middle_y - middle_y) > 50:
-        failures.append("history SRAM is not at mid-height")
-    if boxes[hilbert][3] > boxes[history][1]:
+    # South band: the history SRAM centred under the spine and below the
+    # lanes with room for its read strip, the Hilbert SRAM south of it
+    lanes_bottom = min(boxes[coef[(lane, "b")]][1] for lane in range(lanes))
+    spine = [boxes[coef[(0, "a")]][2], boxes[coef[(1, "a")]][0]]
+    spine_middle = (spine[0] + spine[1]) / 2
+    for label, name in (("history", history), ("Hilbert", hilbert)):
+        box = boxes[name]
+        if abs((box[0] + box[2]) / 2 - spine_middle) > CENTRE_UM:
+            failures.append("%s SRAM is not centred under the spine" % label)
+    if boxes[history][3] > lanes_bottom - 2 * HALO_UM - 80.0 + 1e-3:
+        failures.append("history SRAM leaves no read strip below the lanes")
+    if boxes[hilbert][3] > boxes[history][1] - 2 * HALO_UM + 1e-3:
         failures.append("Hilbert SRAM is not south of the history SRAM")
 
     # Legal macros: inside the core, on the manufacturing grid, apart
@@ -255,26 +240,8 @@ def check(layout, sizes, settings, core, legalized, failures):
                 failures.append("cell %s stands in the halo of %s" % (name, macro))
                 break
 
-    # Routing-only areas: a strip between the west core edge and the west
-    # lanes, and the gap between two lanes of the west column, each under a
-    # hard blockage with nothing but fill in it
-    west_edge = min(box[0] for box in west_lanes)
-    routes_only = []
-    if west_edge > core[0] + 1e-3:
-        routes_only.append(("strip west of the west lanes", [core[0], core[1], west_edge, core[3]]))
-    if per_column == 2:
-        routes_only.append(("gap between lanes 0 and 1",
-                            [core[0], boxes[coef[(1, "a")]][3], boxes[coef[(1, "a")]][2], boxes[coef[(0, "b")]][1]]))
-    for label, area in routes_only:
-        if not any(not b["soft"] and inside(area, b["box"]) for b in layout["blockages"]):
-            failures.append("no hard placement blockage covers the %s" % label)
-        for name, box in legal_cells.items():
-            if overlaps(box, area) and not FILL_MASTERS.match(placed[name]["master"]):
-                failures.append("cell %s stands in the %s" % (name, label))
-                break
-
-    # TDM interface: its region lies in the spine south of the history SRAM
-    # on its west side, and holds every cell of the interface
+    # TDM interface: its region lies at the west core edge of the south
+    # band, west of the history SRAM, and holds every cell of the interface
     region = layout["regions"].get("tdm_if")
     tdm_cells = [name for name in placed if name.startswith(TDM_PREFIX)]
     if region is None:
@@ -282,13 +249,54 @@ def check(layout, sizes, settings, core, legalized, failures):
     elif not tdm_cells:
         failures.append("no cell of %s" % TDM_PREFIX)
     else:
-        history_middle = (boxes[history][0] + boxes[history][2]) / 2
-        if not (region[0] >= spine[0] and region[2] <= history_middle and region[3] <= boxes[history][1]):
-            failures.append("region tdm_if is not in the spine south-west of the history SRAM")
+        if not (abs(region[0] - core[0]) < 1e-3 and region[2] <= boxes[history][0] - HALO_UM
+                and region[3] <= lanes_bottom - HALO_UM + 1e-3):
+            failures.append("region tdm_if is not at the west edge of the south band")
         outside = [name for name in tdm_cells if name in legal_cells and not inside(cells[name], region)]
         if outside:
             failures.append("%d cells of the TDM interface lie outside its region, such as %s"
                             % (len(outside), outside[0]))
+
+    # SPI interface: its region lies at the north core edge in the spine
+    region = layout["regions"].get("spi_if")
+    spi_cells = [name for name in placed if name.startswith(SPI_PREFIX)]
+    if region is None:
+        failures.append("no region spi_if")
+    elif not spi_cells:
+        failures.append("no cell of %s" % SPI_PREFIX)
+    else:
+        if not (abs(region[3] - core[3]) < 1e-3 and region[0] >= spine[0] + HALO_UM - 1e-3
+                and region[2] <= spine[1] - HALO_UM + 1e-3):
+            failures.append("region spi_if is not at the north edge of the spine")
+        outside = [name for name in spi_cells if name in legal_cells and not inside(cells[name], region)]
+        if outside:
+            failures.append("%d cells of the SPI interface lie outside its region, such as %s"
+                            % (len(outside), outside[0]))
+
+    # Lane registers: inside their own channel, the read words in strips
+    # at the pins of their SRAM
+    strip = 40.0
+    for lane in range(lanes):
+        a = boxes[coef[(lane, "a")]]
+        b = boxes[coef[(lane, "b")]]
+        channel = [a[0], b[3] + HALO_UM, a[2], a[1] - HALO_UM]
+        areas = {"": channel,
+                 "read_word_a": [a[0], channel[3] - strip, a[2], channel[3]],
+                 "read_word_b": [a[0], channel[1], a[2], channel[1] + strip]}
+        prefix = "u_core.g_lane[%d].u_lane." % lane
+        registers = [name for name in cells
+                     if name.startswith(prefix) and FLOP_MASTERS.match(placed[name]["master"])]
+        if not registers or "lane%d" % lane not in layout["regions"]:
+            failures.append("no region lane%d or no register of lane %d" % (lane, lane))
+            continue
+        for kind, area in areas.items():
+            members = [name for name in registers if name.startswith(prefix + kind)]
+            outside = [name for name in members if name in legal_cells and not inside(cells[name], area)]
+            if not members:
+                failures.append("no register %s%s in lane %d" % (prefix, kind, lane))
+            elif outside:
+                failures.append("%d registers %s%s* lie outside their area, such as %s"
+                                % (len(outside), prefix, kind, outside[0]))
 
     # Pads: 12 a side, the signal pads on their sides in order
     pads = {name: entry for name, entry in placed.items() if entry["master"].startswith("sg13g2_IOPad")}

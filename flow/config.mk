@@ -34,9 +34,9 @@ export CORNERS              = slow fast
 # an input pad as a buffer.
 export DONT_USE_CELLS += sg13g2_IOPad*
 
-# Cells of the TDM interface keep its instance path, so that the floorplan
-# can hold them to their region.
-export SYNTH_KEEP_MODULES = tdm_if
+# Cells of the TDM and SPI interfaces keep their instance paths, so that the
+# floorplan can hold them to their regions.
+export SYNTH_KEEP_MODULES = tdm_if spi_if
 
 # Registers with a common enable share a clock gate of the kit. Its test
 # enable is joined to scan_en by the scan swap, so that every gate is open
@@ -46,15 +46,16 @@ export CLOCK_GATE_CELL = sg13g2_slgcp_1
 # ===========================================================================
 # Floorplan
 # ===========================================================================
-# The first outline holds until RTL freeze. Core of 2,400 um: a lane of
-# 385.37 + 350 + 385.37 um stands in each column, centred on the history
-# SRAM (with four lanes, two a column leave a gap of about 155 um), and the
-# spine of about 1,030 um holds the 784.48 um history SRAM with its halos.
-# The die adds 375 um a side: seal ring offset (70), bond pad (70), pad cell
-# (180) and 55 um for the core ring. The core origin snaps to the site width
-# and row height, so that the cells sit on the routing tracks.
-DIE_SIZE  = 3150
-CORE_SIZE = 2400
+# The outline is set at RTL freeze from 56% utilization: the placed frozen
+# netlist has 699,106 um2 of standard cells and 1,371,104 um2 of SRAMs, so
+# the core is 1,923 um square. Two lane columns of 685.49 um leave a north
+# spine of 551.5 um, and the history and Hilbert SRAMs (784.48 um) stand in
+# the south band below the lanes. The die adds 375 um a side: seal ring
+# offset (70), bond pad (70), pad cell (180) and 55 um for the core ring.
+# The core origin snaps to the site width and row height, so that the cells
+# sit on the routing tracks.
+DIE_SIZE  = 2673
+CORE_SIZE = 1923
 
 export DIE_AREA  = 0 0 $(DIE_SIZE) $(DIE_SIZE)
 export CORE_AREA = $(shell awk -v die=$(DIE_SIZE) -v core=$(CORE_SIZE) 'BEGIN { \
@@ -114,6 +115,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # Layer adjustments are set in FASTROUTE_TCL (route_layers.tcl). Repair at
 # this stage times both modes, as after the tree.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/timing_modes.tcl
+
+# Antennas are repaired again with a margin, since sign-off reads the SRAM
+# pins' own metal, which the stage's repair leaves out.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_margin.tcl
 
 # ===========================================================================
 # Detailed route

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# keepouts.tcl : placement blockages and register regions
+# keepouts.tcl : placement regions by unit and SRAM
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -7,7 +7,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set halo  [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
 set core  [$block getCoreArea]
 
-# Placed SRAMs: coefficient SRAMs by lane and half, and the history SRAM
+# Placed SRAMs: the coefficient SRAMs by lane and half, the history SRAM
 set coef [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -17,108 +17,143 @@ foreach inst [$block getInsts] {
     set history [$inst getBBox]
   }
 }
-set lanes      [dict size $coef]
-set per_column [expr {$lanes / 2}]
+set lanes_bottom [expr {min([[dict get $coef 0 b] yMin], [[dict get $coef 1 b] yMin])}]
 
-# Extent of the west lane column
-set west_llx [$core xMax]
-set west_urx [$core xMin]
-for {set lane 0} {$lane < $per_column} {incr lane} {
-  foreach half {a b} {
-    set box [dict get $coef $lane $half]
-    set west_llx [expr {min($west_llx, [$box xMin])}]
-    set west_urx [expr {max($west_urx, [$box xMax])}]
-  }
-}
-
-# ===========================================================================
-# Routing-only areas
-# ===========================================================================
-# The west pad nets reach the spine past the west lanes. Any strip of core
-# left between the core edge and the west lanes, and the gap between two
-# lanes of the west column, carry only those nets: no cell may stand there.
-# The gap between two lanes of the east column takes only repair buffers, so
-# that no logic is stranded between two lanes.
-if {$west_llx > [$core xMin]} {
-  odb::dbBlockage_create $block [$core xMin] [$core yMin] $west_llx [$core yMax]
-  puts [format "West edge strip: %.1f um, routes only" [expr {double($west_llx - [$core xMin]) / $dbu}]]
-} else {
-  puts "West edge strip: none, the west lanes stand on the core edge"
-}
-
-if {$per_column == 2} {
-  foreach {north south soft} {0 1 0 2 3 1} {
-    set top    [dict get $coef $north b]
-    set bottom [dict get $coef $south a]
-    set blockage [odb::dbBlockage_create $block \
-      [$bottom xMin] [$bottom yMax] [$bottom xMax] [$top yMin]]
-    if {$soft} {
-      $blockage setSoft
+# Instances other than macros whose names match any of the patterns
+proc members_of {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
     }
   }
+  return $found
+}
+
+# An inclusive region: its members must stand inside, others may join them
+proc hold_to_region {name members llx lly urx ury} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $llx $lly $urx $ury
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "Region %s: %d cells in %.0f x %.0f um" $name [llength $members] \
+    [expr {double($urx - $llx) / $dbu}] [expr {double($ury - $lly) / $dbu}]]
+}
+
+# Side of a square that holds the cells at half density
+proc half_density_side {members} {
+  set area 0
+  foreach inst $members {
+    set area [expr {$area + [[$inst getMaster] getArea]}]
+  }
+  expr {round(sqrt($area / 0.5))}
+}
+
+# Centre of the pad cells of some signal pads, along one axis
+proc pad_centre {patterns axis} {
+  set pads [members_of $patterns]
+  if {![llength $pads]} {
+    error "no pad cell matches $patterns"
+  }
+  set values {}
+  foreach pad $pads {
+    set box [$pad getBBox]
+    lappend values [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+  }
+  expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
 }
 
 # ===========================================================================
 # History read registers
 # ===========================================================================
-# Every pin of the history SRAM is on its south edge. The registers that
+# Every pin of the history SRAM is on its north edge. The registers that
 # drive it (address, controls and the newest sample) and those that take its
-# read word, with the broadcast pair, stand in a strip right below its halo.
-# Placed by their other ends they went to the sides and the north of the
-# SRAM, and their wires crossed round its corners, where the lane channels
-# meet the spine and global routing ran out of tracks.
-set strip [expr {round(40 * $dbu)}]
-set history_members {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  foreach pattern {read_word* sample_* ram_* newest*} {
-    if {[string match u_core.u_history.$pattern $name]} {
-      lappend history_members $inst
-      break
-    }
-  }
-}
-if {![llength $history_members]} {
+# read word, with the broadcast pair, stand in a strip right above its halo.
+# Placed by their other ends they went to the sides of the SRAM, and their
+# wires crossed round its corners, where global routing ran out of tracks.
+set members [members_of {u_core.u_history.read_word* u_core.u_history.sample_*
+                         u_core.u_history.ram_* u_core.u_history.newest*}]
+if {![llength $members]} {
   error "no register at the pins of the history SRAM in the netlist"
 }
-set history_ury [expr {[$history yMin] - $halo}]
-set region [odb::dbRegion_create $block history_read]
-odb::dbBox_create $region [$history xMin] [expr {$history_ury - $strip}] [$history xMax] $history_ury
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region history_read]
-foreach inst $history_members {
-  $group addInst $inst
+set strip_lly [expr {[$history yMax] + $halo}]
+hold_to_region history_read $members [$history xMin] $strip_lly [$history xMax] \
+  [expr {$strip_lly + round(40 * $dbu)}]
+
+# ===========================================================================
+# Lane registers
+# ===========================================================================
+# Every register of a lane stands in its own channel, between the halos of
+# its two SRAMs, so that the long wire from the history strip ends in the
+# entry registers and the lane's logic follows its registers into the
+# channel. The read words stand in strips right at the SRAM pins: A's pins
+# face down and B's face up. Left free, the placer drew the read registers
+# into the spine, or across the channel toward the filter, and an SRAM
+# output drove up to 220 fF against its limit of 64 fF.
+set strip [expr {round(40 * $dbu)}]
+dict for {lane halves} $coef {
+  set prefix "u_core.g_lane\\\[$lane\\\].u_lane"
+  set read_a [members_of [list "$prefix.read_word_a*"]]
+  set read_b [members_of [list "$prefix.read_word_b*"]]
+  set others {}
+  foreach inst [members_of [list "$prefix.*"]] {
+    if {$inst ni $read_a && $inst ni $read_b} {
+      lappend others $inst
+    }
+  }
+  if {![llength $read_a] || ![llength $read_b] || ![llength $others]} {
+    error "no register of lane $lane in the netlist"
+  }
+  set a [dict get $halves a]
+  set b [dict get $halves b]
+  set channel_lly [expr {[$b yMax] + $halo}]
+  set channel_ury [expr {[$a yMin] - $halo}]
+  hold_to_region lane${lane}_read_a $read_a [$a xMin] [expr {$channel_ury - $strip}] [$a xMax] $channel_ury
+  hold_to_region lane${lane}_read_b $read_b [$a xMin] $channel_lly [$a xMax] [expr {$channel_lly + $strip}]
+  hold_to_region lane$lane $others [$a xMin] [expr {$channel_lly + $strip}] \
+    [$a xMax] [expr {$channel_ury - $strip}]
 }
-puts [format "History read region: %d registers in a strip of %.0f um" [llength $history_members] \
-  [expr {double($strip) / $dbu}]]
 
 # ===========================================================================
 # TDM interface
 # ===========================================================================
-# The interface stands in the spine south of the history read strip, on its
-# west side, in a square that holds its cells at half density. The region is
-# inclusive: its cells must stand inside, and others may join them.
-set members {}
-set area 0
-foreach inst [$block getInsts] {
-  if {[string match u_core.u_tdm_if.* [$inst getName]]} {
-    lappend members $inst
-    set area [expr {$area + [[$inst getMaster] getArea]}]
-  }
-}
+# The interface stands at the west core edge in the south band, as near its
+# six pads as the lane above allows, in a square that holds its cells at
+# half density.
+set members [members_of {u_core.u_tdm_if.* u_core.u_bclk_mux.*}]
 if {![llength $members]} {
   error "no cell of u_core.u_tdm_if in the netlist"
 }
+set side [half_density_side $members]
+set lly  [expr {max([$core yMin], [pad_centre {u_pad_tdm_*.u_cell} y] - $side / 2)}]
+set ury  [expr {min($lly + $side, $lanes_bottom - $halo)}]
+hold_to_region tdm_if $members [$core xMin] [expr {$ury - $side}] [expr {[$core xMin] + $side}] $ury
 
-set side [expr {round(sqrt($area / 0.5))}]
-set llx  [expr {$west_urx + $halo}]
-set ury  [expr {$history_ury - $strip}]
-
-set region [odb::dbRegion_create $block tdm_if]
-odb::dbBox_create $region $llx [expr {$ury - $side}] [expr {$llx + $side}] $ury
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region tdm_if]
-foreach inst $members {
-  $group addInst $inst
+# ===========================================================================
+# SPI interface
+# ===========================================================================
+# The interface and its clock multiplexer stand at the north core edge in
+# the spine, centred on the SPI pads, so that the SPI clock tree and the
+# shifter's clear stay short.
+set members [members_of {u_core.u_spi_if.* u_core.u_sclk_mux.*}]
+if {![llength $members]} {
+  error "no cell of u_core.u_spi_if in the netlist"
 }
-puts [format "TDM region: %d cells in a square of %.0f um" [llength $members] [expr {double($side) / $dbu}]]
+set side    [half_density_side $members]
+set spine_llx [expr {[[dict get $coef 0 a] xMax] + $halo}]
+set spine_urx [expr {[[dict get $coef 1 a] xMin] - $halo}]
+set llx [expr {max($spine_llx, [pad_centre {u_pad_spi_*.u_cell} x] - $side / 2)}]
+set llx [expr {min($llx, $spine_urx - $side)}]
+hold_to_region spi_if $members $llx [expr {[$core yMax] - $side}] [expr {$llx + $side}] [$core yMax]

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# macro_place.tcl : SRAMs placed by lane columns and spine
+# macro_place.tcl : SRAMs placed by lane columns and south band
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -28,7 +28,7 @@ set core_ury [expr {double([$core yMax]) / $dbu}]
 # ===========================================================================
 # Coefficient SRAMs by lane index and half, parsed from the instance path
 # (u_core.g_lane[l].u_lane.u_coef_a.u_macro); one history and one Hilbert
-# SRAM. The lane count follows from the coefficient SRAMs found.
+# SRAM.
 set coef_master    RM_IHPSG13_2P_1024x32_c2_bm_bist
 set history_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set hilbert_master RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -51,9 +51,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set lanes [dict size $coef]
-if {$lanes ni {2 4} || [llength $history] != 1 || [llength $hilbert] != 1} {
-  error "expected 2 or 4 lanes, 1 history and 1 Hilbert SRAM, found $lanes, [llength $history], [llength $hilbert]"
+if {[dict size $coef] != 2 || [llength $history] != 1 || [llength $hilbert] != 1} {
+  error "expected 2 lanes, 1 history and 1 Hilbert SRAM, found [dict size $coef], [llength $history], [llength $hilbert]"
 }
 dict for {lane halves} $coef {
   if {[lsort [dict keys $halves]] ne {a b}} {
@@ -73,68 +72,43 @@ proc place {inst x y orientation} {
 }
 
 # ===========================================================================
-# Spine
+# Lanes
 # ===========================================================================
-# The spine runs between the lane columns. The history SRAM stands at
-# mid-height with its pins facing south, toward its broadcast registers and
-# the TDM interface. The Hilbert SRAM stands toward the south clock pad with
-# its pins facing north, clear of the core edge so that the south pad nets
-# can pass under it.
+# Lane 0 stands in the west column and lane 1 in the east column, both flush
+# with the north core edge and their own side edge. SRAM A (R0) stands above
+# the logic channel with its pins facing down and SRAM B (MX) below it with
+# its pins facing up.
+set channel     350.0
 set lane_width  [macro_width [dict get $coef 0 a]]
-set spine_llx   [expr {$core_llx + $lane_width}]
-set spine_urx   [snap_down [expr {$core_urx - $lane_width}] $site_width]
-set spine_mid   [expr {($spine_llx + $spine_urx) / 2}]
+set lane_height [macro_height [dict get $coef 0 a]]
+set east_x      [snap_down [expr {$core_urx - $lane_width}] $site_width]
+set y_a         [snap_down [expr {$core_ury - $lane_height}] $row_height]
+set y_b         [snap_down [expr {$y_a - $channel - $lane_height}] $row_height]
+
+foreach lane {0 1} x [list $core_llx $east_x] {
+  place [dict get $coef $lane a] $x $y_a R0
+  place [dict get $coef $lane b] $x $y_b MX
+}
+
+# ===========================================================================
+# South band
+# ===========================================================================
+# The history SRAM stands centred under the spine with its pins facing
+# north, toward the lanes. Between its top and the lanes' B SRAMs lie the
+# two halos and a strip of 80 um for its read registers and the broadcast.
+# The Hilbert SRAM stands below it, pins facing up, clear of the core edge
+# so that the south pad nets can pass under it.
+set spine_mid   [expr {($core_llx + $lane_width + $east_x) / 2}]
+set read_strip  80.0
 set south_clear 120.0
 
 set x [snap_down [expr {$spine_mid - [macro_width $history] / 2}] $site_width]
-set y [snap_down [expr {($core_lly + $core_ury) / 2 - [macro_height $history] / 2}] $row_height]
-place $history $x $y R0
-set history_mid [expr {$y + [macro_height $history] / 2}]
+set y [snap_down [expr {$y_b - 2 * $halo - $read_strip - [macro_height $history]}] $row_height]
+place $history $x $y MX
 
 set x [snap_down [expr {$spine_mid - [macro_width $hilbert] / 2}] $site_width]
 set y [snap_up [expr {$core_lly + $south_clear}] $row_height]
 place $hilbert $x $y MX
-
-# ===========================================================================
-# Lanes
-# ===========================================================================
-# The first half of the lanes stands in the west column and the rest in the
-# east column, both flush with the core edges. Within a lane SRAM A (R0)
-# stands above the logic channel with its pins facing down and SRAM B (MX)
-# below it with its pins facing up. A column of one lane is centred on the
-# history SRAM, so that the broadcast enters both channels at its own height.
-# A column of two lanes has the even lane flush with the north core edge and
-# the odd one with the south edge, and the gap between them takes what is
-# left of the core height.
-set channel 350.0
-set per_column [expr {$lanes / 2}]
-
-dict for {lane halves} $coef {
-  set a [dict get $halves a]
-  set b [dict get $halves b]
-  set width  [macro_width $a]
-  set height [macro_height $a]
-
-  if {$lane < $per_column} {
-    set x $core_llx
-  } else {
-    set x [snap_down [expr {$core_urx - $width}] $site_width]
-  }
-
-  if {$per_column == 1} {
-    set y_b [snap_down [expr {$history_mid - $height - $channel / 2}] $row_height]
-    set y_a [snap_up [expr {$y_b + $height + $channel}] $row_height]
-  } elseif {$lane % 2 == 0} {
-    set y_a [snap_down [expr {$core_ury - $height}] $row_height]
-    set y_b [snap_down [expr {$y_a - $channel - $height}] $row_height]
-  } else {
-    set y_b [snap_up $core_lly $row_height]
-    set y_a [snap_up [expr {$y_b + $height + $channel}] $row_height]
-  }
-
-  place $a $x $y_a R0
-  place $b $x $y_b MX
-}
 
 # ===========================================================================
 # Halos and checks

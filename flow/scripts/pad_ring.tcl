@@ -8,10 +8,10 @@
 # Wrapper instances in placement order: west and east from south to north,
 # north and south from west to east.
 set pad_order {
-  IO_WEST  {iovss_w0 iovdd_w0 tdm_dac_out tdm_mic_out vss_w0 tdm_feed_in
-            tdm_mic_in vdd_w0 tdm_fsync tdm_bclk iovdd_w1 iovss_w1}
-  IO_NORTH {iovss_n0 vdd_n0 spi_sclk spi_cs_n vss_n0 spi_mosi
-            spi_miso vdd_n1 irq bypass vss_n1 iovdd_n0}
+  IO_WEST  {iovss_w0 tdm_dac_out tdm_mic_out tdm_bclk tdm_fsync iovdd_w0
+            tdm_mic_in tdm_feed_in vdd_w0 vss_w0 iovss_w1 iovdd_w1}
+  IO_NORTH {iovss_n0 vdd_n0 vss_n0 irq spi_sclk spi_cs_n
+            spi_mosi spi_miso bypass vdd_n1 vss_n1 iovdd_n0}
   IO_EAST  {iovss_e0 scan_out_0 scan_in_0 scan_out_1 scan_in_1 vdd_e0
             vss_e0 scan_out_2 scan_in_2 scan_out_3 scan_in_3 iovdd_e0}
   IO_SOUTH {iovss_s0 vdd_s0 iovdd_s0 rst_n vss_s0 clk

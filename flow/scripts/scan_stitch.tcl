@@ -152,6 +152,36 @@ foreach domain [lsort [dict keys $members]] {
   }
 }
 
+# A chain that no domain heads starts with one falling-edge flip-flop of the
+# TDM domain, the one nearest its scan input pad. The scan input is then
+# captured half a cycle after the tester launches it and needs no hold delay
+# on its pad net, which the functional bound of 9.7 ns on scan_in would not
+# leave room for.
+set borrowed [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {$chain in [dict values $head_of]} {
+    continue
+  }
+  lassign [centre [$block findInst u_pad_scan_in_${chain}.u_cell]] pad_x pad_y
+  set best {}
+  set best_distance inf
+  foreach item [dict get $members tdm_bclk] {
+    if {[dict get $edge_of [lindex $item 0]] ne "fall"} {
+      continue
+    }
+    set distance [expr {abs([lindex $item 1] - $pad_x) + abs([lindex $item 2] - $pad_y)}]
+    if {$distance < $best_distance} {
+      set best $item
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "no falling-edge flip-flop of the TDM domain is left to head chain $chain"
+  }
+  dict set borrowed $chain [lindex $best 0]
+  dict set members tdm_bclk [lsearch -all -inline -not -exact [dict get $members tdm_bclk] $best]
+}
+
 # Column snake over a list of {inst x y}, west to east or east to west,
 # with columns about two flip-flop pitches wide
 proc snake {items westward} {
@@ -205,6 +235,9 @@ set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [centre [$block findInst u_pad_scan_in_${chain}.u_cell]] pad_x pad_y
   set order {}
+  if {[dict exists $borrowed $chain]} {
+    lappend order [dict get $borrowed $chain]
+  }
   dict for {domain head} $head_of {
     if {$head != $chain} {
       continue
