@@ -52,7 +52,7 @@ PLACE_INPUTS     = $(STAMP_DIR)/floorplan.hash tools/flow.mk \
                    $(filter-out $(addprefix flow/scripts/,$(CHECK_SCRIPTS) $(LATER_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
 CHECK_SCRIPTS    = check_stage.tcl report_timing.tcl report_corners.tcl write_netlist.tcl write_def.tcl \
                    save_images.tcl
-LATER_SCRIPTS    = cts_repair.tcl timing_modes.tcl antenna_margin.tcl
+LATER_SCRIPTS    = cts_repair.tcl timing_modes.tcl sram_inputs.tcl
 
 $(STAMP_DIR)/synth.hash: FORCE
 	$(call stamp,$@,$(SYNTH_INPUTS),$(call settings_before,Floorplan); echo '$(RTL_PARAMETERS)')
@@ -103,8 +103,12 @@ endef
 early: place
 	signoff run signoff/afc_chip.toml -j $(NUM_CORES) --early $(RESULTS_DIR)/3_place.def
 
-check-floorplan: place
-	$(call check_floorplan,$(RESULTS_DIR)/3_place.def)
+# The placed layout by default; make signoff holds the routed one to it too,
+# which also finds any signal wire above Metal5.
+FLOORPLAN_DEF ?= $(RESULTS_DIR)/3_place.def
+
+check-floorplan: $(if $(filter $(RESULTS_DIR)/3_place.def,$(FLOORPLAN_DEF)),place)
+	$(call check_floorplan,$(FLOORPLAN_DEF))
 
 # The pinout is frozen: the placed pads must match doc/pinout.rst, which
 # flow/pinout.py --write made from the layout at RTL freeze.
@@ -185,7 +189,7 @@ gds:    $(RESULTS_DIR)/6_final.gds
 CTS_INPUTS    = $(STAMP_DIR)/place.hash tools/flow.mk flow/scripts/cts_repair.tcl \
                 flow/scripts/timing_modes.tcl constraints/afc_chip_func.sdc constraints/afc_chip_shift.sdc
 GROUTE_INPUTS = $(STAMP_DIR)/cts.hash tools/flow.mk flow/scripts/route_layers.tcl \
-                flow/scripts/timing_modes.tcl flow/scripts/antenna_margin.tcl
+                flow/scripts/timing_modes.tcl flow/scripts/sram_inputs.tcl
 ROUTE_INPUTS  = $(STAMP_DIR)/global_route.hash tools/flow.mk
 FINISH_INPUTS = $(STAMP_DIR)/route.hash tools/flow.mk
 GDS_INPUTS    = $(STAMP_DIR)/finish.hash tools/flow.mk flow/gds_finish.py
@@ -250,6 +254,11 @@ board-timing:
 	  --slow-libs $(call flow_var,SLOW_LIB_FILES) --fast-libs $(call flow_var,FAST_LIB_FILES) \
 	  --platform-dir $(call flow_var,PLATFORM_DIR) --jobs 2 --out $(BOARD_TIMING_OUT)
 
+# The README's picture of the routed die, from the flow's own image
+.PHONY: picture
+picture:
+	convert $(FLOW_BUILD)/afc_chip_route.png -resize 640x640 -colors 64 -strip doc/layout.png
+
 # Seal ring from the kit's generator, sized to the die, then density fill
 # by flow/gds_finish.py: $(1) merged GDS, $(2) final GDS
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -272,13 +281,17 @@ endef
 # before it failed, and the target fails if any did.
 .PHONY: signoff
 
+# SIGNOFF_ARGS passes options such as --record to the sign-off command.
+SIGNOFF_ARGS ?=
+
 signoff: gds
 	@failed=""; \
-	signoff run signoff/afc_chip.toml -j $(NUM_CORES) || failed="$$failed sign-off"; \
-	for check in four-state scan-shift utilization em board-timing; do \
+	signoff run signoff/afc_chip.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	for check in four-state scan-shift utilization em board-timing check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check FOUR_STATE_NETLIST=$(RESULTS_DIR)/6_final.v \
 	    SCAN_STAGE=6_final UTILIZATION_DEF=$(RESULTS_DIR)/6_final.def \
-	    BOARD_TIMING_DEF=$(RESULTS_DIR)/6_final.def || failed="$$failed $$check"; \
+	    BOARD_TIMING_DEF=$(RESULTS_DIR)/6_final.def FLOORPLAN_DEF=$(RESULTS_DIR)/6_final.def \
+	    || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"

@@ -63,4 +63,7 @@ OVERRUNS, and its frame repeats the last outputs.
 
 The die has 48 pads, 12 on each side, with six pads each of core VDD
 (1.2 V), core VSS, I/O VDD (3.3 V) and I/O VSS. Every supply pad is bonded.
-The outputs are 16 mA pads specified at a board load of 10 pF.
+The outputs are 16 mA pads specified at a board load of 10 pF. The pad order
+on each side and the bond table for the 48-lead QFN are given in the pinout
+document (Pinout and bond table), which has been frozen since RTL freeze.
+The die is 2,673 um square.

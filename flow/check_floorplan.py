@@ -273,27 +273,26 @@ def check(layout, sizes, settings, core, legalized, failures):
             failures.append("%d cells of the SPI interface lie outside its region, such as %s"
                             % (len(outside), outside[0]))
 
-    # Lane registers: inside their own channel, the read words in strips
-    # at the pins of their SRAM
+    # Lane registers at the SRAM pins: entry and clear inside their channel,
+    # the read words in strips at the pins of their SRAM
     strip = 40.0
     for lane in range(lanes):
         a = boxes[coef[(lane, "a")]]
         b = boxes[coef[(lane, "b")]]
         channel = [a[0], b[3] + HALO_UM, a[2], a[1] - HALO_UM]
-        areas = {"": channel,
-                 "read_word_a": [a[0], channel[3] - strip, a[2], channel[3]],
-                 "read_word_b": [a[0], channel[1], a[2], channel[1] + strip]}
+        areas = [(kind, channel) for kind in ("entry_", "memory_clear")]
+        areas += [("read_word_a", [a[0], channel[3] - strip, a[2], channel[3]]),
+                  ("read_word_b", [a[0], channel[1], a[2], channel[1] + strip])]
         prefix = "u_core.g_lane[%d].u_lane." % lane
         registers = [name for name in cells
                      if name.startswith(prefix) and FLOP_MASTERS.match(placed[name]["master"])]
-        if not registers or "lane%d" % lane not in layout["regions"]:
-            failures.append("no region lane%d or no register of lane %d" % (lane, lane))
-            continue
-        for kind, area in areas.items():
+        if "lane%d_entry" % lane not in layout["regions"]:
+            failures.append("no region lane%d_entry" % lane)
+        for kind, area in areas:
             members = [name for name in registers if name.startswith(prefix + kind)]
             outside = [name for name in members if name in legal_cells and not inside(cells[name], area)]
             if not members:
-                failures.append("no register %s%s in lane %d" % (prefix, kind, lane))
+                failures.append("no register %s%s* in lane %d" % (prefix, kind, lane))
             elif outside:
                 failures.append("%d registers %s%s* lie outside their area, such as %s"
                                 % (len(outside), prefix, kind, outside[0]))
@@ -334,7 +333,8 @@ def check(layout, sizes, settings, core, legalized, failures):
         failures.append("signal wires on %s" % " ".join(above))
 
     # Utilization, for the outline at RTL freeze
-    area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in list(cells.values()) + list(boxes.values()))
+    counted = [box for name, box in cells.items() if not FILL_MASTERS.match(placed[name]["master"])]
+    area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in counted + list(boxes.values()))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     print("utilization %.1f%% of a %.0f x %.0f um core" % (100 * area / core_area, core[2] - core[0], core[3] - core[1]))
 

@@ -86,6 +86,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/group_buffers.tcl
 
+# Repair aims below the Liberty limits, because the SRAM pins' limits of
+# 64 fF and 0.595 ns were broken after extraction by single nets (126 fF at
+# a read output, 0.68 ns at a write input) that met them at the estimate.
+export CAP_MARGIN  = 30
+export SLEW_MARGIN = 20
+
 # Scan chains are stitched by location after the first global placement.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
@@ -94,9 +100,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 # ===========================================================================
 # The kit's fanout limit of 8 binds clock nets too, so a leaf cluster takes
 # eight sinks at most. Buffers stand at most 160 um apart along the root,
-# just over the tree builder's least step of 40 rows.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+# just over the tree builder's least step of 40 rows. A cluster spans 60 um
+# at most, because leaves over the SRAM read strips, with their registers
+# about 20 um apart, reached a clock slew of 170 ps at the typical corner
+# against 150 (run N6).
+export CTS_CLUSTER_SIZE     = 8
+export CTS_BUF_DISTANCE     = 160
+export CTS_CLUSTER_DIAMETER = 60
 
 # Port budgets count from the built tree, so the tree step repairs nothing
 # and the hook reads the constraints again before it repairs. SDC_FILE is
@@ -116,9 +126,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # this stage times both modes, as after the tree.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/timing_modes.tcl
 
-# Antennas are repaired again with a margin, since sign-off reads the SRAM
-# pins' own metal, which the stage's repair leaves out.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_margin.tcl
+# After the stage's repairs, a last slew repair and a buffer at each driven
+# SRAM input, whose slew limit and own pin metal long nets broke.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/sram_inputs.tcl
 
 # ===========================================================================
 # Detailed route

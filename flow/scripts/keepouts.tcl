@@ -93,37 +93,36 @@ hold_to_region history_read $members [$history xMin] $strip_lly [$history xMax] 
   [expr {$strip_lly + round(40 * $dbu)}]
 
 # ===========================================================================
-# Lane registers
+# Lane registers at the SRAM pins
 # ===========================================================================
-# Every register of a lane stands in its own channel, between the halos of
-# its two SRAMs, so that the long wire from the history strip ends in the
-# entry registers and the lane's logic follows its registers into the
-# channel. The read words stand in strips right at the SRAM pins: A's pins
-# face down and B's face up. Left free, the placer drew the read registers
-# into the spine, or across the channel toward the filter, and an SRAM
-# output drove up to 220 fF against its limit of 64 fF.
+# The read words stand in strips at the pins of their SRAM (A's pins face
+# down and B's face up), and the entry registers, which take the broadcast
+# and address the SRAMs, in a band across the middle of the channel. Left
+# free, the placer drew the read words into the spine, and an SRAM output
+# drove up to 220 fF against its limit of 64 fF. The legalizer keeps every
+# other cell out of a region, so the rest of the channel is left free for
+# the lane's logic, the clock tree and repair; with the whole channel in
+# regions they all stood in the spine, and slews, clock slews and the shift
+# port skew broke their limits (runs N3 to N9).
 set strip [expr {round(40 * $dbu)}]
+set band  [expr {round(30 * $dbu)}]
 dict for {lane halves} $coef {
   set prefix "u_core.g_lane\\\[$lane\\\].u_lane"
   set read_a [members_of [list "$prefix.read_word_a*"]]
   set read_b [members_of [list "$prefix.read_word_b*"]]
-  set others {}
-  foreach inst [members_of [list "$prefix.*"]] {
-    if {$inst ni $read_a && $inst ni $read_b} {
-      lappend others $inst
-    }
-  }
-  if {![llength $read_a] || ![llength $read_b] || ![llength $others]} {
-    error "no register of lane $lane in the netlist"
+  set entry  [members_of [list "$prefix.entry_*" "$prefix.memory_clear*"]]
+  if {![llength $read_a] || ![llength $read_b] || ![llength $entry]} {
+    error "no register at the SRAM pins of lane $lane in the netlist"
   }
   set a [dict get $halves a]
   set b [dict get $halves b]
   set channel_lly [expr {[$b yMax] + $halo}]
   set channel_ury [expr {[$a yMin] - $halo}]
+  set middle [expr {($channel_lly + $channel_ury) / 2}]
   hold_to_region lane${lane}_read_a $read_a [$a xMin] [expr {$channel_ury - $strip}] [$a xMax] $channel_ury
   hold_to_region lane${lane}_read_b $read_b [$a xMin] $channel_lly [$a xMax] [expr {$channel_lly + $strip}]
-  hold_to_region lane$lane $others [$a xMin] [expr {$channel_lly + $strip}] \
-    [$a xMax] [expr {$channel_ury - $strip}]
+  hold_to_region lane${lane}_entry $entry [$a xMin] [expr {$middle - $band / 2}] \
+    [$a xMax] [expr {$middle + $band / 2}]
 }
 
 # ===========================================================================

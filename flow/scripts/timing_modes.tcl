@@ -27,6 +27,11 @@ hold_reserve_at_srams
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)
 hold_reserve_at_srams
+
+# Hold from scan_en lost 0.14 ns from repair's estimate to sign-off's
+# extraction at the fast corner (run N4), on its long tree from the south
+# pad, so repair aims 0.15 ns further there. Only the flow carries it.
+set_input_delay -clock clk -min -0.15 [get_ports scan_en]
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_propagated_clock [all_clocks]
