@@ -187,7 +187,8 @@ finish: $(RESULTS_DIR)/6_final.def
 gds:    $(RESULTS_DIR)/6_final.gds
 
 CTS_INPUTS    = $(STAMP_DIR)/place.hash tools/flow.mk flow/scripts/cts_repair.tcl \
-                flow/scripts/timing_modes.tcl constraints/afc_chip_func.sdc constraints/afc_chip_shift.sdc
+                flow/scripts/timing_modes.tcl constraints/afc_chip_func.sdc constraints/afc_chip_shift.sdc \
+                constraints/afc_chip_spi_release.sdc
 GROUTE_INPUTS = $(STAMP_DIR)/cts.hash tools/flow.mk flow/scripts/route_layers.tcl \
                 flow/scripts/timing_modes.tcl flow/scripts/sram_inputs.tcl
 ROUTE_INPUTS  = $(STAMP_DIR)/global_route.hash tools/flow.mk

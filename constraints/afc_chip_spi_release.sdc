@@ -10,7 +10,8 @@
 # recovery and removal against sclk, with the board delay of spi_mosi. The
 # functional constraints cannot carry this, because on sclk the board's
 # 35 ns would count into the 9.7 ns bound of the spi_cs_n synchronizer.
-# This file is read after them, by the board timing only.
+# This file is read after them, by the board timing and by the layout's
+# repair in the functional mode.
 unset_path_exceptions -from [get_ports spi_cs_n]
 unset_path_exceptions -hold -from [get_ports spi_cs_n]
 

@@ -115,6 +115,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
 export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/afc_chip_func.sdc
 export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/afc_chip_shift.sdc
+export SPI_RELEASE_SDC_FILE   = $(PROJECT_DIR)/constraints/afc_chip_spi_release.sdc
 
 # Hold into the SRAM inputs needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1

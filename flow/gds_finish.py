@@ -12,7 +12,7 @@ import klayout.db as db
 # Layers and fill patterns
 # ===========================================================================
 # GDS layer and datatype of drawing, filler and no-fill shapes
-ACTIV, TRANS = (1, 0), (26, 0)
+ACTIV, GATPOLY, TRANS = (1, 0), (5, 0), (26, 0)
 EDGE_SEAL = (39, 0)
 NO_METAL_FILL = (160, 0)
 FILLER = 22
@@ -29,6 +29,7 @@ TOP_METALS = {"TopMetal1": 126, "TopMetal2": 134}
 # break up Metal2 most, so its bars stand 0.6 um apart, or it stays under
 # its least global density (M2.j).
 ACTIV_FILL = (3.4, 3.4, 5.0, 5.0)
+GATPOLY_OVER_ACTIV = 0.2
 METAL_FILL = {"Metal1": (5.0, 2.0, 6.2, 3.78), "Metal2": (2.0, 5.0, 2.6, 5.6),
               "Metal3": (5.0, 2.0, 6.2, 3.2), "Metal4": (2.0, 5.0, 3.2, 6.2),
               "Metal5": (5.0, 2.0, 6.2, 3.2)}
@@ -37,9 +38,10 @@ TOP_METAL_FILL = (10.0, 10.0, 13.0, 13.0)
 ROW_UM = 3.78
 RAIL_CLEARANCE_UM = 0.89
 
-# Clearances in um from the kit's rules (AFil.c, AFil.d, AFil.e, MFil.c,
-# MxFil.d, TM1Fil.c, TMxFil.d), each rounded up a little
+# Clearances in um from the kit's rules (AFil.c, AFil.d, AFil.e, GFil.f,
+# MFil.c, MxFil.d, TM1Fil.c, TMxFil.d), each rounded up a little
 ACTIV_TO_CELL = 2.0
+GATPOLY_TO_TRANS = 1.2
 METAL_SPACE = 0.5
 METAL_TO_TRANS = 1.0
 TOP_METAL_SPACE = 3.0
@@ -159,6 +161,14 @@ for instance in top.each_inst():
 metal1_origin = db.Point(0, row_origin + um(RAIL_CLEARANCE_UM))
 
 activ_cell = fill_cell("FILL_ACTIV", ACTIV[0], *ACTIV_FILL[:2])
+
+# Each Activ square carries a GatPoly square 0.2 um larger on every side
+# (GFil.j asks 0.18), 1.2 um from the next (GFil.c asks 0.8). The cells alone
+# gave 11.55% of GatPoly on the die at the frozen outline, under the 15% of
+# GFil.g.
+activ_cell.shapes(layer(GATPOLY[0], FILLER)).insert(
+    db.Box(-um(GATPOLY_OVER_ACTIV), -um(GATPOLY_OVER_ACTIV),
+           um(ACTIV_FILL[0] + GATPOLY_OVER_ACTIV), um(ACTIV_FILL[1] + GATPOLY_OVER_ACTIV)))
 metal_cells = {name: fill_cell("FILL_" + name.upper(), number, *METAL_FILL[name][:2])
                for name, number in METALS.items()}
 small_cells = {name: fill_cell("FILL_" + name.upper() + "_SMALL", number, *SMALL_METAL_FILL[:2])
@@ -169,9 +179,10 @@ top_metal_cells = {name: fill_cell("FILL_" + name.upper(), number, *TOP_METAL_FI
 # Devices and no-fill marks are few, so they are collected once.
 die = top.bbox()
 trans = shapes(TRANS, die)
-no_fill = {number: shapes((number, NO_FILL), die) for number in [ACTIV[0]] + list(METALS.values()) + list(TOP_METALS.values())}
+no_fill = {number: shapes((number, NO_FILL), die)
+           for number in [ACTIV[0], GATPOLY[0]] + list(METALS.values()) + list(TOP_METALS.values())}
 no_metal_fill = shapes(NO_METAL_FILL, die)
-activ_keep_out += trans.sized(um(1.0)) + no_fill[ACTIV[0]]
+activ_keep_out += trans.sized(um(GATPOLY_TO_TRANS + GATPOLY_OVER_ACTIV)) + no_fill[ACTIV[0]] + no_fill[GATPOLY[0]]
 metal_keep_out += trans.sized(um(METAL_TO_TRANS)) + no_metal_fill
 top_metal_keep_out += trans.sized(um(TOP_METAL_TO_TRANS))
 

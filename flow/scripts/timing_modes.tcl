@@ -24,6 +24,12 @@ set_mode func
 read_sdc $::env(FUNC_SDC_FILE)
 hold_reserve_at_srams
 
+# The release of the SPI shifter's clear is timed against sclk only in its
+# own overlay, which the functional mode of repair reads too: its removal
+# at the falling-edge miso register missed by 0.33 ns at slow (run N10),
+# since sclk reaches that register after the clear is released.
+read_sdc $::env(SPI_RELEASE_SDC_FILE)
+
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)
 hold_reserve_at_srams
