@@ -34,11 +34,12 @@ place:     $(RESULTS_DIR)/3_place.def
 # Stamps
 # ===========================================================================
 # A stage runs again only when the content of its inputs changes. Its stamp
-# holds their hash and gets a new date only when the hash differs. Settings
-# count for a stage up to the section of the next one in flow/config.mk.
+# holds their hash, without their paths, and gets a new date only when the
+# hash differs. Settings count for a stage up to the section of the next one
+# in flow/config.mk.
 define stamp
 	@mkdir -p $(STAMP_DIR)
-	@hash=$$( { sha256sum $(2); $(3); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { sha256sum $(2) | cut -c1-64; $(3); } | sha256sum | cut -c1-64 ); \
 	if [ "$$(cat $(1) 2>/dev/null)" != "$$hash" ]; then echo $$hash > $(1); fi
 endef
 
