@@ -28,15 +28,16 @@ The findings are listed below with their failing case, severity and fix.
    Case Severity Failing case                             Fix                                      Cover
    ==== ======== ======================================== ======================================== ==========================================
    R1   high     A release synchronizer on ``spi_sclk``   Shift register and bit counter cleared   Bench run ``registers`` (first transfer
-                 holds the SPI shifter through the first  while ``spi_cs_n`` is high or the chip   after ``rst_n``, back-to-back transfers);
-                 two edges, so bits 0 and 1 of every      reset hold is set, released              recovery and removal of the clear in the
-                 transfer are lost.                       asynchronously when ``spi_cs_n`` falls.  ``func`` timing. Bench run: exists.
-                                                                                                   Recovery and removal against
-                                                                                                   ``spi_sclk``: ``make board-timing``
-                                                                                                   with the release constraints, on the
-                                                                                                   placed design: exists. The sign-off
-                                                                                                   SDC bounds ``spi_cs_n`` only as an
-                                                                                                   asynchronous input of 9.7 ns.
+                 holds the SPI shifter through the first  while ``spi_cs_n`` is high or the chip   after ``rst_n``, back-to-back
+                 two edges, so bits 0 and 1 of every      reset hold is set, released              transfers): exists. Recovery and removal
+                 transfer are lost.                       asynchronously when ``spi_cs_n`` falls.  of the clear against ``spi_sclk`` in
+                                                                                                   ``func``: ``make board-timing`` with the
+                                                                                                   release constraints, on the routed
+                                                                                                   design with sign-off's extraction, run
+                                                                                                   by ``make signoff`` (run W3: +10.9 ns
+                                                                                                   and +1.26 ns at slow): exists. The
+                                                                                                   sign-off SDC bounds ``spi_cs_n`` only as
+                                                                                                   an asynchronous input of 9.7 ns.
    R2   high     The history SRAM was not cleared, so     Clear sweeps cover every coefficient,    Bench compares every output word from
                  the first frames adapt on power-up       history and delay-line word, in          the first frame after each reset: exists.
                  contents and gate-level runs go          parallel, in 1,024 cycles.               Sign-off's gate-level runs from random
@@ -57,10 +58,11 @@ The findings are listed below with their failing case, severity and fix.
                  scan-out end copies its neighbour, so    scan-in ends of their chains.            of the routed netlist, lengths against
                                                                                                    the stitched counts: exists.
                  the chain is one stage short.
-   R7   medium   The TDM interface does not fit in the    The TDM interface stands in the spine    Floorplan check on the placed design
-                 158 um gap between lanes 0 and 1.        south of the history SRAM.               (cells of the TDM interface inside their
-                                                                                                   region, nothing placed in a lane gap):
-                                                                                                   exists.
+   R7   medium   The TDM interface does not fit in the    The TDM interface stands in a region of  Floorplan check on the placed design
+                 158 um gap between lanes 0 and 1.        its own outside the lane columns: south  (every cell of the TDM interface inside
+                                                          of the history SRAM on the first         its region, and the region where the
+                                                          outline, at the west edge of the south   floorplan puts it): exists.
+                                                          band on the frozen one.
    R8   high     After a pause all partition powers are   Normalizer of partition p covers         Model test of noise onset after 2,200
                  0, and the stale reciprocal lets the     partitions p and p - 1; partition 0 is   silent frames, which fails on both
                  first loud frames diverge the lanes.     held while the power of newer samples    broken normalizers: exists.

@@ -560,6 +560,12 @@ little.
 12. Implementation figures
 ==========================
 
+The RTL and the pinout were frozen at commit d705d45, where the outline of
+section 10 was set. The frozen netlist has 34,094 cells by sign-off's count
+(run W3). A later change of the RTL needs a reason from a report,
+a review or a failing test, written in its commit, and the pinout (Pinout
+and bond table) does not change.
+
 ``LANES`` is 2. The first synthesis gave 52,043 cells at four lanes and
 39,938 at two, so two lanes is the supported value nearest the planned 32,000
 (run records S1 and S2). With clock gates inferred from register enables the

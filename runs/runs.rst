@@ -38,6 +38,19 @@ F2    2026-12-21  a27c0f0   GDS, fill by layer direction    --               -- 
 F3    2026-12-21  19a9552   GDS, density passed             --               --           --       --        --   36.5%   34,181   ``gds_fill.rst``
 K3    2026-12-21  19a9552   tree, hold reserve at SRAMs     +1.345 / +2.444  0.0 / 0.0    +0.100   --        --   36.4%   34,181   ``clock_tree.rst``
 R4    2026-12-21  19a9552   GDS, sign-off timing            +1.422 / +2.593  0.0 / 0.0    +0.076   1 (1)     0    36.5%   34,181   ``routing.rst``
+W1    2026-12-21  2b9b965   whole sign-off on R4's GDS      +1.422 / +2.593  0.0 / 0.0    -3.038   --        0    36.5%   34,151   ``signoff_first.rst``
+N1    2026-12-21  9267160   GDS, frozen outline             --               --           --       0 (0)     0    55.9%   34,151   ``floorplan_freeze.rst``
+N2    2026-12-21  ae3420c   GDS, sign-off timing            +0.329 / +3.086  0.0 / 0.0    +0.089   0 (0)     0    --      34,094   ``floorplan_freeze.rst``
+N3    2026-12-21  ae3420c   GDS, sign-off timing            +0.377 / +3.646  0.0 / 0.0    +0.082   0 (0)     0    --      34,094   ``floorplan_freeze.rst``
+N4    2026-12-21  d705d45   GDS, sign-off timing            +0.010 / +3.298  0.0 / 0.0    -0.044   0 (0)     0    56.9%   34,094   ``floorplan_freeze.rst``
+N5    2026-12-21  d705d45   GDS, sign-off timing            +0.233 / +1.433  0.0 / 0.0    +0.060   0 (0)     0    57.2%   34,094   ``floorplan_freeze.rst``
+N6    2026-12-21  d705d45   GDS, sign-off timing            +0.774 / +3.308  0.0 / 0.0    +0.080   0 (0)     0    57.1%   34,094   ``floorplan_freeze.rst``
+N7    2026-12-21  ed3f3ba   GDS, sign-off timing            +1.050 / +2.879  0.0 / 0.0    +0.089   0 (0)     0    57.2%   34,094   ``floorplan_freeze.rst``
+N8    2026-12-21  ed3f3ba   GDS, sign-off timing            +0.825 / +3.071  0.0 / 0.0    +0.081   0 (0)     0    57.3%   34,094   ``floorplan_freeze.rst``
+N9    2026-12-21  ed3f3ba   GDS                             --               --           --       0 (0)     0    --      34,094   ``floorplan_freeze.rst``
+N10   2026-12-21  93bcc02   GDS, sign-off timing            +1.105 / +3.543  0.0 / 0.0    +0.089   0 (0)     0    57.1%   34,094   ``floorplan_freeze.rst``
+W2    2026-12-21  93bcc02   whole sign-off on N10           +1.105 / +3.543  0.0 / 0.0    +0.089   0 (0)     1    57.1%   34,094   ``signoff_frozen.rst``
+W3    2026-12-21  68f172a   whole sign-off on N11           +1.101 / +2.338  0.0 / 0.0    +0.089   0 (0)     0    57.1%   34,094   ``signoff_frozen.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -48,6 +61,17 @@ a global route is the count of gcell edges over the adjusted capacity, with
 the tracks over it in brackets, and no edge was over its physical tracks.
 DRC is the detailed router's count. Runs L1 to R4 ran with their flow
 changes not yet committed.
+
+W2 and W3 ran every check of ``signoff run`` and then the project's own
+checks, as ``make signoff`` runs them; their DRC column is the sign-off
+deck's count. From run N1 on, the core is 1,923 by 1,924 um, set at RTL freeze from 56%
+utilization, and utilization counts the routed cells (tree, repair and SRAM
+input buffers included). W1 and N2 to N10 were judged by sign-off's
+extraction, W1 in a whole run and the others with ``signoff run --only`` on
+the timing, electrical, clock, antenna, crossing, routing and placement
+checks; N1 by the flow's final report. Runs N2 to N10 ran with their flow
+changes not yet committed; the commit named is the last one before them.
+Overflow is that of the last global route.
 
 Cells are those of synthesis, and placement adds its repair buffers
 (39,623 instances in P2). P1 set two lanes by a parameter of the top, and
