@@ -93,7 +93,7 @@ repair buffers on the reset net, known from run P2. It is met after the tree.
 The chain order, one line a chain from ``scan_in[i]`` to ``scan_out[i]`` with
 each flip-flop's netlist name and shift edge, is written to
 ``build/flow/results/scan_chains.txt`` by every placement. Run C1's checks
-(``make ci-flow``) passed on the stitched layout, and ``make eqcheck`` proved
+(``make ci-flow``) passed on the stitched layout, and ``make equivalence`` proved
 it equal to the RTL in functional mode (EQUIVALENT, exit 0).
 
 4. Checks and what is unchecked
