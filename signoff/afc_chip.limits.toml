@@ -83,3 +83,19 @@ density = true
 [[goal]]
 figure = "bench_frame_cycles"
 max = 3200
+
+# Outline set at RTL freeze: standard cells and SRAMs of the frozen netlist
+# at 56% utilization give a 1,923 um core and a 2,673 um square die.
+[[goal]]
+figure = "die_area_um2"
+max = 7144929
+
+[[goal]]
+figure = "die_width_um"
+min = 2673
+max = 2673
+
+[[goal]]
+figure = "die_height_um"
+min = 2673
+max = 2673
