@@ -230,3 +230,16 @@ scheme = "static"
 from   = ["tdm_fsync", "tdm_mic_in", "tdm_feed_in", "spi_mosi"]
 modes  = ["shift"]
 reason = "Functional inputs, which the tester holds still during shift. In test mode the flip-flops that read them are clocked from the core clock pad."
+
+# ---------------------------------------------------------------------------
+# Project faults
+# ---------------------------------------------------------------------------
+
+# The floorplan check of the routed DEF stands in for the pending top-layer
+# item, so it must fail on a signal wire above Metal5.
+[[fault]]
+name    = "signal_on_topmetal1"
+build   = "python3 tests/faults/signal_on_topmetal1.py $results/6_final.def"
+command = "make check-floorplan FLOORPLAN_DEF=$results/6_final.def"
+says    = "signal wires on TopMetal1"
+needs   = ["$results/6_final.def"]
