@@ -239,14 +239,20 @@ $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.hash
 # ===========================================================================
 # Board timing
 # ===========================================================================
-# Board paths of the TDM, SPI and scan ports through the pads, at the slow
-# and fast corners. The final layout is timed with sign-off's extraction
-# when both exist, else the placed layout with estimated wires. The release
-# of spi_cs_n is timed from its own constraints, read after the functional
-# ones.
+# Board paths of the TDM, SPI and scan ports and the bounds of the
+# asynchronous pins, through the pads at the slow and fast corners, written
+# to the hand-off summary. The final layout is timed with sign-off's
+# extraction when both exist, else the placed layout with estimated wires.
+# The release of spi_cs_n is timed from its own constraints, read after the
+# functional ones.
 BOARD_TIMING_DEF  ?= $(firstword $(wildcard $(RESULTS_DIR)/6_final.def) $(RESULTS_DIR)/3_place.def)
 BOARD_TIMING_SPEF ?= build/signoff/afc_chip/parasitics
-BOARD_TIMING_OUT  ?= build/board_timing/board_timing.rst
+BOARD_TIMING_WORK ?= build/board_timing
+BOARD_TIMING_OUT  ?= doc/board_timing.rst
+
+# The run of the run table that built the layout, named in the summary.
+# Set it to the new run's name whenever the layout is built again.
+BOARD_TIMING_RUN  ?= W3
 
 .PHONY: board-timing
 board-timing:
@@ -254,7 +260,35 @@ board-timing:
 	  $(addprefix --overlay func=,$(wildcard constraints/afc_chip_spi_release.sdc)) \
 	  --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) \
 	  --slow-libs $(call flow_var,SLOW_LIB_FILES) --fast-libs $(call flow_var,FAST_LIB_FILES) \
-	  --platform-dir $(call flow_var,PLATFORM_DIR) --jobs 2 --out $(BOARD_TIMING_OUT)
+	  --platform-dir $(call flow_var,PLATFORM_DIR) --jobs 2 --work $(BOARD_TIMING_WORK) \
+	  --run "$(BOARD_TIMING_RUN)" --out $(BOARD_TIMING_OUT)
+
+# ===========================================================================
+# Worst paths and clock arrivals
+# ===========================================================================
+# The routed die with sign-off's extraction: the worst setup endpoints of
+# each mode at the slow corner, the worst hold endpoints at the fast corner,
+# and the clock arrivals at the flip-flops and SRAMs, for the run records.
+PATHS_DEF  ?= $(RESULTS_DIR)/6_final.def
+PATHS_SPEF ?= build/signoff/afc_chip/parasitics
+PATHS_OUT  ?= build/paths
+
+.PHONY: paths
+paths:
+	mkdir -p $(PATHS_OUT)
+	@for run in func:slow:constraints/afc_chip_func.sdc func:fast:constraints/afc_chip_func.sdc \
+	            shift:slow:constraints/afc_chip_shift.sdc shift:fast:constraints/afc_chip_shift.sdc; do \
+	  IFS=: read mode corner sdc <<< "$$run"; \
+	  case $$corner in slow) name=slow_1p08V_125C; libs="$(call flow_var,SLOW_LIB_FILES)";; \
+	                   fast) name=fast_1p32V_m40C; libs="$(call flow_var,FAST_LIB_FILES)";; esac; \
+	  test -s $(PATHS_SPEF)/$$name.spef || { echo "FAIL: no $(PATHS_SPEF)/$$name.spef"; exit 1; }; \
+	  env MODE=$$mode CORNER=$$name DEF_FILE=$(PATHS_DEF) SPEF_FILE=$(PATHS_SPEF)/$$name.spef \
+	      SDC_FILE=$$sdc SETUP_COUNT=10 HOLD_COUNT=5 LIB_FILES="$$libs" \
+	      LEF_FILES="$(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)" \
+	    $(LAYOUT_EXE) -exit -no_init -threads 4 flow/scripts/report_paths.tcl \
+	    > $(PATHS_OUT)/paths_$${mode}_$$corner.log 2>&1 || { echo "FAIL: see $(PATHS_OUT)/paths_$${mode}_$$corner.log"; exit 1; }; \
+	  grep -E '^(func|shift) ' $(PATHS_OUT)/paths_$${mode}_$$corner.log || { echo "FAIL: no report in $(PATHS_OUT)/paths_$${mode}_$$corner.log"; exit 1; }; \
+	done | tee $(PATHS_OUT)/paths.txt
 
 # The README's picture of the routed die, from the flow's own image
 .PHONY: picture

@@ -466,6 +466,44 @@ asynchronous resets directly.
 In test mode two wrapped clock multiplexers replace ``tdm_bclk`` and
 ``spi_sclk`` by ``clk``, so every flip-flop shifts on the core clock pad.
 
+8.4 Constraints
+---------------
+
+Each mode has one constraint file, listed below. Sign-off, the layout's
+repair and the board timing read the same files.
+
+.. table:: Constraint files
+
+   ======== ========================================= ==========================================
+   Mode     File                                      Read by
+   ======== ========================================= ==========================================
+   func     ``constraints/afc_chip_func.sdc``         synthesis, layout, sign-off, board timing
+   shift    ``constraints/afc_chip_shift.sdc``        layout, sign-off, board timing
+   func     ``constraints/afc_chip_spi_release.sdc``  layout's repair and board timing, read
+            (overlay)                                 after the ``func`` file
+   ======== ========================================= ==========================================
+
+The TDM and SPI data ports carry the board delays of section 11 against their
+clocks at the pad pins. ``rst_n``, ``bypass``, ``spi_cs_n``, ``irq`` and the
+scan inputs in ``func`` have no clock of their own, so the delay that the
+chip adds on every path from or to them is bounded to 9.7 ns, and their hold
+paths are false.
+
+The release of the SPI shifter's clear by the fall of ``spi_cs_n`` is timed
+in the ``func`` mode only through that 9.7 ns bound, which reaches every clear
+pin of the shifter. Its recovery against the first rising edge of
+``spi_sclk`` has a budget of 50 - 35 - 3.0 = 12.0 ns, so the bound is the
+stricter of the two. Removal, which the bound does not cover, is timed in the
+overlay, where ``spi_cs_n`` gets the board delays of ``spi_mosi`` against
+the falling edge of ``sclk``. The overlay cannot join the ``func`` mode,
+because a port has one set of input delays for every path from it: on
+``sclk`` the 35 ns board delay would also count into the 9.7 ns bound of the
+``spi_cs_n`` synchronizer in ``clk``, which then misses by 26.8 ns on the
+routed die of run W3, although the path is the same. A virtual clock for
+that path alone would add a clock that neither mode defines. The overlay
+therefore stays, and its removal and recovery figures are given in the board
+timing summary.
+
 9. Test
 =======
 

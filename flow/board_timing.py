@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# board_timing.py : board path budgets of TDM, SPI and scan ports
+# board_timing.py : board path budgets and pin bounds through the pads
 # ---------------------------------------------------------------------------
 
 import argparse
+import collections
 import concurrent.futures
 import fnmatch
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -20,31 +23,48 @@ TCL_SCRIPT = PROJECT_DIR / "flow" / "board_timing.tcl"
 # ===========================================================================
 # Interfaces
 # ===========================================================================
-# Name, mode, clock and ports with their direction. Every data port is held
-# to setup and hold. The SPI shifter's clear is released by spi_cs_n, which
-# is timed as recovery and removal against sclk.
+# Each board path: port, direction, mode, clock and the checks it must
+# pass. A bound is a maximum delay of the mode's own constraints, with no
+# board budget behind it. The SPI shifter's clear is released by spi_cs_n,
+# which an overlay times as recovery and removal against sclk.
+Board = collections.namedtuple("Board", "port direction mode clock checks")
+
+DATA_CHECKS = ("setup", "hold")
+RELEASE_CHECKS = ("recovery", "removal")
+BOUND_CHECKS = ("bound",)
+LATE_CHECKS = ("setup", "recovery")
+
+
+def synchronous(mode, clock, ports):
+    return [Board(name, direction, mode, clock, DATA_CHECKS) for name, direction in ports]
+
+
+def asynchronous(name, direction):
+    return [Board(name, direction, mode, None, BOUND_CHECKS) for mode in ("func", "shift")]
+
+
 INTERFACES = [
-    ("TDM", "func", "bclk", [
+    ("TDM", synchronous("func", "bclk", [
         ("tdm_fsync", "in"),
         ("tdm_mic_in", "in"),
         ("tdm_feed_in", "in"),
         ("tdm_mic_out", "out"),
         ("tdm_dac_out", "out"),
-    ]),
-    ("SPI", "func", "sclk", [
+    ])),
+    ("SPI", synchronous("func", "sclk", [
         ("spi_mosi", "in"),
         ("spi_miso", "out"),
-        ("spi_cs_n", "in"),
-    ]),
-    ("Scan", "shift", "clk",
-     [("scan_en", "in")]
-     + [(f"scan_in[{index}]", "in") for index in range(4)]
-     + [(f"scan_out[{index}]", "out") for index in range(4)]),
+    ])),
+    ("Scan", synchronous("shift", "clk",
+        [("scan_en", "in")]
+        + [(f"scan_in[{index}]", "in") for index in range(4)]
+        + [(f"scan_out[{index}]", "out") for index in range(4)])),
+    ("Asynchronous", asynchronous("rst_n", "in")
+        + asynchronous("bypass", "in")
+        + asynchronous("irq", "out")
+        + [Board("spi_cs_n", "in", "func", "sclk", BOUND_CHECKS + RELEASE_CHECKS),
+           Board("spi_cs_n", "in", "shift", None, BOUND_CHECKS)]),
 ]
-
-RELEASE_CHECKS = {"spi_cs_n": ("recovery", "removal")}
-DATA_CHECKS = ("setup", "hold")
-LATE_CHECKS = ("setup", "recovery")
 
 ROLES = ("slow", "fast")
 
@@ -84,6 +104,8 @@ def read_configuration(path):
                 merged["corner"].append(dict(corner))
         for key in ("clock", "port"):
             merged["timing"][key] += source.get("timing", {}).get(key, [])
+        if "max_delay_ns" in source.get("timing", {}):
+            merged["timing"]["max_delay_ns"] = source["timing"]["max_delay_ns"]
     return merged
 
 
@@ -154,20 +176,23 @@ def limit_budget(configuration, mode, clock, port, direction, check, edges):
 # ===========================================================================
 # Timing sessions
 # ===========================================================================
-def port_list(mode):
-    words = []
-    for interface, interface_mode, _, ports in INTERFACES:
-        if interface_mode == mode:
-            for name, _ in ports:
-                words += [interface, name]
-    return " ".join(words)
+def port_list(mode, bounds):
+    """Interface and port words of the mode, for the bounds of the mode's
+    own constraints or for the checks read after the overlays."""
+    pairs = []
+    for interface, boards in INTERFACES:
+        for board in boards:
+            wanted = [check for check in board.checks if (check in BOUND_CHECKS) == bounds]
+            if board.mode == mode and wanted and (interface, board.port) not in pairs:
+                pairs.append((interface, board.port))
+    return " ".join(word for pair in pairs for word in pair)
 
 
 def report_path(work, corner, mode):
     return work / f"{corner}_{mode}.txt"
 
 
-def run_session(arguments, configuration, role, mode, sdc_files, spef):
+def run_session(arguments, configuration, role, mode, constraints, spef):
     corner = corner_of_role(configuration, role)
     flow_libraries = arguments.slow_libs if role == "slow" else arguments.fast_libs
     report = report_path(arguments.work, corner["name"], mode)
@@ -177,12 +202,14 @@ def run_session(arguments, configuration, role, mode, sdc_files, spef):
         "CORNER": corner["name"],
         "ROLE": role,
         "MODE": mode,
-        "SDC_FILES": " ".join(sdc_files),
+        "SDC_FILES": " ".join(constraints["own"]),
+        "OVERLAY_FILES": " ".join(constraints["overlay"]),
         "LIB_FILES": " ".join(corner_libraries(flow_libraries, corner)),
         "LEF_FILES": " ".join(arguments.lef),
         "PLATFORM_DIR": arguments.platform_dir,
         "PROJECT_DIR": str(PROJECT_DIR),
-        "PORTS": port_list(mode),
+        "BOUND_PORTS": port_list(mode, True),
+        "PORTS": port_list(mode, False),
         "REPORT_FILE": str(report),
     })
     if arguments.def_file:
@@ -203,9 +230,18 @@ def run_session(arguments, configuration, role, mode, sdc_files, spef):
                                f"see {log}: " + " | ".join(tail))
 
 
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 def spef_for(arguments, corner):
-    """Sign-off's extraction of the corner, if present and not older than
-    the layout; else None with the reason."""
+    """Sign-off's extraction of the corner, if present and made from this
+    layout; else None with the reason. Sign-off's report, where it lies
+    beside the extraction, names the DEF that it read."""
     if not arguments.spef_dir:
         return None, "no extraction was given"
     spef = arguments.spef_dir / f"{corner}.spef"
@@ -214,7 +250,31 @@ def spef_for(arguments, corner):
     layout = arguments.def_file or arguments.netlist
     if spef.stat().st_mtime < layout.stat().st_mtime:
         return None, f"{spef} is older than the layout"
+    record = arguments.spef_dir.parent / "report.json"
+    if arguments.def_file and record.is_file():
+        inputs = json.loads(record.read_text()).get("inputs", {})
+        hashes = {value for key, value in inputs.items() if key.endswith(".def")}
+        if hashes and arguments.layout_hash not in hashes:
+            return None, f"{spef} was extracted from another DEF than {display_path(layout)}"
     return spef.resolve(), ""
+
+
+def run_description(table, run):
+    """Stage and commit of the run, and the document and section of the
+    run table that lists it, or None."""
+    if not run or not table.is_file():
+        return None
+    lines = table.read_text().splitlines()
+    headings = []
+    for number, line in enumerate(lines[:-1]):
+        if line.strip() and not line.startswith("..") and set(lines[number + 1]) == {"="}:
+            headings.append(line.strip())
+        columns = re.split(r"\s{2,}", line.strip())
+        if len(columns) > 3 and columns[0] == run and headings:
+            section = headings[-1].split(".", 1)[0]
+            place = f"{headings[0]}, section {section}" if section.isdigit() else headings[0]
+            return f"{columns[3]}, commit {columns[2]}, listed in {place}"
+    return None
 
 
 # ===========================================================================
@@ -267,10 +327,11 @@ def judge(configuration, sections):
     others = []
     failures = []
     for (role, corner, mode), (conditions, rows) in sections.items():
-        for interface, interface_mode, clock, ports in INTERFACES:
-            if interface_mode != mode:
-                continue
-            for name, direction in ports:
+        for interface, boards in INTERFACES:
+            for board in boards:
+                if board.mode != mode:
+                    continue
+                name = board.port
                 found = [row for row in rows if row["port"] == name and row["interface"] == interface]
                 if not found:
                     failures.append(f"{name} is missing from the {corner} {mode} report")
@@ -278,23 +339,46 @@ def judge(configuration, sections):
                 if found[0]["check"] == "absent":
                     failures.append(f"{name} is not a port of the design")
                     continue
-                checks = RELEASE_CHECKS.get(name, DATA_CHECKS)
-                for check in checks:
-                    key = (interface, name, direction, check)
+                for check in board.checks:
+                    key = (name, board.direction, mode, check)
                     entry = tables.setdefault(interface, {}).setdefault(key, {})
                     row = next((row for row in found if row["check"] == check), None)
                     if row is None:
                         entry[corner] = None
-                        failures.append(f"{name} {check} is not timed at {corner}")
+                        failures.append(f"{name} {check} is not timed in {mode} at {corner}")
                         continue
                     entry[corner] = row
-                    failures += judge_row(configuration, mode, clock, row, check)
+                    if check in BOUND_CHECKS:
+                        failures += judge_bound(configuration, mode, row)
+                    else:
+                        failures += judge_row(configuration, mode, board.clock, row, check)
                 for row in found:
-                    if row["check"] not in checks:
+                    if row["check"] not in board.checks:
                         others.append(row)
                         if row["slack"] is not None and row["slack"] < 0:
-                            failures.append(f"{name} {row['check']} misses by {-row['slack']:.3f} ns at {corner}")
+                            failures.append(f"{name} {row['check']} misses by {-row['slack']:.3f} ns "
+                                            f"in {mode} at {corner}")
     return tables, others, failures
+
+
+def judge_bound(configuration, mode, row):
+    """A bound must be no looser than the limits' maximum delay, and met."""
+    name, corner = row["port"], row["corner"]
+    limit = configuration["timing"].get("max_delay_ns")
+    if limit is None:
+        return ["the locked limits give no maximum delay for the asynchronous pins"]
+    if row["budget"] is None:
+        return [f"{name}: no set_max_delay of the {mode} constraints names the pin, at {corner}"]
+    row["limit_budget"] = limit
+    row["limit_slack"] = limit - row["used"]
+    failures = []
+    if row["budget"] - limit > TOLERANCE:
+        failures.append(f"{name} bound: the constraints leave the chip {row['budget']:.3f} ns "
+                        f"where the limits give {limit:.3f} ns, in {mode} at {corner}")
+    for key, view in (("limit_slack", "of the limits"), ("slack", "as signed off")):
+        if row[key] < 0:
+            failures.append(f"{name} misses its bound by {-row[key]:.3f} ns {view} in {mode} at {corner}")
+    return failures
 
 
 def judge_row(configuration, mode, clock, row, check):
@@ -336,9 +420,18 @@ def figure(value):
     return "--" if value is None else f"{value:.3f}"
 
 
-def edges_text(edges):
-    launch, capture = edges.split(":", 1)[1].split(">")
-    return f"{launch} to {capture}"
+def edges_text(edges, clock_ports):
+    """Launch and capture edge of a row, by the clock's pad."""
+    if edges in (None, "-"):
+        return "--"
+    if edges == "none":
+        return "no clock"
+    clock, marks = edges.split(":", 1)
+    launch, capture = marks.split(">")
+    pad = f"``{clock_ports.get(clock, clock)}``"
+    if capture == "none":
+        return f"{launch} of {pad}"
+    return f"{launch} to {capture} of {pad}"
 
 
 def heading(text, mark):
@@ -346,8 +439,8 @@ def heading(text, mark):
 
 
 def paragraph(text, indent=""):
-    return textwrap.wrap(text, width=78, initial_indent=indent,
-                         subsequent_indent=" " * len(indent)) + [""]
+    return textwrap.wrap(text, width=78, initial_indent=indent, subsequent_indent=" " * len(indent),
+                         break_on_hyphens=False) + [""]
 
 
 def display_path(path):
@@ -355,19 +448,84 @@ def display_path(path):
     return str(path.relative_to(PROJECT_DIR)) if path.is_relative_to(PROJECT_DIR) else str(path)
 
 
+def source_text(arguments, sections):
+    """Which run and layout the figures come from."""
+    layout = display_path(arguments.def_file or arguments.netlist)
+    if arguments.run and arguments.run_description:
+        text = f"The figures are those of run {arguments.run} ({arguments.run_description})."
+    elif arguments.run:
+        text = f"The figures are those of run {arguments.run}, which the run table does not list yet."
+    else:
+        text = "No run was named for these figures."
+    text += f" The layout is ``{layout}``"
+    if arguments.layout_hash:
+        text += f" (SHA-256 ``{arguments.layout_hash[:8]}``)"
+    extracted = all(conditions["parasitics"] == "extracted" for conditions, _ in sections.values())
+    if extracted and arguments.spef_dir:
+        text += f", with sign-off's extraction of it (``{display_path(arguments.spef_dir)}``)."
+    else:
+        text += ", with wires estimated from placement."
+    loads = {conditions.get("output_load_pf") for conditions, _ in sections.values()}
+    if len(loads) == 1 and None not in loads:
+        least, largest = loads.pop().split(":")
+        if least == largest:
+            text += f" Every output drives the board load of {float(least):g} pF that the constraints set."
+        else:
+            text += f" The outputs drive {float(least):g} to {float(largest):g} pF, as the constraints set them."
+    return text
+
+
+def interface_text(interface, boards, clock_ports):
+    if interface != "Asynchronous":
+        board = boards[0]
+        pad = clock_ports.get(board.clock, board.clock)
+        name = interface if interface.isupper() else interface.lower()
+        return [paragraph(f"The {name} ports are timed on ``{board.clock}`` at the ``{pad}`` pad in "
+                          f"the ``{board.mode}`` mode. Their checks are listed below.")]
+    return [
+        paragraph("``rst_n``, ``bypass`` and ``spi_cs_n`` are read through synchronizers, and the host "
+                  "reads ``irq`` as a level, so these pins have no board budget against a clock. Their "
+                  "budget is the bound of the locked limits on the delay that the chip adds, from the pad "
+                  "to the first register, or for ``irq`` from the launching clock edge to the pad at the "
+                  "board load. Clock latency is not counted, and the end's setup or recovery time is. "
+                  "The bound sets no time at which the board may change a pin. In the ``shift`` mode the "
+                  "same bound holds ``rst_n``, which then drives every asynchronous reset directly, and the "
+                  "other three pins, which the tester holds still or does not strobe during shift."),
+        paragraph("The fall of ``spi_cs_n`` also releases the SPI shifter's clear ahead of the first "
+                  "rising edge of ``spi_sclk``. That release is timed as recovery and removal against "
+                  "``sclk``, with the board delay of ``spi_mosi``, from release constraints that are read "
+                  "after the functional ones. The ``func`` bound of ``spi_cs_n`` is timed before they are "
+                  "read, and it then covers every path from the pin, to its synchronizer and to the "
+                  "shifter's clear. The bounds and the release checks are listed below."),
+    ]
+
+
 def render(arguments, configuration, sections, tables, others, failures, verdict):
     corners = [corner_of_role(configuration, role)["name"] for role in arguments.roles]
     propagated = any(conditions["clocks"] == "propagated" for conditions, _ in sections.values())
-    layout = display_path(arguments.def_file or arguments.netlist)
-    title = arguments.title or f"Board timing of {Path(layout).name}"
+    clock_ports = {}
+    for conditions, _ in sections.values():
+        for pair in conditions.get("clock_ports", "").split(","):
+            if ":" in pair:
+                clock, pad = pair.split(":", 1)
+                clock_ports[clock] = pad
+    rows = [row for entries in tables.values() for entry in entries.values()
+            for row in entry.values() if row is not None and row.get("limit_slack") is not None]
+    differs = any(abs(row["limit_slack"] - row["slack"]) > TOLERANCE for row in rows)
+
+    title = arguments.title
     lines = [".. " + "-" * 75,
              f".. {arguments.out.name} : board paths through the pads, by interface",
-             ".. " + "-" * 75, "",
+             ".. " + "-" * 75,
+             ".. Generated by flow/board_timing.py (make board-timing). Do not edit by hand.", "",
              "=" * len(title), title, "=" * len(title), ""]
 
     lines += heading("1. Conditions", "=")
-    lines += paragraph(f"The board paths of the die were timed flat through the pad cells, from "
-                       f"``{layout}``, one corner a session. The sessions are listed below.")
+    lines += paragraph("The board paths of the die are timed flat, with the pad ring, through the pad "
+                       "cells at the slow and fast corners, one corner a session. This summary is "
+                       "generated by ``flow/board_timing.py``, which ``make board-timing`` runs, and "
+                       "every run writes it again.")
+    lines += paragraph(source_text(arguments, sections) + " The sessions are listed below.")
     body = []
     for (role, corner, mode), (conditions, _) in sections.items():
         sdc = ", ".join(f"``{path}``" for path in conditions["sdc"])
@@ -385,50 +543,56 @@ def render(arguments, configuration, sections, tables, others, failures, verdict
                        "are propagated, which come off an input's share because they delay its "
                        "capture. Slack is the budget less the share, or for hold the share less the "
                        "budget. All figures are in ns.")
-    if propagated:
-        lines += paragraph("The sign-off constraints count port delays from the mean clock arrival "
-                           "at the registers, so their slack differs from the slack at the pins by "
-                           "that latency. Both are given.")
+    lines += paragraph("The edges of an input are the board's launch edge and the chip's capture edge, "
+                       "and those of an output the chip's launch edge and the board's capture edge.")
+    if differs:
+        lines += paragraph("The constraints do not count every port delay from the clock edge at the "
+                           "pad pin, so the slack that sign-off reads from them differs from the slack "
+                           "at the pins. Both are given.")
+    elif propagated:
+        lines += paragraph("The constraints count the port delays from the clock edge at the pad pin, "
+                           "so the slack at the pins equals the slack that sign-off reads from them.")
     else:
         lines += paragraph("With ideal clocks the slack at the pins equals the slack that sign-off "
                            "reads from the constraints.")
 
     number = 3
-    for interface, mode, clock, _ in INTERFACES:
+    for interface, boards in INTERFACES:
         if interface not in tables:
             continue
-        lines += heading(f"{number}. {interface} interface", "=")
-        name = interface if interface.isupper() else interface.lower()
-        lines += paragraph(f"The {name} ports are timed on ``{clock}`` in the ``{mode}`` mode, "
-                           f"as listed below.")
-        header = ["Port", "Dir", "Check", "Edges", "Budget"]
+        title_text = "Asynchronous pins" if interface == "Asynchronous" else f"{interface} interface"
+        lines += heading(f"{number}. {title_text}", "=")
+        for block in interface_text(interface, boards, clock_ports):
+            lines += block
+        several_modes = len({board.mode for board in boards}) > 1
+        header = ["Port"] + (["Mode"] if several_modes else []) + ["Dir", "Check", "Edges", "Budget"]
         for corner in corners:
             short = corner.split("_")[0]
             header += [f"Used, {short}", f"Slack, {short}"]
-            if propagated:
+            if differs:
                 header += [f"Sign-off, {short}"]
         body = []
-        for (_, port, direction, check), entry in tables[interface].items():
-            rows = [entry.get(corner) for corner in corners]
-            timed = [row for row in rows if row is not None]
-            edges = edges_text(timed[0]["edges"]) if timed else "not timed"
-            budget = figure(timed[0].get("limit_budget")) if timed else "--"
-            cells = [f"``{port}``", direction, check, edges, budget]
-            for row in rows:
+        for (port, direction, mode, check), entry in tables[interface].items():
+            timed = [entry.get(corner) for corner in corners]
+            first = next((row for row in timed if row is not None), None)
+            cells = [f"``{port}``"] + ([mode] if several_modes else [])
+            cells += [direction, check, edges_text(first and first["edges"], clock_ports),
+                      figure(first and first.get("limit_budget"))]
+            for row in timed:
                 cells += [figure(row and row["used"]), figure(row and row.get("limit_slack"))]
-                if propagated:
+                if differs:
                     cells += [figure(row and row["slack"])]
             body.append(cells)
         lines += simple_table(header, body) + [""]
         number += 1
 
     if others:
-        lines += heading(f"{number}. Bounds", "=")
-        lines += paragraph("Paths from these ports that only a maximum delay bounds, with no clock "
-                           "to time them against, are listed below with their slack.")
+        lines += heading(f"{number}. Other checks", "=")
+        lines += paragraph("The timer also found the checks below at these ports, which no budget "
+                           "above covers. They are listed with their slack, and each must be met.")
         body = [[f"``{row['port']}``", row["check"], row["corner"], figure(row["arrival"]),
                  figure(row["required"]), figure(row["slack"])] for row in others]
-        lines += simple_table(["Port", "Kind", "Corner", "Arrival", "Required", "Slack"], body) + [""]
+        lines += simple_table(["Port", "Check", "Corner", "Arrival", "Required", "Slack"], body) + [""]
         number += 1
 
     lines += heading(f"{number}. Verdict", "=")
@@ -454,8 +618,10 @@ def render(arguments, configuration, sections, tables, others, failures, verdict
                      f"capacitance, alike at {' and '.join(estimated)}, where sign-off extracts "
                      f"maximum and minimum RC ({reasons}).")
     notes.append("The typical corner is not timed here.")
-    notes.append("Clock inputs, static inputs, the reset and ``irq`` are not board paths of an "
-                 "interface and are left to sign-off.")
+    notes.append("The clock inputs and ``test_mode`` are not board paths and are left to sign-off, "
+                 "as are ``scan_en`` and ``scan_in`` in the ``func`` mode, where scan is off.")
+    notes.append("No least delay of the asynchronous pins is checked, because the constraints make "
+                 "their hold paths false.")
     for note in notes:
         lines += paragraph(note, "- ")[:-1]
     lines += [""]
@@ -483,8 +649,10 @@ def parse_arguments():
                         help="constraints read after the mode's own, for checks that they cannot hold")
     parser.add_argument("--roles", nargs="+", default=list(ROLES), choices=ROLES)
     parser.add_argument("--work", type=Path, default=PROJECT_DIR / "build" / "board_timing")
-    parser.add_argument("--out", type=Path, required=True, help="reStructuredText table to write")
-    parser.add_argument("--title")
+    parser.add_argument("--out", type=Path, required=True, help="reStructuredText summary to write")
+    parser.add_argument("--title", default="Board timing summary")
+    parser.add_argument("--run", default="", help="name of the run that built the layout")
+    parser.add_argument("--run-table", type=Path, default=PROJECT_DIR / "runs" / "runs.rst")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--reports-only", action="store_true",
@@ -498,21 +666,25 @@ def main():
     arguments.work.mkdir(parents=True, exist_ok=True)
     configuration = read_configuration(arguments.config)
 
-    mode_sdc = {mode["name"]: list(mode["sdc"]) for mode in configuration["mode"]}
+    constraints = {mode["name"]: {"own": list(mode["sdc"]), "overlay": []} for mode in configuration["mode"]}
     for item in arguments.sdc:
         mode, _, path = item.partition("=")
-        mode_sdc[mode] = [os.path.abspath(path)]
+        constraints.setdefault(mode, {"own": [], "overlay": []})["own"] = [os.path.abspath(path)]
     for item in arguments.overlay:
         mode, _, path = item.partition("=")
-        mode_sdc.setdefault(mode, []).append(os.path.abspath(path))
-    for mode, files in mode_sdc.items():
-        for path in files:
+        if mode not in constraints:
+            raise BoardTimingError(f"overlay {path} is for mode {mode}, which has no constraints")
+        constraints[mode]["overlay"].append(os.path.abspath(path))
+    for mode, files in constraints.items():
+        for path in files["own"] + files["overlay"]:
             if not (PROJECT_DIR / path).is_file():
                 raise BoardTimingError(f"mode {mode}: no constraints {path}")
     layout = arguments.def_file or arguments.netlist
     if not layout.is_file():
         raise BoardTimingError(f"no layout {layout}")
-    modes = sorted({interface[1] for interface in INTERFACES})
+    arguments.layout_hash = file_hash(layout)
+    arguments.run_description = run_description(arguments.run_table, arguments.run)
+    modes = sorted({board.mode for _, boards in INTERFACES for board in boards})
 
     sessions = []
     arguments.spef_notes = {}
@@ -524,13 +696,13 @@ def main():
                 raise BoardTimingError(f"{corner}: a netlist needs its extraction, and {note}")
             arguments.spef_notes[corner] = note
         for mode in modes:
-            if mode not in mode_sdc:
+            if mode not in constraints:
                 raise BoardTimingError(f"mode {mode} has no constraints in {arguments.config}")
             sessions.append((role, corner, mode, spef))
 
     if not arguments.reports_only:
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            futures = [pool.submit(run_session, arguments, configuration, role, mode, mode_sdc[mode], spef)
+            futures = [pool.submit(run_session, arguments, configuration, role, mode, constraints[mode], spef)
                        for role, corner, mode, spef in sessions]
             errors = [future.exception() for future in futures if future.exception()]
         if errors:
@@ -539,7 +711,8 @@ def main():
     sections = {}
     for role, corner, mode, _ in sessions:
         conditions, rows = parse_report(report_path(arguments.work, corner, mode), corner, mode)
-        conditions["sdc"] = [display_path(PROJECT_DIR / path) for path in mode_sdc[mode]]
+        conditions["sdc"] = [display_path(PROJECT_DIR / path)
+                             for path in constraints[mode]["own"] + constraints[mode]["overlay"]]
         sections[(role, corner, mode)] = (conditions, rows)
 
     tables, others, failures = judge(configuration, sections)

@@ -69,12 +69,17 @@ foreach {name value} [list SIGNOFF_MODE $::env(MODE) SIGNOFF_CORNER $::env(CORNE
   set ::$name $value
   set ::env($name) $value
 }
-set here [pwd]
-cd $::env(PROJECT_DIR)
-foreach file $::env(SDC_FILES) {
-  uplevel #0 [list source $file]
+
+proc source_constraints {files} {
+  set here [pwd]
+  cd $::env(PROJECT_DIR)
+  foreach file $files {
+    uplevel #0 [list source $file]
+  }
+  cd $here
 }
-cd $here
+
+source_constraints $::env(SDC_FILES)
 
 if {$::clock_tree_built} {
   foreach clock [all_clocks] {
@@ -114,13 +119,21 @@ proc edge_time {clock mark} {
   expr {$mark eq "^" ? [lindex $waveform 0] : [lindex $waveform 1]}
 }
 
-# Input delays as the timer holds them, by port, clock, edge and side. The
-# timer has no query for them, so they are read back from write_sdc.
-proc input_delays {file} {
+# Constraints as the timer holds them, one command a line. The timer has
+# no query for port delays, bounds or loads, so they are read back from
+# write_sdc.
+proc written_constraints {file} {
   write_sdc -no_timestamp -digits 6 $file
-  set delays {}
   set stream [open $file]
-  while {[gets $stream line] >= 0} {
+  set text [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+  split $text "\n"
+}
+
+# Input delays by port, clock, edge and side, in seconds
+proc input_delays {lines} {
+  set delays {}
+  foreach line $lines {
     if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\](.*) \[get_ports \{([^\}]+)\}\]$} \
             $line -> value clock options ports]} {
       continue
@@ -136,8 +149,38 @@ proc input_delays {file} {
       }
     }
   }
-  close $stream
   return $delays
+}
+
+# The tightest set_max_delay that names each port, in ns
+proc port_bounds {lines} {
+  set bounds {}
+  foreach line $lines {
+    if {![regexp {^set_max_delay .* (\S+)$} $line -> value] || ![string is double -strict $value]} {
+      continue
+    }
+    foreach {- port} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
+      if {![dict exists $bounds $port] || $value < [dict get $bounds $port]} {
+        dict set bounds $port $value
+      }
+    }
+  }
+  return $bounds
+}
+
+# Least and largest load on the outputs, in pF
+proc output_loads {lines} {
+  set loads {}
+  foreach port [all_outputs] {
+    dict set loads [get_full_name $port] 0.0
+  }
+  foreach line $lines {
+    if {[regexp {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} $line -> value port]} {
+      dict set loads $port $value
+    }
+  }
+  set values [lsort -real [dict values $loads]]
+  format "%.3f:%.3f" [lindex $values 0] [lindex $values end]
 }
 
 # The worst end of each kind of check that starts or ends at the port
@@ -220,44 +263,89 @@ proc board_figures {end direction side} {
     [ns [$end slack]] [ns $pin_slack] [ns $reference]
 }
 
+# Figures of a path that only a maximum delay bounds. The bound counts from
+# the pad, or from the launching clock edge without its latency, and the
+# end's setup or recovery time comes off it.
+proc bound_figures {end port} {
+  set edges none
+  if {[regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [[$end path] tag] -> launch_name launch_mark]} {
+    set edges [format "%s:%s>none" $launch_name [expr {$launch_mark eq "^" ? "rise" : "fall"}]]
+  }
+  set slack [ns [$end slack]]
+  if {![dict exists $::port_bounds $port]} {
+    return [list $edges - - [ns [$end data_arrival_time]] [ns [$end data_required_time]] $slack $slack -]
+  }
+  set bound [format %.3f [dict get $::port_bounds $port]]
+  list $edges $bound [format %.3f [expr {$bound - $slack}]] [ns [$end data_arrival_time]] \
+    [ns [$end data_required_time]] $slack $slack -
+}
+
 # ===========================================================================
 # Report
 # ===========================================================================
-set report [open $::env(REPORT_FILE) w]
-set clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]
-puts $report [format "board_timing begin corner=%s mode=%s layout=%s clocks=%s parasitics=%s widest_clock_net=%d" \
-  $::env(CORNER) $::env(MODE) $layout $clocks $parasitics $widest_clock_net]
-puts $report "# interface port direction check edges budget used arrival required slack pin_slack reference corner"
-
-set input_delays [input_delays $::env(REPORT_FILE).sdc]
-set lines 0
-foreach {interface name} $::env(PORTS) {
-  set port [get_ports -quiet $name]
-  if {[llength $port] != 1} {
-    puts $report [format "%s %s - absent - - - - - - - - %s" $interface $name $::env(CORNER)]
-    incr lines
-    continue
-  }
-  set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
-
-  set found 0
-  foreach side {max min} {
-    dict for {kind end} [worst_ends $port $direction $side] {
-      set figures [board_figures $end $direction $side]
-      if {![llength $figures]} {
-        set figures [list - - - [ns [$end data_arrival_time]] [ns [$end data_required_time]] \
-                       [ns [$end slack]] - -]
-      }
-      puts $report [join [list $interface $name $direction $kind {*}$figures $::env(CORNER)] " "]
+# Each listed port gets one line for the worst end of each kind of check, or
+# a line that says it is absent or untimed.
+proc report_ports {report ports} {
+  set lines 0
+  foreach {interface name} $ports {
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
+      puts $report [format "%s %s - absent - - - - - - - - %s" $interface $name $::env(CORNER)]
       incr lines
-      incr found
+      continue
+    }
+    set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
+
+    set found 0
+    foreach side {max min} {
+      dict for {kind end} [worst_ends $port $direction $side] {
+        if {[$end is_path_delay]} {
+          set figures [bound_figures $end $name]
+        } else {
+          set figures [board_figures $end $direction $side]
+        }
+        if {![llength $figures]} {
+          set figures [list - - - [ns [$end data_arrival_time]] [ns [$end data_required_time]] \
+                         [ns [$end slack]] - -]
+        }
+        puts $report [join [list $interface $name $direction $kind {*}$figures $::env(CORNER)] " "]
+        incr lines
+        incr found
+      }
+    }
+    if {!$found} {
+      puts $report [format "%s %s %s untimed - - - - - - - - %s" $interface $name $direction $::env(CORNER)]
+      incr lines
     }
   }
-  if {!$found} {
-    puts $report [format "%s %s %s untimed - - - - - - - - %s" $interface $name $direction $::env(CORNER)]
-    incr lines
-  }
+  return $lines
 }
+
+set written [written_constraints $::env(REPORT_FILE).sdc]
+set port_bounds [port_bounds $written]
+set input_delays [input_delays $written]
+set loads [output_loads $written]
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports [get_name $clock]:[get_full_name [lindex [get_property $clock sources] 0]]
+}
+
+set report [open $::env(REPORT_FILE) w]
+set clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]
+puts $report [format "board_timing begin corner=%s mode=%s layout=%s clocks=%s parasitics=%s widest_clock_net=%d output_load_pf=%s clock_ports=%s" \
+  $::env(CORNER) $::env(MODE) $layout $clocks $parasitics $widest_clock_net $loads [join $clock_ports ,]]
+puts $report "# interface port direction check edges budget used arrival required slack pin_slack reference corner"
+
+# The asynchronous pins are bounded by the mode's own constraints, which
+# the overlays may replace for a pin, so they are reported first.
+set lines [report_ports $report $::env(BOUND_PORTS)]
+
+if {[llength $::env(OVERLAY_FILES)]} {
+  source_constraints $::env(OVERLAY_FILES)
+  set input_delays [input_delays [written_constraints $::env(REPORT_FILE).sdc]]
+}
+incr lines [report_ports $report $::env(PORTS)]
 
 puts $report "board_timing end lines=$lines"
 close $report
