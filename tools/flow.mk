@@ -62,7 +62,9 @@ run_place     = $(ORFS) do-place
 
 run_global_place = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-run_cts          = $(ORFS) do-cts
+# laypnr's tree builder bounds skew only when -max_skew is given;
+# flow/config.mk adds these flags to the tree's command.
+run_cts          = $(ORFS) do-cts CTS_SKEW_ARGS="-max_skew 0.3"
 run_global_route = $(ORFS) do-5_1_grt
 run_route        = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 run_finish       = $(ORFS) do-finish
