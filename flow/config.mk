@@ -108,6 +108,16 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_BUF_DISTANCE     = 160
 export CTS_CLUSTER_DIAMETER = 60
 
+# The tree builder takes these flags in place of the settings above, so they
+# are repeated. Without a bound on skew the builder balanced the branches
+# behind the clock gates coarsely, and the registers' clock arrivals spread
+# over 0.81 ns at the slow corner (run W3). CTS_SKEW_ARGS, set with the
+# layout tool's call, bounds it, which took the spread to 0.61 ns (run N12).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CTS_SKEW_ARGS)
+
 # Port budgets count from the built tree, so the tree step repairs nothing
 # and the hook reads the constraints again before it repairs. SDC_FILE is
 # not passed to the stage, hence names of its own.
