@@ -633,3 +633,85 @@ the workload run.
 A power sweep also takes 2,170 cycles, because the powers are summed from the
 stream that the sweep broadcasts. In odd frames the history SRAM is read
 1,025 times, because the word that holds h(1) and h(2,048) is read again.
+
+13. Verification
+================
+
+The self-checking testbench drives ``afc_chip`` at its pads from vectors
+that the reference model writes (``tests/gen_cases.py``), one set for each
+run. It compares every slot of ``tdm_mic_out`` and ``tdm_dac_out``, ``irq``
+in every frame and the value of every register read with the model. In
+every run it also checks that all outputs are low during a chip reset, that
+``scan_out`` is low in functional mode, that ``spi_miso`` is low outside the
+data bits of a read and that the TDM outputs are low before the first frame
+pulse. FRAME_LAST and FRAME_MAX count RTL cycles, which the model does not,
+so in runs with traffic they are only held to a range or checked to be
+non-zero. They are compared exactly in ``registers``, where no frame runs.
+
+The runs of the testbench are listed below.
+
+.. table:: Bench runs
+
+   ================= ==========================================================================
+   Run               What it checks
+   ================= ==========================================================================
+   ``workload``      One frame of microphone latency and one frame plus 31 samples of feed
+                     latency, sample by sample, then cancellation of four echo paths with
+                     the notches, the shifter and the detector on, and the throughput figure
+                     from FRAME_MAX
+   ``registers``     Reset values, every writable register written and read back with
+                     ``spi_cs_n`` raised right after the last bit, read-only, clearing and
+                     unused addresses, back-to-back transfers at the shortest gap, a
+                     transfer that starts while ``rst_n`` is low
+   ``reset_chip``    Chip reset in the middle of a sweep, with the first frame pulse and the
+                     first transfer after it, and every register at its reset value
+   ``reset_core``    Core datapath reset with the detector engaged, core datapath resets and
+                     ``bypass`` edges stepped across the transmit handover, a reset in the
+                     middle of a sweep, and ticks at the end of the clear
+   ``reset_tdm``     TDM reset after an odd and an even number of ticks, a release just
+                     before a frame pulse, and a frame pulse at an unexpected position
+   ``spi_abort``     Writes and reads cut short at several bits, transfers longer than their
+                     format, each followed by a transfer at the shortest gap
+   ``reset_in_read`` Chip reset inside a read and inside a write, whose remaining bits must
+                     be ignored
+   ``overrun``       Overruns at a core clock of 17 ns, the overrun count and status, the
+                     interrupt, and the clearing of OVERRUNS and FRAME_MAX
+   ``bypass``        Words handed over unchanged while ``bypass`` is high, and the clear after
+                     its release
+   ``howl``          Detector engage and release, the status bits and interrupt, and the
+                     ownership of notch 3
+   ``saturation``    Every saturating sum of the datapath driven to its limits
+   ``nco_turn``      The NCO phase through three quarters of a turn at 12 Hz, and the
+                     adaptive-notch coefficient at both limits
+   ================= ==========================================================================
+
+Each reset of section 8.2 is tested on its own, in mid-traffic and with an
+access in the first cycle after it ends, as listed below.
+
+.. table:: Reset tests
+
+   ===================== ================= ======================================= ==================================================
+   Reset                 Alone             In mid-traffic                          First access after it ends
+   ===================== ================= ======================================= ==================================================
+   Chip reset            ``reset_chip``    ``reset_chip`` (in a sweep),            ``reset_chip``: a transfer 100 ns after ``rst_n``
+                                           ``reset_in_read`` (in a read and in a   rises, and a frame pulse at the third rising edge
+                                           write)                                  of ``tdm_bclk`` after it
+   Core datapath reset   ``reset_core``    ``reset_core`` (across the handover and ``reset_core``: a tick in the first idle cycle
+                                           in a sweep)                             after the clear, taken as sweep 0, and one in its
+                                                                                   last cycle, ignored
+   TDM reset             ``reset_tdm``     ``reset_tdm`` (in a frame, after odd    ``reset_tdm``: a frame pulse at the fifth rising
+                                           and even tick counts)                   edge of ``tdm_bclk`` after CTRL.TDM_RST falls
+   SPI transfer reset    ``spi_abort``     ``spi_abort`` (cut transfers during     ``spi_abort``: the next transfer 100 ns after
+                                           TDM traffic)                            ``spi_cs_n`` rises
+   ===================== ================= ======================================= ==================================================
+
+The frame pulse after a chip reset or a TDM reset comes at the first edge at
+which the frame counter samples it, because its reset chain releases at the
+edge before. A pulse one edge earlier is not seen, which was checked once on
+the RTL (run B3). The ticks after a core datapath reset are placed from the
+write of CTRL at cycle offsets measured on the RTL, about half a cycle from
+either end of the cycle that they aim at.
+
+The gating of the lane clocks is not checked. A lane that is clocked while
+idle changes no state, so the gating cannot be seen at the pads, and the
+testbench does not reach inside the design.

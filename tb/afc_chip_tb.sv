@@ -283,14 +283,17 @@ module afc_chip_tb;
                               input bit early, input int reset_low_edge,
                               input int reset_high_edge, input bit free,
                               output logic [63:0] miso_bits);
-    int edges;
+    int      edges;
+    realtime gap_end;
     edges = (cut > 0 && cut < length) ? cut : length;
     miso_bits = '0;
 
-    // start on a launch edge after the gap, or at once for a free transfer
+    // start on a launch edge after the gap, or at once for a free transfer,
+    // which starts exactly 100 ns after the later of the two rises
     if (free) begin
-      while ($realtime - last_cs_rise < 99.0 || $realtime - last_reset_rise < 99.0) begin
-        #1.0;
+      gap_end = (last_cs_rise > last_reset_rise ? last_cs_rise : last_reset_rise) + 100.0;
+      if ($realtime < gap_end) begin
+        #(gap_end - $realtime);
       end
     end else begin
       do begin

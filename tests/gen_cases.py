@@ -187,9 +187,11 @@ class Scenario:
     def current(self):
         return len(self.frames) - 1 if self.frame_open else BEFORE
 
-    def write(self, address, value, flags=0, abort=0, bits=0):
+    def write(self, address, value, flags=0, abort=0, bits=0, free=False):
+        # a free write has a delay of 1 ps, so it times its own edges and
+        # starts exactly at the shortest gap
         kind_flags = flags | (abort << ABORT_SHIFT) | (bits << BITS_SHIFT)
-        self.add(self.current(), None, OP_WRITE, kind_flags, address, value)
+        self.add(self.current(), None, OP_WRITE, kind_flags, address, value, mask=int(free))
         complete = abort == 0 or abort >= 40
         if complete:
             self.chip.write(address, value)
@@ -583,22 +585,47 @@ def registers(lanes):
     return scenario
 
 
+# rst_n rises just after the rising BCLK edge of its position. The frame
+# reset chain releases at the second rising edge after that, so the third is
+# the first at which the TDM interface samples a frame pulse.
+RESET_PULSE_EDGES = 3
+
+READS_PER_FRAME = 5
+
+
 def reset_chip(lanes):
     scenario = Scenario("reset_chip", lanes, 303)
     settings(scenario)
     traffic(scenario, 8)
 
-    # reset in the middle of the sweep, then the first transfer after it.
-    # test_mode rises and falls inside the reset, which holds every output
-    # low in either mode.
-    microphones = scenario.signals.mixed_microphones(8)
-    scenario.open(microphones, 0, SKIP)
-    scenario.chip_reset(200, 216, test_mode=(204, 212))
-    scenario.write(MU1, 0x3000)
+    # Reset in the middle of the sweep. test_mode rises and falls inside the
+    # reset, which holds every output low in either mode. The frame is cut
+    # short, so that the next frame pulse comes at the first edge that the
+    # TDM interface samples, and the first transfer starts 100 ns after
+    # rst_n rises.
+    release = 216
+    scenario.open(scenario.signals.mixed_microphones(8), 0, SKIP,
+                  length=release + RESET_PULSE_EDGES)
+    scenario.chip_reset(200, release, test_mode=(204, 212))
+    scenario.write(MU1, 0x3000, free=True)
     scenario.read(MU0)
     scenario.read(CTRL)
     scenario.close("none")
-    traffic(scenario, 8)
+
+    # the first frame seen goes out as zeros and is processed from the
+    # cleared state, and every register reads its reset value
+    traffic(scenario, 1)
+    remaining = [address for address in KNOWN if address not in (MU0, CTRL)]
+    while remaining:
+        index = len(scenario.frames)
+        feed = tone(index, 700, 0.25) + scenario.signals.noise(0.02)
+        scenario.open(scenario.signals.mixed_microphones(index), feed)
+        for address in remaining[:READS_PER_FRAME]:
+            mask = 0 if address in (FRAME_LAST, FRAME_MAX) else FULL_MASK
+            scenario.read(address, mask=mask)
+        remaining = remaining[READS_PER_FRAME:]
+        scenario.close()
+    traffic(scenario, 2)
     scenario.finish()
     return scenario
 
@@ -653,24 +680,49 @@ def reset_core(lanes):
     for index in range(44, 50):
         scenario.frame(echo(scenario, ECHO_PATHS), tone(index, 600, 0.3))
 
-    # core datapath resets and bypass edges across the transmit handover
+    # core datapath resets and bypass edges across the transmit handover,
+    # then in the middle of a sweep and at the end of the clear
     handover_sweep(scenario)
+    clear_in_sweep(scenario)
+    clear_end(scenario)
     scenario.finish()
     return scenario
 
 
-def tdm_reset_cycle(scenario, held):
-    # reset over two frames, release, then a lenient frame
+# A release of CTRL.TDM_RST timed from the rising BCLK edge of its
+# position. The bit falls about 40 ns after the 40th rising edge of
+# spi_sclk, mid-way between two BCLK edges. The synchronizer and the frame
+# reset chain then take four rising edges, so the fifth after the fall is
+# the first at which the frame counter samples a frame pulse.
+RELEASE_POSITION = 60
+RELEASE_DELAY_NS = 106
+CTRL_WRITE_NS    = 40
+RELEASE_EDGES    = 5
+
+
+def tdm_reset_cycle(scenario, held, first_edge=False):
+    # Reset over one or more frames, then release. The first frame seen
+    # again goes out as zeros, and its tick is taken. With first_edge the
+    # frame of the release is cut short, so that the next frame pulse comes
+    # at the first edge that the frame counter samples.
     signals = scenario.signals
     scenario.open(signals.mixed_microphones(0), 0, SKIP)
     scenario.write(CTRL, 0x0C | TDM_RST)
     scenario.close("none")
     for _ in range(held):
         scenario.frame(signals.mixed_microphones(1), 0, "none", silent=True)
-    scenario.open(signals.mixed_microphones(2), 0, silent=True)
-    scenario.write(CTRL, 0x0C)
+    if first_edge:
+        fall_ns = RELEASE_POSITION * BCLK_NS + RELEASE_DELAY_NS + WRITE_EDGE_NS + CTRL_WRITE_NS
+        length = math.floor(fall_ns / BCLK_NS) + RELEASE_EDGES
+        scenario.open(signals.mixed_microphones(2), 0, silent=True, length=length)
+        scenario.add(scenario.current(), RELEASE_POSITION, OP_WRITE, 0, CTRL, 0x0C,
+                     mask=RELEASE_DELAY_NS * 1000)
+        scenario.chip.write(CTRL, 0x0C)
+    else:
+        scenario.open(signals.mixed_microphones(2), 0, silent=True)
+        scenario.write(CTRL, 0x0C)
     scenario.close("none")
-    scenario.open(signals.mixed_microphones(3), 1000, LENIENT)
+    scenario.open(signals.mixed_microphones(3), 1000, silent=True)
     scenario.read(OVERRUNS)
     scenario.close()
 
@@ -754,15 +806,69 @@ def handover_sweep(scenario):
         offset -= HANDOVER_STEP
 
 
+# A core datapath reset asks for its clear as a write of CTRL asks for a
+# handover. The clear takes one cycle to start and 1,024 cycles of clear
+# sweeps, so a tick taken 1,026 cycles after the request meets the first
+# idle cycle. The phases, in cycles, put each of the two ticks of the run
+# about half a cycle from either end of its cycle, as measured on the RTL.
+CLEAR_IDLE_CYCLES = 1026
+CLEAR_PHASES      = (-0.2, 0.4)
+SWEEP_MIDDLE      = 1100
+
+
+def clear_in_sweep(scenario):
+    signals = scenario.signals
+    control = SHIFT_EN | notch_enable(0b0001)
+
+    # The clear starts in the middle of the sweep, after the frame's group
+    # was handed over. The all-zero group replaces it, and the next tick is
+    # sweep 0. Registers and the overrun count are kept.
+    index = len(scenario.frames)
+    scenario.open(signals.mixed_microphones(index), tone(index, 700, 0.25))
+    write_time = (SWEEP_MIDDLE - WRITE_CYCLES) * CORE_NS - WRITE_EDGE_NS
+    scenario.place_after_tick(OP_WRITE, write_time, CTRL, CORE_RST | control)
+    scenario.read(OVERRUNS, CHAIN)
+    scenario.read(MU2, CHAIN)
+    scenario.close()
+    scenario.chip.write(CTRL, CORE_RST | control)
+    traffic(scenario, 2)
+
+
+def clear_end(scenario):
+    signals = scenario.signals
+    control = SHIFT_EN | notch_enable(0b0001)
+
+    # A tick in the last cycle of the clear is ignored, and one in the first
+    # idle cycle after it is taken as sweep 0. Each clear is asked for well
+    # before the frame's tick, and a normal frame comes first, so that a
+    # lost or extra group shows.
+    attempts = ((CLEAR_IDLE_CYCLES - 1, "ignored"), (CLEAR_IDLE_CYCLES, "taken"))
+    for (cycle, tick), phase in zip(attempts, CLEAR_PHASES):
+        traffic(scenario, 1)
+        index = len(scenario.frames)
+        scenario.open(signals.mixed_microphones(index), tone(index, 700, 0.25))
+        write_time = -(cycle + WRITE_CYCLES + phase) * CORE_NS - WRITE_EDGE_NS
+        scenario.place_after_tick(OP_WRITE, write_time, CTRL, CORE_RST | control)
+        scenario.chip.write(CTRL, CORE_RST | control)
+        scenario.close(tick)
+        scenario.open(signals.mixed_microphones(index + 1), tone(index + 1, 700, 0.25))
+        scenario.read(OVERRUNS)
+        scenario.close()
+        traffic(scenario, 1)
+
+
 def reset_tdm(lanes):
     scenario = Scenario("reset_tdm", lanes, 505)
     scenario.write(MU0, 0x3000)
 
-    # after five ticks, then after ten
+    # after five ticks, then after ten, and released just before a frame
+    # pulse
     traffic(scenario, 5)
     tdm_reset_cycle(scenario, 2)
     traffic(scenario, 4)
     tdm_reset_cycle(scenario, 1)
+    traffic(scenario, 4)
+    tdm_reset_cycle(scenario, 1, first_edge=True)
     traffic(scenario, 4)
 
     # a frame pulse 224 periods after the last one restarts the count, and
