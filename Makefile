@@ -23,8 +23,9 @@ RTL_PARAMETERS ?=
 include tools/flow.mk
 include tools/eqcheck.mk
 include tools/own_checks.mk
+include tools/views.mk
 
-.PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow equivalence utilization em FORCE
+.PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow equivalence utilization em views FORCE
 
 synth:     $(RESULTS_DIR)/1_synth.odb
 floorplan: $(RESULTS_DIR)/2_floorplan.def
@@ -323,7 +324,7 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	@failed=""; \
 	signoff run signoff/afc_chip.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	for check in four-state scan-shift utilization em board-timing check-floorplan; do \
+	for check in four-state scan-shift utilization em board-timing check-floorplan views; do \
 	  $(MAKE) --no-print-directory $$check FOUR_STATE_NETLIST=$(RESULTS_DIR)/6_final.v \
 	    SCAN_STAGE=6_final UTILIZATION_DEF=$(RESULTS_DIR)/6_final.def \
 	    BOARD_TIMING_DEF=$(RESULTS_DIR)/6_final.def FLOORPLAN_DEF=$(RESULTS_DIR)/6_final.def \

@@ -6,64 +6,344 @@
 Bellwort-AFC integration notes
 =====================================
 
-1. Connections
+1. Design
+=========
+
+Bellwort-AFC is a four-microphone acoustic feedback canceller on one IHP
+SG13G2 die of 2,673 um square, in a 48-lead QFN. It is a slave on an 8-slot,
+32-bit TDM bus at 32 kHz between a four-channel ADC, the host mixer and the
+amplifier's DAC, and the host controls it over SPI. The core runs at 103 MHz
+from a clock of its own.
+
+The die is built with ``LANES`` = 2, so two canceller lanes serve the four
+microphones, each lane with two models of 1,024 taps (Bellwort-AFC design
+specification, section 5.6). A model therefore covers 32 ms of the path from
+loudspeaker to microphone at 32 kHz. The ID register reads 0xAFC0_0102, and
+MU0 to MU3 set the step sizes of microphones 0 to 3.
+
+The figures in these notes come from run W3, the whole sign-off run on the
+routed and filled layout N11 (commit 68f172a), unless another run is named.
+The design is not signed off (section 12).
+
+2. Connections
 ==============
 
-The chip shares one 8-slot TDM bus with the four-channel ADC, the host mixer
-and the amplifier's DAC. The ADC drives ``tdm_mic_in``, the host drives
-``tdm_feed_in`` and reads ``tdm_mic_out``, and the DAC reads ``tdm_dac_out``.
-One device on the bus is the TDM master and drives ``tdm_bclk`` at
-8.192 MHz and ``tdm_fsync`` at 32 kHz. The chip is always a TDM slave.
+The board connections are listed below. Every signal pad switches at the
+3.3 V I/O supply, and every output is driven at all times, so no output line
+can be shared with another driver. The ports are specified in the
+Bellwort-AFC interface specification, section 1.
 
-The host controls the chip over SPI in mode 0 at up to 10 MHz, with
-``spi_cs_n`` used by the chip alone. ``irq`` is an active-high level that the
-host reads as a level-sensitive interrupt.
+.. table:: Board connections
 
-The core clock of 103 MHz comes from an oscillator on the board. It is not
-related to ``tdm_bclk`` or ``spi_sclk``, and the chip needs no fixed phase
-between them.
+   =================  ==============  ======================================================
+   Port               Lead            Connects to
+   =================  ==============  ======================================================
+   ``tdm_bclk``       9               TDM bit clock from the bus master, 8.192 MHz
+   ``tdm_fsync``      8               TDM frame pulse from the bus master, 32 kHz
+   ``tdm_mic_in``     6               ADC data, microphones 0 to 3 in slots 0 to 3
+   ``tdm_feed_in``    5               Host data, loudspeaker feed in slot 0
+   ``tdm_mic_out``    10              Host data input, cancelled microphones in slots 0 to 3
+   ``tdm_dac_out``    11              DAC data input, slot 0
+   ``spi_sclk``       44              Host SPI clock, mode 0, 10 MHz at most
+   ``spi_cs_n``       43              Host chip select, used by this chip alone
+   ``spi_mosi``       42              Host SPI data out
+   ``spi_miso``       41              Host SPI data in, point to point
+   ``irq``            45              Host interrupt input, active-high level
+   ``bypass``         40              Strap, low for normal use (section 7)
+   ``clk``            18              103 MHz oscillator
+   ``rst_n``          16              Board reset, such as a supply supervisor, active low
+   ``scan_en``        20              Tied low, or the tester
+   ``test_mode``      21              Tied low, or the tester
+   ``scan_in[3:0]``   35, 33, 29, 27  Tied low, or the tester
+   ``scan_out[3:0]``  34, 32, 28, 26  Open, or the tester. Low in functional use
+   =================  ==============  ======================================================
 
-``scan_en``, ``test_mode`` and ``scan_in[3:0]`` are tied low on the board.
-``scan_out[3:0]`` may be left open. ``bypass`` is strapped low for normal
-use, or high to pass the feed to the DAC and the microphones to the host
-unchanged.
+The chip is always a TDM slave. Data is sent most significant bit first, and
+a 24-bit sample stands in bits 31 to 8 of its slot. The chip drives the
+unused slots and bits of both outputs low, so ``tdm_mic_out`` and
+``tdm_dac_out`` each need a line of their own.
 
-2. Power-up and reset
+3. Supplies
+===========
+
+The die has six pads each of core VDD (1.2 V), core VSS, I/O VDD (3.3 V) and
+I/O VSS, spread over all four sides. Every supply pad must be bonded. Timing
+is analysed at a slow corner of 1.08 V core, 3.0 V I/O and 125 C and a fast
+corner of 1.32 V core, 3.6 V I/O and -40 C.
+
+The rails are listed below with their leads and currents. The core current is
+the mean over the workload run of the testbench (2.32 ms, about 74 frames)
+at the typical corner (1.2 V, 25 C), from sign-off's power and IR checks of
+run W3.
+
+.. table:: Supply rails, run W3
+
+   =========  =======  ========================  ==========================================
+   Rail       Voltage  Leads                     Mean current, workload
+   =========  =======  ========================  ==========================================
+   VDD        1.2 V    4, 14, 19, 30, 39, 47     14.76 mA (17.8 mW)
+   VSS        0 V      3, 17, 22, 31, 38, 46     14.76 mA
+   IOVDD      3.3 V    1, 7, 15, 23, 36, 37      below 0.1 mA (estimate)
+   IOVSS      0 V      2, 12, 13, 24, 25, 48     below 0.1 mA (estimate)
+   =========  =======  ========================  ==========================================
+
+Of the 17.8 mW, the clock network takes 7.0 mW, the registers 6.6 mW, the
+SRAMs 3.8 mW, the logic 0.2 mW and the pad cells 0.1 mW. Leakage is 0.013 mW.
+The I/O current is estimated from the 0.10 mW that the power check gives all
+pad cells, most of it in ``tdm_mic_out`` driving 10 pF. The check does not
+split it between the rails, and the IR check does not analyse IOVDD and IOVSS,
+but at either supply voltage it is below 0.1 mA.
+
+The core current per pad is given below. It was summed from the currents of
+the grid segments that leave each pad's pin in the IR check of run W3, which
+feeds the grid from all six pads of a rail at one ideal voltage. The pads on
+the east and west sides, next to the lanes, carry most of it. Bond wire and
+package resistance are not modelled, and they will even the split.
+
+.. table:: Core current per pad, run W3
+
+   ====  =====  ======  =======  ====  =====  ======  =======
+   Lead  Rail   Side    Current  Lead  Rail   Side    Current
+   ====  =====  ======  =======  ====  =====  ======  =======
+   4     VDD    west    4.53 mA  3     VSS    west    4.95 mA
+   14    VDD    south   2.07 mA  17    VSS    south   1.40 mA
+   19    VDD    south   0.82 mA  22    VSS    south   1.33 mA
+   30    VDD    east    5.07 mA  31    VSS    east    5.22 mA
+   39    VDD    north   1.27 mA  38    VSS    north   1.28 mA
+   47    VDD    north   1.00 mA  46    VSS    north   0.59 mA
+   ====  =====  ======  =======  ====  =====  ======  =======
+
+The static IR drop of run W3 is 2.31 mV (0.19%) on VDD and 2.98 mV (0.25%) on
+VSS, against 3%. The worst DC electromigration load of the supply pads and
+core ring is 1.8% of the kit's limit, on a VDD pad's wiring (run W3). Only
+mean currents at the typical corner are analysed, and peak currents are not.
+
+4. Clocks
+=========
+
+The three clocks are listed below. They are mutually asynchronous, and the
+chip needs no phase relation between them.
+
+.. table:: Clocks
+
+   =============  ========================  ===========================================================
+   Pad            Frequency                 Source
+   =============  ========================  ===========================================================
+   ``clk``        103 MHz (9.708 ns)        Oscillator on the board. In scan shift the tester drives
+                                            25 MHz (40 ns) on the same pad
+   ``tdm_bclk``   8.192 MHz (122 ns)        TDM bus master, such as the ADC
+   ``spi_sclk``   10 MHz at most (100 ns)   Host. It idles low and stops between transfers
+   =============  ========================  ===========================================================
+
+One frame of 32 kHz holds 3,218 cycles of ``clk``. A frame took 2,170 cycles
+to process in the workload run (run W3 bench), and FRAME_MAX shows the
+largest busy time in service.
+
+5. Power-up and reset
 =====================
 
-The board holds ``rst_n`` low until the supplies and the core clock are
-stable. After ``rst_n`` rises:
+``rst_n`` is asserted asynchronously and released through two-flop
+synchronizers in ``clk`` and ``bclk``. While it is low every output is low.
+No power-up order of the core and I/O supplies has been analysed, so the
+board must hold ``rst_n`` low until both supplies and ``clk`` are stable.
+The sequence below follows the rise of ``rst_n``.
 
-1. The core clears its memories in 1,024 core cycles (about 10 us).
-2. The SPI port waits until ``spi_cs_n`` has been seen high. The host should
-   keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises.
-3. The TDM interface waits for a frame pulse. The first frame after it is
-   processed, and its results leave in the next frame.
+1. The core leaves reset after two rising edges of ``clk`` and clears every
+   SRAM word in 1,024 core cycles (about 10 us). Frame ticks during the clear
+   are ignored.
+2. The TDM interface leaves reset after a few edges of ``tdm_bclk`` and keeps
+   both outputs low until it sees a frame pulse. The frame of that first pulse
+   is also sent as zeros. The next frame is processed from a cleared state,
+   and its results leave one frame later.
+3. The SPI port ignores every transfer until ``spi_cs_n`` has been seen high
+   in the core clock domain. The host must keep ``spi_cs_n`` high for at
+   least 100 ns after ``rst_n`` rises and between transfers.
 
 The registers then hold their reset values, which give a working canceller
-with step size 0.05, the detector on and a shift of 5 Hz. The host sets the
-step sizes, the shift and the detector's thresholds before the system goes
-live.
+with a step size of 0.05, the detector on and a shift of 5 Hz. The host sets
+the step sizes, the shift and the detector's thresholds before the system
+goes live.
 
-3. Control
-==========
+6. Control and interrupt
+========================
 
 The host may write any register while audio runs. A write takes effect from
-the next frame at the latest. Writing CTRL.CORE_RST clears every model and the
-forward path's state, for instance after the room has changed. Setting
+the next frame at the latest. Writing CTRL.CORE_RST clears every model and
+the forward path's state, for instance after the room has changed. Setting
 CTRL.TDM_RST stops the TDM interface until the bit is cleared and the next
-frame pulse arrives.
+frame pulse arrives. FRAME_MAX must stay below 3,218 cycles. An overrun shows
+in STATUS and OVERRUNS, and its frame repeats the last outputs. The registers
+are specified in the Bellwort-AFC interface specification, section 4.
 
-FRAME_MAX gives the largest processing time of a frame in core cycles. It
-must stay below 3,218, the cycles of one frame. An overrun shows in STATUS and
-OVERRUNS, and its frame repeats the last outputs.
+``irq`` is high while any STATUS bit (HOWL_ENGAGE, HOWL_RELEASE, OVERRUN) is
+set together with its IRQ_EN bit. IRQ_EN is 0 after reset, so ``irq`` stays
+low until the host enables a source. The host clears a source by writing 1 to
+its STATUS bit, and ``irq`` falls when no enabled bit is left. The pad is a
+driven output, so ``irq`` cannot be wired to other interrupt sources.
 
-4. Pads and supplies
-====================
+7. Bypass strap
+===============
 
-The die has 48 pads, 12 on each side, with six pads each of core VDD
-(1.2 V), core VSS, I/O VDD (3.3 V) and I/O VSS. Every supply pad is bonded.
-The outputs are 16 mA pads specified at a board load of 10 pF. The pad order
-on each side and the bond table for the 48-lead QFN are given in the pinout
-document (Pinout and bond table), which has been frozen since RTL freeze.
-The die is 2,673 um square.
+``bypass`` is strapped low for normal use. Strapped high, it holds the
+datapath in its cleared state and passes each frame's words unchanged, the
+microphones from ``tdm_mic_in`` to ``tdm_mic_out`` and the feed from
+``tdm_feed_in`` to ``tdm_dac_out``, one frame later. The strap is read through
+a synchronizer in ``clk``, so ``clk`` must run. When it falls, the core clears
+its memories as after CTRL.CORE_RST and hands over an all-zero transmit group,
+and the canceller starts again from zero. A change of the strap in service
+therefore costs the adapted models.
+
+8. Board timing
+===============
+
+Every output is timed with a board load of 10 pF. That load lies above the
+16 mA output pad's Liberty limits of 2.1 to 6.5 pF and 1.2 ns of slew, but
+inside its delay tables, which reach 15 pF, so a heavier load is not timed.
+The board delays that the chip was timed against are listed below. The
+counterparts launch on one edge of the interface clock and capture on the
+other, and each delay counts from the clock edge at the chip's clock pad.
+
+.. table:: Board delays of the constraints
+
+   ======================================  ==========================  =================
+   Ports                                   Clock and edges             Board delay
+   ======================================  ==========================  =================
+   ``tdm_fsync``, ``tdm_mic_in``,          fall to rise of             0 to 43 ns
+   ``tdm_feed_in``                         ``tdm_bclk``
+   ``tdm_mic_out``, ``tdm_dac_out``        fall to rise of             0 to 43 ns
+                                           ``tdm_bclk``
+   ``spi_mosi``, ``spi_cs_n`` (release)    fall to rise of             0 to 35 ns
+                                           ``spi_sclk``
+   ``spi_miso``                            fall to rise of             0 to 35 ns
+                                           ``spi_sclk``
+   ``scan_en``, ``scan_in[3:0]``,          rise of ``clk``, shift      0 to 10 ns
+   ``scan_out[3:0]``
+   ======================================  ==========================  =================
+
+The chip's own timing at its pads, at 10 pF and over the slow and fast
+corners of run W3, is given below. Setup and hold are counted against the
+capturing edge at the clock pad, and the output delay from the launching
+edge.
+
+.. table:: Pad timing, run W3
+
+   ==========================  ===============  ===============  ================
+   Ports                       Setup            Hold             Output delay
+   ==========================  ===============  ===============  ================
+   TDM inputs                  2.00 ns          1.03 ns          --
+   TDM outputs                 --               --               2.49 to 7.80 ns
+   ``spi_mosi``                0.30 ns          0.94 ns          --
+   ``spi_miso``                --               --               2.47 to 7.49 ns
+   ==========================  ===============  ===============  ================
+
+Every board path of run W3 meets its budget, 84 of 84 checks at the slow and
+fast corners. The closest are ``scan_en`` hold (+0.360 ns, fast), the removal
+of the SPI shifter's clear (+0.522 ns, fast) and ``scan_en`` setup
+(+2.338 ns, slow). Of the functional data ports, ``spi_miso`` setup is the
+closest (+4.509 ns, slow). ``rst_n``, ``bypass``, ``spi_cs_n`` and ``irq`` have
+no board budget, because they are read through synchronizers or as a level.
+Their delay on the chip is bounded by 9.7 ns, which they meet by at least
+3.454 ns. Each check is listed in the Board timing summary, sections 3 to 6,
+which ``make board-timing`` writes from the routed layout.
+
+9. Package and bond table
+=========================
+
+The pad order on each side and the bond table of the 48-lead QFN are given in
+the Pinout and bond table, sections 2 and 3. The pinout has been frozen since
+RTL freeze, and every placed layout is checked against it. Lead 1 is at the
+north end of the west side, and the leads count anticlockwise seen from the
+top. Each pad has a bond pad of 70 by 70 um on its outer side. The bond pads
+stand at a pitch of 162 um, centred 105 um in from the die edge.
+
+10. Scan test
+=============
+
+Scan is full, with four chains that shift on ``clk``. The SRAMs are not in
+the chains, and their BIST inputs are tied inactive, so the SRAMs are tested
+only through the datapath. The chains of run W3 are listed below, each with
+its pads' leads.
+
+.. table:: Scan chains, run W3
+
+   =====  ================  =================  ==========
+   Chain  ``scan_in`` lead  ``scan_out`` lead  Flip-flops
+   =====  ================  =================  ==========
+   0      27                26                 1,478
+   1      29                28                 1,478
+   2      33                32                 1,477
+   3      35                34                 1,477
+   =====  ================  =================  ==========
+
+A test follows the steps below.
+
+1. Hold ``rst_n`` low and set ``test_mode`` high. Test mode clocks every
+   flip-flop from ``clk`` and bypasses the reset synchronizers, so ``rst_n``
+   then drives the asynchronous resets directly.
+2. Raise ``rst_n`` and keep it high through shift and capture. Hold the
+   functional inputs still, with ``spi_cs_n`` high and the others low.
+3. With ``scan_en`` high, shift at 25 MHz for 1,478 cycles. The tester drives
+   ``scan_in`` and ``scan_en`` within 10 ns after the rising edge of ``clk``,
+   and it may take up to 10 ns of setup on ``scan_out`` before the next rising
+   edge.
+4. Lower ``scan_en`` for the capture cycles, also at 25 MHz, then raise it
+   and unload while the next pattern is loaded.
+
+Flip-flops clocked on the falling edge stand at the scan-in ends of the
+chains, so a chain shows exactly its length in cycles. The scan outputs are
+gated by ``test_mode`` and stay low in functional use. In run W3 the scan
+shift simulation of the routed netlist loaded and unloaded a random pattern
+through every chain (2,988 shift cycles, without timing), and sign-off timed
+shift and capture in the ``shift`` mode. Capture is timed at 25 MHz only.
+
+11. Hand-off views
+==================
+
+``make views`` writes the hand-off views of the routed layout into
+``build/views``, with their SHA-256 sums in ``MANIFEST.sha256``, and reads
+each one back. The views are listed below with the corner and mode of each.
+CORNER stands for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, the
+corners of the sign-off configuration, and MODE for ``func`` and ``shift``.
+
+.. table:: Hand-off views
+
+   =======  ========================  =================================================  ============  ===========
+   View     File                      Contents                                           Corner        Mode
+   =======  ========================  =================================================  ============  ===========
+   GDS      ``afc_chip.gds``          Whole die with pad ring, seal ring and metal fill  --            --
+   LEF      ``afc_chip.lef``          Abstract of the die                                --            --
+   Liberty  ``afc_chip_CORNER.lib``   Timing of the die at its pins                      each corner   func
+   Netlist  ``afc_chip.v``            Verilog of the routed die with its pad ring        --            --
+   Netlist  ``afc_chip.pg.v``         The same with supply connections                   --            --
+   SPEF     ``afc_chip_CORNER.spef``  Extracted parasitics of the routed die             each corner   --
+   SDC      ``afc_chip_MODE.sdc``     Constraints of the die                             every corner  func, shift
+   =======  ========================  =================================================  ============  ===========
+
+The timing models are made from the functional constraints without their
+driving cells, and the user adds the board's drivers. The SPEF files
+come from the flow's extraction, whose rules hold one nominal process corner,
+so they do not carry the maximum and minimum RC of sign-off's extraction. No
+view was built or checked for these notes.
+
+12. Known limits and open items
+===============================
+
+The items below limit the hand-off or are still open.
+
+- The design is not signed off. Run W3 ends OPEN on one item, which stays on
+  the list of pending sign-off items until it closes. The check of the top
+  routing layer counts the 24 signal ports on the bond pads' TopMetal2
+  openings as wires above Metal5. The project's floorplan check of the routed
+  layout holds every signal wire to Metal5 or below in its place.
+- A model covers 1,024 taps (32 ms) at ``LANES`` = 2, half of the 2,048 taps
+  planned at four lanes, so a longer acoustic path is cancelled only in part.
+- DRC ran the kit's main deck and density rules, without the extra rules, and
+  treats the SRAMs as black boxes. Antenna rules are not checked at the bond
+  pads and the 16 mA output pads, whose views carry no antenna data.
+- Power, IR drop and electromigration are analysed at the typical corner with
+  mean currents only. The I/O rails are not analysed.
+- Board timing covers the slow and fast corners at 10 pF. The typical corner
+  is not timed, and no least delay is checked on the asynchronous pins.
+- No ATPG patterns have been made. Scan has been shown to shift, and capture
+  is timed at 25 MHz only.
+- The QFN's exposed pad, if any, is not assigned to a net by the bond table.
