@@ -160,6 +160,12 @@ em:
 	  --tech-lef $(call flow_var,TECH_LEF) --nets VDD VSS \
 	  --pad-lefs $(filter %/sg13g2_io.lef %/bondpad_70x70.lef,$(call flow_var,ADDITIONAL_LEFS))
 
+# Core supply current through each supply pad, from the same currents, for
+# the integration notes
+.PHONY: pad-currents
+pad-currents:
+	python3 flow/pad_currents.py --ir-dir $(EM_IR_DIR) --pinout doc/pinout.rst
+
 # Model tests, then the lock, design, bench, mutant and coverage checks on
 # the RTL; coverage counts from RTL freeze on
 CI_FUNCTION_DIR = build/signoff/afc_chip.ci_function
@@ -324,7 +330,7 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	@failed=""; \
 	signoff run signoff/afc_chip.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	for check in four-state scan-shift utilization em board-timing check-floorplan views; do \
+	for check in four-state scan-shift utilization em board-timing check-floorplan views pad-currents; do \
 	  $(MAKE) --no-print-directory $$check FOUR_STATE_NETLIST=$(RESULTS_DIR)/6_final.v \
 	    SCAN_STAGE=6_final UTILIZATION_DEF=$(RESULTS_DIR)/6_final.def \
 	    BOARD_TIMING_DEF=$(RESULTS_DIR)/6_final.def FLOORPLAN_DEF=$(RESULTS_DIR)/6_final.def \
