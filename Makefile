@@ -121,6 +121,26 @@ define check_floorplan
 	python3 flow/pinout.py $(1) --check doc/pinout.rst
 endef
 
+# The scan data pins of the functional mode carry nothing only because every
+# scan enable comes from the scan_en pad, which the mode holds low. This
+# traces each one back through buffers and delay cells, and is the proof of
+# the hold exception on those pins in constraints/afc_chip_func.sdc.
+SCAN_ENABLE_DEF ?= $(RESULTS_DIR)/3_place.def
+
+.PHONY: check-scan-enable
+check-scan-enable: $(if $(filter $(RESULTS_DIR)/3_place.def,$(SCAN_ENABLE_DEF)),place)
+	$(call check_scan_enable,$(SCAN_ENABLE_DEF))
+
+define check_scan_enable
+	mkdir -p $(REPORTS_DIR)
+	env DEF_FILE=$(1) SOURCE_INST=u_pad_scan_en.u_cell SOURCE_PIN=p2c \
+	    LEF_FILES="$(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)" \
+	  openroad -exit -no_init -threads 2 flow/scripts/check_scan_enable.tcl \
+	  > $(REPORTS_DIR)/scan_enable.txt 2>&1 || { echo "FAIL: see $(REPORTS_DIR)/scan_enable.txt"; exit 1; }
+	grep -E '^(FAIL|scan enable check)' $(REPORTS_DIR)/scan_enable.txt
+	grep -q '^scan enable check: PASS' $(REPORTS_DIR)/scan_enable.txt
+endef
+
 # Worst paths of the placed layout in both modes, at the slow corner
 timing: place
 	$(call report_timing,func,$(RESULTS_DIR)/3_place.def,constraints/afc_chip_func.sdc)
@@ -140,6 +160,7 @@ ci-flow: $(RESULTS_DIR)/3_3_place_gp.def
 	$(call check_stage,shift,$(RESULTS_DIR)/3_3_place_gp.odb,constraints/afc_chip_shift.sdc)
 	$(check_constraint_logs)
 	$(call check_floorplan,$<,--global-placement)
+	$(call check_scan_enable,$<)
 	signoff run signoff/afc_chip.toml -j $(NUM_CORES) --early $< --out $(CI_EARLY_DIR)
 
 # Core utilization of the placed layout, and the outline at the target
@@ -330,10 +351,11 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	@failed=""; \
 	signoff run signoff/afc_chip.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	for check in four-state scan-shift utilization em board-timing check-floorplan views pad-currents; do \
+	for check in four-state scan-shift utilization em board-timing check-floorplan check-scan-enable views pad-currents; do \
 	  $(MAKE) --no-print-directory $$check FOUR_STATE_NETLIST=$(RESULTS_DIR)/6_final.v \
 	    SCAN_STAGE=6_final UTILIZATION_DEF=$(RESULTS_DIR)/6_final.def \
 	    BOARD_TIMING_DEF=$(RESULTS_DIR)/6_final.def FLOORPLAN_DEF=$(RESULTS_DIR)/6_final.def \
+	    SCAN_ENABLE_DEF=$(RESULTS_DIR)/6_final.def \
 	    || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -489,6 +489,16 @@ scan inputs in ``func`` have no clock of their own, so the delay that the
 chip adds on every path from or to them is bounded to 9.7 ns, and their hold
 paths are false.
 
+In ``func`` the scan data pins of the flip-flops that the core clock reaches
+are bounded like crossings, and their hold paths are false. Because the test
+clock multiplexers also bring ``clk`` to the TDM and SPI flip-flops, these
+exceptions also cover the scan links inside the TDM and SPI chains, which
+lie within one clock. They carry nothing in ``func`` because every scan
+flip-flop takes its scan enable from the ``scan_en`` pad, which the mode holds
+low. ``make check-scan-enable`` proves this on the placed and routed layout:
+it traces the scan enable of every scan flip-flop back through buffers and
+delay cells alone to that pad, and it fails on any other driver.
+
 The release of the SPI shifter's clear by the fall of ``spi_cs_n`` is timed
 in the ``func`` mode only through that 9.7 ns bound, which reaches every clear
 pin of the shifter. Its recovery against the first rising edge of

@@ -1,0 +1,77 @@
+# ---------------------------------------------------------------------------
+# check_scan_enable.tcl : scan enables traced back to the scan_en pad
+# ---------------------------------------------------------------------------
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+set block [ord::get_db_block]
+set source_inst $::env(SOURCE_INST)
+set source_pin  $::env(SOURCE_PIN)
+
+# ===========================================================================
+# Trace
+# ===========================================================================
+# From a scan enable pin, follow the driver of each net back through
+# non-inverting buffers and the hold repair's delay cells. The trace must end
+# on the pad's core-side output.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc traced {iterm} {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return "unconnected"
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return "no driver on [$net getName]"
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst getName] eq $::source_inst && [[$driver getMTerm] getName] eq $::source_pin} {
+      return ""
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return "driven by [$inst getName] ($master)"
+    }
+    set iterm [$inst findITerm A]
+  }
+  return "over 64 buffers"
+}
+
+# ===========================================================================
+# Scan flip-flops
+# ===========================================================================
+set checked 0
+set faults {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {$enable eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  incr checked
+  set fault [traced $enable]
+  if {$fault ne ""} {
+    lappend faults "[$inst getName]/SCE: $fault"
+  }
+}
+
+foreach fault [lrange $faults 0 9] {
+  puts "FAIL: $fault"
+}
+if {$checked == 0} {
+  puts "FAIL: no scan flip-flop in $::env(DEF_FILE)"
+  lappend faults "none"
+}
+puts [format "scan enable check: %s (%d scan flip-flops, %d not driven from %s/%s through buffers alone)" \
+  [expr {[llength $faults] ? "FAIL" : "PASS"}] $checked [llength $faults] $source_inst $source_pin]
