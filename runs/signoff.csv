@@ -1,15 +1,15 @@
 name,figure,value
 afc_chip,bench_frame_cycles,2170
-afc_chip,cell_area_um2,740117
+afc_chip,cell_area_um2,746949
 afc_chip,core_area_um2,3.69966e+06
 afc_chip,die_area_um2,7.14493e+06
 afc_chip,excepted_endpoints,10944
 afc_chip,exceptions,39
-afc_chip,hold_slack_ns,0.089037
+afc_chip,hold_slack_ns,0.087087
 afc_chip,max_delays_ns,9.7
 afc_chip,period_ns,9.708
-afc_chip,power_mw,17.8155
-afc_chip,setup_slack_ns,1.10104
+afc_chip,power_mw,18.1759
+afc_chip,setup_slack_ns,1.05244
 afc_chip,synth_cells,34094
 afc_chip,timed_endpoints,41078
-afc_chip,wire_length_um,2.43656e+06
+afc_chip,wire_length_um,2.43987e+06
