@@ -2,15 +2,15 @@
 .. views.rst : hand-off views of the routed die, written and read back
 .. ---------------------------------------------------------------------------
 
-=============================================
-Hand-off views of layout N11, and read-back
-=============================================
+================================================
+Hand-off views of the release run, and read-back
+================================================
 
 1. Views
 ========
 
 The die is handed to integration as the views below, all written from the
-routed layout of run N11 by ``make views``. The folder is ``VIEWS_DIR``
+routed layout of the release run W4 by ``make views``. The folder is ``VIEWS_DIR``
 (``build/views`` by default) and is never committed. Every corner is one of
 the sign-off configuration, with the flow's Liberty of the kit for it.
 
@@ -46,15 +46,18 @@ propagated clocks, as it would for a cell.
 2. Conditions
 =============
 
-The views were written from ``build/flow/results/6_final.odb`` and
-``6_final.gds`` of run N11 (commit 68f172a), whose GDS (SHA-256
-``459351b9``) is the one that the whole sign-off W3 judged. The scripts were
-those of the working tree on commit 76dca56, and the command was::
+The views of the release were written by ``make views``, which ``make
+signoff`` runs last, in run W4: a clean clone of commit baea680 (layout N12,
+the same as N12's own build), from ``build/flow/results/6_final.odb`` and
+``6_final.gds``. They were compared with the figures of W4's own sign-off
+run. Writing and read-back took about 2 minutes on 4 threads.
 
-    make views VIEWS_DIR=/var/cache/bellwort/views_dev
+The read-back was first set up on layout N11, the layout of run W3, with
+the command below, which took 125 s with no process above 0.6 GB.
 
-It took 125 s on 4 threads, with no process above 0.6 GB. Writing took
-about 30 s and the read-back 95 s.
+.. code-block:: text
+
+   make views VIEWS_DIR=/var/cache/bellwort/views_dev
 
 3. Parasitics
 =============
@@ -100,28 +103,28 @@ of the comparison are therefore 0.4 ns for setup and 0.05 ns for hold.
 
 ``make views-check`` (also run by ``make views``) reads each view once in
 the tool that uses it and writes ``views_check.txt``. The table below gives
-its results for layout N11. Slack is in ns, against sign-off's last whole
-run W3.
+its results in run W4. Slack is in ns, with the difference from W4's own
+sign-off figures in brackets.
 
-==================  ==================================  ==================================================  ======
-View                Reader                              Result                                              Status
-==================  ==================================  ==================================================  ======
-GDS                 KLayout                             top cell ``afc_chip``, 2,673 um square, 57 layers    PASS
-LEF                 openroad                            28 pins (24 signal, 4 supply), 48 ports              PASS
-LEF pads            openroad                            48 of 48 at the bond table's centres, TopMetal2      PASS
-LEF blockages       openroad                            7 layers, TopMetal2 open on 235,200 um2              PASS
-func, slow          sta: netlist, SPEF, kit Liberty     setup 1.162 (+0.061), hold 0.278 (+0.021)            PASS
-func, typical       sta                                 setup 4.193 (-0.047), hold 0.152 (-0.008)            PASS
-func, fast          sta                                 setup 5.959 (-0.062), hold 0.089 (-0.000)            PASS
-shift, slow         sta                                 setup 2.683 (+0.345), hold 0.273 (+0.016)            PASS
-shift, typical      sta                                 setup 5.104 (-0.001), hold 0.152 (-0.008)            PASS
-shift, fast         sta                                 setup 6.381 (-0.143), hold 0.089 (-0.000)            PASS
-SDC, both modes     sta, with netlist and SPEF          no unmatched object at any corner                    PASS
-Liberty, 3 corners  sta                                 cell ``afc_chip``, 24 pins, 42 arcs, 24 checks       PASS
-Arcs, slow          sta, model against flat             ``tdm_mic_out`` +0.001, ``spi_miso`` +0.002          PASS
-Arcs, typical       sta, model against flat             ``tdm_mic_out`` +0.002, ``spi_miso`` +0.003          PASS
-Arcs, fast          sta, model against flat             ``tdm_mic_out`` +0.001, ``spi_miso`` +0.000          PASS
-==================  ==================================  ==================================================  ======
+==================  ===============================  =================================================  ======
+View                Reader                           Result                                             Status
+==================  ===============================  =================================================  ======
+GDS                 KLayout                          top cell ``afc_chip``, 2,673 um square, 57 layers  PASS
+LEF                 openroad                         28 pins (24 signal, 4 supply), 48 ports            PASS
+LEF pads            openroad                         48 of 48 at the bond table's centres, TopMetal2    PASS
+LEF blockages       openroad                         7 layers, TopMetal2 open on 235,200 um2            PASS
+func, slow          sta: netlist, SPEF, kit Liberty  setup 1.061 (+0.008), hold 0.281 (+0.006)          PASS
+func, typical       sta                              setup 4.151 (-0.029), hold 0.163 (-0.006)          PASS
+func, fast          sta                              setup 5.955 (-0.046), hold 0.092 (+0.005)          PASS
+shift, slow         sta                              setup 3.629 (+0.122), hold 0.281 (+0.006)          PASS
+shift, typical      sta                              setup 5.889 (-0.027), hold 0.163 (-0.006)          PASS
+shift, fast         sta                              setup 6.913 (-0.161), hold 0.092 (+0.005)          PASS
+SDC, both modes     sta, with netlist and SPEF       no unmatched object at any corner                  PASS
+Liberty, 3 corners  sta                              cell ``afc_chip``, 24 pins, 42 arcs, 24 checks     PASS
+Arcs, slow          sta, model against flat          ``tdm_mic_out`` +0.001, ``spi_miso`` +0.002        PASS
+Arcs, typical       sta, model against flat          ``tdm_mic_out`` +0.002, ``spi_miso`` +0.002        PASS
+Arcs, fast          sta, model against flat          ``tdm_mic_out`` +0.001, ``spi_miso`` +0.000        PASS
+==================  ===============================  =================================================  ======
 
 An arc is compared as the latest arrival at the output pad from the
 launching clock edge, with 10 pF of load, in the model alone and in flat
@@ -162,4 +165,3 @@ the board timing reads, is not among the views. The model leaves out path
 exceptions with ``-through`` or ``-to``, so it may be tighter than flat
 timing on such paths. The abstract carries no antenna figures beyond those
 of the bond pads. The views were not read by an integrator's own tools.
-These views will be written again from the release run.
