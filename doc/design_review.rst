@@ -34,8 +34,8 @@ The findings are listed below with their failing case, severity and fix.
                                                                                                    ``func``: ``make board-timing`` with the
                                                                                                    release constraints, on the routed
                                                                                                    design with sign-off's extraction, run
-                                                                                                   by ``make signoff`` (run W3: +10.9 ns
-                                                                                                   and +1.26 ns at slow): exists. The
+                                                                                                   by ``make signoff`` (run W4: +10.7 ns
+                                                                                                   and +0.99 ns at slow): exists. The
                                                                                                    sign-off SDC bounds ``spi_cs_n`` only as
                                                                                                    an asynchronous input of 9.7 ns.
    R2   high     The history SRAM was not cleared, so     Clear sweeps cover every coefficient,    Bench compares every output word from

@@ -21,9 +21,10 @@ specification, section 5.6). A model therefore covers 32 ms of the path from
 loudspeaker to microphone at 32 kHz. The ID register reads 0xAFC0_0102, and
 MU0 to MU3 set the step sizes of microphones 0 to 3.
 
-The figures in these notes come from run W3, the whole sign-off run on the
-routed and filled layout N11 (commit 68f172a), unless another run is named.
-The design is not signed off (section 12).
+The figures in these notes come from run W4, the release run of release
+1.0: the whole sign-off from a clean checkout of commit baea680, on the
+routed and filled layout N12, unless another run is named. The design is not
+signed off (section 12).
 
 2. Connections
 ==============
@@ -74,48 +75,49 @@ corner of 1.32 V core, 3.6 V I/O and -40 C.
 The rails are listed below with their leads and currents. The core current is
 the mean over the workload run of the testbench (2.32 ms, about 74 frames)
 at the typical corner (1.2 V, 25 C), from sign-off's power and IR checks of
-run W3.
+run W4.
 
-.. table:: Supply rails, run W3
+.. table:: Supply rails, run W4
 
    =========  =======  ========================  ==========================================
    Rail       Voltage  Leads                     Mean current, workload
    =========  =======  ========================  ==========================================
-   VDD        1.2 V    4, 14, 19, 30, 39, 47     14.76 mA (17.8 mW)
-   VSS        0 V      3, 17, 22, 31, 38, 46     14.76 mA
+   VDD        1.2 V    4, 14, 19, 30, 39, 47     15.06 mA (18.2 mW)
+   VSS        0 V      3, 17, 22, 31, 38, 46     15.06 mA
    IOVDD      3.3 V    1, 7, 15, 23, 36, 37      below 0.1 mA (estimate)
    IOVSS      0 V      2, 12, 13, 24, 25, 48     below 0.1 mA (estimate)
    =========  =======  ========================  ==========================================
 
-Of the 17.8 mW, the clock network takes 7.0 mW, the registers 6.6 mW, the
-SRAMs 3.8 mW, the logic 0.2 mW and the pad cells 0.1 mW. Leakage is 0.013 mW.
+Of the 18.2 mW, the clock network takes 7.4 mW, the registers 6.6 mW, the
+SRAMs 3.8 mW, the logic 0.3 mW and the pad cells 0.1 mW. Leakage is 0.013 mW.
 The I/O current is estimated from the 0.10 mW that the power check gives all
 pad cells, most of it in ``tdm_mic_out`` driving 10 pF. The check does not
 split it between the rails, and the IR check does not analyse IOVDD and IOVSS,
 but at either supply voltage it is below 0.1 mA.
 
-The core current per pad is given below. It was summed from the currents of
-the grid segments that leave each pad's pin in the IR check of run W3, which
+The core current per pad is given below, as ``make pad-currents`` sums it
+from the currents of the grid segments that leave each pad's bond pad in the
+IR check of run W4, which
 feeds the grid from all six pads of a rail at one ideal voltage. The pads on
 the east and west sides, next to the lanes, carry most of it. Bond wire and
 package resistance are not modelled, and they will even the split.
 
-.. table:: Core current per pad, run W3
+.. table:: Core current per pad, run W4
 
    ====  =====  ======  =======  ====  =====  ======  =======
    Lead  Rail   Side    Current  Lead  Rail   Side    Current
    ====  =====  ======  =======  ====  =====  ======  =======
-   4     VDD    west    4.53 mA  3     VSS    west    4.95 mA
-   14    VDD    south   2.07 mA  17    VSS    south   1.40 mA
-   19    VDD    south   0.82 mA  22    VSS    south   1.33 mA
-   30    VDD    east    5.07 mA  31    VSS    east    5.22 mA
-   39    VDD    north   1.27 mA  38    VSS    north   1.28 mA
-   47    VDD    north   1.00 mA  46    VSS    north   0.59 mA
+   4     VDD    west    4.63 mA  3     VSS    west    5.06 mA
+   14    VDD    south   2.12 mA  17    VSS    south   1.43 mA
+   19    VDD    south   0.84 mA  22    VSS    south   1.37 mA
+   30    VDD    east    5.16 mA  31    VSS    east    5.32 mA
+   39    VDD    north   1.29 mA  38    VSS    north   1.30 mA
+   47    VDD    north   1.02 mA  46    VSS    north   0.60 mA
    ====  =====  ======  =======  ====  =====  ======  =======
 
-The static IR drop of run W3 is 2.31 mV (0.19%) on VDD and 2.98 mV (0.25%) on
+The static IR drop of run W4 is 2.13 mV (0.18%) on VDD and 2.89 mV (0.24%) on
 VSS, against 3%. The worst DC electromigration load of the supply pads and
-core ring is 1.8% of the kit's limit, on a VDD pad's wiring (run W3). Only
+core ring is 1.9% of the kit's limit, on a VDD pad's wiring (run W4). Only
 mean currents at the typical corner are analysed, and peak currents are not.
 
 4. Clocks
@@ -136,7 +138,7 @@ chip needs no phase relation between them.
    =============  ========================  ===========================================================
 
 One frame of 32 kHz holds 3,218 cycles of ``clk``. A frame took 2,170 cycles
-to process in the workload run (run W3 bench), and FRAME_MAX shows the
+to process in the workload run (run W4 bench), and FRAME_MAX shows the
 largest busy time in service.
 
 5. Power-up and reset
@@ -221,29 +223,29 @@ other, and each delay counts from the clock edge at the chip's clock pad.
    ======================================  ==========================  =================
 
 The chip's own timing at its pads, at 10 pF and over the slow and fast
-corners of run W3, is given below. Setup and hold are counted against the
+corners of run W4, is given below. Setup and hold are counted against the
 capturing edge at the clock pad, and the output delay from the launching
 edge.
 
-.. table:: Pad timing, run W3
+.. table:: Pad timing, run W4
 
    ==========================  ===============  ===============  ================
    Ports                       Setup            Hold             Output delay
    ==========================  ===============  ===============  ================
-   TDM inputs                  2.00 ns          1.03 ns          --
-   TDM outputs                 --               --               2.49 to 7.80 ns
-   ``spi_mosi``                0.30 ns          0.94 ns          --
-   ``spi_miso``                --               --               2.47 to 7.49 ns
+   TDM inputs                  2.14 ns          0.76 ns          --
+   TDM outputs                 --               --               2.47 to 7.58 ns
+   ``spi_mosi``                0.51 ns          0.63 ns          --
+   ``spi_miso``                --               --               2.37 to 7.21 ns
    ==========================  ===============  ===============  ================
 
-Every board path of run W3 meets its budget, 84 of 84 checks at the slow and
-fast corners. The closest are ``scan_en`` hold (+0.360 ns, fast), the removal
-of the SPI shifter's clear (+0.522 ns, fast) and ``scan_en`` setup
-(+2.338 ns, slow). Of the functional data ports, ``spi_miso`` setup is the
-closest (+4.509 ns, slow). ``rst_n``, ``bypass``, ``spi_cs_n`` and ``irq`` have
+Every board path of run W4 meets its budget, 84 of 84 checks at the slow and
+fast corners. The closest are the removal of the SPI shifter's clear
+(+0.388 ns, fast), ``scan_en`` hold (+0.429 ns, fast) and the setup of the
+scan outputs (+3.381 ns, slow). Of the functional data ports, ``spi_miso``
+setup is the closest (+4.791 ns, slow). ``rst_n``, ``bypass``, ``spi_cs_n`` and ``irq`` have
 no board budget, because they are read through synchronizers or as a level.
 Their delay on the chip is bounded by 9.7 ns, which they meet by at least
-3.454 ns. Each check is listed in the Board timing summary, sections 3 to 6,
+3.507 ns. Each check is listed in the Board timing summary, sections 3 to 6,
 which ``make board-timing`` writes from the routed layout.
 
 9. Package and bond table
@@ -261,10 +263,10 @@ stand at a pitch of 162 um, centred 105 um in from the die edge.
 
 Scan is full, with four chains that shift on ``clk``. The SRAMs are not in
 the chains, and their BIST inputs are tied inactive, so the SRAMs are tested
-only through the datapath. The chains of run W3 are listed below, each with
+only through the datapath. The chains of run W4 are listed below, each with
 its pads' leads.
 
-.. table:: Scan chains, run W3
+.. table:: Scan chains, run W4
 
    =====  ================  =================  ==========
    Chain  ``scan_in`` lead  ``scan_out`` lead  Flip-flops
@@ -291,7 +293,7 @@ A test follows the steps below.
 
 Flip-flops clocked on the falling edge stand at the scan-in ends of the
 chains, so a chain shows exactly its length in cycles. The scan outputs are
-gated by ``test_mode`` and stay low in functional use. In run W3 the scan
+gated by ``test_mode`` and stay low in functional use. In run W4 the scan
 shift simulation of the routed netlist loaded and unloaded a random pattern
 through every chain (2,988 shift cycles, without timing), and sign-off timed
 shift and capture in the ``shift`` mode. Capture is timed at 25 MHz only.
@@ -322,19 +324,24 @@ corners of the sign-off configuration, and MODE for ``func`` and ``shift``.
 The timing models are made from the functional constraints without their
 driving cells, and the user adds the board's drivers. The SPEF files
 come from the flow's extraction, whose rules hold one nominal process corner,
-so they do not carry the maximum and minimum RC of sign-off's extraction. No
-view was built or checked for these notes.
+so they do not carry the maximum and minimum RC of sign-off's extraction. The
+views of run W4 were each read back once, in the tool that uses them, and met
+sign-off's figures within 0.17 ns of setup and 0.01 ns of hold (Hand-off
+views, section 4).
 
 12. Known limits and open items
 ===============================
 
 The items below limit the hand-off or are still open.
 
-- The design is not signed off. Run W3 ends OPEN on one item, which stays on
+- The design is not signed off. Run W4 ends OPEN on one item, which stays on
   the list of pending sign-off items until it closes. The check of the top
   routing layer counts the 24 signal ports on the bond pads' TopMetal2
   openings as wires above Metal5. The project's floorplan check of the routed
   layout holds every signal wire to Metal5 or below in its place.
+- The release of the SPI shifter's clear is timed against ``spi_sclk`` by
+  the board timing, not by a sign-off mode (Bellwort-AFC design
+  specification, section 8.4).
 - A model covers 1,024 taps (32 ms) at ``LANES`` = 2, half of the 2,048 taps
   planned at four lanes, so a longer acoustic path is cancelled only in part.
 - DRC ran the kit's main deck and density rules, without the extra rules, and
