@@ -53,7 +53,8 @@ FLOORPLAN_INPUTS = $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc tools
 PLACE_INPUTS     = $(STAMP_DIR)/floorplan.hash tools/flow.mk \
                    $(filter-out $(addprefix flow/scripts/,$(CHECK_SCRIPTS) $(LATER_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
 CHECK_SCRIPTS    = check_stage.tcl report_timing.tcl report_corners.tcl write_netlist.tcl write_def.tcl \
-                   save_images.tcl
+                   save_images.tcl report_paths.tcl check_scan_enable.tcl write_views.tcl \
+                   write_views_liberty.tcl read_back_timing.tcl read_back_liberty.tcl read_back_lef.tcl
 LATER_SCRIPTS    = cts_repair.tcl timing_modes.tcl sram_inputs.tcl
 
 $(STAMP_DIR)/synth.hash: FORCE
