@@ -53,6 +53,7 @@ W2    2026-12-21  93bcc02   whole sign-off on N10           +1.105 / +3.543  0.0
 W3    2026-12-21  68f172a   whole sign-off on N11           +1.101 / +2.338  0.0 / 0.0    +0.089   0 (0)     0    57.1%   34,094   ``signoff_frozen.rst``
 N12   2026-12-21  76dca56   GDS, tree bounded in skew       +1.052 / +3.507  0.0 / 0.0    +0.087   1 (1)     0    57.2%   34,094   ``signoff_release.rst``
 W4    2026-12-21  baea680   whole sign-off, clean checkout  +1.052 / +3.507  0.0 / 0.0    +0.087   1 (1)     0    57.2%   34,094   ``signoff_release.rst``
+W5    2026-12-21  baea680   release run of sign-off on W4   +1.052 / +3.507  0.0 / 0.0    +0.087   1 (1)     0    57.2%   34,094   ``signoff_release.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -67,7 +68,7 @@ changes not yet committed.
 W2, W3 and W4 ran every check of ``signoff run`` and then the project's own
 checks, as ``make signoff`` runs them; their DRC column is the sign-off
 deck's count. W4 is the release run, from a clean clone with an empty
-``build/``, and N12 was judged with ``signoff run --only
+``build/``, W5 is ``signoff run --release`` on W4's build, and N12 was judged with ``signoff run --only
 parasitics,slack,clocks,electrical``. From run N1 on, the core is 1,923 by 1,924 um, set at RTL freeze from 56%
 utilization, and utilization counts the routed cells (tree, repair and SRAM
 input buffers included). W1 and N2 to N10 were judged by sign-off's

@@ -20,7 +20,8 @@ The command and its time are given below.
    real 65m53s   (about 9 min to the GDS, 50 min of sign-off, 7 min of own checks and views)
 
 W5 ran ``signoff run signoff/afc_chip.toml -j 8 --release`` once on W4's
-build, with its own output folder (section 9).
+build, with its own output folder (section 9), and ended SIGNOFF FAIL on the
+pending item alone.
 
 2. Rebuilt layouts
 ==================
@@ -81,7 +82,8 @@ The lock was not applicable in W4, because the clone stood where no locked
 copy of the limits was beside it. The lock check passes in the repository
 and in CI, and W5 ran it (section 9). ``frozen``, ``rebuilt`` and ``levels``
 have nothing to judge at one level without an ECO, and ``record`` writes
-``runs/signoff.csv`` under ``--record`` instead of comparing with it.
+``runs/signoff.csv`` under ``--record`` instead of comparing with it; W5
+compared it (16 of 16 figures within 2%).
 
 The faults check planted a signal wire on TopMetal1 in a copy of the routed
 DEF and saw the floorplan check fail on it, which is the project's check
@@ -250,5 +252,36 @@ The figures below are W4's, with W3's for comparison.
   inside the design, which the bench may not reach.
 - The rtl check rests 398 of 19,564 compare points on 20,000 random cycles,
   the multiplier registers of the lanes.
+- DRC treats the kit's SRAM, pad and bond pad cells as black boxes, and in
+  W4 and W5 it left out 708 markers where a bond pad meets its I/O cell
+  (``Pad.fR_M2`` to ``Pad.fR_TM2``), as its note says. The extra rules of
+  the kit were not run, as at a release of over 10,000 cells.
 - The three SPEF views are one nominal extraction, and integration timing
   from them differs from sign-off by up to 0.16 ns (Hand-off views).
+
+9. Release run of sign-off
+==========================
+
+W5 ran ``signoff run --release`` once on W4's build, in the same clone, with
+a copy of the locked limits beside it so that the lock check could run. It
+took 50 minutes on 8 threads. Its verdict and the lines that differ from W4
+are listed below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  routing      4 of 5 items passed, 749 s
+           fail top_layer: 24 nets above Metal5: bypass on TopMetal2 at
+           1738.000 2568.000 um, ... and 19 more [open: tool: top_layer ...]
+   PASS  drc          3 of 3 items passed, 2839 s
+           note: the kit's extra rules were not run: this is a release of
+           over 10,000 cells
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL afc_chip (not signed off): 30 passed; failed: routing;
+           not applicable: frozen, rebuilt, levels
+
+At a release nothing may stay open, so the pending top-layer item fails
+there, with the same lines as in W4. It is the only item that fails. The
+lock passes with the outline goals, and the record check finds W4's
+figures in ``runs/signoff.csv`` within 2%. Release 1.0 is therefore
+recorded as not signed off, with that one item open.
