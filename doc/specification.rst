@@ -725,3 +725,7 @@ either end of the cycle that they aim at.
 The gating of the lane clocks is not checked. A lane that is clocked while
 idle changes no state, so the gating cannot be seen at the pads, and the
 testbench does not reach inside the design.
+
+The output words of the frame in which CTRL.TDM_RST is set are not compared
+with the model. A change of the busy time that keeps FRAME_LAST and
+FRAME_MAX in their range would not be seen in the runs with traffic.
