@@ -24,6 +24,8 @@ include tools/flow.mk
 include tools/eqcheck.mk
 include tools/own_checks.mk
 include tools/views.mk
+include eco/source.mk
+include eco/eco.mk
 
 .PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow equivalence utilization em views FORCE
 
