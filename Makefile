@@ -276,14 +276,16 @@ $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.hash
 # extraction when both exist, else the placed layout with estimated wires.
 # The release of spi_cs_n is timed from its own constraints, read after the
 # functional ones.
-BOARD_TIMING_DEF  ?= $(firstword $(wildcard $(RESULTS_DIR)/6_final.def) $(RESULTS_DIR)/3_place.def)
-BOARD_TIMING_SPEF ?= build/signoff/afc_chip/parasitics
-BOARD_TIMING_WORK ?= build/board_timing
-BOARD_TIMING_OUT  ?= doc/board_timing.rst
+BOARD_TIMING_DEF    ?= $(firstword $(wildcard $(RESULTS_DIR)/6_final.def) $(RESULTS_DIR)/3_place.def)
+BOARD_TIMING_SPEF   ?= build/signoff/afc_chip/parasitics
+BOARD_TIMING_WORK   ?= build/board_timing
+BOARD_TIMING_OUT    ?= doc/board_timing.rst
+BOARD_TIMING_JOBS   ?= 2
+BOARD_TIMING_CONFIG ?= signoff/afc_chip.toml
 
-# The run of the run table that built the layout, named in the summary.
-# Set it to the new run's name whenever the layout is built again.
-BOARD_TIMING_RUN  ?= W3
+# Name of the run that built the layout, for the summary. It is empty by
+# default, and the summary then names no run, only the hash of the DEF.
+BOARD_TIMING_RUN    ?=
 
 .PHONY: board-timing
 board-timing:
@@ -291,8 +293,8 @@ board-timing:
 	  $(addprefix --overlay func=,$(wildcard constraints/afc_chip_spi_release.sdc)) \
 	  --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) \
 	  --slow-libs $(call flow_var,SLOW_LIB_FILES) --fast-libs $(call flow_var,FAST_LIB_FILES) \
-	  --platform-dir $(call flow_var,PLATFORM_DIR) --jobs 2 --work $(BOARD_TIMING_WORK) \
-	  --run "$(BOARD_TIMING_RUN)" --out $(BOARD_TIMING_OUT)
+	  --platform-dir $(call flow_var,PLATFORM_DIR) --jobs $(BOARD_TIMING_JOBS) --work $(BOARD_TIMING_WORK) \
+	  --config $(BOARD_TIMING_CONFIG) --run "$(BOARD_TIMING_RUN)" --out $(BOARD_TIMING_OUT)
 
 # ===========================================================================
 # Worst paths and clock arrivals

@@ -317,17 +317,21 @@ corners of the sign-off configuration, and MODE for ``func`` and ``shift``.
    Liberty  ``afc_chip_CORNER.lib``   Timing of the die at its pins                      each corner   func
    Netlist  ``afc_chip.v``            Verilog of the routed die with its pad ring        --            --
    Netlist  ``afc_chip.pg.v``         The same with supply connections                   --            --
-   SPEF     ``afc_chip_CORNER.spef``  Extracted parasitics of the routed die             each corner   --
+   SPEF     ``afc_chip_CORNER.spef``  Sign-off's extraction of the routed die            each corner   --
    SDC      ``afc_chip_MODE.sdc``     Constraints of the die                             every corner  func, shift
    =======  ========================  =================================================  ============  ===========
 
 The timing models are made from the functional constraints without their
-driving cells, and the user adds the board's drivers. The SPEF files
-come from the flow's extraction, whose rules hold one nominal process corner,
-so they do not carry the maximum and minimum RC of sign-off's extraction. The
-views of run W4 were each read back once, in the tool that uses them, and met
-sign-off's figures within 0.17 ns of setup and 0.01 ns of hold (Hand-off
-views, section 4).
+driving cells, and the user adds the board's drivers. Each SPEF file is the
+extraction that sign-off times its corner with. It is one extraction of the
+routed die whose ``*C_UNIT`` line scales the capacitance, by 1.12 at the
+slow corner and 0.88 at the fast one, so a reader must apply that factor.
+In release 1.0 (run W4) the three SPEF files were still the same nominal
+extraction of the router, and read back they met sign-off's figures within
+0.17 ns of setup and 0.01 ns of hold. Views written with sign-off's
+extraction from W4's layout, in a development run, read back sign-off's
+slack to the picosecond at every corner and mode (Hand-off views, section
+4).
 
 12. Known limits and open items
 ===============================

@@ -251,12 +251,27 @@ def spef_for(arguments, corner):
     if spef.stat().st_mtime < layout.stat().st_mtime:
         return None, f"{spef} is older than the layout"
     record = arguments.spef_dir.parent / "report.json"
-    if arguments.def_file and record.is_file():
+    if arguments.def_file and not record.is_file():
+        return None, f"no sign-off report {record} names the DEF that {spef} was extracted from"
+    if arguments.def_file:
         inputs = json.loads(record.read_text()).get("inputs", {})
         hashes = {value for key, value in inputs.items() if key.endswith(".def")}
         if hashes and arguments.layout_hash not in hashes:
             return None, f"{spef} was extracted from another DEF than {display_path(layout)}"
     return spef.resolve(), ""
+
+
+def checkout_commit():
+    """Commit of the checkout that runs this, or None without git."""
+    try:
+        head = subprocess.run(["git", "-C", str(PROJECT_DIR), "rev-parse", "--short", "HEAD"],
+                              capture_output=True, text=True, check=True).stdout.strip()
+        changes = subprocess.run(["git", "-C", str(PROJECT_DIR), "status", "--porcelain",
+                                  "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return None
+    return f"{head} with uncommitted changes" if changes else head
 
 
 def run_description(table, run):
@@ -456,10 +471,12 @@ def source_text(arguments, sections):
     elif arguments.run:
         text = f"The figures are those of run {arguments.run}, which the run table does not list yet."
     else:
-        text = "No run was named for these figures."
-    text += f" The layout is ``{layout}``"
-    if arguments.layout_hash:
-        text += f" (SHA-256 ``{arguments.layout_hash[:8]}``)"
+        commit = checkout_commit()
+        text = ("No run record names the build that these figures come from. They were made "
+                + (f"in a checkout at commit {commit}" if commit
+                   else "outside a git checkout, so the commit is not known")
+                + ", and the layout is identified by its hash alone.")
+    text += f" The layout is ``{layout}`` (SHA-256 ``{arguments.layout_hash}``)"
     extracted = all(conditions["parasitics"] == "extracted" for conditions, _ in sections.values())
     if extracted and arguments.spef_dir:
         text += f", with sign-off's extraction of it (``{display_path(arguments.spef_dir)}``)."

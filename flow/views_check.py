@@ -4,8 +4,10 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import hashlib
 import json
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -16,6 +18,8 @@ POSITION_TOLERANCE = 0.001
 
 # Side of the kit's bond pad, whose opening the abstract leaves free
 BOND_PAD_UM = 70.0
+
+PROJECT_DIR = Path(__file__).resolve().parent.parent
 
 # Messages of a read that matched nothing, linked nothing or dropped
 # parasitics
@@ -182,6 +186,118 @@ def check_timing(record, work, corners, modes, figures, margins):
                            else "every object matched"))
 
 
+# ===========================================================================
+# Parasitics
+# ===========================================================================
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def unit(words, scales):
+    """Value of a SPEF unit line in the base unit of its kind."""
+    return float(words[1]) * scales[words[2].upper()]
+
+
+def spef_totals(path):
+    """Net count, total capacitance (pF) and total resistance (ohm) of a
+    SPEF, each value taken with the unit of the file's own header."""
+    c_unit = r_unit = None
+    nets = 0
+    capacitance = resistance = 0.0
+    in_resistance = False
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            if line.startswith("*C_UNIT"):
+                c_unit = unit(line.split(), {"PF": 1.0, "FF": 1e-3})
+            elif line.startswith("*R_UNIT"):
+                r_unit = unit(line.split(), {"OHM": 1.0, "KOHM": 1e3})
+            elif line.startswith("*D_NET"):
+                nets += 1
+                capacitance += float(line.split()[2])
+            elif line.startswith("*RES"):
+                in_resistance = True
+            elif line.startswith("*END"):
+                in_resistance = False
+            elif in_resistance:
+                words = line.split()
+                if len(words) == 4:
+                    resistance += float(words[3])
+    if c_unit is None or r_unit is None:
+        raise ValueError("no *C_UNIT or *R_UNIT line")
+    return {"c_unit": c_unit, "nets": nets, "c": capacitance * c_unit, "r": resistance * r_unit}
+
+
+def check_parasitics(record, views, corners, spef_dir, max_rc, min_rc):
+    """Each view's SPEF is sign-off's extraction of its corner, and the
+    slow corner's RC is larger than the fast corner's."""
+    totals = {}
+    for corner in corners:
+        view = views / f"afc_chip_{corner}.spef"
+        source = spef_dir / f"{corner}.spef"
+        name = f"spef {corner}"
+        if not view.is_file() or not source.is_file():
+            record.item(name, False, f"{view if not view.is_file() else source} is missing")
+            continue
+        same = file_hash(view) == file_hash(source)
+        try:
+            totals[corner] = spef_totals(view)
+        except (ValueError, IndexError, KeyError) as error:
+            record.item(name, False, f"{view}: {error}")
+            continue
+        figures = totals[corner]
+        record.item(name, same and figures["nets"] > 0,
+                    f"{'the same as' if same else 'differs from'} {source}; {figures['nets']} nets, "
+                    f"C unit {figures['c_unit']:g} pF, C {figures['c']:.2f} pF, R {figures['r'] / 1e3:.1f} kohm")
+
+    if max_rc not in totals or min_rc not in totals:
+        record.item("spef rc", False, f"no totals of {max_rc} and {min_rc} to compare")
+        return
+    high, low = totals[max_rc], totals[min_rc]
+    differs = file_hash(views / f"afc_chip_{max_rc}.spef") != file_hash(views / f"afc_chip_{min_rc}.spef")
+    ok = differs and high["c"] > low["c"] and high["r"] >= low["r"]
+    record.item("spef rc", ok,
+                f"{max_rc} against {min_rc}: C {high['c']:.2f} to {low['c']:.2f} pF "
+                f"(ratio {high['c'] / low['c'] if low['c'] else float('inf'):.3f}), "
+                f"R {high['r'] / 1e3:.1f} to {low['r'] / 1e3:.1f} kohm"
+                + ("" if differs else "; the two files are the same"))
+
+
+# ===========================================================================
+# Layout
+# ===========================================================================
+def checkout_commit():
+    """Commit of the checkout that runs this, or None without git."""
+    try:
+        head = subprocess.run(["git", "-C", str(PROJECT_DIR), "rev-parse", "--short", "HEAD"],
+                              capture_output=True, text=True, check=True).stdout.strip()
+        changes = subprocess.run(["git", "-C", str(PROJECT_DIR), "status", "--porcelain",
+                                  "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return None
+    return f"{head} with uncommitted changes" if changes else head
+
+
+def check_layout(record, def_file, report):
+    """SHA-256 of the layout's DEF, which sign-off's report must list among
+    its inputs, or None."""
+    if not def_file or not Path(def_file).is_file():
+        record.item("layout", False, f"no DEF {def_file or '(none given)'}, so the layout is not identified")
+        return None
+    digest = file_hash(def_file)
+    inputs = report.get("inputs", {})
+    listed = {value for key, value in inputs.items() if key.endswith(".def")}
+    record.item("layout", digest in listed,
+                f"DEF SHA-256 {digest[:16]}, "
+                + ("read by sign-off" if digest in listed
+                   else "not among the DEF read by sign-off" if listed else "sign-off's report lists no DEF"))
+    return digest
+
+
 def flat_arrivals(work, corners):
     """Latest output arrivals of flat timing under the model's constraints."""
     arrivals = {}
@@ -206,8 +322,12 @@ def main():
     parser.add_argument("--setup-margin", type=float, required=True)
     parser.add_argument("--hold-margin", type=float, required=True)
     parser.add_argument("--arc-margin", type=float, required=True)
+    parser.add_argument("--spef-dir", type=Path, required=True, help="sign-off's folder of CORNER.spef")
+    parser.add_argument("--max-rc", required=True, help="corner of maximum RC")
+    parser.add_argument("--min-rc", required=True, help="corner of minimum RC")
     parser.add_argument("--run", default="", help="run that built the layout")
     parser.add_argument("--layout", default="", help="database the views were written from")
+    parser.add_argument("--def", dest="def_file", default="", help="DEF of the same layout")
     parser.add_argument("--record", required=True)
     args = parser.parse_args()
 
@@ -221,19 +341,25 @@ def main():
 
     try:
         report = json.loads(Path(args.signoff_report).read_text())
-        figures = report.get("figures", {})
         verdict = report.get("verdict", "?")
     except (OSError, ValueError) as error:
-        figures, verdict = {}, f"unreadable ({error})"
+        report, verdict = {}, f"unreadable ({error})"
+    figures = report.get("figures", {})
 
+    digest = check_layout(record, args.def_file, report)
     check_lef(record, work, bonds, die)
     check_gds(record, views / "afc_chip.gds", die)
+    check_parasitics(record, views, args.corners, args.spef_dir, args.max_rc, args.min_rc)
     check_timing(record, work, args.corners, args.modes, figures, (args.setup_margin, args.hold_margin))
     check_models(record, work, args.corners, bonds, flat_arrivals(work, args.corners), args.arc_margin)
 
+    commit = checkout_commit()
     heading = [
         f"views check of {views}",
-        f"layout {args.run or '?'} ({args.layout}), sign-off figures from {args.signoff_report} ({verdict})",
+        f"run {args.run}, which built the layout" if args.run else "no run record names this build",
+        f"layout {args.layout}, DEF {args.def_file or '?'} (SHA-256 {digest or 'not known'})",
+        f"checkout at commit {commit}" if commit else "commit not known, no git checkout",
+        f"sign-off figures from {args.signoff_report} ({verdict}), parasitics from {args.spef_dir}",
         f"margins: setup {args.setup_margin:g} ns, hold {args.hold_margin:g} ns, arc {args.arc_margin:g} ns",
         "",
     ]

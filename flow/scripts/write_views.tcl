@@ -1,9 +1,8 @@
 # ---------------------------------------------------------------------------
-# write_views.tcl : abstract, netlists and parasitics of the die
+# write_views.tcl : abstract and netlists of the die
 # ---------------------------------------------------------------------------
 
 read_db $::env(ODB_FILE)
-set block [ord::get_db_block]
 
 # ===========================================================================
 # Abstract
@@ -37,32 +36,3 @@ puts "views: left out of the netlists: $physical"
 
 write_verilog -remove_cells $physical $::env(NETLIST_FILE)
 write_verilog -include_pwr_gnd -remove_cells $physical $::env(PG_NETLIST_FILE)
-
-# ===========================================================================
-# Parasitics
-# ===========================================================================
-# The bond pads are taken out of this session's copy before extraction, so
-# that the parasitics name only instances of the netlist. Their pins add no
-# capacitance.
-set bond_pads 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "COVER"} {
-    odb::dbInst_destroy $inst
-    incr bond_pads
-  }
-}
-puts "views: $bond_pads bond pads left out of the extraction"
-
-# The kit's rules hold one process corner, so every corner gets the same
-# nominal extraction. Rules with more models would need a corner each.
-set rules [open $::env(RCX_RULES)]
-set models [regexp -all -line {^DensityModel [0-9]+} [read $rules]]
-close $rules
-if {$models != 1} {
-  error "views: $models models in $::env(RCX_RULES), one expected"
-}
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner $::env(CORNERS) {
-  write_spef [file join $::env(VIEWS_DIR) afc_chip_$corner.spef]
-}

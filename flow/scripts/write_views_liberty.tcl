@@ -9,7 +9,8 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(ODB_FILE)
 
-# The bond pads are left out as in the parasitics.
+# The bond pads are left out as in the netlists. Sign-off's extraction
+# names them but connects nothing to them.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] eq "COVER"} {
     odb::dbInst_destroy $inst
