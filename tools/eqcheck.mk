@@ -5,9 +5,15 @@
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one below.
 EQCHECK_EXE   := $(shell command -v eqcheck)
-EQCHECK_DIR    = $(shell realpath -m build)/eqcheck
+EQCHECK_DIR   ?= $(shell realpath -m build)/eqcheck
 EQCHECK_INPUT  = $(EQCHECK_DIR)/in
-EQCHECK_STAGE  = $(RESULTS_DIR)/3_3_place_gp
+EQCHECK_STAGE ?= $(RESULTS_DIR)/3_3_place_gp
+
+# The RTL, the synthesis hints and the stage that writes the netlist; the
+# ECO's synthesis sets all three for the new RTL
+EQCHECK_RTL_FILES ?= $(RTL_FILES)
+EQCHECK_HINTS     ?= $(RESULTS_DIR)/synth_hints
+EQCHECK_PREREQ    ?= $(EQCHECK_STAGE).def
 
 # The reference is read with every library, and the job with the standard
 # cells and SRAMs only, since the pads have models
@@ -19,16 +25,16 @@ EQCHECK_LIBS     = $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(EQCHECK_R
 # The netlist is the globally placed database after the scan swap, written
 # anew. The reference is the RTL with the same parameters, with every pad
 # kept as the netlist keeps them, and neither has the scan outputs.
-equivalence: $(EQCHECK_STAGE).def
+equivalence: $(EQCHECK_PREREQ)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_INPUT)
 	$(call write_netlist,$(EQCHECK_STAGE).odb,$(EQCHECK_INPUT)/netlist.v,scan_out*)
 	$(SYNTH_EXE) ref --top afc_chip $(addprefix -G ,$(RTL_PARAMETERS)) \
 	  $(addprefix --lib ,$(EQCHECK_REF_LIBS)) --all-boxes --remove-port scan_out \
 	  --findings $(EQCHECK_INPUT)/findings.txt -o $(EQCHECK_INPUT)/reference.v \
-	  $(abspath $(RTL_FILES)) > $(LOG_DIR)/eqcheck_reference.log 2>&1
+	  $(abspath $(EQCHECK_RTL_FILES)) > $(EQCHECK_DIR)/reference.log 2>&1
 	cp tools/eqcheck_pads.v $(EQCHECK_INPUT)/pads.v
-	cp -r $(RESULTS_DIR)/synth_hints $(EQCHECK_INPUT)/hints
+	cp -r $(EQCHECK_HINTS) $(EQCHECK_INPUT)/hints
 	libs="$(foreach lib,$(EQCHECK_LIBS),'$(lib)')"; \
 	sed -e "s|@LIBERTY@|$$(echo $$libs | sed 's/ /, /g')|" -e 's|@THREADS@|$(NUM_CORES)|' \
 	  tools/eqcheck_job.yaml > $(EQCHECK_DIR)/job.yaml
