@@ -53,11 +53,13 @@ FLOORPLAN_INPUTS = $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc tools
                    $(addprefix flow/scripts/,pad_ring.tcl tracks.tcl route_layers.tcl scan_swap.tcl \
                      macro_place.tcl keepouts.tcl cut_rows.tcl pdn.tcl write_def.tcl save_images.tcl)
 PLACE_INPUTS     = $(STAMP_DIR)/floorplan.hash tools/flow.mk \
-                   $(filter-out $(addprefix flow/scripts/,$(CHECK_SCRIPTS) $(LATER_SCRIPTS)),$(wildcard flow/scripts/*.tcl))
+                   $(filter-out $(addprefix flow/scripts/,$(CHECK_SCRIPTS) $(LATER_SCRIPTS)) flow/scripts/eco_%,$(wildcard flow/scripts/*.tcl))
 CHECK_SCRIPTS    = check_stage.tcl report_timing.tcl report_corners.tcl write_netlist.tcl write_def.tcl \
                    save_images.tcl report_paths.tcl check_scan_enable.tcl write_views.tcl \
                    write_views_liberty.tcl read_back_timing.tcl read_back_liberty.tcl read_back_lef.tcl
 LATER_SCRIPTS    = cts_repair.tcl timing_modes.tcl sram_inputs.tcl
+
+# The ECO's scripts (flow/scripts/eco_*.tcl) are inputs of eco/eco.mk only.
 
 $(STAMP_DIR)/synth.hash: FORCE
 	$(call stamp,$@,$(SYNTH_INPUTS),$(call settings_before,Floorplan); echo '$(RTL_PARAMETERS)')
@@ -329,39 +331,56 @@ picture:
 	convert $(FLOW_BUILD)/afc_chip_route.png -resize 640x640 -colors 64 -strip doc/layout.png
 
 # Seal ring from the kit's generator, sized to the die, then density fill
-# by flow/gds_finish.py: $(1) merged GDS, $(2) final GDS
+# by flow/gds_finish.py: $(1) merged GDS, $(2) final GDS, and optionally
+# $(3) the log and $(4) the objects folder of another build
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 define gds_finish
 	env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz \
 	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$(word 3,$(call flow_var,DIE_AREA)) -rd height=$(word 4,$(call flow_var,DIE_AREA)) \
-	  -rd output=$(OBJECTS_DIR)/sealring.gds > $(LOG_DIR)/6_sealring.log 2>&1
-	klayout -b -r flow/gds_finish.py -rd in_gds=$(1) -rd seal_gds=$(OBJECTS_DIR)/sealring.gds \
-	  -rd out_gds=$(2) > $(LOG_DIR)/6_gds_finish.log 2>&1
-	tail -n 1 $(LOG_DIR)/6_gds_finish.log
+	  -rd output=$(or $(4),$(OBJECTS_DIR))/sealring.gds > $(or $(3),$(LOG_DIR))/6_sealring.log 2>&1
+	klayout -b -r flow/gds_finish.py -rd in_gds=$(1) -rd seal_gds=$(or $(4),$(OBJECTS_DIR))/sealring.gds \
+	  -rd out_gds=$(2) > $(or $(3),$(LOG_DIR))/6_gds_finish.log 2>&1
+	tail -n 1 $(or $(3),$(LOG_DIR))/6_gds_finish.log
 endef
 
 # ===========================================================================
 # Whole sign-off
 # ===========================================================================
-# Every stage to the filled GDS, the sign-off command on it, then the
-# project's own checks on the final layout. Each step runs even when one
-# before it failed, and the target fails if any did.
-.PHONY: signoff
+# The die that ships is release 1.1: release 1.0's layout, rebuilt from the
+# committed sources, with the ECO of eco/eco.mk. Every stage to the filled
+# GDS, the sign-off command on it, then the project's own checks on the
+# final layout. Each step runs even when one before it failed, and the
+# target fails if any did. signoff-base signs off release 1.0's layout in
+# the same way.
+.PHONY: signoff signoff-base
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
 SIGNOFF_ARGS ?=
+OWN_CHECKS    = four-state scan-shift utilization em board-timing check-floorplan check-scan-enable views pad-currents
 
-signoff: gds
+# $(1) configuration, $(2) results folder, $(3) sign-off folder, $(4) more
+# variables for the own checks
+define signoff_run
 	@failed=""; \
-	signoff run signoff/afc_chip.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	for check in four-state scan-shift utilization em board-timing check-floorplan check-scan-enable views pad-currents; do \
-	  $(MAKE) --no-print-directory $$check FOUR_STATE_NETLIST=$(RESULTS_DIR)/6_final.v \
-	    SCAN_STAGE=6_final UTILIZATION_DEF=$(RESULTS_DIR)/6_final.def \
-	    BOARD_TIMING_DEF=$(RESULTS_DIR)/6_final.def FLOORPLAN_DEF=$(RESULTS_DIR)/6_final.def \
-	    SCAN_ENABLE_DEF=$(RESULTS_DIR)/6_final.def \
+	signoff run $(1) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check FOUR_STATE_NETLIST=$(2)/6_final.v \
+	    UTILIZATION_DEF=$(2)/6_final.def BOARD_TIMING_DEF=$(2)/6_final.def \
+	    BOARD_TIMING_SPEF=$(3)/parasitics FLOORPLAN_DEF=$(2)/6_final.def \
+	    SCAN_ENABLE_DEF=$(2)/6_final.def EM_IR_DIR=$(3)/ir EM_DEF=$(2)/6_final.def \
+	    VIEWS_ODB=$(2)/6_final.odb VIEWS_GDS=$(2)/6_final.gds VIEWS_SIGNOFF_REPORT=$(3)/report.json \
+	    VIEWS_SPEF_DIR=$(3)/parasitics $(4) \
 	    || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
+endef
+
+signoff: eco-gds
+	$(call signoff_run,signoff/afc_chip_eco.toml,$(ECO_RESULTS),build/signoff/afc_chip_eco,\
+	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt SCAN_NETLIST=$(SCAN_DIR)/eco_6_final.v)
+
+signoff-base: gds
+	$(call signoff_run,signoff/afc_chip.toml,$(RESULTS_DIR),build/signoff/afc_chip,SCAN_STAGE=6_final)

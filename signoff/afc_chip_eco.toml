@@ -241,9 +241,21 @@ reason = "Functional inputs, which the tester holds still during shift. In test 
 
 [frozen]
 start  = "$base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["spare_*"]
-reason = "release 1.1 is a functional ECO on the routed die of release 1.0; only the patched cones, their repair buffers and the spare cells are new, and the cells that the patch leaves dead are removed"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*_flop", "u_core.u_csr.irq_en_q[3]$_DFFE_PN0P_", "u_core.u_csr.status_q[3]$_DFF_PN0_",
+          "u_core.u_sequencer.errors_clamped[0]$_DFFE_PN0P_",
+          "u_core.u_sequencer.errors_clamped[1]$_DFFE_PN0P_",
+          "u_core.u_sequencer.errors_clamped[2]$_DFFE_PN0P_",
+          "u_core.u_sequencer.errors_clamped[3]$_DFFE_PN0P_",
+          "u_core.u_sequencer.saturated$_DFF_PN0_", "u_core.u_shifter.x_clamped$_DFFE_PN0P_",
+          "_42018_", "_42019_", "_42020_", "_42021_", "_42022_", "_42023_", "_42024_", "_42025_",
+          "_42026_", "_42029_", "_42030_", "_42031_", "_42032_", "_42033_", "_42034_", "_42035_",
+          "_42036_", "_42037_", "_42038_", "_42039_", "_42040_", "_42041_", "_42042_", "_42043_",
+          "_42044_", "_42045_", "_42046_", "_42049_", "_42050_", "_42051_", "_42052_", "_42063_",
+          "_42065_", "_42066_", "_42067_", "_43373_", "_43374_", "rebuffer5779",
+          "u_core.u_spi_if._0444_", "u_core.u_spi_if._0445_", "u_core.u_spi_if._0446_",
+          "u_core.u_spi_if._0447_"]
+reason = "release 1.1 is a functional ECO on the routed die of release 1.0: the eight new flip-flops and the spare flip-flops (their clock tied low) are new sinks of the clock tree, and the cells that the patch leaves without a load are removed (flow/eco_cones.py lists both in build/eco/flow/results/eco_cones.json); new cells, repair buffers and spare cells are added, and no cell of release 1.0 moves"
 
 # ---------------------------------------------------------------------------
 # Project faults
