@@ -52,14 +52,34 @@ proc traced {iterm} {
 # ===========================================================================
 # Scan flip-flops
 # ===========================================================================
+# A spare flip-flop has its scan enable and scan data on tie cells, so its
+# scan data pin is never selected and carries no path.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [[[$driver getInst] getMaster] getName]
+}
+
 set checked 0
+set held 0
 set faults {}
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
-  if {$enable eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+  set data [$inst findITerm SCD]
+  if {$enable eq "NULL" || $data eq "NULL"} {
     continue
   }
   incr checked
+  if {[tied $enable] eq "sg13g2_tielo" && [string match sg13g2_tie* [tied $data]]} {
+    incr held
+    continue
+  }
   set fault [traced $enable]
   if {$fault ne ""} {
     lappend faults "[$inst getName]/SCE: $fault"
@@ -73,5 +93,5 @@ if {$checked == 0} {
   puts "FAIL: no scan flip-flop in $::env(DEF_FILE)"
   lappend faults "none"
 }
-puts [format "scan enable check: %s (%d scan flip-flops, %d not driven from %s/%s through buffers alone)" \
-  [expr {[llength $faults] ? "FAIL" : "PASS"}] $checked [llength $faults] $source_inst $source_pin]
+puts [format "scan enable check: %s (%d scan flip-flops, %d spares with both scan pins tied, %d not driven from %s/%s through buffers alone)" \
+  [expr {[llength $faults] ? "FAIL" : "PASS"}] $checked $held [llength $faults] $source_inst $source_pin]
