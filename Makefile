@@ -308,6 +308,10 @@ PATHS_DEF  ?= $(RESULTS_DIR)/6_final.def
 PATHS_SPEF ?= build/signoff/afc_chip/parasitics
 PATHS_OUT  ?= build/paths
 
+# A file of flip-flops, one a line, whose data paths are also reported one
+# by one, such as those that an ECO added or changed
+PATHS_ENDPOINTS ?=
+
 .PHONY: paths
 paths:
 	mkdir -p $(PATHS_OUT)
@@ -318,6 +322,7 @@ paths:
 	                   fast) name=fast_1p32V_m40C; libs="$(call flow_var,FAST_LIB_FILES)";; esac; \
 	  test -s $(PATHS_SPEF)/$$name.spef || { echo "FAIL: no $(PATHS_SPEF)/$$name.spef"; exit 1; }; \
 	  env MODE=$$mode CORNER=$$name DEF_FILE=$(PATHS_DEF) SPEF_FILE=$(PATHS_SPEF)/$$name.spef \
+	      ENDPOINT_FILE=$(PATHS_ENDPOINTS) \
 	      SDC_FILE=$$sdc SETUP_COUNT=10 HOLD_COUNT=5 LIB_FILES="$$libs" \
 	      LEF_FILES="$(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)" \
 	    $(LAYOUT_EXE) -exit -no_init -threads 4 flow/scripts/report_paths.tcl \

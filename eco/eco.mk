@@ -116,3 +116,20 @@ eco-picture: $(ECO_RESULTS)/6_final.def
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/eco_picture.tcl \
 	  > $(ECO_FLOW)/eco_picture.log 2>&1
 	convert $(ECO_PICTURE).png -resize 640x640 -colors 64 -strip doc/eco_cells.png
+
+# ===========================================================================
+# Worst paths, and the paths of every flip-flop that the patch changed or
+# added, with sign-off's extraction of the patched die
+# ===========================================================================
+ECO_SIGNOFF_DIR = build/signoff/afc_chip_eco
+
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p build/eco/paths
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  print("\n".join(n.replace("[", "\\[").replace("]", "\\]") \
+	                  for n in list(report["endpoints_changed"]) + report["registers_added"]))' \
+	  $(ECO_RESULTS)/eco_cones.json > build/eco/paths/endpoints.txt
+	$(MAKE) --no-print-directory paths PATHS_DEF=$(ECO_RESULTS)/6_final.def \
+	  PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics PATHS_OUT=build/eco/paths \
+	  PATHS_ENDPOINTS=build/eco/paths/endpoints.txt

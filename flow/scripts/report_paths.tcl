@@ -36,6 +36,32 @@ proc path_lines {kind count} {
 path_lines max $::env(SETUP_COUNT)
 path_lines min $::env(HOLD_COUNT)
 
+# Endpoints that a change touched, each with its worst setup and hold path
+if {[info exists ::env(ENDPOINT_FILE)] && $::env(ENDPOINT_FILE) ne ""} {
+  set file [open $::env(ENDPOINT_FILE)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    set cell [get_cells -quiet $name]
+    if {![llength $cell]} {
+      error "no cell $name"
+    }
+    set pin [get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
+    if {![llength $pin]} {
+      error "no data pin on $name"
+    }
+    foreach kind {max min} {
+      set path [find_timing_paths -path_delay $kind -to $pin]
+      if {![llength $path]} {
+        puts [format "%s %s endpoint %s: unconstrained" $::label $kind [get_full_name $pin]]
+        continue
+      }
+      puts [format "%s %s endpoint slack %.3f from %s to %s" $::label $kind [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name $pin]]
+    }
+  }
+}
+
 # ===========================================================================
 # Clock arrivals
 # ===========================================================================
