@@ -139,6 +139,9 @@ synchronizer and the release of the hold, which take 6 core cycles.
 4. Registers
 ============
 
+4.1 Register map
+----------------
+
 Registers are 32 bits wide at 7-bit addresses. Unused bits and unused
 addresses read 0, and writes to them are ignored. The reset values below are
 taken at the chip reset. The core datapath reset does not change registers.
@@ -148,11 +151,12 @@ taken at the chip reset. The core datapath reset does not change registers.
    ======= =============== ====== ============= =====================================================================
    Address Name            Access Reset         Fields
    ======= =============== ====== ============= =====================================================================
-   0x00    ID              RO     0xAFC0_0104   [31:8] 0xAFC001, [7:4] 0 version, [3:0] LANES
+   0x00    ID              RO     0xAFC0_0112   [31:8] 0xAFC001, [7:4] version (1), [3:0] LANES (2)
    0x01    CTRL            RW     0x0000_000C   [0] CORE_RST (writing 1 starts a core datapath reset, reads 0),
                                                 [1] TDM_RST, [2] HOWL_EN, [3] SHIFT_EN, [7:4] NOTCH_EN for notches 0 to 3
-   0x02    STATUS          RW1C   0             [0] HOWL_ENGAGE, [1] HOWL_RELEASE, [2] OVERRUN; a 1 written clears
-   0x03    IRQ_EN          RW     0             [2:0] enables for the STATUS bits
+   0x02    STATUS          RW1C   0             [0] HOWL_ENGAGE, [1] HOWL_RELEASE, [2] OVERRUN, [3] SATURATED;
+                                                a 1 written clears
+   0x03    IRQ_EN          RW     0             [3:0] enables for the STATUS bits
    0x04    OVERRUNS        RO/WC  0             [15:0] overrun count, saturating; any write clears it
    0x05    FRAME_LAST      RO     0             [15:0] busy cycles of the last processed frame
    0x06    FRAME_MAX       RO/WC  0             [15:0] largest busy cycles since cleared; any write clears it
@@ -178,16 +182,53 @@ taken at the chip reset. The core datapath reset does not change registers.
    0x1B    NOTCH3_RHO      RW     0x0000_F852
    ======= =============== ====== ============= =====================================================================
 
-``irq`` is high while any STATUS bit is set together with its IRQ_EN bit.
-ANF_COEF reads sign-extended to 32 bits. HOWL_STATE bits 30 to 18 read 0, and
-its bits 17 to 0 and the NOTCHn_C registers read the 18 stored bits. Writing
-CTRL with CORE_RST set also stores the other CTRL bits. With ``LANES`` = 2, MU0 and MU1 serve microphones 0 and 1,
-MU2 and MU3 microphones 2 and 3, each model with its own step size.
+``irq`` is high while any STATUS bit is set together with its IRQ_EN bit. The
+die is built with ``LANES`` = 2, so ID reads 0xAFC0_0112. Release 1.0 has
+version 0 and reads 0xAFC0_0102, and its STATUS bit 3 and IRQ_EN bit 3 read 0
+and take no writes. ANF_COEF reads sign-extended to 32 bits. HOWL_STATE bits
+30 to 18 read 0, and its bits 17 to 0 and the NOTCHn_C registers read the 18
+stored bits. Writing CTRL with CORE_RST set also stores the other CTRL bits.
+With ``LANES`` = 2, MU0 and MU1 serve microphones 0 and 1, MU2 and MU3
+microphones 2 and 3, each model with its own step size.
 
 The datapath reads a configuration register at its point of use. A write
 that completes while no frame is being processed takes effect from the next
 frame. A write that completes during a frame's processing takes effect in
 that frame or the next; the order is free.
+
+4.2 Saturation status
+---------------------
+
+SATURATED (STATUS bit 3) reports that a word which the core handed over for
+``tdm_dac_out`` or ``tdm_mic_out`` was clamped by the saturation at the end
+of its path. Exactly the saturation points below count, from the design
+specification (sections 5.1 and 6.3).
+
+.. table:: Saturation points of SATURATED
+
+   =========================== ====================================================== ============================
+   Output                      Saturation                                             Counts
+   =========================== ====================================================== ============================
+   ``tdm_mic_out`` slot l      ``e(l) = sat24(d(l) - y(l))``, l = 0 to 3              always
+   ``tdm_dac_out`` slot 0      ``x_new = sat24(rsh(I cos(i) - Q sin(i), 17))``        while the shifter is enabled
+   =========================== ====================================================== ============================
+
+A word is clamped when the value that its ``sat24`` receives lies outside
+-2^23 to 2^23 - 1. A word that equals a limit without being clamped, such as
+a full-scale microphone word with y(l) = 0, leaves the bit clear. With the
+shifter disabled ``x_new = I`` is never clamped. The saturating sums inside
+the datapath do not count, although they can drive a later word into its
+clamp: the notch outputs, the Hilbert output Q, the lane estimates y(l), the
+step factors, the coefficient updates, the partition powers and the energy
+sums of the partition-0 hold.
+
+The core sets the bit in the cycle in which it hands over a transmit group
+that holds a clamped word, about 77 core cycles after the tick, so the bit is
+set before those words are sent in the next frame. The group that ``bypass``
+passes and the all-zero group of a clear never set it, and a group that is
+sent again after an overrun does not set it again. The bit stays set until a
+1 is written to it, raises ``irq`` while IRQ_EN bit 3 is set, and is kept
+through a core datapath reset.
 
 5. Meeting requests
 ===================
@@ -202,6 +243,15 @@ below.
    ===================================================== ============================================================
    SPI write of 1 to a STATUS bit, core sets the bit     The bit stays set
    in the same cycle
+   SPI write of 1 to SATURATED, handover of a clamped    The bit stays set; a write one cycle later clears it
+   group in the same cycle
+   Core datapath reset or ``bypass`` edge, handover of   A clear or edge that the core takes before the cycle of the
+   a clamped group                                       handover drops the group, which is never sent, and leaves
+                                                         SATURATED as it was. One taken in that cycle or later lets
+                                                         the handover and SATURATED stand. If it comes before the
+                                                         next frame starts, the all-zero group replaces the clamped
+                                                         words (row below), so the bit is set for words that are
+                                                         never sent
    SPI write to OVERRUNS, overrun in the same cycle      The count is 0; that overrun is not counted
    SPI write to FRAME_MAX, end of a frame in the same    FRAME_MAX is 0; FRAME_LAST takes the frame's count
    cycle

@@ -119,6 +119,11 @@ Each multiply-accumulate keeps the full product and enough guard bits for its
 longest sum: 11 for the 2,048-tap filter, 3 for a biquad and 6 for the
 Hilbert filter.
 
+Two of these saturations are reported at the registers: that of the errors
+(section 5.1) and that of the mixer (section 6.3). The others, at the notch
+outputs, the Hilbert output Q, the lane estimates y, the step factors, the
+coefficient updates, the partition powers and the energy sums, are not.
+
 5. Canceller
 ============
 
@@ -141,6 +146,14 @@ The transmit group of the frame is e(0) to e(3) on ``tdm_mic_out`` and
 ``x_new`` on ``tdm_dac_out``. It is sent in the next TDM frame, so a
 microphone sample leaves one frame after it arrives, and the feed reaches the
 DAC one frame plus the shifter's 31-sample delay after it arrives.
+
+The group also records whether any of its five words was clamped, that is
+whether ``d(l) - y(l)`` in step 1, or the mixer sum of section 6.3, lay
+outside the 24-bit range. A result that only equals a limit is not clamped.
+When the core hands over a group with a clamped word, it sets STATUS bit 3,
+SATURATED (interface specification, section 4.2). The group of a frame that
+is not processed, after an overrun or a clear, sets nothing. Release 1.0 has
+no such flag.
 
 5.2 Sweep
 ---------
@@ -310,6 +323,8 @@ The mixer output, and the forward path's result, is::
 after which the phase advances by the increment, modulo 2^32. This shifts
 every frequency up by the programmed amount. With the shifter disabled,
 ``x_new = I``, so the delay is the same, and the phase does not advance.
+A clamp of this sum is reported through SATURATED (section 5.1), and with
+the shifter disabled ``x_new`` is never clamped.
 
 6.4 Howling detector
 --------------------
@@ -649,14 +664,19 @@ stream that the sweep broadcasts. In odd frames the history SRAM is read
 
 The self-checking testbench drives ``afc_chip`` at its pads from vectors
 that the reference model writes (``tests/gen_cases.py``), one set for each
-run. It compares every slot of ``tdm_mic_out`` and ``tdm_dac_out``, ``irq``
-in every frame and the value of every register read with the model. In
+run. Release 1.1 patches the model, the generator and the testbench like the
+RTL. Its vectors are written afresh by the patched generator whenever the
+patched sources are made, and its testbench reads them there. The testbench
+compares every slot of ``tdm_mic_out`` and ``tdm_dac_out``, ``irq`` in every
+frame and the value of every register read with the model. In
 every run it also checks that all outputs are low during a chip reset, that
 ``scan_out`` is low in functional mode, that ``spi_miso`` is low outside the
 data bits of a read and that the TDM outputs are low before the first frame
-pulse. FRAME_LAST and FRAME_MAX count RTL cycles, which the model does not,
-so in runs with traffic they are only held to a range or checked to be
-non-zero. They are compared exactly in ``registers``, where no frame runs.
+pulse. FRAME_LAST and FRAME_MAX count RTL cycles, which the model does not.
+The vectors expect the busy time of 2,170 cycles that section 12 gives for
+every frame, and ``workload`` and ``saturation`` compare both registers with
+it exactly. The other runs with traffic hold them to a range or check them
+to be non-zero, and ``registers``, where no frame runs, compares them with 0.
 
 The runs of the testbench are listed below.
 
@@ -667,11 +687,11 @@ The runs of the testbench are listed below.
    ================= ==========================================================================
    ``workload``      One frame of microphone latency and one frame plus 31 samples of feed
                      latency, sample by sample, then cancellation of four echo paths with
-                     the notches, the shifter and the detector on, and the throughput figure
-                     from FRAME_MAX
-   ``registers``     Reset values, every writable register written and read back with
-                     ``spi_cs_n`` raised right after the last bit, read-only, clearing and
-                     unused addresses, back-to-back transfers at the shortest gap, a
+                     the notches, the shifter and the detector on, the throughput figure
+                     from FRAME_MAX, and the exact busy time
+   ``registers``     Reset values and the ID, every writable register written and read back
+                     with ``spi_cs_n`` raised right after the last bit, read-only, clearing
+                     and unused addresses, back-to-back transfers at the shortest gap, a
                      transfer that starts while ``rst_n`` is low
    ``reset_chip``    Chip reset in the middle of a sweep, with the first frame pulse and the
                      first transfer after it, and every register at its reset value
@@ -679,7 +699,9 @@ The runs of the testbench are listed below.
                      ``bypass`` edges stepped across the transmit handover, a reset in the
                      middle of a sweep, and ticks at the end of the clear
    ``reset_tdm``     TDM reset after an odd and an even number of ticks, a release just
-                     before a frame pulse, and a frame pulse at an unexpected position
+                     before a frame pulse, and a frame pulse at an unexpected position; the
+                     frame in which the reset is set is compared but for slot 3 of
+                     ``tdm_mic_out``, in which the reset lands
    ``spi_abort``     Writes and reads cut short at several bits, transfers longer than their
                      format, each followed by a transfer at the shortest gap
    ``reset_in_read`` Chip reset inside a read and inside a write, whose remaining bits must
@@ -690,7 +712,12 @@ The runs of the testbench are listed below.
                      its release
    ``howl``          Detector engage and release, the status bits and interrupt, and the
                      ownership of notch 3
-   ``saturation``    Every saturating sum of the datapath driven to its limits
+   ``saturation``    Every saturating sum of the datapath driven to its limits. SATURATED
+                     from each microphone's error alone, one step beyond its limit, those
+                     that each lane serves second included, and from the mixer alone;
+                     errors exactly at the limits, clamped notch outputs and full-scale DAC
+                     words that leave it clear; its interrupt through IRQ_EN bit 3 alone,
+                     writes of 0 and 1 to it, and the meetings of section 13.1
    ``nco_turn``      The NCO phase through three quarters of a turn at 12 Hz, and the
                      adaptive-notch coefficient at both limits
    ================= ==========================================================================
@@ -726,6 +753,48 @@ The gating of the lane clocks is not checked. A lane that is clocked while
 idle changes no state, so the gating cannot be seen at the pads, and the
 testbench does not reach inside the design.
 
-The output words of the frame in which CTRL.TDM_RST is set are not compared
-with the model. A change of the busy time that keeps FRAME_LAST and
-FRAME_MAX in their range would not be seen in the runs with traffic.
+The busy time is compared exactly only at the nominal core clock. The run
+``overrun``, at 17 ns, holds it to a range.
+
+Release 1.0 has no SATURATED bit, and its testbench reads the vectors of
+release 1.0. It does not compare the frame in which CTRL.TDM_RST is set, and
+holds the busy time in the runs with traffic to a range only, so a change of
+it inside that range would not be seen there.
+
+13.1 Meetings with SATURATED
+----------------------------
+
+The core sets SATURATED in the cycle of the handover of a clamped group. In
+``saturation`` the lane models are trained and then held with step sizes of
+0, so that a chosen microphone word makes its error clamp in any frame. SPI
+writes are placed from the tick at times measured on the RTL for their
+frames, each about half a cycle from either end of the cycle that it aims
+at. The attempts are listed below.
+
+.. table:: Meeting attempts of the saturation run
+
+   =================================================== =====================================
+   Write and the cycle in which the core takes it      Outcome checked
+   =================================================== =====================================
+   1 to SATURATED, cycle before the handover           Bit set
+   1 to SATURATED, cycle of the handover, twice        Bit set
+   1 to SATURATED, cycle after the handover            Bit clear
+   CTRL.CORE_RST, cycle before the handover            Group dropped, bit clear, zeros sent
+   CTRL.CORE_RST, cycle of the handover                Bit set, zeros sent
+   =================================================== =====================================
+
+With the set and the clear of the status register given the opposite
+priority in a scratch copy of the RTL, exactly the two writes in the cycle of
+the handover failed, so the attempts sit on the cycle that they aim at. The
+clear before the handover is taken from the mixer's clamp and the other
+attempts from the errors. The SPI and register unit bench
+(``tests/unit/spi_csr_tb.sv``) meets a write of 1 to SATURATED with the set
+in exactly the same cycle, from a pulse that the write raises itself, and
+checks that the bit stays set. A ``bypass`` edge at the handover of a
+clamped group is not run. It follows the rule of the core datapath reset,
+because both ask for the all-zero group in the same way.
+
+The model tests of release 1.1 check the clamp flags of each error and of
+the mixer against the per-tap re-derivation of the frame processing, one step
+beyond the limits and exactly at them, and check that the saturations inside
+the datapath leave SATURATED clear.
