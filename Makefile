@@ -204,8 +204,11 @@ ci-function:
 check-resets: synth
 	python3 flow/check_resets.py $(RESULTS_DIR)/1_synth.v --liberty $(call flow_var,SLOW_LIB_FILES)
 
-ci: ci-function ci-flow equivalence check-resets four-state
-	@echo "ci: 6 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run)"
+# Release 1.1 is checked as the new RTL: its model tests and function
+# checks, and its synthesized netlist proved equal to it. Its layout needs
+# release 1.0's routed die and is built by make signoff alone.
+ci: ci-function ci-flow equivalence check-resets four-state ci-function-eco eco-equivalence
+	@echo "ci: 8 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run; release 1.1 model tests, function and coverage checks and equivalence)"
 
 # ===========================================================================
 # Clock tree, routing and GDS
