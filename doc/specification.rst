@@ -798,3 +798,152 @@ The model tests of release 1.1 check the clamp flags of each error and of
 the mixer against the per-tap re-derivation of the frame processing, one step
 beyond the limits and exactly at them, and check that the saturations inside
 the datapath leave SATURATED clear.
+
+14. Release 1.1 change
+======================
+
+Release 1.1 adds the SATURATED status bit (Bellwort-AFC interface
+specification, section 4) to the die of release 1.0 as an engineering
+change on its routed layout, so the placement, clock tree and wiring that
+were signed off stay as they are wherever the change does not reach. The
+RTL and test changes stand as patches in ``eco/``, which ``make`` applies to
+a copy of the release 1.0 sources, so that the release 1.0 layout is still
+rebuilt from the sources as they are.
+
+14.1 Start layout
+-----------------
+
+The start layout is the routed and filled layout of release 1.0. ``make``
+rebuilds it from the committed sources with the flow of release 1.0, and
+the first ECO stage stops unless the SHA-256 of its DEF equals that of the
+release run W4 (72bcc510...). No tag or earlier commit is needed.
+
+14.2 Patch
+----------
+
+The new RTL is synthesized with the settings of release 1.0. Synthesis
+restructures logic that did not change, so gates cannot be paired by name or
+shape. ``flow/eco_cones.py`` pairs them by function instead: each net gets
+the value of its logic over 4,096 random assignments of the register, SRAM
+and pad outputs, which carry the same names in the old netlist, the new
+netlist and the routed layout. A clock gate is known by the values of its
+enable and clock. The data input of a register behind a clock gate is
+compared only where the gate's enable is high, because synthesis fills it
+freely elsewhere.
+
+An endpoint (register, clock gate, SRAM or pad input) whose value differs
+between the old and the new netlist has changed. Its cone is copied from the
+new netlist into the routed layout. A routed net with the same value is
+used in place of a copied gate unless the value is sparse (fewer than 128
+ones or zeros in 4,096), because a sparse value, such as an address decode,
+can match a different function by chance. The cells that the change leaves
+without a load are then removed. The random values only choose the edit.
+Sign-off's ``equiv`` check proves the patched layout equal to the
+synthesized new RTL, and its ``rtl`` check proves it against the new RTL.
+
+The change reaches the endpoints below.
+
+.. table:: Endpoints of the patch
+
+   ============================================= ========= ======================================
+   Register                                      Change    Cone
+   ============================================= ========= ======================================
+   ``u_csr.irq_q``                               changed   STATUS and IRQ_EN bit 3
+   ``u_spi_if.reply_q[3]``, ``reply_q[4]``       changed   read data of STATUS, IRQ_EN and ID
+   ``u_csr.status_q[3]``, ``irq_en_q[3]``        added     SATURATED and its enable
+   ``u_sequencer.errors_clamped[3:0]``           added     clamp of each error e(l)
+   ``u_sequencer.saturated``                     added     handover of a clamped group
+   ``u_shifter.x_clamped``                       added     clamp of the mixer output
+   ============================================= ========= ======================================
+
+14.3 New flip-flops
+-------------------
+
+Each new register is a scan flip-flop with reset. It takes the clock leaf
+and reset net of a flip-flop of release 1.0 with the same clock, clock gate
+enable and reset, nearest to its logic, whose clock leaf has fewer than eight
+sinks, and it stands ahead of that flip-flop in its scan chain. No clock gate
+or clock buffer is added, so the tree keeps its balance. The chains then
+hold 1,479, 1,482, 1,480 and 1,477 flip-flops, and the scan shift run of the final netlist
+checks these lengths.
+
+14.4 Placement and timing
+-------------------------
+
+Each new cell starts at the mean position of the placed cells on its nets,
+and detailed placement legalizes the new cells with every cell of release
+1.0 locked. Timing repair then sizes and buffers the new logic, with every
+cell of release 1.0 held as it is. Hold is repaired with a margin of
+0.05 ns, against the 0.1 ns of the flow, because release 1.0 holds at
+0.087 ns at the fast corner and a larger margin would buffer unchanged
+paths. None of the new paths ends at an SRAM, for which the larger margin
+is kept.
+
+14.5 Spare cells
+----------------
+
+Clusters of spare cells are placed in the same change, as base-layer cells
+for later metal-only fixes. Each cluster holds the cells below, with every
+input on a tie cell of its own cluster and every output open. Every spare
+but the flip-flop is ``dont_touch``. The flip-flop is left free, because the
+tree builder stops on a ``dont_touch`` flip-flop, and its clock, data and
+scan inputs are tied low and its reset high.
+
+.. table:: One spare cluster
+
+   ================================== ===== ===========================================
+   Cell                               Count Use
+   ================================== ===== ===========================================
+   ``sg13g2_sdfrbp_1``                1     scan flip-flop with reset
+   ``sg13g2_mux2_1``                  1     multiplexer
+   ``sg13g2_xor2_1``                  1     XOR
+   ``sg13g2_nand2_1``                 1     two-input NAND
+   ``sg13g2_nor2_1``                  1     two-input NOR
+   ``sg13g2_inv_1``, ``sg13g2_inv_2`` 2     inverters
+   ``sg13g2_buf_2``, ``sg13g2_buf_4`` 2     buffers
+   ``sg13g2_tiehi``                   1     tie high, for 7 inputs
+   ``sg13g2_tielo``                   2     tie low, for 7 inputs and for the flip-flop
+   ================================== ===== ===========================================
+
+A cluster stands at the unit's placed cell nearest the centroid of that
+unit's cells, found by query of the layout. There are ten, one for each
+unit with logic of its own, as listed below. The history control is served
+by the register file's cluster.
+
+.. table:: Spare clusters, run W6
+
+   ============================= ================= ===================
+   Unit                          Cells queried     Cluster centre (um)
+   ============================= ================= ===================
+   Register file and status      ``u_csr``         1477.0, 1217.2
+   Sequencer                     ``u_sequencer``   790.8, 997.9
+   Step unit                     ``u_step_unit``   1272.0, 1561.1
+   Howling detector              ``u_howl_detect`` 1783.2, 1001.7
+   TDM interface (in its region) ``u_tdm_if``      505.4, 986.6
+   SPI interface (in its region) ``u_spi_if``      1338.0, 2222.6
+   Notch bank                    ``u_notch_bank``  775.2, 563.2
+   Shifter                       ``u_shifter``     1708.6, 619.9
+   Lane 0 channel                ``g_lane[0]``     856.8, 1710.5
+   Lane 1 channel                ``g_lane[1]``     1839.1, 1659.4
+   ============================= ================= ===================
+
+The 120 spare cells take 1,741.8 um2, 0.047% of the core, and the
+utilization check of the final layout counts them.
+
+14.6 Route and files
+--------------------
+
+The nets whose pins changed lose their wires and are routed again by an
+incremental global route and a detailed route, in the same session as the
+patch. Antenna repair and routing follow in up to three rounds, then fill
+cells, the final files and the GDS with seal ring and metal fill as for
+release 1.0.
+
+14.7 Comparison with release 1.0
+--------------------------------
+
+Sign-off compares the final layout with the start layout under ``[frozen]``
+in ``signoff/afc_chip_eco.toml``: ports, pin shapes, pin order, outline,
+placement and clock tree. The exceptions are the new flip-flops and the
+spare flip-flops, which are new sinks of the clock tree, and the cells that
+the patch removed, each listed by name.
