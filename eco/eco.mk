@@ -26,6 +26,11 @@ eco-equivalence: $(ECO_RESULTS)/1_synth.v
 ECO_ORFS = $(ORFS) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_FLOW)/logs \
            REPORTS_DIR=$(ECO_FLOW)/reports OBJECTS_DIR=$(ECO_FLOW)/objects
 
+# The layout rules below stand only in the main make: the synthesis of the
+# new RTL runs the Makefile again with the ECO's flow folder, where the
+# flow's own stage rules would name the same files.
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(ECO_FLOW)))
+
 # ===========================================================================
 # Start layout
 # ===========================================================================
@@ -133,3 +138,5 @@ eco-paths:
 	$(MAKE) --no-print-directory paths PATHS_DEF=$(ECO_RESULTS)/6_final.def \
 	  PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics PATHS_OUT=build/eco/paths \
 	  PATHS_ENDPOINTS=build/eco/paths/endpoints.txt
+
+endif
