@@ -52,12 +52,13 @@ endef
 # from shortly after rst_n falls, and on an SRAM model that does not start
 # unknown.
 FOUR_STATE_NETLIST ?= $(RESULTS_DIR)/1_synth.v
+FOUR_STATE_BENCH   ?= tests/netlist/four_state_tb.sv
 FOUR_STATE_DIR      = build/own_checks/four_state
 
 four-state: $(if $(filter $(RESULTS_DIR)/1_synth.v,$(FOUR_STATE_NETLIST)),synth)
 	rm -rf $(FOUR_STATE_DIR)
 	mkdir -p $(FOUR_STATE_DIR)
-	$(call netlist_files,$(KIT_CELL_MODELS) $(KIT_PRIMITIVES),$(FOUR_STATE_NETLIST),tests/netlist/four_state_tb.sv,$(FOUR_STATE_DIR)/files.f)
+	$(call netlist_files,$(KIT_CELL_MODELS) $(KIT_PRIMITIVES),$(FOUR_STATE_NETLIST),$(FOUR_STATE_BENCH),$(FOUR_STATE_DIR)/files.f)
 	$(call run_simulation,$(FOUR_STATE_DIR),four_state_tb,-G SRAMS=$$(grep -cE '^\s*RM_IHPSG13_\w+' $(abspath $(FOUR_STATE_NETLIST))),FOUR-STATE PASS)
 
 # ===========================================================================
