@@ -388,7 +388,8 @@ endef
 
 signoff: eco-gds
 	$(call signoff_run,signoff/afc_chip_eco.toml,$(ECO_RESULTS),build/signoff/afc_chip_eco,\
-	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt SCAN_NETLIST=$(SCAN_DIR)/eco_6_final.v)
+	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt SCAN_NETLIST=$(SCAN_DIR)/eco_6_final.v \
+	  FOUR_STATE_BENCH=$(ECO_SRC)/tests/netlist/four_state_tb.sv)
 
 signoff-base: gds
 	$(call signoff_run,signoff/afc_chip.toml,$(RESULTS_DIR),build/signoff/afc_chip,SCAN_STAGE=6_final)
