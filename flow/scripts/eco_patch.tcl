@@ -138,6 +138,7 @@ repair_timing -setup -skip_pin_swap
 # unchanged paths. The new paths take 0.05 ns, and none of them ends at an
 # SRAM, which is what the larger margin is for.
 repair_timing -hold -hold_margin 0.05
+unset_dont_touch [get_cells $held]
 legalize
 check_placement -verbose
 
