@@ -14,7 +14,7 @@ reviewers who had no part in it and worked concrete cases through it. A second
 review of the plan followed. R11 was found while the clock domain crossings
 were listed for sign-off, and R12 to R14 by a review of the floorplan at the
 outline set at RTL freeze. R15 to R17 were found in a review of release 1.0,
-and R18 to R24 in the review and development runs of the engineering change
+and R18 to R25 in the review, development and release runs of the engineering change
 of release 1.1 (Bellwort-AFC design specification, section 14). Each finding below held for the plan, and the
 specification has been corrected for each. The last column names the test or
 run that covers it and says whether it exists yet.
@@ -105,12 +105,12 @@ The findings are listed below with their failing case, severity and fix.
    R15  medium   The three SPEF views of release 1.0 are  Each corner's SPEF view is a copy of     ``make views-check``: each SPEF equals
                  one nominal extraction, while sign-off   sign-off's extraction of that corner,    sign-off's file of its corner, slow and
                  times maximum RC at slow and minimum RC  and the timing model of each corner is   fast differ, and slack matches sign-off's:
-                 at fast, so an integrator's fast-corner  written from it.                         exists (run W6).
+                 at fast, so an integrator's fast-corner  written from it.                         exists (run W8).
                  hold check sees the nominal capacitance.
    R16  medium   A plain ``make signoff`` rewrote the     With no run given, the generators say    The summary written without a run name
                  board timing summary and the views       that no run record names the build and   contains no run, layout or commit name but
                  record with the name of an old run (W3   identify the layout by the SHA-256 of    its own: seen in a development run; the
-                 on N11), so a generated document named a its DEF and the commit.                  release run W6 names itself.
+                 on N11), so a generated document named a its DEF and the commit.                  release run W8 names itself.
                  run that did not make it.
    R17  low      The frame in which CTRL.TDM_RST is set   The frame is compared, except slot 3 of  Bench runs ``reset_tdm``, ``workload`` and
                  is not compared with the model, and a    ``tdm_mic_out``, where the reset lands.  ``saturation`` of release 1.1; only
@@ -119,27 +119,27 @@ The findings are listed below with their failing case, severity and fix.
                  unseen in traffic.                       ``workload`` and ``saturation``.
    R18  high     An ECO flip-flop on a clock branch of    Each new flip-flop takes the clock leaf  Sign-off's ``clocks``, ``electrical`` and
                  its own, or on a leaf that already has   and reset net of a neighbour with the    ``slack`` checks and ``make eco-paths`` on
-                 eight sinks, adds skew that the tree was same clock, gate enable and reset whose  the patched die: exist (run W6).
+                 eight sinks, adds skew that the tree was same clock, gate enable and reset whose  the patched die: exist (run W8).
                  not built for and breaks the fanout      leaf has fewer than eight sinks. No
                  limit.                                   clock gate or clock buffer is added.
    R19  medium   The new error flags read the estimate    New cells start at the mean of their     Setup of each new flip-flop in ``make
                  registers of both lanes and the received neighbours; repair buffers the new nets; eco-paths``, and sign-off's ``slack`` and
-                 words, whose cones span about 1 mm of    every cell of release 1.0 is held, so no ``routing``: exist (run W6).
+                 words, whose cones span about 1 mm of    every cell of release 1.0 is held, so no ``routing``: exist (run W8).
                  the spine, so ECO nets cross SRAM strips old path is resized.
                  on Metal5 and may miss setup.
    R20  medium   Synthesis of the new RTL fills the data  Data pins are compared only where the    ``flow/eco_cones.py`` lists 3 changed and
                  input of a gated register freely where   enable of the register's clock gate is   8 added registers; sign-off's ``equiv``
                  its clock gate is closed, so a plain     high.                                    proves the patched netlist against the new
-                 functional compare flags 18 unchanged                                             one: exists (run W6).
+                 functional compare flags 18 unchanged                                             one: exists (run W8).
                  step unit registers as changed and would
                  copy their cones.
    R21  medium   Release 1.0 holds at 0.087 ns at the     The ECO repairs hold with a margin of    Sign-off's ``slack`` (hold at the fast
                  fast corner, under the flow's repair     0.05 ns. None of the new paths ends at   corner) and the hold of each new flip-flop
-                 margin of 0.1 ns, so hold repair in the  an SRAM, where the larger margin is      in ``make eco-paths``: exist (run W6).
+                 margin of 0.1 ns, so hold repair in the  an SRAM, where the larger margin is      in ``make eco-paths``: exist (run W8).
                  ECO would buffer unchanged paths.        needed.
    R22  medium   Removing the cells left without a load   Nets that the patch connects to are kept ``make scan-shift`` through every chain of
                  also removed the hold buffer of the scan before the sweep.                        the patched netlist, against the new chain
-                 net into a flip-flop that a new                                                   lengths: exists (run W6).
+                 net into a flip-flop that a new                                                   lengths: exists (run W8).
                  flip-flop was inserted ahead of, so the
                  chain would be cut.
    R23  low      A spare flip-flop has its scan enable    The trace accepts a flip-flop whose scan ``make check-scan-enable``, seen to fail
@@ -147,7 +147,14 @@ The findings are listed below with their failing case, severity and fix.
                  that proves the functional hold          since its scan data pin carries no path. net: exists.
                  exception on scan data pins rejects.
    R24  low      New instance names with brackets written The patch escapes the brackets of the    Sign-off's ``parasitics`` check: exists
-                 unescaped give sign-off cells that its   new flip-flops' names, as the database   (run W6).
+                 unescaped give sign-off cells that its   new flip-flops' names, as the database   (run W8).
                  extraction cannot join, so 33 nets had   keeps flattened names.
                  no parasitics in a development run.
+   R25  medium   Timing repair in the ECO, on placement   None in release 1.1, whose layout is     Sign-off's slack and electrical checks and
+                 estimates of routed nets, buffers nets   recorded as built. The next change       the board timing pass with the buffers
+                 of release 1.0 that the patch did not    should hold every net whose pins the     (run W8); the fix is not made or tested.
+                 change: 39 in run W8, one of them the    patch leaves alone, as it holds the
+                 first net of the scan_en tree, which     cells.
+                 took scan_en hold at the pad from +0.429
+                 to +0.160 ns.
    ==== ======== ======================================== ======================================== ==========================================

@@ -18,13 +18,15 @@ from a clock of its own.
 The die is built with ``LANES`` = 2, so two canceller lanes serve the four
 microphones, each lane with two models of 1,024 taps (Bellwort-AFC design
 specification, section 5.6). A model therefore covers 32 ms of the path from
-loudspeaker to microphone at 32 kHz. The ID register reads 0xAFC0_0102, and
-MU0 to MU3 set the step sizes of microphones 0 to 3.
+loudspeaker to microphone at 32 kHz. The ID register reads 0xAFC0_0112 on
+release 1.1 (0xAFC0_0102 on release 1.0), and MU0 to MU3 set the step sizes
+of microphones 0 to 3.
 
-The figures in these notes come from run W4, the release run of release
-1.0: the whole sign-off from a clean checkout of commit baea680, on the
-routed and filled layout N12, unless another run is named. The design is not
-signed off (section 12).
+The notes describe release 1.1, the die that ships. Its figures come from
+run W8, the release run of release 1.1: the whole sign-off from a clean
+checkout of commit 090b9d3, on release 1.0's routed layout with the
+engineering change of release 1.1, unless another run is named. The design
+is not signed off (section 13).
 
 2. Connections
 ==============
@@ -75,15 +77,15 @@ corner of 1.32 V core, 3.6 V I/O and -40 C.
 The rails are listed below with their leads and currents. The core current is
 the mean over the workload run of the testbench (2.32 ms, about 74 frames)
 at the typical corner (1.2 V, 25 C), from sign-off's power and IR checks of
-run W4.
+run W8.
 
-.. table:: Supply rails, run W4
+.. table:: Supply rails, run W8
 
    =========  =======  ========================  ==========================================
    Rail       Voltage  Leads                     Mean current, workload
    =========  =======  ========================  ==========================================
-   VDD        1.2 V    4, 14, 19, 30, 39, 47     15.06 mA (18.2 mW)
-   VSS        0 V      3, 17, 22, 31, 38, 46     15.06 mA
+   VDD        1.2 V    4, 14, 19, 30, 39, 47     15.08 mA (18.2 mW)
+   VSS        0 V      3, 17, 22, 31, 38, 46     15.08 mA
    IOVDD      3.3 V    1, 7, 15, 23, 36, 37      below 0.1 mA (estimate)
    IOVSS      0 V      2, 12, 13, 24, 25, 48     below 0.1 mA (estimate)
    =========  =======  ========================  ==========================================
@@ -97,27 +99,27 @@ but at either supply voltage it is below 0.1 mA.
 
 The core current per pad is given below, as ``make pad-currents`` sums it
 from the currents of the grid segments that leave each pad's bond pad in the
-IR check of run W4, which
+IR check of run W8, which
 feeds the grid from all six pads of a rail at one ideal voltage. The pads on
 the east and west sides, next to the lanes, carry most of it. Bond wire and
 package resistance are not modelled, and they will even the split.
 
-.. table:: Core current per pad, run W4
+.. table:: Core current per pad, run W8
 
    ====  =====  ======  =======  ====  =====  ======  =======
    Lead  Rail   Side    Current  Lead  Rail   Side    Current
    ====  =====  ======  =======  ====  =====  ======  =======
    4     VDD    west    4.63 mA  3     VSS    west    5.06 mA
-   14    VDD    south   2.12 mA  17    VSS    south   1.43 mA
+   14    VDD    south   2.13 mA  17    VSS    south   1.43 mA
    19    VDD    south   0.84 mA  22    VSS    south   1.37 mA
-   30    VDD    east    5.16 mA  31    VSS    east    5.32 mA
+   30    VDD    east    5.17 mA  31    VSS    east    5.32 mA
    39    VDD    north   1.29 mA  38    VSS    north   1.30 mA
    47    VDD    north   1.02 mA  46    VSS    north   0.60 mA
    ====  =====  ======  =======  ====  =====  ======  =======
 
-The static IR drop of run W4 is 2.13 mV (0.18%) on VDD and 2.89 mV (0.24%) on
+The static IR drop of run W8 is 2.14 mV (0.18%) on VDD and 2.91 mV (0.24%) on
 VSS, against 3%. The worst DC electromigration load of the supply pads and
-core ring is 1.9% of the kit's limit, on a VDD pad's wiring (run W4). Only
+core ring is 1.9% of the kit's limit, on a VDD pad's wiring (run W8). Only
 mean currents at the typical corner are analysed, and peak currents are not.
 
 4. Clocks
@@ -138,7 +140,7 @@ chip needs no phase relation between them.
    =============  ========================  ===========================================================
 
 One frame of 32 kHz holds 3,218 cycles of ``clk``. A frame took 2,170 cycles
-to process in the workload run (run W4 bench), and FRAME_MAX shows the
+to process in the workload run (run W8 bench), and FRAME_MAX shows the
 largest busy time in service.
 
 5. Power-up and reset
@@ -177,11 +179,20 @@ frame pulse arrives. FRAME_MAX must stay below 3,218 cycles. An overrun shows
 in STATUS and OVERRUNS, and its frame repeats the last outputs. The registers
 are specified in the Bellwort-AFC interface specification, section 4.
 
-``irq`` is high while any STATUS bit (HOWL_ENGAGE, HOWL_RELEASE, OVERRUN) is
-set together with its IRQ_EN bit. IRQ_EN is 0 after reset, so ``irq`` stays
+``irq`` is high while any STATUS bit (HOWL_ENGAGE, HOWL_RELEASE, OVERRUN,
+SATURATED) is set together with its IRQ_EN bit. IRQ_EN is 0 after reset, so ``irq`` stays
 low until the host enables a source. The host clears a source by writing 1 to
 its STATUS bit, and ``irq`` falls when no enabled bit is left. The pad is a
 driven output, so ``irq`` cannot be wired to other interrupt sources.
+
+SATURATED, which release 1.1 adds, is set when a word that the chip sends on
+``tdm_mic_out`` or ``tdm_dac_out`` was clamped at the end of its path: an
+error ``e(l) = sat24(d(l) - y(l))``, or the mixer's output while the shifter
+is enabled. A clipped output is the audible sign of a gain set too high, or
+of a loop near howling that the notch did not catch. The saturations inside
+the datapath do not set it (Bellwort-AFC interface specification, section
+4.2). Release 1.0 dies read STATUS bit 3 and IRQ_EN bit 3 as 0, and the
+host tells the two releases apart by the version field of ID.
 
 7. Bypass strap
 ===============
@@ -223,11 +234,11 @@ other, and each delay counts from the clock edge at the chip's clock pad.
    ======================================  ==========================  =================
 
 The chip's own timing at its pads, at 10 pF and over the slow and fast
-corners of run W4, is given below. Setup and hold are counted against the
+corners of run W8, is given below. Setup and hold are counted against the
 capturing edge at the clock pad, and the output delay from the launching
 edge.
 
-.. table:: Pad timing, run W4
+.. table:: Pad timing, run W8
 
    ==========================  ===============  ===============  ================
    Ports                       Setup            Hold             Output delay
@@ -238,14 +249,16 @@ edge.
    ``spi_miso``                --               --               2.37 to 7.21 ns
    ==========================  ===============  ===============  ================
 
-Every board path of run W4 meets its budget, 84 of 84 checks at the slow and
-fast corners. The closest are the removal of the SPI shifter's clear
-(+0.388 ns, fast), ``scan_en`` hold (+0.429 ns, fast) and the setup of the
-scan outputs (+3.381 ns, slow). Of the functional data ports, ``spi_miso``
-setup is the closest (+4.791 ns, slow). ``rst_n``, ``bypass``, ``spi_cs_n`` and ``irq`` have
-no board budget, because they are read through synchronizers or as a level.
-Their delay on the chip is bounded by 9.7 ns, which they meet by at least
-3.507 ns. Each check is listed in the Board timing summary, sections 3 to 6,
+Every board path of run W8 meets its budget, 84 of 84 checks at the slow and
+fast corners. The closest are ``scan_en`` hold (+0.160 ns, fast), the
+removal of the SPI shifter's clear (+0.388 ns, fast) and the hold of the
+scan outputs (+3.384 ns, fast). ``scan_en`` hold was +0.429 ns in release
+1.0: the engineering change buffered the ``scan_en`` tree's first net
+(section 13). Of the functional data ports, ``spi_miso`` setup is the
+closest (+4.788 ns, slow). ``rst_n``, ``bypass``, ``spi_cs_n`` and ``irq``
+have no board budget, because they are read through synchronizers or as a
+level. Their delay on the chip is bounded by 9.7 ns, which they meet by at
+least 3.216 ns. Each check is listed in the Board timing summary, sections 3 to 6,
 which ``make board-timing`` writes from the routed layout.
 
 9. Package and bond table
@@ -263,17 +276,17 @@ stand at a pitch of 162 um, centred 105 um in from the die edge.
 
 Scan is full, with four chains that shift on ``clk``. The SRAMs are not in
 the chains, and their BIST inputs are tied inactive, so the SRAMs are tested
-only through the datapath. The chains of run W4 are listed below, each with
+only through the datapath. The chains of run W8 are listed below, each with
 its pads' leads.
 
-.. table:: Scan chains, run W4
+.. table:: Scan chains, run W8
 
    =====  ================  =================  ==========
    Chain  ``scan_in`` lead  ``scan_out`` lead  Flip-flops
    =====  ================  =================  ==========
-   0      27                26                 1,478
-   1      29                28                 1,478
-   2      33                32                 1,477
+   0      27                26                 1,479
+   1      29                28                 1,482
+   2      33                32                 1,480
    3      35                34                 1,477
    =====  ================  =================  ==========
 
@@ -284,7 +297,7 @@ A test follows the steps below.
    then drives the asynchronous resets directly.
 2. Raise ``rst_n`` and keep it high through shift and capture. Hold the
    functional inputs still, with ``spi_cs_n`` high and the others low.
-3. With ``scan_en`` high, shift at 25 MHz for 1,478 cycles. The tester drives
+3. With ``scan_en`` high, shift at 25 MHz for 1,482 cycles. The tester drives
    ``scan_in`` and ``scan_en`` within 10 ns after the rising edge of ``clk``,
    and it may take up to 10 ns of setup on ``scan_out`` before the next rising
    edge.
@@ -293,9 +306,9 @@ A test follows the steps below.
 
 Flip-flops clocked on the falling edge stand at the scan-in ends of the
 chains, so a chain shows exactly its length in cycles. The scan outputs are
-gated by ``test_mode`` and stay low in functional use. In run W4 the scan
+gated by ``test_mode`` and stay low in functional use. In run W8 the scan
 shift simulation of the routed netlist loaded and unloaded a random pattern
-through every chain (2,988 shift cycles, without timing), and sign-off timed
+through every chain (2,996 shift cycles, without timing), and sign-off timed
 shift and capture in the ``shift`` mode. Capture is timed at 25 MHz only.
 
 11. Hand-off views
@@ -331,14 +344,29 @@ extraction of the router, and read back they met sign-off's figures within
 0.17 ns of setup and 0.01 ns of hold. Views written with sign-off's
 extraction from W4's layout, in a development run, read back sign-off's
 slack to the picosecond at every corner and mode (Hand-off views, section
-4).
+4), and so did the views of release 1.1 in run W8, 32 of 32 checks.
 
-12. Known limits and open items
+12. Spare cells
+===============
+
+Release 1.1 carries ten clusters of spare cells for fixes in the metal
+layers alone, one at each unit with logic of its own: the register file,
+the sequencer, the step unit, the howling detector, the notch bank, the
+shifter, the TDM and SPI interfaces (inside their regions) and the channel
+of each lane. Each cluster holds a scan flip-flop with reset, a multiplexer,
+an XOR, a two-input NAND and NOR, two inverters, two buffers and three tie
+cells, 12 cells in all, with every input tied and every output open. The
+120 spare cells take 1,741.8 um2, 0.047% of the core. Their places are
+listed in the Bellwort-AFC design specification, section 14.5. A fix must
+clear ``dont_touch`` on a spare before it rewires it, and re-tie the inputs
+that it leaves unused.
+
+13. Known limits and open items
 ===============================
 
 The items below limit the hand-off or are still open.
 
-- The design is not signed off. Run W4 ends OPEN on one item, which stays on
+- The design is not signed off. Run W8 ends OPEN on one item, which stays on
   the list of pending sign-off items until it closes. The check of the top
   routing layer counts the 24 signal ports on the bond pads' TopMetal2
   openings as wires above Metal5. The project's floorplan check of the routed
@@ -358,3 +386,11 @@ The items below limit the hand-off or are still open.
 - No ATPG patterns have been made. Scan has been shown to shift, and capture
   is timed at 25 MHz only.
 - The QFN's exposed pad, if any, is not assigned to a net by the bond table.
+- The engineering change of release 1.1 buffered 39 nets of release 1.0
+  whose pins it did not change, on the slew and fanout of its placement
+  estimate, among them the first net of the ``scan_en`` tree, which took
+  ``scan_en`` hold at the pad from +0.429 ns to +0.160 ns. No cell of
+  release 1.0 was moved or resized, and every check passed.
+- SATURATED stays set if a core datapath reset or a ``bypass`` edge makes
+  the all-zero group replace a clamped one after its handover (Bellwort-AFC
+  interface specification, section 5).

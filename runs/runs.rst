@@ -54,6 +54,14 @@ W3    2026-12-21  68f172a   whole sign-off on N11           +1.101 / +2.338  0.0
 N12   2026-12-21  76dca56   GDS, tree bounded in skew       +1.052 / +3.507  0.0 / 0.0    +0.087   1 (1)     0    57.2%   34,094   ``signoff_release.rst``
 W4    2026-12-21  baea680   whole sign-off, clean checkout  +1.052 / +3.507  0.0 / 0.0    +0.087   1 (1)     0    57.2%   34,094   ``signoff_release.rst``
 W5    2026-12-21  baea680   release run of sign-off on W4   +1.052 / +3.507  0.0 / 0.0    +0.087   1 (1)     0    57.2%   34,094   ``signoff_release.rst``
+E1    2026-12-21  ccaa32b   ECO stages on W4's layout       --               --           --       --        0    57.3%   34,244   ``eco_release.rst``
+E2    2026-12-21  ccaa32b   sign-off layout and timing, E1  +0.957 / +3.216  0.0 / 0.0    +0.086   --        0    57.3%   34,244   ``eco_release.rst``
+E3    2026-12-21  ccaa32b   ECO again, frozen and rtl       +0.957 / +3.216  0.0 / 0.0    +0.086   --        0    57.3%   34,244   ``eco_release.rst``
+E4    2026-12-21  ccaa32b   sign-off decks and power, E3    +0.957 / +3.216  0.0 / 0.0    +0.086   --        0    57.3%   34,244   ``eco_release.rst``
+W6    2026-12-21  01bc104   release 1.1, clean checkout     +0.957 / +3.216  0.0 / 0.0    +0.086   --        0    57.3%   34,244   ``eco_release.rst``
+W7    2026-12-21  8820d86   own checks of W6's layout       --               --           --       --        --   57.3%   34,244   ``eco_release.rst``
+W8    2026-12-21  090b9d3   release 1.1, clean checkout     +0.957 / +3.216  0.0 / 0.0    +0.086    --        0    57.3%   34,244   ``eco_release.rst``
+W9    2026-12-22  090b9d3   release run of sign-off on W8   +0.957 / +3.216  0.0 / 0.0    +0.086    --        0    57.3%   34,244   ``eco_release.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -77,6 +85,15 @@ the timing, electrical, clock, antenna, crossing, routing and placement
 checks; N1 by the flow's final report. Runs N2 to N10 ran with their flow
 changes not yet committed; the commit named is the last one before them.
 Overflow is that of the last global route.
+
+E1 to E4 are development runs of the engineering change of release 1.1 on a
+copy of W4's build, with the ECO scripts not yet committed, W6 and W8 are
+release runs of release 1.1 from clean clones (``make signoff`` with the ECO
+stages), W7 reran W6's failed own checks on the development build after
+their fixes, and W9 is ``signoff run --release`` on W8's build. Their cells
+are those of the synthesis of the new RTL, and their slack is sign-off's. The
+ECO routes only the changed nets incrementally, so it has no overflow figure
+of its own.
 
 Cells are those of synthesis, and placement adds its repair buffers
 (39,623 instances in P2). P1 set two lanes by a parameter of the top, and

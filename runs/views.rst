@@ -240,7 +240,26 @@ layout, on the RC of the two corners and on the fast timing, as below.
    FAIL  sta shift fast_1p32V_m40C    setup 6.816 (sign-off 7.074, -0.258), hold 0.088 (sign-off 0.087, +0.001) ns
    views check: 28 passed, 4 failed
 
-6. Not checked
+6. Release 1.1, run W8
+======================
+
+Run W8 wrote the views of release 1.1 from the patched layout
+(``build/eco/flow/results/6_final.odb``, DEF SHA-256 3ad2ddd5e288f968...)
+with the SPEF of each corner copied from sign-off's extraction, and read
+them back. Every check passed, and each corner's slack matched sign-off's to
+the picosecond.
+
+.. code-block:: text
+
+   PASS  spef slow_1p08V_125C         the same as build/signoff/afc_chip_eco/parasitics/slow_1p08V_125C.spef; 44838 nets, C unit 1.12 pF, C 385.62 pF
+   PASS  spef rc                      slow_1p08V_125C against fast_1p32V_m40C: C 385.62 to 302.99 pF (ratio 1.273), R 7528.7 to 7528.7 kohm
+   PASS  sta func slow_1p08V_125C     setup 0.957 (sign-off 0.957, -0.000), hold 0.246 (sign-off 0.246, -0.000) ns
+   PASS  sta func fast_1p32V_m40C     setup 6.000 (sign-off 6.001, -0.000), hold 0.086 (sign-off 0.086, -0.000) ns
+   PASS  sta shift slow_1p08V_125C    setup 3.216 (sign-off 3.216, +0.000), hold 0.246 (sign-off 0.246, -0.000) ns
+   PASS  arc slow_1p08V_125C tdm_mic_out model 68.206 ns, flat 68.203 ns, difference +0.002 (at most 0.02)
+   views check: 32 passed, 0 failed
+
+7. Not checked
 ==============
 
 The power-aware netlist was written but not read back. sta does not take

@@ -1,0 +1,258 @@
+.. ---------------------------------------------------------------------------
+.. eco_release.rst : the ECO of release 1.1 and its release run
+.. ---------------------------------------------------------------------------
+
+=================================================
+Runs E1 to E4 and W6 to W9: ECO and release 1.1
+=================================================
+
+1. Runs
+=======
+
+Release 1.1 adds the SATURATED status bit as an engineering change on the
+routed die of release 1.0 (Bellwort-AFC design specification, section 14).
+E1 to E4 were development runs of the ECO stages on a copy of W4's build,
+at commit ccaa32b with the ECO scripts not yet committed. E1 ran the stages
+to the routed layout, E2 sign-off's layout, logic and timing checks on it,
+E3 the stages again after the fixes of section 4 with the frozen, slack and
+rtl checks, and E4 the remaining layout and deck checks. W6 and W8 are
+release runs: ``make signoff`` from a clean clone with an empty ``build/``,
+which rebuilt release 1.0's layout from the committed sources, ran the ECO
+stages and then the whole sign-off of ``signoff/afc_chip_eco.toml`` with the
+project's own checks and views. W6 failed two own checks (section 5), W7
+reran them after their fixes, and W8 is the release run. W9 ran ``signoff
+run --release`` once on W8's build.
+
+2. Start layout
+===============
+
+The ECO stage stops unless the start layout equals W4's. In W6 and W8 the
+rebuilt release 1.0 layout passed that check:
+
+.. code-block:: text
+
+   ECO start: .../build/flow/results/6_final.def equals release 1.0's layout
+
+Its DEF has the SHA-256 72bcc510af0af0ff... of W4, so the base was rebuilt
+byte for byte from the committed files again, after N12 and W4. The
+development build E1 rebuilt it once more after its stamps changed, with
+the same hash. The patched layouts of E3, W6 and W8 are the same too (DEF
+SHA-256 3ad2ddd5e288f968...).
+
+3. Finding the change
+=====================
+
+The first comparison of the netlists of the old and the new RTL paired
+gates by the shape of their cones, with buffers and inverter pairs looked
+through. Synthesis of the new RTL had restructured unchanged logic, and the
+comparison found 3,799 of 6,088 endpoints changed (E1), so a shape match
+was dropped. Pairing by function, with each net's value over 4,096 random
+assignments of the named register, SRAM and pad outputs, found 21 changed
+endpoints and 8 added registers. 18 of the 21 were step unit registers
+behind clock gates, whose data input synthesis had filled differently where
+the gate is closed. Comparing data pins only where the clock gate's enable
+is high left the three that the RTL change reaches.
+
+.. code-block:: text
+
+   layout: 6080 endpoints carry the old netlist's function
+   endpoints: 6088 in the new netlist, 3 changed, 8 added, 0 removed
+     changed u_core.u_csr.irq_q$_DFF_PN0_: D
+     changed u_core.u_spi_if.reply_q[3]$_DFFE_PN0P_: D
+     changed u_core.u_spi_if.reply_q[4]$_DFFE_PN0P_: D
+   patch: 158 cells added (8 flip-flops), 42 removed, 118 routed nets reused, 311 nets touched
+   chain lengths: 1479 1482 1480 1477
+
+4. Development faults
+=====================
+
+The development runs found the faults below, each fixed in the scripts
+before W6.
+
+.. table:: Faults of the development runs
+
+   ====  ===============================================  ==============================================
+   Run   Seen                                             Fix
+   ====  ===============================================  ==============================================
+   E1    The sweep of cells without a load marked 2,504   The sweep starts only from the nets whose
+         cells, most of which had no load in release 1.0  loads the patch cut (42 cells removed)
+         either
+   E1    The edit script stopped on a net that the sweep  Nets that the patch connects to are kept
+         had removed: the hold buffer of a scan net that  (review R22)
+         a new flip-flop joins
+   E1    Three flip-flops were put ahead of the same      Each insertion follows the scan data net that
+         neighbour, so two of them fell out of the chain  the last one left
+   E2    ``parasitics``: 33 nets without parasitics, all  New names keep their brackets escaped, as the
+         on the new flip-flops                            database does (review R24)
+   E3    ``frozen``: the spare flip-flops are new sinks   ``spare_*_flop`` listed under ``except``
+         of the clock tree
+   E3    The scan enable trace failed on the spare        The trace accepts a flip-flop whose scan
+         flip-flops' tied scan enables                    enable and scan data are both tied (review
+                                                          R23)
+   ====  ===============================================  ==============================================
+
+E4 ran the remaining checks on the patched die with the bench of release
+1.0 still in the development copy, whose workload failed on the new ID
+value in the power and IR checks, as it should. Every other check passed or
+was open only on the pending top-layer item, with DRC and LVS clean.
+
+5. Release run W8
+=================
+
+W6, the first release run from a clean clone of commit 01bc104, rebuilt the
+base, ran the ECO and ended SIGNOFF OPEN on the pending item alone, but two
+own checks failed:
+
+.. code-block:: text
+
+   FOUR-STATE FAIL: 1 errors   (ID read as afc00112, expected AFC0010 in bits 31 to 4)
+   FAIL: no timing model at slow_1p08V_125C
+         [ERROR ODB-0362] Attempt to destroy dont_touch instance IO_BOND_u_pad_iovss_w0.g_iovss.u_cell
+
+The four-state bench of release 1.0 expects ID version 0, so it is now
+patched with the other tests and ``make signoff`` runs the patched copy
+(commit 8820d86). The ECO held every cell of release 1.0 with
+``dont_touch`` during repair and left the flag on, which stopped the views'
+copy of the database from dropping the supply pads' bond pads; the hold is
+now released after repair (commit 090b9d3). The patched layout stayed the
+same: the development build made with the fix (W7) has W6's DEF byte for
+byte, and its four-state run and views (32 of 32) passed.
+
+W8 is the release run, from a clean clone of commit 090b9d3:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record BOARD_TIMING_RUN=W8 VIEWS_RUN=W8
+   real 74m46s   (about 10 min to the patched GDS, 58 min of sign-off, 7 min of own checks and views)
+
+It ends SIGNOFF OPEN with 30 checks passed, and the pending top-layer item is
+the only one open. Every own check passed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN afc_chip_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, record
+   PASS  frozen       7 of 7 items passed, 348 s
+   PASS  equiv        6 of 6 items passed, 299 s
+   PASS  rtl          7 of 7 items passed, 1678 s
+           note: not a full proof: 399 of 19588 compare points rest on 20000 random cycles
+   FOUR-STATE PASS: no unknown control output from 50 ns after rst_n falls, 5 frames sent, 292 output changes
+   SCAN SHIFT PASS: 4 chains, 2996 shift cycles
+   scan enable check: PASS (5928 scan flip-flops, 10 spares with both scan pins tied, 0 not driven ...)
+   board timing: PASS, all 84 board path checks at slow_1p08V_125C and fast_1p32V_m40C meet their budgets.
+   views check: 32 passed, 0 failed
+   make signoff: every check passed
+
+The board timing summary was written again from W8's build after W8 had
+been added to the run table, so that it names the run's record; its figures
+are those of the first writing.
+
+6. Frozen figures and reach
+===========================
+
+Sign-off compared the patched layout with release 1.0's under ``[frozen]``
+(ports, pin shapes, pin order, outline, placement and clock tree), with the
+8 new flip-flops, the 10 spare flip-flops and the 42 removed cells listed as
+exceptions. Its figures are given below.
+
+.. table:: Frozen figures, run W8
+
+   ==============  =====  ===============================================
+   Figure          Value  Made of
+   ==============  =====  ===============================================
+   cells_added     331    117 patch gates, 8 flip-flops, 86 repair
+                          buffers, 120 spare cells
+   cells_removed   42     gates left without a load by the patch
+   cells_resized   0
+   cells_moved     0
+   nets_rerouted   566    432 whose pins changed, and their neighbours
+   ==============  =====  ===============================================
+
+The patch copied 150 gates from the new netlist and reused 118 routed nets
+of release 1.0, and repair then removed 33 of the copied buffers. The new
+cells lie between 441 and 1,997 um in x and 525 and 2,208 um in y, because
+the cones reach from the SPI interface and register file at the north of the
+spine to the sequencer, the shifter in the south-east and the estimate
+registers of both lanes. The new flip-flops joined the clock leaves of
+neighbours with the same clock, so the flip-flops' clock arrivals spread over
+0.607 ns at the slow corner and 0.218 ns at the fast one, as in release 1.0
+(0.61 and 0.22 ns), and sign-off's clock skew figure stayed at 0.852 ns.
+
+Of the 86 repair buffers, 18 stand on new nets and 29 on nets of release
+1.0 whose loads the patch changed. The other 39 stand on nets of release
+1.0 that the patch did not change:
+repair timed them with placement estimates and found slew and fanout
+misses that the routed nets do not have. One of them is on the first net of
+the ``scan_en`` tree, which made that net faster and took ``scan_en`` hold
+at the pad from +0.429 to +0.160 ns at the fast corner (board timing). No
+cell of release 1.0 was moved or resized, and every check passed, but the
+ECO should have left those nets alone. It is listed as review finding R25
+and not fixed in release 1.1.
+
+7. Timing
+=========
+
+The worst paths of W8 are listed below, from ``make eco-paths`` with
+sign-off's extraction. The slowest setup path is now a new one, from the
+estimate of lane 1 to the clamp flag of microphone 2, at +0.956 ns against
++1.052 ns in release 1.0. Hold is limited, as in release 1.0, by scan data
+and multiplier paths at the fast corner, at +0.086 ns.
+
+.. code-block:: text
+
+   func slow max +0.956  g_lane[1].u_lane.y0[1]/Q            -> u_sequencer.errors_clamped[2]/D
+   func slow max +1.039  u_csr.delta_q[0]/Q                  -> u_step_unit.norm_value[38]/D
+   func slow max +1.050  u_sequencer.received_mic[72]/Q      -> u_sequencer.errors_clamped[3]/D
+   func slow max +1.066  u_step_unit.power_store[0][1]/Q     -> u_step_unit.pair_sum[38]/D
+   func fast min +0.086  u_shifter.shift_enable_frame/Q      -> u_shifter.ram_read/SCD
+   func fast min +0.087  u_howl_detect.u_multiplier.partial_low[0]/Q -> u_howl_detect.operand_a[17]/SCD
+   shift slow max +3.216 rst_n                               -> u_shifter.centre[10]/RESET_B
+
+The endpoints that the patch changed or added are listed below with their
+worst setup slack at the slow corner and their worst hold slack at the fast
+corner, in the functional mode.
+
+.. table:: Endpoints of the patch, run W8
+
+   ==============================  ===========  ==========
+   Flip-flop                       Setup, slow  Hold, fast
+   ==============================  ===========  ==========
+   ``u_csr.irq_q``                 +6.803 ns    +0.305 ns
+   ``u_spi_if.reply_q[3]``         +2.664 ns    +0.289 ns
+   ``u_spi_if.reply_q[4]``         +1.883 ns    +0.281 ns
+   ``u_csr.irq_en_q[3]``           +7.630 ns    +0.252 ns
+   ``u_csr.status_q[3]``           +4.083 ns    +0.250 ns
+   ``u_sequencer.errors_clamped``  +0.956 ns    +0.398 ns
+   ``u_sequencer.saturated``       +3.322 ns    +0.666 ns
+   ``u_shifter.x_clamped``         +6.535 ns    +0.314 ns
+   ==============================  ===========  ==========
+
+The row of ``errors_clamped`` gives the worst of its four bits. The shift
+mode's worst setup, +3.216 ns against +3.507 ns in release 1.0, is the
+recovery of the shifter's registers from ``rst_n``, whose reset net now also
+feeds ``x_clamped``.
+
+8. Release run of sign-off W9
+=============================
+
+W9 ran ``signoff run signoff/afc_chip_eco.toml -j 8 --release`` once on
+W8's build, with its own output folder:
+
+.. code-block:: text
+
+   @W9_LINES@
+
+9. Not run or still open
+========================
+
+- The pending top-layer item stays open as a fault of the check (signoff
+  1.6d still counts the ports on the bond pads).
+- R25: repair buffers on 39 unchanged nets, above.
+- The new logic is not in the random draw of the mutant check. Eight
+  mutants of it were made by hand on the RTL, and one that rotates the four
+  clamp flags, which the OR of the flags hides, survived.
+- The bench runs took 33.7 s together on a loaded machine, against the
+  40 s that sign-off asks for.
+- The ``rtl`` check leaves 399 of 19,588 compare points, the lane multiplier
+  registers, on random cycles, as in release 1.0.
+- A ``bypass`` edge at the handover of a clamped group is not run at the
+  pads.
