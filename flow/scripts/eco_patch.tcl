@@ -128,7 +128,20 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $held]
-puts "ECO: [llength $held] cells of the start layout held for repair"
+
+# Nets whose pins the patch left alone are held too, because the placement
+# estimate finds slew and fanout misses on routed nets that they do not have
+# (39 buffered nets of release 1.0 in run W8).
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && [dict exists $start_pins $name]
+      && [dict get $start_pins $name] eq [net_pins $net]} {
+    lappend held_nets $name
+  }
+}
+set_dont_touch [get_nets $held_nets]
+puts "ECO: [llength $held] cells and [llength $held_nets] nets of the start layout held for repair"
 
 estimate_parasitics -placement
 repair_design
@@ -139,6 +152,7 @@ repair_timing -setup -skip_pin_swap
 # SRAM, which is what the larger margin is for.
 repair_timing -hold -hold_margin 0.05
 unset_dont_touch [get_cells $held]
+unset_dont_touch [get_nets $held_nets]
 legalize
 check_placement -verbose
 
