@@ -105,12 +105,12 @@ The findings are listed below with their failing case, severity and fix.
    R15  medium   The three SPEF views of release 1.0 are  Each corner's SPEF view is a copy of     ``make views-check``: each SPEF equals
                  one nominal extraction, while sign-off   sign-off's extraction of that corner,    sign-off's file of its corner, slow and
                  times maximum RC at slow and minimum RC  and the timing model of each corner is   fast differ, and slack matches sign-off's:
-                 at fast, so an integrator's fast-corner  written from it.                         exists (run W8).
+                 at fast, so an integrator's fast-corner  written from it.                         exists (run W10).
                  hold check sees the nominal capacitance.
    R16  medium   A plain ``make signoff`` rewrote the     With no run given, the generators say    The summary written without a run name
                  board timing summary and the views       that no run record names the build and   contains no run, layout or commit name but
                  record with the name of an old run (W3   identify the layout by the SHA-256 of    its own: seen in a development run; the
-                 on N11), so a generated document named a its DEF and the commit.                  release run W8 names itself.
+                 on N11), so a generated document named a its DEF and the commit.                  release run W10 names itself.
                  run that did not make it.
    R17  low      The frame in which CTRL.TDM_RST is set   The frame is compared, except slot 3 of  Bench runs ``reset_tdm``, ``workload`` and
                  is not compared with the model, and a    ``tdm_mic_out``, where the reset lands.  ``saturation`` of release 1.1; only
@@ -119,27 +119,27 @@ The findings are listed below with their failing case, severity and fix.
                  unseen in traffic.                       ``workload`` and ``saturation``.
    R18  high     An ECO flip-flop on a clock branch of    Each new flip-flop takes the clock leaf  Sign-off's ``clocks``, ``electrical`` and
                  its own, or on a leaf that already has   and reset net of a neighbour with the    ``slack`` checks and ``make eco-paths`` on
-                 eight sinks, adds skew that the tree was same clock, gate enable and reset whose  the patched die: exist (run W8).
+                 eight sinks, adds skew that the tree was same clock, gate enable and reset whose  the patched die: exist (run W10).
                  not built for and breaks the fanout      leaf has fewer than eight sinks. No
                  limit.                                   clock gate or clock buffer is added.
    R19  medium   The new error flags read the estimate    New cells start at the mean of their     Setup of each new flip-flop in ``make
                  registers of both lanes and the received neighbours; repair buffers the new nets; eco-paths``, and sign-off's ``slack`` and
-                 words, whose cones span about 1 mm of    every cell of release 1.0 is held, so no ``routing``: exist (run W8).
+                 words, whose cones span about 1 mm of    every cell of release 1.0 is held, so no ``routing``: exist (run W10).
                  the spine, so ECO nets cross SRAM strips old path is resized.
                  on Metal5 and may miss setup.
    R20  medium   Synthesis of the new RTL fills the data  Data pins are compared only where the    ``flow/eco_cones.py`` lists 3 changed and
                  input of a gated register freely where   enable of the register's clock gate is   8 added registers; sign-off's ``equiv``
                  its clock gate is closed, so a plain     high.                                    proves the patched netlist against the new
-                 functional compare flags 18 unchanged                                             one: exists (run W8).
+                 functional compare flags 18 unchanged                                             one: exists (run W10).
                  step unit registers as changed and would
                  copy their cones.
    R21  medium   Release 1.0 holds at 0.087 ns at the     The ECO repairs hold with a margin of    Sign-off's ``slack`` (hold at the fast
                  fast corner, under the flow's repair     0.05 ns. None of the new paths ends at   corner) and the hold of each new flip-flop
-                 margin of 0.1 ns, so hold repair in the  an SRAM, where the larger margin is      in ``make eco-paths``: exist (run W8).
+                 margin of 0.1 ns, so hold repair in the  an SRAM, where the larger margin is      in ``make eco-paths``: exist (run W10).
                  ECO would buffer unchanged paths.        needed.
    R22  medium   Removing the cells left without a load   Nets that the patch connects to are kept ``make scan-shift`` through every chain of
                  also removed the hold buffer of the scan before the sweep.                        the patched netlist, against the new chain
-                 net into a flip-flop that a new                                                   lengths: exists (run W8).
+                 net into a flip-flop that a new                                                   lengths: exists (run W10).
                  flip-flop was inserted ahead of, so the
                  chain would be cut.
    R23  low      A spare flip-flop has its scan enable    The trace accepts a flip-flop whose scan ``make check-scan-enable``, seen to fail
@@ -147,14 +147,14 @@ The findings are listed below with their failing case, severity and fix.
                  that proves the functional hold          since its scan data pin carries no path. net: exists.
                  exception on scan data pins rejects.
    R24  low      New instance names with brackets written The patch escapes the brackets of the    Sign-off's ``parasitics`` check: exists
-                 unescaped give sign-off cells that its   new flip-flops' names, as the database   (run W8).
+                 unescaped give sign-off cells that its   new flip-flops' names, as the database   (run W10).
                  extraction cannot join, so 33 nets had   keeps flattened names.
                  no parasitics in a development run.
-   R25  medium   Timing repair in the ECO, on placement   None in release 1.1, whose layout is     Sign-off's slack and electrical checks and
-                 estimates of routed nets, buffers nets   recorded as built. The next change       the board timing pass with the buffers
-                 of release 1.0 that the patch did not    should hold every net whose pins the     (run W8); the fix is not made or tested.
-                 change: 39 in run W8, one of them the    patch leaves alone, as it holds the
-                 first net of the scan_en tree, which     cells.
+   R25  medium   Timing repair in the ECO, on placement   Repair holds every net whose pins the    Release run W10: no repair buffer on an
+                 estimates of routed nets, buffered nets  patch leaves alone, as it holds every    unchanged net, ``scan_en`` hold at the pad +0.432 ns; sign-off's slack
+                 of release 1.0 that the patch did not    cell of release 1.0.                     and electrical checks pass: exists.
+                 change: 39 in run W8, one of them the
+                 first net of the scan_en tree, which
                  took scan_en hold at the pad from +0.429
                  to +0.160 ns.
    ==== ======== ======================================== ======================================== ==========================================

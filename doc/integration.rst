@@ -23,8 +23,8 @@ release 1.1 (0xAFC0_0102 on release 1.0), and MU0 to MU3 set the step sizes
 of microphones 0 to 3.
 
 The notes describe release 1.1, the die that ships. Its figures come from
-run W8, the release run of release 1.1: the whole sign-off from a clean
-checkout of commit 090b9d3, on release 1.0's routed layout with the
+run W10, the release run of release 1.1: the whole sign-off from a clean
+checkout of commit 42b2b20, on release 1.0's routed layout with the
 engineering change of release 1.1, unless another run is named. The design
 is not signed off (section 13).
 
@@ -77,15 +77,15 @@ corner of 1.32 V core, 3.6 V I/O and -40 C.
 The rails are listed below with their leads and currents. The core current is
 the mean over the workload run of the testbench (2.32 ms, about 74 frames)
 at the typical corner (1.2 V, 25 C), from sign-off's power and IR checks of
-run W8.
+run W10.
 
-.. table:: Supply rails, run W8
+.. table:: Supply rails, run W10
 
    =========  =======  ========================  ==========================================
    Rail       Voltage  Leads                     Mean current, workload
    =========  =======  ========================  ==========================================
    VDD        1.2 V    4, 14, 19, 30, 39, 47     15.08 mA (18.2 mW)
-   VSS        0 V      3, 17, 22, 31, 38, 46     15.08 mA
+   VSS        0 V      3, 17, 22, 31, 38, 46     15.07 mA
    IOVDD      3.3 V    1, 7, 15, 23, 36, 37      below 0.1 mA (estimate)
    IOVSS      0 V      2, 12, 13, 24, 25, 48     below 0.1 mA (estimate)
    =========  =======  ========================  ==========================================
@@ -99,12 +99,12 @@ but at either supply voltage it is below 0.1 mA.
 
 The core current per pad is given below, as ``make pad-currents`` sums it
 from the currents of the grid segments that leave each pad's bond pad in the
-IR check of run W8, which
+IR check of run W10, which
 feeds the grid from all six pads of a rail at one ideal voltage. The pads on
 the east and west sides, next to the lanes, carry most of it. Bond wire and
 package resistance are not modelled, and they will even the split.
 
-.. table:: Core current per pad, run W8
+.. table:: Core current per pad, run W10
 
    ====  =====  ======  =======  ====  =====  ======  =======
    Lead  Rail   Side    Current  Lead  Rail   Side    Current
@@ -117,9 +117,9 @@ package resistance are not modelled, and they will even the split.
    47    VDD    north   1.02 mA  46    VSS    north   0.60 mA
    ====  =====  ======  =======  ====  =====  ======  =======
 
-The static IR drop of run W8 is 2.14 mV (0.18%) on VDD and 2.91 mV (0.24%) on
+The static IR drop of run W10 is 2.14 mV (0.18%) on VDD and 2.92 mV (0.24%) on
 VSS, against 3%. The worst DC electromigration load of the supply pads and
-core ring is 1.9% of the kit's limit, on a VDD pad's wiring (run W8). Only
+core ring is 1.9% of the kit's limit, on a VDD pad's wiring (run W10). Only
 mean currents at the typical corner are analysed, and peak currents are not.
 
 4. Clocks
@@ -140,7 +140,7 @@ chip needs no phase relation between them.
    =============  ========================  ===========================================================
 
 One frame of 32 kHz holds 3,218 cycles of ``clk``. A frame took 2,170 cycles
-to process in the workload run (run W8 bench), and FRAME_MAX shows the
+to process in the workload run (run W10 bench), and FRAME_MAX shows the
 largest busy time in service.
 
 5. Power-up and reset
@@ -234,11 +234,11 @@ other, and each delay counts from the clock edge at the chip's clock pad.
    ======================================  ==========================  =================
 
 The chip's own timing at its pads, at 10 pF and over the slow and fast
-corners of run W8, is given below. Setup and hold are counted against the
+corners of run W10, is given below. Setup and hold are counted against the
 capturing edge at the clock pad, and the output delay from the launching
 edge.
 
-.. table:: Pad timing, run W8
+.. table:: Pad timing, run W10
 
    ==========================  ===============  ===============  ================
    Ports                       Setup            Hold             Output delay
@@ -249,16 +249,14 @@ edge.
    ``spi_miso``                --               --               2.37 to 7.21 ns
    ==========================  ===============  ===============  ================
 
-Every board path of run W8 meets its budget, 84 of 84 checks at the slow and
-fast corners. The closest are ``scan_en`` hold (+0.160 ns, fast), the
-removal of the SPI shifter's clear (+0.388 ns, fast) and the hold of the
-scan outputs (+3.384 ns, fast). ``scan_en`` hold was +0.429 ns in release
-1.0: the engineering change buffered the ``scan_en`` tree's first net
-(section 13). Of the functional data ports, ``spi_miso`` setup is the
-closest (+4.788 ns, slow). ``rst_n``, ``bypass``, ``spi_cs_n`` and ``irq``
-have no board budget, because they are read through synchronizers or as a
-level. Their delay on the chip is bounded by 9.7 ns, which they meet by at
-least 3.216 ns. Each check is listed in the Board timing summary, sections 3 to 6,
+Every board path of run W10 meets its budget, 84 of 84 checks at the slow and
+fast corners. The closest are the removal of the SPI shifter's clear
+(+0.388 ns, fast), ``scan_en`` hold (+0.432 ns, fast) and the hold of the
+scan outputs (+3.381 ns, fast). Of the functional data ports, ``spi_miso``
+setup is the closest (+4.787 ns, slow). ``rst_n``, ``bypass``, ``spi_cs_n``
+and ``irq`` have no board budget, because they are read through
+synchronizers or as a level. Their delay on the chip is bounded by 9.7 ns,
+which they meet by at least 3.534 ns. Each check is listed in the Board timing summary, sections 3 to 6,
 which ``make board-timing`` writes from the routed layout.
 
 9. Package and bond table
@@ -276,10 +274,10 @@ stand at a pitch of 162 um, centred 105 um in from the die edge.
 
 Scan is full, with four chains that shift on ``clk``. The SRAMs are not in
 the chains, and their BIST inputs are tied inactive, so the SRAMs are tested
-only through the datapath. The chains of run W8 are listed below, each with
+only through the datapath. The chains of run W10 are listed below, each with
 its pads' leads.
 
-.. table:: Scan chains, run W8
+.. table:: Scan chains, run W10
 
    =====  ================  =================  ==========
    Chain  ``scan_in`` lead  ``scan_out`` lead  Flip-flops
@@ -306,7 +304,7 @@ A test follows the steps below.
 
 Flip-flops clocked on the falling edge stand at the scan-in ends of the
 chains, so a chain shows exactly its length in cycles. The scan outputs are
-gated by ``test_mode`` and stay low in functional use. In run W8 the scan
+gated by ``test_mode`` and stay low in functional use. In run W10 the scan
 shift simulation of the routed netlist loaded and unloaded a random pattern
 through every chain (2,996 shift cycles, without timing), and sign-off timed
 shift and capture in the ``shift`` mode. Capture is timed at 25 MHz only.
@@ -344,7 +342,7 @@ extraction of the router, and read back they met sign-off's figures within
 0.17 ns of setup and 0.01 ns of hold. Views written with sign-off's
 extraction from W4's layout, in a development run, read back sign-off's
 slack to the picosecond at every corner and mode (Hand-off views, section
-4), and so did the views of release 1.1 in run W8, 32 of 32 checks.
+4), and so did the views of release 1.1 in run W10, 32 of 32 checks.
 
 12. Spare cells
 ===============
@@ -366,7 +364,7 @@ that it leaves unused.
 
 The items below limit the hand-off or are still open.
 
-- The design is not signed off. Run W8 ends OPEN on one item, which stays on
+- The design is not signed off. Run W10 ends OPEN on one item, which stays on
   the list of pending sign-off items until it closes. The check of the top
   routing layer counts the 24 signal ports on the bond pads' TopMetal2
   openings as wires above Metal5. The project's floorplan check of the routed
@@ -386,11 +384,6 @@ The items below limit the hand-off or are still open.
 - No ATPG patterns have been made. Scan has been shown to shift, and capture
   is timed at 25 MHz only.
 - The QFN's exposed pad, if any, is not assigned to a net by the bond table.
-- The engineering change of release 1.1 buffered 39 nets of release 1.0
-  whose pins it did not change, on the slew and fanout of its placement
-  estimate, among them the first net of the ``scan_en`` tree, which took
-  ``scan_en`` hold at the pad from +0.429 ns to +0.160 ns. No cell of
-  release 1.0 was moved or resized, and every check passed.
 - SATURATED stays set if a core datapath reset or a ``bypass`` edge makes
   the all-zero group replace a clamped one after its handover (Bellwort-AFC
   interface specification, section 5).

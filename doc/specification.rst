@@ -878,9 +878,10 @@ cell of release 1.0 held as it is. Hold is repaired with a margin of
 0.087 ns at the fast corner and a larger margin would buffer unchanged
 paths. None of the new paths ends at an SRAM, for which the larger margin
 is kept. Repair may buffer a net of release 1.0 whose loads the patch
-changed. In release 1.1 it also buffered 39 nets that the patch did not
-change, on the slew and fanout of its placement estimate, which the next
-change should prevent by holding those nets too.
+changed, but every net whose pins the patch leaves alone is held as well,
+because the placement estimate finds slew and fanout misses on routed nets
+that they do not have (39 such nets were buffered in run W8 before the nets
+were held).
 
 14.5 Spare cells
 ----------------
@@ -913,7 +914,7 @@ unit's cells, found by query of the layout. There are ten, one for each
 unit with logic of its own, as listed below. The history control is served
 by the register file's cluster.
 
-.. table:: Spare clusters, run W8
+.. table:: Spare clusters, run W10
 
    ============================= ================= ===================
    Unit                          Cells queried     Cluster centre (um)

@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 =================================================
-Runs E1 to E4 and W6 to W9: ECO and release 1.1
+Runs E1 to E4 and W6 to W11: ECO and release 1.1
 =================================================
 
 1. Runs
@@ -15,19 +15,22 @@ E1 to E4 were development runs of the ECO stages on a copy of W4's build,
 at commit ccaa32b with the ECO scripts not yet committed. E1 ran the stages
 to the routed layout, E2 sign-off's layout, logic and timing checks on it,
 E3 the stages again after the fixes of section 4 with the frozen, slack and
-rtl checks, and E4 the remaining layout and deck checks. W6 and W8 are
+rtl checks, and E4 the remaining layout and deck checks. W6, W8 and W10 are
 release runs: ``make signoff`` from a clean clone with an empty ``build/``,
 which rebuilt release 1.0's layout from the committed sources, ran the ECO
 stages and then the whole sign-off of ``signoff/afc_chip_eco.toml`` with the
 project's own checks and views. W6 failed two own checks (section 5), W7
-reran them after their fixes, and W8 is the release run. W9 ran ``signoff
-run --release`` once on W8's build.
+reran them after their fixes, and W8 passed but showed repair buffers on
+nets that the patch had not changed (section 6), so ``signoff run
+--release`` on its build (W9) was stopped. W10 is the release run, from
+commit 42b2b20 with that fixed, and W11 ran ``signoff run --release`` once
+on W10's build.
 
 2. Start layout
 ===============
 
-The ECO stage stops unless the start layout equals W4's. In W6 and W8 the
-rebuilt release 1.0 layout passed that check:
+The ECO stage stops unless the start layout equals W4's. In W6, W8 and W10
+the rebuilt release 1.0 layout passed that check:
 
 .. code-block:: text
 
@@ -96,8 +99,8 @@ E4 ran the remaining checks on the patched die with the bench of release
 value in the power and IR checks, as it should. Every other check passed or
 was open only on the pending top-layer item, with DRC and LVS clean.
 
-5. Release run W8
-=================
+5. Release runs W6, W8 and W10
+==============================
 
 W6, the first release run from a clean clone of commit 01bc104, rebuilt the
 base, ran the ECO and ended SIGNOFF OPEN on the pending item alone, but two
@@ -118,12 +121,15 @@ now released after repair (commit 090b9d3). The patched layout stayed the
 same: the development build made with the fix (W7) has W6's DEF byte for
 byte, and its four-state run and views (32 of 32) passed.
 
-W8 is the release run, from a clean clone of commit 090b9d3:
+W8, from a clean clone of commit 090b9d3, ended SIGNOFF OPEN on the
+pending item alone with every own check passed, and showed the repair
+buffers of section 6. W10 is the release run, from a clean clone of commit
+42b2b20, in which repair holds the unchanged nets:
 
 .. code-block:: text
 
-   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record BOARD_TIMING_RUN=W8 VIEWS_RUN=W8
-   real 74m46s   (about 10 min to the patched GDS, 58 min of sign-off, 7 min of own checks and views)
+   make signoff NUM_CORES=8 SIGNOFF_ARGS=--record BOARD_TIMING_RUN=W10 VIEWS_RUN=W10
+   real 70m25s   (about 10 min to the patched GDS, 53 min of sign-off, 7 min of own checks and views)
 
 It ends SIGNOFF OPEN with 30 checks passed, and the pending top-layer item is
 the only one open. Every own check passed:
@@ -131,9 +137,9 @@ the only one open. Every own check passed:
 .. code-block:: text
 
    SIGNOFF OPEN afc_chip_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, record
-   PASS  frozen       7 of 7 items passed, 348 s
-   PASS  equiv        6 of 6 items passed, 299 s
-   PASS  rtl          7 of 7 items passed, 1678 s
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
            note: not a full proof: 399 of 19588 compare points rest on 20000 random cycles
    FOUR-STATE PASS: no unknown control output from 50 ns after rst_n falls, 5 frames sent, 292 output changes
    SCAN SHIFT PASS: 4 chains, 2996 shift cycles
@@ -142,7 +148,7 @@ the only one open. Every own check passed:
    views check: 32 passed, 0 failed
    make signoff: every check passed
 
-The board timing summary was written again from W8's build after W8 had
+The board timing summary was written again from W10's build after W10 had
 been added to the run table, so that it names the run's record; its figures
 are those of the first writing.
 
@@ -154,18 +160,19 @@ Sign-off compared the patched layout with release 1.0's under ``[frozen]``
 8 new flip-flops, the 10 spare flip-flops and the 42 removed cells listed as
 exceptions. Its figures are given below.
 
-.. table:: Frozen figures, run W8
+.. table:: Frozen figures, runs W8 and W10
 
-   ==============  =====  ===============================================
-   Figure          Value  Made of
-   ==============  =====  ===============================================
-   cells_added     331    117 patch gates, 8 flip-flops, 86 repair
-                          buffers, 120 spare cells
-   cells_removed   42     gates left without a load by the patch
-   cells_resized   0
-   cells_moved     0
-   nets_rerouted   566    432 whose pins changed, and their neighbours
-   ==============  =====  ===============================================
+   ==============  =====  =====  ===============================================
+   Figure          W8     W10    Made of (W10)
+   ==============  =====  =====  ===============================================
+   cells_added     331    279    117 patch gates, 8 flip-flops, 34 repair
+                                 buffers, 120 spare cells
+   cells_removed   42     42     gates left without a load by the patch
+   cells_resized   0      0
+   cells_moved     0      0
+   nets_rerouted   566    464    the nets whose pins changed, and neighbours
+                                 that the router moved
+   ==============  =====  =====  ===============================================
 
 The patch copied 150 gates from the new netlist and reused 118 routed nets
 of release 1.0, and repair then removed 33 of the copied buffers. The new
@@ -174,79 +181,97 @@ the cones reach from the SPI interface and register file at the north of the
 spine to the sequencer, the shifter in the south-east and the estimate
 registers of both lanes. The new flip-flops joined the clock leaves of
 neighbours with the same clock, so the flip-flops' clock arrivals spread over
-0.607 ns at the slow corner and 0.218 ns at the fast one, as in release 1.0
-(0.61 and 0.22 ns), and sign-off's clock skew figure stayed at 0.852 ns.
+0.611 ns at the slow corner and 0.221 ns at the fast one in W10, as in
+release 1.0 (0.61 and 0.22 ns), and sign-off's clock skew figure stayed at
+0.852 ns.
 
-Of the 86 repair buffers, 18 stand on new nets and 29 on nets of release
-1.0 whose loads the patch changed. The other 39 stand on nets of release
-1.0 that the patch did not change:
+In W8, of the 86 repair buffers, 18 stood on new nets and 29 on nets of
+release 1.0 whose loads the patch changed. The other 39 stood on nets of
+release 1.0 that the patch did not change:
 repair timed them with placement estimates and found slew and fanout
 misses that the routed nets do not have. One of them is on the first net of
 the ``scan_en`` tree, which made that net faster and took ``scan_en`` hold
 at the pad from +0.429 to +0.160 ns at the fast corner (board timing). No
 cell of release 1.0 was moved or resized, and every check passed, but the
-ECO should have left those nets alone. It is listed as review finding R25
-and not fixed in release 1.1.
+ECO should have left those nets alone (review finding R25). From commit
+42b2b20 repair holds every net whose pins the patch left alone, as it holds
+the cells. In W10 the 34 repair buffers stand on 29 nets of release 1.0
+whose loads the patch changed and on 5 new nets, none on an unchanged net,
+and ``scan_en`` hold at the pad is +0.432 ns, as in release 1.0 (+0.429 ns).
 
 7. Timing
 =========
 
-The worst paths of W8 are listed below, from ``make eco-paths`` with
+The worst paths of W10 are listed below, from ``make eco-paths`` with
 sign-off's extraction. The slowest setup path is now a new one, from the
-estimate of lane 1 to the clamp flag of microphone 2, at +0.956 ns against
+estimate of lane 1 to the clamp flag of microphone 2, at +0.955 ns against
 +1.052 ns in release 1.0. Hold is limited, as in release 1.0, by scan data
 and multiplier paths at the fast corner, at +0.086 ns.
 
 .. code-block:: text
 
-   func slow max +0.956  g_lane[1].u_lane.y0[1]/Q            -> u_sequencer.errors_clamped[2]/D
-   func slow max +1.039  u_csr.delta_q[0]/Q                  -> u_step_unit.norm_value[38]/D
-   func slow max +1.050  u_sequencer.received_mic[72]/Q      -> u_sequencer.errors_clamped[3]/D
+   func slow max +0.954  g_lane[1].u_lane.y0[1]/Q            -> u_sequencer.errors_clamped[2]/D
+   func slow max +1.040  u_csr.delta_q[0]/Q                  -> u_step_unit.norm_value[38]/D
    func slow max +1.066  u_step_unit.power_store[0][1]/Q     -> u_step_unit.pair_sum[38]/D
+   func slow max +1.082  u_csr.delta_q[0]/Q                  -> u_step_unit.norm_value[37]/D
    func fast min +0.086  u_shifter.shift_enable_frame/Q      -> u_shifter.ram_read/SCD
    func fast min +0.087  u_howl_detect.u_multiplier.partial_low[0]/Q -> u_howl_detect.operand_a[17]/SCD
-   shift slow max +3.216 rst_n                               -> u_shifter.centre[10]/RESET_B
+   shift slow max +3.534 u_csr.irq_q/Q                       -> irq
 
 The endpoints that the patch changed or added are listed below with their
 worst setup slack at the slow corner and their worst hold slack at the fast
 corner, in the functional mode.
 
-.. table:: Endpoints of the patch, run W8
+.. table:: Endpoints of the patch, run W10
 
    ==============================  ===========  ==========
    Flip-flop                       Setup, slow  Hold, fast
    ==============================  ===========  ==========
-   ``u_csr.irq_q``                 +6.803 ns    +0.305 ns
-   ``u_spi_if.reply_q[3]``         +2.664 ns    +0.289 ns
-   ``u_spi_if.reply_q[4]``         +1.883 ns    +0.281 ns
-   ``u_csr.irq_en_q[3]``           +7.630 ns    +0.252 ns
-   ``u_csr.status_q[3]``           +4.083 ns    +0.250 ns
-   ``u_sequencer.errors_clamped``  +0.956 ns    +0.398 ns
-   ``u_sequencer.saturated``       +3.322 ns    +0.666 ns
-   ``u_shifter.x_clamped``         +6.535 ns    +0.314 ns
+   ``u_csr.irq_q``                 +6.899 ns    +0.308 ns
+   ``u_spi_if.reply_q[3]``         +3.075 ns    +0.292 ns
+   ``u_spi_if.reply_q[4]``         +2.072 ns    +0.282 ns
+   ``u_csr.irq_en_q[3]``           +7.650 ns    +0.246 ns
+   ``u_csr.status_q[3]``           +3.926 ns    +0.243 ns
+   ``u_sequencer.errors_clamped``  +0.954 ns    +0.395 ns
+   ``u_sequencer.saturated``       +3.228 ns    +0.644 ns
+   ``u_shifter.x_clamped``         +6.565 ns    +0.309 ns
    ==============================  ===========  ==========
 
 The row of ``errors_clamped`` gives the worst of its four bits. The shift
-mode's worst setup, +3.216 ns against +3.507 ns in release 1.0, is the
-recovery of the shifter's registers from ``rst_n``, whose reset net now also
-feeds ``x_clamped``.
+mode's worst setup is the ``irq`` output, +3.534 ns against +3.507 ns in
+release 1.0. In W8 it had been the recovery of the shifter's registers from
+``rst_n`` at +3.216 ns, whose reset net one of the repair buffers of
+unchanged nets had slowed.
 
-8. Release run of sign-off W9
-=============================
+8. Release runs of sign-off W9 and W11
+======================================
 
-W9 ran ``signoff run signoff/afc_chip_eco.toml -j 8 --release`` once on
-W8's build, with its own output folder:
+W9 ran ``signoff run signoff/afc_chip_eco.toml -j 8 --release`` on W8's
+build and was stopped after 49 minutes, with power and IR passed and
+routing failed on the pending item, once W10 was under way. W11 ran
+``signoff run signoff/afc_chip_eco.toml -j 6 --release`` once on W10's
+build, with its own output folder:
 
 .. code-block:: text
 
-   @W9_LINES@
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 483 s
+   FAIL  routing      4 of 5 items passed, 1177 s
+           fail top_layer: 24 nets above Metal5: bypass on TopMetal2 at 1738.000 2568.000 um, ...
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL afc_chip_eco (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels
+   real 68m50s
+
+A release allows no open item, so the pending top-layer item fails it, and
+it is the only check that failed. The record check found the 16 main
+figures within 2% of ``runs/signoff.csv``, which W10 wrote.
 
 9. Not run or still open
 ========================
 
 - The pending top-layer item stays open as a fault of the check (signoff
   1.6d still counts the ports on the bond pads).
-- R25: repair buffers on 39 unchanged nets, above.
 - The new logic is not in the random draw of the mutant check. Eight
   mutants of it were made by hand on the RTL, and one that rotates the four
   clamp flags, which the OR of the flags hides, survived.

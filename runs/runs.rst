@@ -60,8 +60,10 @@ E3    2026-12-21  ccaa32b   ECO again, frozen and rtl       +0.957 / +3.216  0.0
 E4    2026-12-21  ccaa32b   sign-off decks and power, E3    +0.957 / +3.216  0.0 / 0.0    +0.086   --        0    57.3%   34,244   ``eco_release.rst``
 W6    2026-12-21  01bc104   release 1.1, clean checkout     +0.957 / +3.216  0.0 / 0.0    +0.086   --        0    57.3%   34,244   ``eco_release.rst``
 W7    2026-12-21  8820d86   own checks of W6's layout       --               --           --       --        --   57.3%   34,244   ``eco_release.rst``
-W8    2026-12-21  090b9d3   release 1.1, clean checkout     +0.957 / +3.216  0.0 / 0.0    +0.086    --        0    57.3%   34,244   ``eco_release.rst``
-W9    2026-12-22  090b9d3   release run of sign-off on W8   +0.957 / +3.216  0.0 / 0.0    +0.086    --        0    57.3%   34,244   ``eco_release.rst``
+W8    2026-12-21  090b9d3   release 1.1 candidate, clean    +0.957 / +3.216  0.0 / 0.0    +0.086    --        0    57.3%   34,244   ``eco_release.rst``
+W9    2026-12-22  090b9d3   release run on W8, stopped      --               --           --       --        --   --      34,244   ``eco_release.rst``
+W10   2026-12-22  42b2b20   release 1.1, clean checkout     +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,244   ``eco_release.rst``
+W11   2026-12-22  42b2b20   release run of sign-off on W10  +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,244   ``eco_release.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -88,9 +90,11 @@ Overflow is that of the last global route.
 
 E1 to E4 are development runs of the engineering change of release 1.1 on a
 copy of W4's build, with the ECO scripts not yet committed, W6 and W8 are
-release runs of release 1.1 from clean clones (``make signoff`` with the ECO
+runs of release 1.1 from clean clones (``make signoff`` with the ECO
 stages), W7 reran W6's failed own checks on the development build after
-their fixes, and W9 is ``signoff run --release`` on W8's build. Their cells
+their fixes, W9 was ``signoff run --release`` on W8's build, stopped once W8
+had shown repair buffers on unchanged nets, W10 is the release run of
+release 1.1 and W11 is ``signoff run --release`` on W10's build. Their cells
 are those of the synthesis of the new RTL, and their slack is sign-off's. The
 ECO routes only the changed nets incrementally, so it has no overflow figure
 of its own.

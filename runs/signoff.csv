@@ -14,7 +14,7 @@ afc_chip,synth_cells,34094
 afc_chip,timed_endpoints,41078
 afc_chip,wire_length_um,2.43987e+06
 afc_chip_eco,bench_frame_cycles,2170
-afc_chip_eco,cell_area_um2,750577
+afc_chip_eco,cell_area_um2,750098
 afc_chip_eco,core_area_um2,3.69966e+06
 afc_chip_eco,die_area_um2,7.14493e+06
 afc_chip_eco,excepted_endpoints,10960
@@ -22,8 +22,8 @@ afc_chip_eco,exceptions,39
 afc_chip_eco,hold_slack_ns,0.086004
 afc_chip_eco,max_delays_ns,9.7
 afc_chip_eco,period_ns,9.708
-afc_chip_eco,power_mw,18.1948
-afc_chip_eco,setup_slack_ns,0.957446
+afc_chip_eco,power_mw,18.1937
+afc_chip_eco,setup_slack_ns,0.95491
 afc_chip_eco,synth_cells,34244
 afc_chip_eco,timed_endpoints,41134
-afc_chip_eco,wire_length_um,2.47643e+06
+afc_chip_eco,wire_length_um,2.47538e+06

@@ -240,23 +240,24 @@ layout, on the RC of the two corners and on the fast timing, as below.
    FAIL  sta shift fast_1p32V_m40C    setup 6.816 (sign-off 7.074, -0.258), hold 0.088 (sign-off 0.087, +0.001) ns
    views check: 28 passed, 4 failed
 
-6. Release 1.1, run W8
-======================
+6. Release 1.1, run W10
+=======================
 
-Run W8 wrote the views of release 1.1 from the patched layout
-(``build/eco/flow/results/6_final.odb``, DEF SHA-256 3ad2ddd5e288f968...)
+Run W10 wrote the views of release 1.1 from the patched layout
+(``build/eco/flow/results/6_final.odb``, DEF SHA-256 ce1de8bf877ae067...)
 with the SPEF of each corner copied from sign-off's extraction, and read
 them back. Every check passed, and each corner's slack matched sign-off's to
-the picosecond.
+the picosecond. Run W8, on the layout whose repair had also buffered nets
+that the patch did not change, passed the same 32 checks.
 
 .. code-block:: text
 
-   PASS  spef slow_1p08V_125C         the same as build/signoff/afc_chip_eco/parasitics/slow_1p08V_125C.spef; 44838 nets, C unit 1.12 pF, C 385.62 pF
-   PASS  spef rc                      slow_1p08V_125C against fast_1p32V_m40C: C 385.62 to 302.99 pF (ratio 1.273), R 7528.7 to 7528.7 kohm
-   PASS  sta func slow_1p08V_125C     setup 0.957 (sign-off 0.957, -0.000), hold 0.246 (sign-off 0.246, -0.000) ns
-   PASS  sta func fast_1p32V_m40C     setup 6.000 (sign-off 6.001, -0.000), hold 0.086 (sign-off 0.086, -0.000) ns
-   PASS  sta shift slow_1p08V_125C    setup 3.216 (sign-off 3.216, +0.000), hold 0.246 (sign-off 0.246, -0.000) ns
-   PASS  arc slow_1p08V_125C tdm_mic_out model 68.206 ns, flat 68.203 ns, difference +0.002 (at most 0.02)
+   PASS  spef slow_1p08V_125C         the same as build/signoff/afc_chip_eco/parasitics/slow_1p08V_125C.spef; 44786 nets, C unit 1.12 pF, C 385.14 pF
+   PASS  spef rc                      slow_1p08V_125C against fast_1p32V_m40C: C 385.14 to 302.61 pF (ratio 1.273), R 7523.3 to 7523.3 kohm
+   PASS  sta func slow_1p08V_125C     setup 0.955 (sign-off 0.955, -0.000), hold 0.246 (sign-off 0.246, -0.000) ns
+   PASS  sta func fast_1p32V_m40C     setup 6.001 (sign-off 6.001, -0.000), hold 0.086 (sign-off 0.086, -0.000) ns
+   PASS  sta shift slow_1p08V_125C    setup 3.534 (sign-off 3.534, +0.000), hold 0.246 (sign-off 0.246, -0.000) ns
+   PASS  arc slow_1p08V_125C tdm_mic_out model 68.205 ns, flat 68.203 ns, difference +0.002 (at most 0.02)
    views check: 32 passed, 0 failed
 
 7. Not checked
