@@ -41,3 +41,11 @@ equivalence: $(EQCHECK_PREREQ)
 	cd $(EQCHECK_DIR) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; \
 	status=$$?; tail -n 1 run.log | cut -c1-400; \
 	if [ $$status -ne 0 ]; then echo "FAIL: eqcheck exit $$status, see $(EQCHECK_DIR)/eqcheck.log"; exit 1; fi
+
+# The netlist of the new RTL of release 1.1 (eco/eco.mk), proved equal to
+# that RTL as CI does for release 1.0
+.PHONY: eco-equivalence
+eco-equivalence: eco-synth
+	$(MAKE) --no-print-directory equivalence EQCHECK_STAGE=$(ECO_RESULTS)/1_synth \
+	  EQCHECK_PREREQ=$(ECO_RESULTS)/1_synth.v EQCHECK_RTL_FILES="$(ECO_RTL_FILES)" \
+	  EQCHECK_HINTS=$(ECO_RESULTS)/synth_hints EQCHECK_DIR=$(shell realpath -m build)/eqcheck_eco
