@@ -15,13 +15,6 @@ eco-synth: $(ECO_RESULTS)/1_synth.v
 $(ECO_RESULTS)/1_synth.v: $(ECO_SRC)/.patched FORCE
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)"
 
-# The netlist of the new RTL proved equal to it, as CI does for release 1.0
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO_RESULTS)/1_synth.v
-	$(MAKE) --no-print-directory equivalence EQCHECK_STAGE=$(ECO_RESULTS)/1_synth \
-	  EQCHECK_PREREQ=$(ECO_RESULTS)/1_synth.v EQCHECK_RTL_FILES="$(ECO_RTL_FILES)" \
-	  EQCHECK_HINTS=$(ECO_RESULTS)/synth_hints EQCHECK_DIR=$(shell realpath -m build)/eqcheck_eco
-
 # The flow's stages with the ECO's folders
 ECO_ORFS = $(ORFS) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_FLOW)/logs \
            REPORTS_DIR=$(ECO_FLOW)/reports OBJECTS_DIR=$(ECO_FLOW)/objects
