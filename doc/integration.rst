@@ -19,14 +19,14 @@ The die is built with ``LANES`` = 2, so two canceller lanes serve the four
 microphones, each lane with two models of 1,024 taps (Bellwort-AFC design
 specification, section 5.6). A model therefore covers 32 ms of the path from
 loudspeaker to microphone at 32 kHz. The ID register reads 0xAFC0_0112 on
-release 1.1 (0xAFC0_0102 on release 1.0), and MU0 to MU3 set the step sizes
-of microphones 0 to 3.
+release 1.1 (0xAFC0_0102 on release 1.0 and 0xAFC0_0122 on release 1.2), and
+MU0 to MU3 set the step sizes of microphones 0 to 3.
 
 The notes describe release 1.1, the die that ships. Its figures come from
 run W10, the release run of release 1.1: the whole sign-off from a clean
 checkout of commit 42b2b20, on release 1.0's routed layout with the
 engineering change of release 1.1, unless another run is named. The design
-is not signed off (section 13).
+is not signed off (section 14).
 
 2. Connections
 ==============
@@ -51,8 +51,8 @@ Bellwort-AFC interface specification, section 1.
    ``spi_cs_n``       43              Host chip select, used by this chip alone
    ``spi_mosi``       42              Host SPI data out
    ``spi_miso``       41              Host SPI data in, point to point
-   ``irq``            45              Host interrupt input, active-high level
-   ``bypass``         40              Strap, low for normal use (section 7)
+   ``irq``            45              Host interrupt input, active-high level (section 7)
+   ``bypass``         40              Strap, low for normal use (section 8)
    ``clk``            18              103 MHz oscillator
    ``rst_n``          16              Board reset, such as a supply supervisor, active low
    ``scan_en``        20              Tied low, or the tester
@@ -183,7 +183,8 @@ are specified in the Bellwort-AFC interface specification, section 4.
 SATURATED) is set together with its IRQ_EN bit. IRQ_EN is 0 after reset, so ``irq`` stays
 low until the host enables a source. The host clears a source by writing 1 to
 its STATUS bit, and ``irq`` falls when no enabled bit is left. The pad is a
-driven output, so ``irq`` cannot be wired to other interrupt sources.
+driven output, so ``irq`` cannot be wired to other interrupt sources. Release
+1.2 can invert the line (section 7).
 
 SATURATED, which release 1.1 adds, is set when a word that the chip sends on
 ``tdm_mic_out`` or ``tdm_dac_out`` was clamped at the end of its path: an
@@ -194,7 +195,37 @@ the datapath do not set it (Bellwort-AFC interface specification, section
 4.2). Release 1.0 dies read STATUS bit 3 and IRQ_EN bit 3 as 0, and the
 host tells the two releases apart by the version field of ID.
 
-7. Bypass strap
+7. Interrupt polarity
+=====================
+
+Release 1.2 adds CTRL.IRQ_POL (bit 8), so that ``irq`` can drive an
+active-low interrupt line. With IRQ_POL at 0, ``irq`` is high on a request,
+as on releases 1.0 and 1.1. With IRQ_POL at 1 it is low on a request and
+high otherwise. The polarity is applied ahead of the ``irq`` flip-flop, so the
+pin does not glitch when the bit changes (Bellwort-AFC interface
+specification, section 4.3).
+
+The chip reset clears IRQ_POL, so ``irq`` is low from the reset until the host
+writes the bit, and a board with an active-low line sees a request in that
+time. After every chip reset the host of such a board follows the steps
+below.
+
+1. Keep the interrupt input disabled and ignore ``irq``.
+2. Read ID and check that the version field (bits 7 to 4) is 2 or more.
+   Releases 1.0 and 1.1 ignore CTRL bit 8 and keep ``irq`` active high.
+3. Write CTRL with IRQ_POL set and the other CTRL bits as wanted. ``irq``
+   goes high two core cycles after the write reaches the core, before the
+   next transfer can start.
+4. Clear STATUS, set IRQ_EN and then enable the interrupt input.
+
+A write of CTRL stores IRQ_POL whether CORE_RST is set or not, so every later
+CTRL write must carry IRQ_POL = 1 as well. The core datapath reset itself
+keeps the bit. A change of IRQ_POL a few core cycles away from the setting
+of an enabled STATUS bit gives a pulse on ``irq`` as long as the time between
+the two (interface specification, section 5), so the host changes the bit
+only while its input is disabled.
+
+8. Bypass strap
 ===============
 
 ``bypass`` is strapped low for normal use. Strapped high, it holds the
@@ -206,7 +237,7 @@ its memories as after CTRL.CORE_RST and hands over an all-zero transmit group,
 and the canceller starts again from zero. A change of the strap in service
 therefore costs the adapted models.
 
-8. Board timing
+9. Board timing
 ===============
 
 Every output is timed with a board load of 10 pF. That load lies above the
@@ -259,8 +290,8 @@ synchronizers or as a level. Their delay on the chip is bounded by 9.7 ns,
 which they meet by at least 3.534 ns. Each check is listed in the Board timing summary, sections 3 to 6,
 which ``make board-timing`` writes from the routed layout.
 
-9. Package and bond table
-=========================
+10. Package and bond table
+==========================
 
 The pad order on each side and the bond table of the 48-lead QFN are given in
 the Pinout and bond table, sections 2 and 3. The pinout has been frozen since
@@ -269,7 +300,7 @@ north end of the west side, and the leads count anticlockwise seen from the
 top. Each pad has a bond pad of 70 by 70 um on its outer side. The bond pads
 stand at a pitch of 162 um, centred 105 um in from the die edge.
 
-10. Scan test
+11. Scan test
 =============
 
 Scan is full, with four chains that shift on ``clk``. The SRAMs are not in
@@ -309,7 +340,7 @@ shift simulation of the routed netlist loaded and unloaded a random pattern
 through every chain (2,996 shift cycles, without timing), and sign-off timed
 shift and capture in the ``shift`` mode. Capture is timed at 25 MHz only.
 
-11. Hand-off views
+12. Hand-off views
 ==================
 
 ``make views`` writes the hand-off views of the routed layout into
@@ -344,7 +375,7 @@ extraction from W4's layout, in a development run, read back sign-off's
 slack to the picosecond at every corner and mode (Hand-off views, section
 4), and so did the views of release 1.1 in run W10, 32 of 32 checks.
 
-12. Spare cells
+13. Spare cells
 ===============
 
 Release 1.1 carries ten clusters of spare cells for fixes in the metal
@@ -359,7 +390,7 @@ listed in the Bellwort-AFC design specification, section 14.5. A fix must
 clear ``dont_touch`` on a spare before it rewires it, and re-tie the inputs
 that it leaves unused.
 
-13. Known limits and open items
+14. Known limits and open items
 ===============================
 
 The items below limit the hand-off or are still open.
@@ -387,3 +418,5 @@ The items below limit the hand-off or are still open.
 - SATURATED stays set if a core datapath reset or a ``bypass`` edge makes
   the all-zero group replace a clamped one after its handover (Bellwort-AFC
   interface specification, section 5).
+- On release 1.2 ``irq`` is low from the chip reset until the host writes
+  IRQ_POL, which an active-low line reads as a request (section 7).

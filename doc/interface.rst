@@ -28,7 +28,7 @@ times. The signal ports are listed below.
    ``spi_cs_n``       in    North  SPI chip select, active low
    ``spi_mosi``       in    North  SPI data in
    ``spi_miso``       out   North  SPI data out, driven at all times
-   ``irq``            out   North  Interrupt, active-high level
+   ``irq``            out   North  Interrupt level, active high or low as set by CTRL.IRQ_POL
    ``bypass``         in    North  Static strap: feed to DAC and microphones to host unchanged
    ``clk``            in    South  Core clock, 103 MHz
    ``rst_n``          in    South  Chip reset, active low, asynchronous
@@ -151,9 +151,10 @@ taken at the chip reset. The core datapath reset does not change registers.
    ======= =============== ====== ============= =====================================================================
    Address Name            Access Reset         Fields
    ======= =============== ====== ============= =====================================================================
-   0x00    ID              RO     0xAFC0_0112   [31:8] 0xAFC001, [7:4] version (1), [3:0] LANES (2)
+   0x00    ID              RO     0xAFC0_0122   [31:8] 0xAFC001, [7:4] version (2), [3:0] LANES (2)
    0x01    CTRL            RW     0x0000_000C   [0] CORE_RST (writing 1 starts a core datapath reset, reads 0),
-                                                [1] TDM_RST, [2] HOWL_EN, [3] SHIFT_EN, [7:4] NOTCH_EN for notches 0 to 3
+                                                [1] TDM_RST, [2] HOWL_EN, [3] SHIFT_EN, [7:4] NOTCH_EN for notches 0 to 3,
+                                                [8] IRQ_POL (0: ``irq`` high on a request, 1: low on a request)
    0x02    STATUS          RW1C   0             [0] HOWL_ENGAGE, [1] HOWL_RELEASE, [2] OVERRUN, [3] SATURATED;
                                                 a 1 written clears
    0x03    IRQ_EN          RW     0             [3:0] enables for the STATUS bits
@@ -182,14 +183,12 @@ taken at the chip reset. The core datapath reset does not change registers.
    0x1B    NOTCH3_RHO      RW     0x0000_F852
    ======= =============== ====== ============= =====================================================================
 
-``irq`` is high while any STATUS bit is set together with its IRQ_EN bit. The
-die is built with ``LANES`` = 2, so ID reads 0xAFC0_0112. Release 1.0 has
-version 0 and reads 0xAFC0_0102, and its STATUS bit 3 and IRQ_EN bit 3 read 0
-and take no writes. ANF_COEF reads sign-extended to 32 bits. HOWL_STATE bits
-30 to 18 read 0, and its bits 17 to 0 and the NOTCHn_C registers read the 18
-stored bits. Writing CTRL with CORE_RST set also stores the other CTRL bits.
-With ``LANES`` = 2, MU0 and MU1 serve microphones 0 and 1, MU2 and MU3
-microphones 2 and 3, each model with its own step size.
+The die is built with ``LANES`` = 2, so ID reads 0xAFC0_0122. ANF_COEF reads
+sign-extended to 32 bits. HOWL_STATE bits 30 to 18 read 0, and its bits 17 to
+0 and the NOTCHn_C registers read the 18 stored bits. Writing CTRL with
+CORE_RST set also stores the other CTRL bits, IRQ_POL included. With
+``LANES`` = 2, MU0 and MU1 serve microphones 0 and 1, MU2 and MU3 microphones
+2 and 3, each model with its own step size.
 
 The datapath reads a configuration register at its point of use. A write
 that completes while no frame is being processed takes effect from the next
@@ -227,8 +226,59 @@ that holds a clamped word, about 77 core cycles after the tick, so the bit is
 set before those words are sent in the next frame. The group that ``bypass``
 passes and the all-zero group of a clear never set it, and a group that is
 sent again after an overrun does not set it again. The bit stays set until a
-1 is written to it, raises ``irq`` while IRQ_EN bit 3 is set, and is kept
-through a core datapath reset.
+1 is written to it, requests an interrupt while IRQ_EN bit 3 is set, and is
+kept through a core datapath reset.
+
+4.3 Interrupt
+-------------
+
+An interrupt is requested while any STATUS bit is set together with its
+IRQ_EN bit. CTRL.IRQ_POL sets the level of ``irq`` for each state, as listed
+below.
+
+.. table:: Level of ``irq``
+
+   =======  ========================  ========================
+   IRQ_POL  Request                   No request
+   =======  ========================  ========================
+   0        high                      low
+   1        low                       high
+   =======  ========================  ========================
+
+``irq`` is driven by a flip-flop in ``clk``, and IRQ_POL is applied ahead of
+it, so the pin changes only at a rising edge of ``clk`` and never glitches.
+The flip-flop takes the request and IRQ_POL of the cycle before. A STATUS bit
+that the core sets in cycle n, and a write of STATUS, IRQ_EN or CTRL that
+completes in cycle n, therefore show at the pin from cycle n + 2. Where two
+such changes fall in different cycles, ``irq`` shows the state between them
+for as many cycles as lie between them (section 5).
+
+The chip reset clears IRQ_POL, so ``irq`` is low after it until IRQ_POL is
+written or a request raises it (section 6). On a board with an active-low
+line the host must therefore write IRQ_POL = 1, together with the other CTRL
+bits, before it enables its interrupt input, and ignore the line until then.
+The core datapath reset keeps IRQ_POL, and a write of CTRL with CORE_RST set
+stores it.
+
+4.4 Releases
+------------
+
+Software tells the releases apart by the version field of ID (bits 7 to 4).
+The releases are listed below with their ID values on the die.
+
+.. table:: Releases
+
+   =======  =======  ============  ====================================================================
+   Release  Version  ID            Difference from the next release
+   =======  =======  ============  ====================================================================
+   1.0      0        0xAFC0_0102   No SATURATED: STATUS bit 3 and IRQ_EN bit 3 read 0 and take no writes
+   1.1      1        0xAFC0_0112   No IRQ_POL: CTRL bit 8 reads 0 and takes no writes, and ``irq`` is
+                                   high on a request
+   1.2      2        0xAFC0_0122   --
+   =======  =======  ============  ====================================================================
+
+Releases 1.0 and 1.1 therefore drive ``irq`` high on a request whatever is
+written to CTRL bit 8.
 
 5. Meeting requests
 ===================
@@ -257,6 +307,23 @@ below.
    cycle
    SPI write to CTRL with CORE_RST, tick in the same     The tick is ignored; the clear starts
    cycle
+   SPI write to CTRL that changes IRQ_POL, core sets     ``irq`` keeps its level in every cycle. Up to cycle n + 1 it
+   an enabled STATUS bit in the same cycle n, with no    shows no request at the old IRQ_POL, and from cycle n + 2 a
+   other request pending                                 request at the new IRQ_POL, which is the same level
+   As above, the bit set in cycle n - 1                  ``irq`` shows a request at the old IRQ_POL in cycle n + 1
+                                                         only, a pulse of one cycle, and keeps its first level from
+                                                         cycle n + 2
+   As above, the bit set in cycle n + 1                  ``irq`` shows no request at the new IRQ_POL in cycle n + 2
+                                                         only, a pulse of one cycle, and keeps its first level from
+                                                         cycle n + 3
+   SPI write to CTRL with CORE_RST that changes          IRQ_POL acts as in a write without CORE_RST (rows above).
+   IRQ_POL, handover of a clamped group                  The clear changes neither STATUS nor IRQ_POL, and whether
+                                                         SATURATED is set follows the row of the core datapath reset
+                                                         and the handover
+   SPI write of 1 to a STATUS bit, then SPI write to     Two writes are at least 40 ``spi_sclk`` periods apart and
+   CTRL that changes IRQ_POL                             never meet. Each moves ``irq`` on its own (section 4.3), so
+                                                         the pin shows the state between them, such as no request
+                                                         at the old IRQ_POL
    Core datapath reset or ``bypass`` edge within about   The all-zero group is handed over once the TDM interface has
    40 core cycles after a transmit group was handed      taken the group before it, and it goes out from the next
    over                                                  frame that starts after that
@@ -285,9 +352,11 @@ any time.
    Chip reset            All outputs low. Registers take their reset values. After release the core clears its
                          memories (1,024 cycles), the TDM interface waits for a frame pulse, and the SPI port waits
                          for ``spi_cs_n`` high. The first frame after the frame pulse is processed, with zero state.
+                         IRQ_POL is 0, so ``irq`` stays low until IRQ_POL or a request changes it. A board with an
+                         active-low interrupt line sees that as a request.
    Core datapath reset   The core hands over an all-zero transmit group, clears the datapath state and memories,
-                         and then takes the next tick as sweep 0. Registers, the overrun count, the TDM and SPI
-                         interfaces are unchanged.
+                         and then takes the next tick as sweep 0. The registers, IRQ_POL among them, the overrun
+                         count, ``irq`` and the TDM and SPI interfaces are unchanged.
    TDM reset             While set, TDM outputs are low and no tick is raised or taken. After release the interface
                          waits for the next frame pulse, and the core takes ticks again from the first one that
                          follows. The datapath state is kept.
