@@ -49,3 +49,11 @@ eco-equivalence: eco-synth
 	$(MAKE) --no-print-directory equivalence EQCHECK_STAGE=$(ECO_RESULTS)/1_synth \
 	  EQCHECK_PREREQ=$(ECO_RESULTS)/1_synth.v EQCHECK_RTL_FILES="$(ECO_RTL_FILES)" \
 	  EQCHECK_HINTS=$(ECO_RESULTS)/synth_hints EQCHECK_DIR=$(shell realpath -m build)/eqcheck_eco
+
+# The netlist of the new RTL of release 1.2 (eco/metal/metal.mk), proved
+# equal to that RTL in the same way
+.PHONY: metal-equivalence
+metal-equivalence: metal-synth
+	$(MAKE) --no-print-directory equivalence EQCHECK_STAGE=$(METAL_RESULTS)/1_synth \
+	  EQCHECK_PREREQ=$(METAL_RESULTS)/1_synth.v EQCHECK_RTL_FILES="$(METAL_RTL_FILES)" \
+	  EQCHECK_HINTS=$(METAL_RESULTS)/synth_hints EQCHECK_DIR=$(shell realpath -m build)/eqcheck_metal
