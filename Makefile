@@ -26,6 +26,8 @@ include tools/own_checks.mk
 include tools/views.mk
 include eco/source.mk
 include eco/eco.mk
+include eco/metal/source.mk
+include eco/metal/metal.mk
 
 .PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow equivalence utilization em views FORCE
 
@@ -204,11 +206,12 @@ ci-function:
 check-resets: synth
 	python3 flow/check_resets.py $(RESULTS_DIR)/1_synth.v --liberty $(call flow_var,SLOW_LIB_FILES)
 
-# Release 1.1 is checked as the new RTL: its model tests and function
-# checks, and its synthesized netlist proved equal to it. Its layout needs
-# release 1.0's routed die and is built by make signoff alone.
-ci: ci-function ci-flow equivalence check-resets four-state ci-function-eco eco-equivalence
-	@echo "ci: 8 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run; release 1.1 model tests, function and coverage checks and equivalence)"
+# Releases 1.1 and 1.2 are checked as their new RTL: model tests and
+# function checks, and the synthesized netlist proved equal to it. Their
+# layouts need release 1.0's routed die and are built by make signoff.
+ci: ci-function ci-flow equivalence check-resets four-state ci-function-eco eco-equivalence \
+    ci-function-metal metal-equivalence
+	@echo "ci: 10 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run; releases 1.1 and 1.2 model tests, function and coverage checks and equivalence)"
 
 # ===========================================================================
 # Clock tree, routing and GDS
@@ -340,7 +343,8 @@ picture:
 
 # Seal ring from the kit's generator, sized to the die, then density fill
 # by flow/gds_finish.py: $(1) merged GDS, $(2) final GDS, and optionally
-# $(3) the log and $(4) the objects folder of another build
+# $(3) the log and $(4) the objects folder of another build, and $(5) more
+# options of the fill script
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 define gds_finish
@@ -349,20 +353,21 @@ define gds_finish
 	  -rd width=$(word 3,$(call flow_var,DIE_AREA)) -rd height=$(word 4,$(call flow_var,DIE_AREA)) \
 	  -rd output=$(or $(4),$(OBJECTS_DIR))/sealring.gds > $(or $(3),$(LOG_DIR))/6_sealring.log 2>&1
 	klayout -b -r flow/gds_finish.py -rd in_gds=$(1) -rd seal_gds=$(or $(4),$(OBJECTS_DIR))/sealring.gds \
-	  -rd out_gds=$(2) > $(or $(3),$(LOG_DIR))/6_gds_finish.log 2>&1
+	  -rd out_gds=$(2) $(5) > $(or $(3),$(LOG_DIR))/6_gds_finish.log 2>&1
 	tail -n 1 $(or $(3),$(LOG_DIR))/6_gds_finish.log
 endef
 
 # ===========================================================================
 # Whole sign-off
 # ===========================================================================
-# The die that ships is release 1.1: release 1.0's layout, rebuilt from the
-# committed sources, with the ECO of eco/eco.mk. Every stage to the filled
-# GDS, the sign-off command on it, then the project's own checks on the
-# final layout. Each step runs even when one before it failed, and the
-# target fails if any did. signoff-base signs off release 1.0's layout in
-# the same way.
-.PHONY: signoff signoff-base
+# The die that ships is release 1.2: release 1.0's layout, rebuilt from the
+# committed sources, with the functional ECO of release 1.1 (eco/eco.mk) and
+# the metal-only ECO of release 1.2 (eco/metal/metal.mk). Every stage to the
+# filled GDS, the sign-off command on it, then the project's own checks on
+# the final layout. Each step runs even when one before it failed, and the
+# target fails if any did. signoff-eco and signoff-base sign off the layouts
+# of releases 1.1 and 1.0 in the same way.
+.PHONY: signoff signoff-eco signoff-base
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
 SIGNOFF_ARGS ?=
@@ -386,7 +391,12 @@ define signoff_run
 	echo "make signoff: every check passed"
 endef
 
-signoff: eco-gds
+signoff: metal-gds
+	$(call signoff_run,signoff/afc_chip_metal.toml,$(METAL_RESULTS),build/signoff/afc_chip_metal,\
+	  SCAN_CHAINS=$(METAL_RESULTS)/scan_chains.txt SCAN_NETLIST=$(SCAN_DIR)/metal_6_final.v \
+	  FOUR_STATE_BENCH=$(METAL_SRC)/tests/netlist/four_state_tb.sv)
+
+signoff-eco: eco-gds
 	$(call signoff_run,signoff/afc_chip_eco.toml,$(ECO_RESULTS),build/signoff/afc_chip_eco,\
 	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt SCAN_NETLIST=$(SCAN_DIR)/eco_6_final.v \
 	  FOUR_STATE_BENCH=$(ECO_SRC)/tests/netlist/four_state_tb.sv)

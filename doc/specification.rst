@@ -951,3 +951,155 @@ in ``signoff/afc_chip_eco.toml``: ports, pin shapes, pin order, outline,
 placement and clock tree. The exceptions are the new flip-flops and the
 spare flip-flops, which are new sinks of the clock tree, and the cells that
 the patch removed, each listed by name.
+
+15. Release 1.2 change
+======================
+
+Release 1.2 adds the IRQ_POL bit of CTRL and ID version 2 (Bellwort-AFC
+interface specification, sections 4 and 5) to the die of release 1.1 as a
+metal-only change. Every cell of release 1.1, filler cells included, keeps
+its master, place and orientation. The change is made by moving pins of the
+spare cells of section 14.5 and of a few cells of release 1.1 onto other
+nets, and by routing those nets again. The RTL and test changes stand as
+patches in ``eco/metal/``, which ``make`` applies on top of the patched
+sources of release 1.1.
+
+15.1 Start layout
+-----------------
+
+The start layout is the routed and filled layout of release 1.1, rebuilt by
+``make`` from the committed sources: release 1.0's flow, then the stages of
+section 14. The first stage of release 1.2 stops unless the SHA-256 of the
+rebuilt DEF equals that of release 1.1's run W10 (ce1de8bf...), which was
+taken from W10's own build.
+
+15.2 Finding the change
+-----------------------
+
+The new RTL is synthesized with the settings of release 1.0, and
+``flow/eco_spares_map.py`` compares it with the synthesized RTL of release
+1.1 by the net values of section 14.2, over 16,384 random assignments in
+place of 4,096, because a CTRL write is 1 in 256 of them. Four endpoints
+changed and one register was added.
+
+For each changed endpoint the script looks first for a routed net that
+already carries the new function, then for one spare gate over routed
+nets: an XOR with the old function, or a multiplexer that keeps the old
+function where a select net is low, with an inverter in front of an input
+that is found only inverted. The gate may stand in front of the endpoint or
+in front of any gate of its cone whose output reaches nothing else, where
+the value that the pin needs is found by simulating the cone with the pin
+held low and high. Each gate is mapped onto the spare cells of the cluster
+nearest its load, and all orders of the changes are tried so that the
+fewest cells and shortest distances are taken. The patched netlist is then
+simulated again with two other sets of random values and compared with the
+new netlist, and sign-off's ``equiv`` and ``rtl`` checks prove it.
+
+The table below gives what the change uses.
+
+.. table:: Logic of the metal-only change
+
+   ================================== ====================== ================================================
+   Endpoint                           Spare cell             Made as
+   ================================== ====================== ================================================
+   ``u_csr.irq_pol_q`` (added)        ``spare_csr_0_flop``   flip-flop, data from a routed copy of
+                                                             ``write_data[8]``
+   ``u_csr.irq_q``                    ``spare_csr_2_xor2``   XOR of the old interrupt term with IRQ_POL
+   ``u_spi_if.reply_q[4]``            ``spare_csr_1_mux2``   old read data, low where the ID address decodes
+   ``u_spi_if.reply_q[5]``            ``spare_spi_2_xor2``   XOR of the old read data with the ID decode
+   ``u_spi_if.reply_q[8]``            ``spare_spi_1_mux2``   IRQ_POL where the CTRL address decodes
+   ================================== ====================== ================================================
+
+Bit 5 of the read data is low at the ID address in release 1.1, so an XOR
+with the ID decode sets it there and leaves every other address alone. The
+version change takes two spare gates, for bits 4 and 5; IRQ_POL takes the
+flip-flop, the XOR in front of ``irq_q`` and the multiplexer of CTRL[8].
+
+15.3 IRQ_POL flip-flop
+----------------------
+
+The spare flip-flop of the register file's cluster becomes IRQ_POL. It is
+clocked from the leaf of the CTRL clock gate nearest it, whose enable is
+the CTRL write, so its data pin takes ``write_data[8]`` directly and no
+multiplexer is needed. The leaf had 4 sinks and has 5. Its reset is a leaf
+of the synchronized chip reset with 7 loads before. It is stitched into scan
+chain 2 by metal, after ``ctrl_q[0]``, which shares its clock leaf, so the
+shift into it sees no skew between leaves, and ahead of ``notch_c_q[62]``.
+The chains then hold 1,479, 1,482, 1,481 and 1,477 flip-flops, and the scan
+shift run of the final netlist checks these lengths.
+
+15.4 Routing
+------------
+
+Twenty nets change pins: the nets that the spare pins join or leave, the
+tie nets of the two clusters, the clock leaf, reset and scan enable nets of
+the flip-flop, and five new nets. Their wires are removed, and they are
+routed again in a scratch session read from the patched DEF, in which
+every other net is made special with its wiring as special wires, so that
+the router treats it as fixed metal. The router would otherwise move
+neighbours and clock trunks, which neither ``dont_touch`` nor a fixed wire
+type prevents. The top layer is Metal3, and Metal4 only if Metal3 leaves a
+violation. Global routing inserts jumpers where a net would break an
+antenna rule, since no diode can be added.
+
+The routed nets are spliced into the patched DEF, which is then read back
+whole and checked by the router's design-rule check in a box around each
+rerouted net, with every net in its own form. A violation that names a
+rerouted net is written out as an area that the next round keeps clear, in
+up to four rounds. A development run that missed the patch rectangles of
+held nets with bracketed names left two Metal2 spacing faults of a rerouted
+net, which this check and sign-off's routing check both found; with the
+rectangles held, the first round is clean. The scratch session also stops
+on any fault between held shapes alone, which shows held wiring missing
+(7,430 in that run).
+
+15.5 Masks
+----------
+
+The nets are routed on Metal1 to Metal3. Five of them had wiring on Metal4
+and Metal5 in release 1.1 (``eco_net_10``, ``eco_net_216``, ``_16314_``,
+a copy of ``write_data[8]`` and ``ctrl_q[0]``), which goes when they are
+routed again, so Metal4, Metal5, Via3 and Via4 change as well. The revision
+therefore changes nine masks: Metal1 to Metal5 and Via1 to Via4. TopVia1,
+TopMetal1, TopVia2 and TopMetal2 and every base layer are held, and the
+sign-off's ``[frozen]`` check holds them.
+
+15.6 Fill and files
+-------------------
+
+Every filler cell of release 1.1 stays, so the fill stage only checks the
+placement. The metal fill of the GDS is drawn again on the metal layers
+that the change reaches, and the Activ, GatPoly and top metal fill and the
+fill of any layer that it leaves are taken from release 1.1's GDS. The
+final files, the seal ring and the GDS then follow as for release 1.0.
+
+15.7 Spare cells left
+---------------------
+
+The change uses five spare cells. The table below gives what remains.
+
+.. table:: Spare cells left after release 1.2
+
+   ======================== =========================================================
+   Cluster                  Cells left
+   ======================== =========================================================
+   Register file and status 2 inverters, 2 buffers, NAND, NOR (6 of 9)
+   SPI interface            flip-flop, 2 inverters, 2 buffers, NAND, NOR (7 of 9)
+   Eight other clusters     all 9 logic cells each (72)
+   ======================== =========================================================
+
+The clusters hold 85 logic cells and 30 tie cells in all.
+
+15.8 Recommendations for the next full implementation
+-----------------------------------------------------
+
+The version field is a constant that synthesis merges into the read
+multiplexer, so changing it took two spare gates and the rerouting of two
+long read-data nets that crossed the die on Metal5. The next full
+implementation should drive each bit of the ID version field from a tie
+cell of its own, placed near the read multiplexer and joined to it by one
+short Metal2 strap, so that a version change costs one via or metal mask
+and no spare cell. The same holds for any field that software reads to
+tell revisions apart. Spare clusters beside the SPI read-data registers
+and the register file's port registers would also keep such changes off the
+long nets.

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 # Run in KLayout: klayout -b -r flow/gds_finish.py -rd in_gds=MERGED.gds
 #   -rd seal_gds=SEALRING.gds -rd out_gds=FINAL.gds
+#   [-rd base_gds=BASE.gds -rd refill="Metal2 Metal3"]
 
 import time
 
@@ -176,6 +177,21 @@ small_cells = {name: fill_cell("FILL_" + name.upper() + "_SMALL", number, *SMALL
 top_metal_cells = {name: fill_cell("FILL_" + name.upper(), number, *TOP_METAL_FILL[:2])
                    for name, number in TOP_METALS.items()}
 
+# A metal-only revision draws fill again on the layers that it changes and
+# takes the fill of every other layer from the base GDS, whose cells stand
+# where the revision's do.
+base_path = globals().get('base_gds')
+refill_layers = None
+if base_path:
+    refill_layers = set(globals().get('refill', '').split()) & (set(METALS) | set(TOP_METALS))
+    print("gds_finish: fill drawn again on %s, taken from %s elsewhere"
+          % (" ".join(sorted(refill_layers)) or "no layer", base_path))
+
+
+def drawn(name):
+    return refill_layers is None or name in refill_layers
+
+
 # Devices and no-fill marks are few, so they are collected once.
 die = top.bbox()
 trans = shapes(TRANS, die)
@@ -199,11 +215,14 @@ for x in range(die.left, die.right, tile_size):
             continue
 
         # Activ only outside every cell, clear of wells and devices
-        fill(free - activ_keep_out, activ_cell, ACTIV_FILL, origin, 0)
+        if refill_layers is None:
+            fill(free - activ_keep_out, activ_cell, ACTIV_FILL, origin, 0)
 
         # Metal1 to Metal5 clear of wires, cell metal, SRAMs and pads, in bars
         # and then in squares
         for name, number in METALS.items():
+            if not drawn(name):
+                continue
             keep_out = (metal_keep_out + no_fill[number]) & db.Region(reach)
             if name != "Metal5":
                 keep_out += sram_keep_out & db.Region(reach)
@@ -214,6 +233,8 @@ for x in range(die.left, die.right, tile_size):
 
         # Top metals clear of the grid and the pad ring
         for name, number in TOP_METALS.items():
+            if not drawn(name):
+                continue
             keep_out = (top_metal_keep_out + no_fill[number]) & db.Region(reach)
             keep_out += shapes((number, 0), reach).size(um(TOP_METAL_SPACE))
             fill(free - keep_out, top_metal_cells[name], TOP_METAL_FILL, origin, 0)
@@ -229,6 +250,31 @@ layout.delete_cell(holder.cell_index())
 for index in fill_cells:
     if layout.is_valid_cell_index(index):
         layout.delete_cell(index)
+
+# Fill of the layers that the revision leaves, as the base GDS has it
+if base_path:
+    base = db.Layout()
+    base.read(base_path)
+    if abs(base.dbu - layout.dbu) > 1e-12:
+        raise SystemExit("gds_finish: the base GDS has another database unit")
+    base_top = base.top_cell()
+    kept = [ACTIV[0], GATPOLY[0]] + [n for name, n in list(METALS.items()) + list(TOP_METALS.items())
+                                     if not drawn(name)]
+    copied = 0
+    for number in kept:
+        source = base.find_layer(number, FILLER)
+        if source is None:
+            continue
+        target = top.shapes(layer(number, FILLER))
+        for shape in base_top.shapes(source).each():
+            if shape.is_box():
+                target.insert(shape.box)
+            else:
+                target.insert(shape.polygon)
+            copied += 1
+    if not copied:
+        raise SystemExit("gds_finish: no fill found in the base GDS")
+    print("gds_finish: %d fill shapes taken from the base GDS" % copied)
 
 layout.write(out_gds)  # noqa: F821
 print("gds_finish: %s written in %.0f s" % (out_gds, time.time() - started))  # noqa: F821
