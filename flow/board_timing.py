@@ -508,6 +508,9 @@ def interface_text(interface, boards, clock_ports):
                   "The bound sets no time at which the board may change a pin. In the ``shift`` mode the "
                   "same bound holds ``rst_n``, which then drives every asynchronous reset directly, and the "
                   "other three pins, which the tester holds still or does not strobe during shift."),
+        paragraph("CTRL.IRQ_POL (release 1.2) acts in front of the ``irq`` flip-flop, so the pin is driven "
+                  "by the same register and pad at either polarity. Its row below is the worse of the "
+                  "pin's rise and fall, so it holds for an active-high and an active-low line alike."),
         paragraph("The fall of ``spi_cs_n`` also releases the SPI shifter's clear ahead of the first "
                   "rising edge of ``spi_sclk``. That release is timed as recovery and removal against "
                   "``sclk``, with the board delay of ``spi_mosi``, from release constraints that are read "
