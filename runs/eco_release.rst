@@ -152,6 +152,20 @@ The board timing summary was written again from W10's build after W10 had
 been added to the run table, so that it names the run's record; its figures
 are those of the first writing.
 
+The final results of W10, read from its own build, are listed below. The
+first stage of release 1.2 stops unless the rebuilt DEF has the full hash,
+ce1de8bf877ae06740b6cc26c127d2f041b91a506f31c3a106c9344054ee9007.
+
+.. table:: Final results of release 1.1, run W10, first 16 hex digits of SHA-256
+
+   ================ ==================
+   File             SHA-256
+   ================ ==================
+   ``6_final.def``  ce1de8bf877ae067
+   ``6_final.gds``  861388fce6b11235
+   ``6_final.v``    8448c9370cfd7f8f
+   ================ ==================
+
 6. Frozen figures and reach
 ===========================
 

@@ -64,6 +64,11 @@ W8    2026-12-21  090b9d3   release 1.1 candidate, clean    +0.957 / +3.216  0.0
 W9    2026-12-22  090b9d3   release run on W8, stopped      --               --           --       --        --   --      34,244   ``eco_release.rst``
 W10   2026-12-22  42b2b20   release 1.1, clean checkout     +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,244   ``eco_release.rst``
 W11   2026-12-22  42b2b20   release run of sign-off on W10  +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,244   ``eco_release.rst``
+M1    2026-12-22  db2e29d   metal ECO, sign-off subset      +0.955 / +3.534  0.0 / 0.0    +0.017    --        --   57.3%   34,262   ``metal_release.rst``
+M2    2026-12-22  db2e29d   metal ECO, layout and decks     +0.955 / +3.534  0.0 / 0.0    +0.017    --        0    57.3%   34,262   ``metal_release.rst``
+M3    2026-12-22  db2e29d   metal ECO again, timing         +0.955 / +3.534  0.0 / 0.0    +0.086    --        --   57.3%   34,262   ``metal_release.rst``
+W12   2026-12-22  fee6dc3   release 1.2, clean checkout     +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,262   ``metal_release.rst``
+W13   2026-12-22  fee6dc3   release run of sign-off on W12  +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,262   ``metal_release.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -94,7 +99,10 @@ runs of release 1.1 from clean clones (``make signoff`` with the ECO
 stages), W7 reran W6's failed own checks on the development build after
 their fixes, W9 was ``signoff run --release`` on W8's build, stopped once W8
 had shown repair buffers on unchanged nets, W10 is the release run of
-release 1.1 and W11 is ``signoff run --release`` on W10's build. Their cells
+release 1.1 and W11 is ``signoff run --release`` on W10's build. M1 to M3
+are development runs of the metal-only change of release 1.2 on a copy of
+W10's build, with its scripts not yet committed, W12 is the release run of
+release 1.2 and W13 is ``signoff run --release`` on W12's build. Their cells
 are those of the synthesis of the new RTL, and their slack is sign-off's. The
 ECO routes only the changed nets incrementally, so it has no overflow figure
 of its own.

@@ -27,3 +27,17 @@ afc_chip_eco,setup_slack_ns,0.95491
 afc_chip_eco,synth_cells,34244
 afc_chip_eco,timed_endpoints,41134
 afc_chip_eco,wire_length_um,2.47538e+06
+afc_chip_metal,bench_frame_cycles,2170
+afc_chip_metal,cell_area_um2,750098
+afc_chip_metal,core_area_um2,3.69966e+06
+afc_chip_metal,die_area_um2,7.14493e+06
+afc_chip_metal,excepted_endpoints,10962
+afc_chip_metal,exceptions,39
+afc_chip_metal,hold_slack_ns,0.086004
+afc_chip_metal,max_delays_ns,9.7
+afc_chip_metal,period_ns,9.708
+afc_chip_metal,power_mw,18.1943
+afc_chip_metal,setup_slack_ns,0.954937
+afc_chip_metal,synth_cells,34262
+afc_chip_metal,timed_endpoints,41141
+afc_chip_metal,wire_length_um,2.47966e+06

@@ -260,7 +260,28 @@ that the patch did not change, passed the same 32 checks.
    PASS  arc slow_1p08V_125C tdm_mic_out model 68.205 ns, flat 68.203 ns, difference +0.002 (at most 0.02)
    views check: 32 passed, 0 failed
 
-7. Not checked
+7. Release 1.2, run W12
+=======================
+
+Run W12 wrote the views of release 1.2 from the layout of the metal-only
+change (``build/metal/flow/results/6_final.odb``, DEF SHA-256
+cb32b69989d90567...), with the SPEF of each corner copied from sign-off's
+extraction, and read them back. Every check passed, and each corner's slack
+matched sign-off's within a picosecond. The record notes uncommitted
+changes because ``make signoff`` had written ``doc/board_timing.rst`` and
+``runs/signoff.csv`` in the same checkout before the views ran.
+
+.. code-block:: text
+
+   PASS  layout                       DEF SHA-256 cb32b69989d90567, read by sign-off
+   PASS  spef slow_1p08V_125C         the same as build/signoff/afc_chip_metal/parasitics/slow_1p08V_125C.spef; 44790 nets, C unit 1.12 pF, C 386.08 pF, R 7527.5 kohm
+   PASS  sta func slow_1p08V_125C     setup 0.955 (sign-off 0.955, -0.000), hold 0.246 (sign-off 0.246, -0.000) ns
+   PASS  sta func fast_1p32V_m40C     setup 6.000 (sign-off 6.000, +0.000), hold 0.086 (sign-off 0.086, -0.000) ns
+   PASS  sta shift slow_1p08V_125C    setup 3.534 (sign-off 3.534, -0.000), hold 0.246 (sign-off 0.246, -0.000) ns
+   PASS  arc slow_1p08V_125C tdm_mic_out model 68.205 ns, flat 68.203 ns, difference +0.002 (at most 0.02)
+   views check: 32 passed, 0 failed
+
+8. Not checked
 ==============
 
 The power-aware netlist was written but not read back. sta does not take
