@@ -15,7 +15,9 @@ review of the plan followed. R11 was found while the clock domain crossings
 were listed for sign-off, and R12 to R14 by a review of the floorplan at the
 outline set at RTL freeze. R15 to R17 were found in a review of release 1.0,
 and R18 to R25 in the review, development and release runs of the engineering change
-of release 1.1 (Bellwort-AFC design specification, section 14). Each finding below held for the plan, and the
+of release 1.1 (Bellwort-AFC design specification, section 14). R26 to R31 were
+found in the review and development runs of the metal-only change of release 1.2
+(section 15). Each finding below held for the plan, and the
 specification has been corrected for each. The last column names the test or
 run that covers it and says whether it exists yet.
 
@@ -157,4 +159,42 @@ The findings are listed below with their failing case, severity and fix.
                  first net of the scan_en tree, which
                  took scan_en hold at the pad from +0.429
                  to +0.160 ns.
+   R26  medium   The version field is a constant that     The version change is two spare gates in Sign-off's ``equiv`` and ``rtl`` checks
+                 synthesis merges into the read           front of the read-data registers' cones  and the bench's ID reads on the final
+                 multiplexer, so a change of the ID needs (section 15.2); the next full            netlist (``gatesim``, four-state run):
+                 logic on the long read-data nets, which  implementation drives each version bit   exist (run W12).
+                 cross the die on Metal5.                 from its own tie cell (section 15.8).
+   R27  medium   The held wiring, copied as special       Held names are matched without the       ``flow/scripts/eco_metal_check.tcl`` in
+                 shapes into the scratch routing session, database's escapes; the spliced layout   ``make signoff``, seen to find both faults
+                 missed the patch rectangles of nets with is checked by the router's rule check    of M1; sign-off's ``routing`` check: exist
+                 bracketed names, so a rerouted net broke around each rerouted net, and a          (run W12).
+                 Metal2 spacing twice against them in a   violation is kept clear in the next
+                 development run (M1), which the router   round; any fault between held shapes
+                 did not see.                             alone stops the session.
+   R28  medium   The spare flip-flop on the CTRL clock    The spare is stitched after a flip-flop  Sign-off's ``slack`` check (hold in
+                 gate's leaf was stitched after a flip-   on its own clock leaf (``ctrl_q[0]``),   ``func`` and ``shift`` at the fast corner)
+                 flop on another leaf, so the shift into  so the shift into it sees no skew        and ``make scan-shift``: exist (run W12).
+                 it held by +0.017 ns at the fast corner  between leaves.
+                 in development run M2, against +0.086 ns
+                 elsewhere.
+   R29  medium   A spare input on a long net: the         Routing prefers Metal3 and allows Metal4 ``make metal-paths`` on sign-off's
+                 rerouted nets include the interrupt term if Metal3 leaves a violation; every path extraction and sign-off's ``slack`` and
+                 and two read-data nets that crossed the  through the change is listed with its    ``electrical`` checks: exist (run W12).
+                 die on Metal5, and the new IRQ_POL net   slack.
+                 runs from the register file to the SPI
+                 read-data registers, about 1 mm on
+                 Metal2 and Metal3 around the SRAM
+                 strips, which adds delay to the read-
+                 data and interrupt paths.
+   R30  low      A new clock sink on a built tree: the    The leaf nearest the spare with fewer    Sign-off's ``clocks`` and ``frozen``
+                 IRQ_POL flip-flop joins a leaf of the    than eight sinks is taken (4 before, 5   (``clock_tree``, with the one sink listed)
+                 CTRL clock gate and its rerouted leaf    after); no clock buffer is added or      checks: exist (run W12).
+                 net changes the arrival at the four CTRL moved.
+                 flip-flops on it.
+   R31  low      Rerouting a net that had wiring on       The layers that the rerouted nets had    Sign-off's ``frozen`` check with
+                 Metal4 and Metal5 removes it, so a       before and after are listed by           ``layers`` TopVia1, TopMetal1, TopVia2 and
+                 metal-only change that routes only on    ``flow/eco_metal_def.py``, and           TopMetal2, and ``build/metal/flow/results/
+                 Metal1 to Metal3 still changes Metal4,   ``[frozen]`` holds only the layers that  metal_layers.txt``: exist (run W12).
+                 Metal5, Via3 and Via4 (nine masks in     are truly unchanged, with the reason
+                 all).                                    written.
    ==== ======== ======================================== ======================================== ==========================================

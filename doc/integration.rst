@@ -18,14 +18,16 @@ from a clock of its own.
 The die is built with ``LANES`` = 2, so two canceller lanes serve the four
 microphones, each lane with two models of 1,024 taps (Bellwort-AFC design
 specification, section 5.6). A model therefore covers 32 ms of the path from
-loudspeaker to microphone at 32 kHz. The ID register reads 0xAFC0_0112 on
-release 1.1 (0xAFC0_0102 on release 1.0 and 0xAFC0_0122 on release 1.2), and
+loudspeaker to microphone at 32 kHz. The ID register reads 0xAFC0_0122 on
+release 1.2 (0xAFC0_0102 on release 1.0 and 0xAFC0_0112 on release 1.1), and
 MU0 to MU3 set the step sizes of microphones 0 to 3.
 
-The notes describe release 1.1, the die that ships. Its figures come from
-run W10, the release run of release 1.1: the whole sign-off from a clean
-checkout of commit 42b2b20, on release 1.0's routed layout with the
-engineering change of release 1.1, unless another run is named. The design
+The notes describe release 1.2, the die that ships. Its figures come from
+run W12, the release run of release 1.2: the whole sign-off from a clean
+checkout of commit fee6dc3, on release 1.0's routed layout with the
+engineering change of release 1.1 and the metal-only change of release 1.2,
+unless another run is named. Release 1.2 changes no cell of release 1.1, so
+the supply, pad and clock figures below are those of W10 as well. The design
 is not signed off (section 14).
 
 2. Connections
@@ -77,9 +79,9 @@ corner of 1.32 V core, 3.6 V I/O and -40 C.
 The rails are listed below with their leads and currents. The core current is
 the mean over the workload run of the testbench (2.32 ms, about 74 frames)
 at the typical corner (1.2 V, 25 C), from sign-off's power and IR checks of
-run W10.
+run W12.
 
-.. table:: Supply rails, run W10
+.. table:: Supply rails, run W12
 
    =========  =======  ========================  ==========================================
    Rail       Voltage  Leads                     Mean current, workload
@@ -99,12 +101,12 @@ but at either supply voltage it is below 0.1 mA.
 
 The core current per pad is given below, as ``make pad-currents`` sums it
 from the currents of the grid segments that leave each pad's bond pad in the
-IR check of run W10, which
+IR check of run W12, which
 feeds the grid from all six pads of a rail at one ideal voltage. The pads on
 the east and west sides, next to the lanes, carry most of it. Bond wire and
 package resistance are not modelled, and they will even the split.
 
-.. table:: Core current per pad, run W10
+.. table:: Core current per pad, run W12
 
    ====  =====  ======  =======  ====  =====  ======  =======
    Lead  Rail   Side    Current  Lead  Rail   Side    Current
@@ -117,9 +119,9 @@ package resistance are not modelled, and they will even the split.
    47    VDD    north   1.02 mA  46    VSS    north   0.60 mA
    ====  =====  ======  =======  ====  =====  ======  =======
 
-The static IR drop of run W10 is 2.14 mV (0.18%) on VDD and 2.92 mV (0.24%) on
+The static IR drop of run W12 is 2.14 mV (0.18%) on VDD and 2.92 mV (0.24%) on
 VSS, against 3%. The worst DC electromigration load of the supply pads and
-core ring is 1.9% of the kit's limit, on a VDD pad's wiring (run W10). Only
+core ring is 1.9% of the kit's limit, on a VDD pad's wiring (run W12). Only
 mean currents at the typical corner are analysed, and peak currents are not.
 
 4. Clocks
@@ -140,7 +142,7 @@ chip needs no phase relation between them.
    =============  ========================  ===========================================================
 
 One frame of 32 kHz holds 3,218 cycles of ``clk``. A frame took 2,170 cycles
-to process in the workload run (run W10 bench), and FRAME_MAX shows the
+to process in the workload run (run W12 bench), and FRAME_MAX shows the
 largest busy time in service.
 
 5. Power-up and reset
@@ -265,11 +267,11 @@ other, and each delay counts from the clock edge at the chip's clock pad.
    ======================================  ==========================  =================
 
 The chip's own timing at its pads, at 10 pF and over the slow and fast
-corners of run W10, is given below. Setup and hold are counted against the
+corners of run W12, is given below. Setup and hold are counted against the
 capturing edge at the clock pad, and the output delay from the launching
 edge.
 
-.. table:: Pad timing, run W10
+.. table:: Pad timing, run W12
 
    ==========================  ===============  ===============  ================
    Ports                       Setup            Hold             Output delay
@@ -280,7 +282,7 @@ edge.
    ``spi_miso``                --               --               2.37 to 7.21 ns
    ==========================  ===============  ===============  ================
 
-Every board path of run W10 meets its budget, 84 of 84 checks at the slow and
+Every board path of run W12 meets its budget, 84 of 84 checks at the slow and
 fast corners. The closest are the removal of the SPI shifter's clear
 (+0.388 ns, fast), ``scan_en`` hold (+0.432 ns, fast) and the hold of the
 scan outputs (+3.381 ns, fast). Of the functional data ports, ``spi_miso``
@@ -305,17 +307,17 @@ stand at a pitch of 162 um, centred 105 um in from the die edge.
 
 Scan is full, with four chains that shift on ``clk``. The SRAMs are not in
 the chains, and their BIST inputs are tied inactive, so the SRAMs are tested
-only through the datapath. The chains of run W10 are listed below, each with
+only through the datapath. The chains of run W12 are listed below, each with
 its pads' leads.
 
-.. table:: Scan chains, run W10
+.. table:: Scan chains, run W12
 
    =====  ================  =================  ==========
    Chain  ``scan_in`` lead  ``scan_out`` lead  Flip-flops
    =====  ================  =================  ==========
    0      27                26                 1,479
    1      29                28                 1,482
-   2      33                32                 1,480
+   2      33                32                 1,481
    3      35                34                 1,477
    =====  ================  =================  ==========
 
@@ -335,7 +337,7 @@ A test follows the steps below.
 
 Flip-flops clocked on the falling edge stand at the scan-in ends of the
 chains, so a chain shows exactly its length in cycles. The scan outputs are
-gated by ``test_mode`` and stay low in functional use. In run W10 the scan
+gated by ``test_mode`` and stay low in functional use. In run W12 the scan
 shift simulation of the routed netlist loaded and unloaded a random pattern
 through every chain (2,996 shift cycles, without timing), and sign-off timed
 shift and capture in the ``shift`` mode. Capture is timed at 25 MHz only.
@@ -373,7 +375,8 @@ extraction of the router, and read back they met sign-off's figures within
 0.17 ns of setup and 0.01 ns of hold. Views written with sign-off's
 extraction from W4's layout, in a development run, read back sign-off's
 slack to the picosecond at every corner and mode (Hand-off views, section
-4), and so did the views of release 1.1 in run W10, 32 of 32 checks.
+4), and so did the views of release 1.1 in run W10 and of release 1.2 in
+run W12, 32 of 32 checks each.
 
 13. Spare cells
 ===============
@@ -390,12 +393,19 @@ listed in the Bellwort-AFC design specification, section 14.5. A fix must
 clear ``dont_touch`` on a spare before it rewires it, and re-tie the inputs
 that it leaves unused.
 
+Release 1.2 used five of them: the flip-flop, multiplexer and XOR of the
+register file's cluster and the multiplexer and XOR of the SPI cluster
+(specification, section 15). 85 logic cells are left: six in the register
+file's cluster (two inverters, two buffers, a NAND and a NOR), seven in the
+SPI cluster (the flip-flop, two inverters, two buffers, a NAND and a NOR)
+and all nine in each of the other eight.
+
 14. Known limits and open items
 ===============================
 
 The items below limit the hand-off or are still open.
 
-- The design is not signed off. Run W10 ends OPEN on one item, which stays on
+- The design is not signed off. Run W12 ends OPEN on one item, which stays on
   the list of pending sign-off items until it closes. The check of the top
   routing layer counts the 24 signal ports on the bond pads' TopMetal2
   openings as wires above Metal5. The project's floorplan check of the routed
