@@ -182,7 +182,16 @@ slow corner and 0.221 ns at the fast one, as in W10.
 ===============================
 
 W13 ran ``signoff run signoff/afc_chip_metal.toml -j 8 --release --out
-build/signoff/afc_chip_metal.release`` once on W12's build.
+build/signoff/afc_chip_metal.release`` once on W12's build, in 54 minutes.
+It ends SIGNOFF FAIL with 31 checks passed and routing failed on the
+pending top-layer item alone, since a release allows no open item. Its
+lock, goals and record checks passed, the record against the figures that
+W12 wrote into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL afc_chip_metal (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels
 
 7. Not run
 ==========
