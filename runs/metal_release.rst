@@ -148,7 +148,15 @@ Metal1 to Metal3 after, so the revision changes the nine masks Metal1 to
 Metal5 and Via1 to Via4. Five of the nets had wiring on Metal5
 (``eco_net_10``, ``eco_net_216``, ``_16314_``, ``net5849`` and
 ``u_core.u_csr.ctrl_q[0]``), which goes when they are routed again, so
-Metal5 and Via4 could not be held while whole nets are rerouted. The top metals and their vias
+Metal5 and Via4 could not be held while whole nets are rerouted. Three of
+the five, ``eco_net_10``, ``eco_net_216`` and ``_16314_``, are two-pin
+nets whose only load moved to a spare's output, so their whole route,
+Metal5 included, was the connection that changed; keeping it would have
+needed its ends cut and joined to the spare's pins, which the flow cannot
+do. ``net5849`` only gained the spare flip-flop's data input, and
+``ctrl_q[0]`` lost the scan input of ``notch_c_q[62]``, a branch on Metal1
+to Metal3; their Metal5 trunks do not touch the change and would stay with
+a router that adds a branch to a kept route. The top metals and their vias
 and every base layer are unchanged. The change uses five of the 90 spare
 logic cells (specification, section 15.7).
 
@@ -193,7 +201,34 @@ W12 wrote into ``runs/signoff.csv``:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF FAIL afc_chip_metal (not signed off): 31 passed; failed: routing; not applicable: rebuilt, levels
 
-7. Not run
+7. Rebuild W14
+==============
+
+W14 ran ``make signoff NUM_CORES=8`` from a clean clone of commit 64751a0,
+whose changes after fee6dc3 leave every input of the layout as it was,
+with an empty ``build/``, in 36 minutes, to try the pending top-layer item
+again. It rebuilt releases 1.0 and 1.1, whose DEFs equal W4's and W10's as
+the stages check, and release 1.2 with the same stage messages as W12. Its
+final DEF (``cb32b69989d90567``) and netlist (``a5fe270501d9e97d``) equal
+W12's. Its GDS hash (``7676600994621f7c``) differs from W12's, since the
+GDS header records the time of writing; the two GDS files were not compared
+shape by shape. The sign-off ends as W12's, with the record check now
+reading W12's figures, and every own check passed:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 151 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN afc_chip_metal (not signed off): 31 passed; open: routing; not applicable: rebuilt, levels
+   make signoff: every check passed
+
+``signoff run --only routing``, each with its own ``--out``, on W14's
+layouts of releases 1.0 (``signoff/afc_chip.toml``) and 1.1
+(``signoff/afc_chip_eco.toml``) passed 4 of 5 items and left top_layer open
+with the same 24 ports. Sign-off 1.6d thus still counts the bond pads'
+TopMetal2 openings as signal wiring on every layout of the die.
+
+8. Not run
 ==========
 
 The extra DRC rules stay off as in release 1.1, and the 708 markers in the
