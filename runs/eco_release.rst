@@ -294,4 +294,5 @@ figures within 2% of ``runs/signoff.csv``, which W10 wrote.
 - The ``rtl`` check leaves 399 of 19,588 compare points, the lane multiplier
   registers, on random cycles, as in release 1.0.
 - A ``bypass`` edge at the handover of a clamped group is not run at the
-  pads.
+  pads. The bench of release 1.2 runs it (Release 1.2: metal-only change
+  runs, section 3).

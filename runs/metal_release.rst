@@ -105,7 +105,14 @@ one open, and every own check passed:
    make signoff: every check passed
 
 The four-state run of the final netlist read ID 0xAFC0_0122 and ``irq`` at
-0, 1 and 0 with IRQ_POL at 0, 1 and 0. The rtl check leaves 401 of 19,591
+0, 1 and 0 with IRQ_POL at 0, 1 and 0. The chip bench's ``saturation`` test of
+release 1.2 adds the ``bypass`` edge at the handover of a clamped DAC group
+at the pads, which the record of release 1.1 lists as not run: a rise of
+the strap a cycle before the handover drops the group and leaves SATURATED
+clear, and a rise in the cycle of the handover lets both stand, at times
+measured on the RTL. It passed on the RTL and on the synthesized and final
+netlists (the ``bench`` and ``gatesim`` items of ``test=saturation``) in
+W12 and again in W14. The rtl check leaves 401 of 19,591
 compare points on random cycles, against 399 in W10. The board timing
 summary was written again from W12's build once W12 was in the run table,
 so that it names the run; its figures are those of the first writing.
