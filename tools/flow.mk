@@ -12,7 +12,7 @@ LAYOUT_EXE := $(shell command -v laypnr)
 # Stage targets are the flow's do- targets, so that the stamps of the
 # Makefile, not file dates, decide what runs.
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
        RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) LOG_DIR=$(LOG_DIR) \
        OBJECTS_DIR=$(OBJECTS_DIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
        PNR_TOOL=laypnr
@@ -33,6 +33,7 @@ define run_synthesis
 	    RTL_PARAMETERS="$(RTL_PARAMETERS)" \
 	    SDC_FILE=$(CURDIR)/constraints/afc_chip_func.sdc SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	    SYNTH_KEEP_MODULES="$(call flow_var,SYNTH_KEEP_MODULES)" \
+	    SYNTH_DONT_TOUCH="$(call flow_var,SYNTH_DONT_TOUCH)" \
 	    SYNTH_LIB_FILES="$(call flow_var,SLOW_LIB_FILES)" \
 	    DONT_USE_CELLS="$(call flow_var,DONT_USE_CELLS)" \
 	    CLOCK_GATE_CELL="$(call flow_var,CLOCK_GATE_CELL)" \

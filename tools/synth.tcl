@@ -41,6 +41,12 @@ if {[string trim $::env(SYNTH_KEEP_MODULES)] ne ""} {
 # until the chains are stitched.
 set_dont_touch [get_cells u_pad_*]
 
+# Cells that the configuration names stay as instantiated, with their
+# output nets, such as the tie cells of a version field.
+if {[string trim $::env(SYNTH_DONT_TOUCH)] ne ""} {
+  set_dont_touch [get_cells $::env(SYNTH_DONT_TOUCH)]
+}
+
 set_tie_cells -per_port -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # The pads drive the ports, so placement adds no port buffers.

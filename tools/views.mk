@@ -16,7 +16,7 @@ VIEWS_THREADS ?= 4
 
 # Sign-off's folder of the layout, with its report and its extraction of
 # each corner (CORNER.spef)
-VIEWS_SIGNOFF_DIR    ?= build/signoff/afc_chip
+VIEWS_SIGNOFF_DIR    ?= build/signoff/$(LEVEL)
 VIEWS_SIGNOFF_REPORT ?= $(VIEWS_SIGNOFF_DIR)/report.json
 VIEWS_SPEF_DIR       ?= $(VIEWS_SIGNOFF_DIR)/parasitics
 
@@ -26,7 +26,7 @@ VIEWS_RUN ?=
 
 # Corners of the sign-off configuration; each takes the flow's Liberty of
 # its kind (slow, typ, fast)
-VIEWS_CONFIG  ?= signoff/afc_chip.toml
+VIEWS_CONFIG  ?= signoff/$(LEVEL).toml
 VIEWS_CORNERS := $(shell python3 -c 'import sys, tomllib; \
   print(" ".join(c["name"] for c in tomllib.load(open(sys.argv[1], "rb"))["corner"]))' $(VIEWS_CONFIG) 2>/dev/null)
 VIEWS_MODES    = func shift
