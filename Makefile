@@ -13,12 +13,22 @@ OBJECTS_DIR = $(FLOW_BUILD)/objects
 STAMP_DIR   = $(FLOW_BUILD)/stamps
 
 # The RTL in the order of design.json, else every file under rtl/
-RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c \
-  'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 
 # Parameters of the top that override the RTL defaults, as NAME=VALUE words
 # (LANES=2); empty builds the RTL as written
 RTL_PARAMETERS ?=
+
+# Layout settings of the die, and scripts of its own that each stage reads
+# besides the shared ones in flow/scripts (the four-lane die sets these)
+LEVEL            ?= afc_chip
+FLOW_CONFIG      ?= flow/config.mk
+FLOORPLAN_EXTRA  ?=
+PLACE_EXTRA      ?=
+CTS_EXTRA        ?=
+GROUTE_EXTRA     ?=
 
 include tools/flow.mk
 include tools/eqcheck.mk
@@ -28,6 +38,7 @@ include eco/source.mk
 include eco/eco.mk
 include eco/metal/source.mk
 include eco/metal/metal.mk
+include chip4/chip4.mk
 
 .PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow equivalence utilization em views FORCE
 
@@ -48,14 +59,16 @@ define stamp
 	if [ "$$(cat $(1) 2>/dev/null)" != "$$hash" ]; then echo $$hash > $(1); fi
 endef
 
-settings_before = sed '/^\# $(1)$$/,$$d' flow/config.mk
+settings_before = sed '/^\# $(1)$$/,$$d' $(FLOW_CONFIG)
 
 SYNTH_INPUTS     = $(RTL_FILES) constraints/afc_chip_func.sdc tools/synth.tcl tools/flow.mk
 FLOORPLAN_INPUTS = $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc tools/flow.mk \
                    $(addprefix flow/scripts/,pad_ring.tcl tracks.tcl route_layers.tcl scan_swap.tcl \
-                     macro_place.tcl keepouts.tcl cut_rows.tcl pdn.tcl write_def.tcl save_images.tcl)
+                     macro_place.tcl keepouts.tcl cut_rows.tcl pdn.tcl write_def.tcl save_images.tcl) \
+                   $(FLOORPLAN_EXTRA)
 PLACE_INPUTS     = $(STAMP_DIR)/floorplan.hash tools/flow.mk \
-                   $(filter-out $(addprefix flow/scripts/,$(CHECK_SCRIPTS) $(LATER_SCRIPTS)) flow/scripts/eco_%,$(wildcard flow/scripts/*.tcl))
+                   $(filter-out $(addprefix flow/scripts/,$(CHECK_SCRIPTS) $(LATER_SCRIPTS)) flow/scripts/eco_%,$(wildcard flow/scripts/*.tcl)) \
+                   $(PLACE_EXTRA)
 CHECK_SCRIPTS    = check_stage.tcl report_timing.tcl report_corners.tcl write_netlist.tcl write_def.tcl \
                    save_images.tcl report_paths.tcl check_scan_enable.tcl write_views.tcl \
                    write_views_liberty.tcl read_back_timing.tcl read_back_liberty.tcl read_back_lef.tcl
@@ -110,7 +123,7 @@ endef
 # Checks
 # ===========================================================================
 early: place
-	signoff run signoff/afc_chip.toml -j $(NUM_CORES) --early $(RESULTS_DIR)/3_place.def
+	signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --early $(RESULTS_DIR)/3_place.def
 
 # The placed layout by default; make signoff holds the routed one to it too,
 # which also finds any signal wire above Metal5.
@@ -122,7 +135,7 @@ check-floorplan: $(if $(filter $(RESULTS_DIR)/3_place.def,$(FLOORPLAN_DEF)),plac
 # The pinout is frozen: the placed pads must match doc/pinout.rst, which
 # flow/pinout.py --write made from the layout at RTL freeze.
 define check_floorplan
-	python3 flow/check_floorplan.py $(1) --config flow/config.mk \
+	python3 flow/check_floorplan.py $(1) --config $(FLOW_CONFIG) \
 	  --core $(call flow_var,CORE_AREA) \
 	  --lef $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) $(2)
 	python3 flow/pinout.py $(1) --check doc/pinout.rst
@@ -160,7 +173,7 @@ timing: place
 # have every endpoint constrained in both modes, every constraint matching
 # something, legal SRAMs and every supply pin on a connected net, and it
 # must pass the early sign-off.
-CI_EARLY_DIR = build/signoff/afc_chip.ci_early
+CI_EARLY_DIR = build/signoff/$(LEVEL).ci_early
 
 ci-flow: $(RESULTS_DIR)/3_3_place_gp.def
 	$(call check_stage,func,$(RESULTS_DIR)/3_3_place_gp.odb,constraints/afc_chip_func.sdc)
@@ -168,19 +181,19 @@ ci-flow: $(RESULTS_DIR)/3_3_place_gp.def
 	$(check_constraint_logs)
 	$(call check_floorplan,$<,--global-placement)
 	$(call check_scan_enable,$<)
-	signoff run signoff/afc_chip.toml -j $(NUM_CORES) --early $< --out $(CI_EARLY_DIR)
+	signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --early $< --out $(CI_EARLY_DIR)
 
 # Core utilization of the placed layout, and the outline at the target
 UTILIZATION_DEF ?= $(RESULTS_DIR)/3_place.def
 
 utilization: $(if $(filter $(RESULTS_DIR)/3_place.def,$(UTILIZATION_DEF)),place)
-	python3 flow/check_utilization.py $(UTILIZATION_DEF) --config flow/config.mk \
+	python3 flow/check_utilization.py $(UTILIZATION_DEF) --config $(FLOW_CONFIG) \
 	  --core $(call flow_var,CORE_AREA) \
 	  --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)
 
 # DC electromigration of the supply pads and core ring, from the currents
 # of the sign-off IR check
-EM_IR_DIR ?= build/signoff/afc_chip/ir
+EM_IR_DIR ?= build/signoff/$(LEVEL)/ir
 EM_DEF    ?= $(RESULTS_DIR)/6_final.def
 
 em:
@@ -217,7 +230,7 @@ ci: ci-function ci-flow equivalence check-resets four-state ci-function-eco eco-
 # Clock tree, routing and GDS
 # ===========================================================================
 # Each stage starts from the database of the stage before it and reruns when
-# its inputs, its settings in flow/config.mk or an earlier stage change.
+# its inputs, its settings in the flow configuration or an earlier stage change.
 .PHONY: cts grt route finish gds
 
 cts:    $(RESULTS_DIR)/4_cts.def
@@ -228,9 +241,9 @@ gds:    $(RESULTS_DIR)/6_final.gds
 
 CTS_INPUTS    = $(STAMP_DIR)/place.hash tools/flow.mk flow/scripts/cts_repair.tcl \
                 flow/scripts/timing_modes.tcl constraints/afc_chip_func.sdc constraints/afc_chip_shift.sdc \
-                constraints/afc_chip_spi_release.sdc
+                constraints/afc_chip_spi_release.sdc $(CTS_EXTRA)
 GROUTE_INPUTS = $(STAMP_DIR)/cts.hash tools/flow.mk flow/scripts/route_layers.tcl \
-                flow/scripts/timing_modes.tcl flow/scripts/sram_inputs.tcl
+                flow/scripts/timing_modes.tcl flow/scripts/sram_inputs.tcl $(GROUTE_EXTRA)
 ROUTE_INPUTS  = $(STAMP_DIR)/global_route.hash tools/flow.mk
 FINISH_INPUTS = $(STAMP_DIR)/route.hash tools/flow.mk
 GDS_INPUTS    = $(STAMP_DIR)/finish.hash tools/flow.mk flow/gds_finish.py
@@ -248,7 +261,7 @@ $(STAMP_DIR)/finish.hash: $(RESULTS_DIR)/5_route.def FORCE
 	$(call stamp,$@,$(FINISH_INPUTS),$(call settings_before,GDS))
 
 $(STAMP_DIR)/gds.hash: $(RESULTS_DIR)/6_final.def FORCE
-	$(call stamp,$@,$(GDS_INPUTS),cat flow/config.mk)
+	$(call stamp,$@,$(GDS_INPUTS),cat $(FLOW_CONFIG))
 
 $(RESULTS_DIR)/4_cts.def: $(STAMP_DIR)/cts.hash
 	$(run_cts)
@@ -285,11 +298,11 @@ $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.hash
 # The release of spi_cs_n is timed from its own constraints, read after the
 # functional ones.
 BOARD_TIMING_DEF    ?= $(firstword $(wildcard $(RESULTS_DIR)/6_final.def) $(RESULTS_DIR)/3_place.def)
-BOARD_TIMING_SPEF   ?= build/signoff/afc_chip/parasitics
+BOARD_TIMING_SPEF   ?= build/signoff/$(LEVEL)/parasitics
 BOARD_TIMING_WORK   ?= build/board_timing
 BOARD_TIMING_OUT    ?= doc/board_timing.rst
 BOARD_TIMING_JOBS   ?= 2
-BOARD_TIMING_CONFIG ?= signoff/afc_chip.toml
+BOARD_TIMING_CONFIG ?= signoff/$(LEVEL).toml
 
 # Name of the run that built the layout, for the summary. It is empty by
 # default, and the summary then names no run, only the hash of the DEF.
@@ -311,7 +324,7 @@ board-timing:
 # each mode at the slow corner, the worst hold endpoints at the fast corner,
 # and the clock arrivals at the flip-flops and SRAMs, for the run records.
 PATHS_DEF  ?= $(RESULTS_DIR)/6_final.def
-PATHS_SPEF ?= build/signoff/afc_chip/parasitics
+PATHS_SPEF ?= build/signoff/$(LEVEL)/parasitics
 PATHS_OUT  ?= build/paths
 
 # A file of flip-flops, one a line, whose data paths are also reported one
@@ -402,4 +415,4 @@ signoff-eco: eco-gds
 	  FOUR_STATE_BENCH=$(ECO_SRC)/tests/netlist/four_state_tb.sv)
 
 signoff-base: gds
-	$(call signoff_run,signoff/afc_chip.toml,$(RESULTS_DIR),build/signoff/afc_chip,SCAN_STAGE=6_final)
+	$(call signoff_run,signoff/$(LEVEL).toml,$(RESULTS_DIR),build/signoff/$(LEVEL),SCAN_STAGE=6_final)

@@ -1,0 +1,53 @@
+# ---------------------------------------------------------------------------
+# chip4.mk : build of the four-lane die afc_chip4
+# ---------------------------------------------------------------------------
+
+CHIP4_BUILD   = $(CURDIR)/build/chip4
+CHIP4_FLOW    = $(CHIP4_BUILD)/flow
+CHIP4_RESULTS = $(CHIP4_FLOW)/results
+CHIP4_SCRIPTS = chip4/flow/scripts
+
+# ===========================================================================
+# Stages
+# ===========================================================================
+# The four-lane die runs the same stages and checks as the two-lane die,
+# each in a make of its own with the four-lane sources, settings and build
+# folders: make chip4-place, chip4-route, chip4-gds and so on.
+CHIP4_VARS = LEVEL=afc_chip4 DESIGN_JSON=chip4/design.json FLOW_CONFIG=chip4/flow/config.mk \
+             FLOW_BUILD=$(CHIP4_FLOW) \
+             FLOORPLAN_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/floorplan_*.tcl)" \
+             PLACE_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/place_*.tcl)" \
+             CTS_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/cts_*.tcl)" \
+             GROUTE_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/route_*.tcl)" \
+             FOUR_STATE_DIR=build/chip4/own_checks/four_state \
+             FOUR_STATE_BENCH=chip4/tests/netlist/four_state_tb.sv \
+             SCAN_DIR=build/chip4/own_checks/scan_shift \
+             EQCHECK_DIR=$(shell realpath -m build)/eqcheck_chip4 \
+             BOARD_TIMING_WORK=build/chip4/board_timing BOARD_TIMING_OUT=build/chip4/board_timing.rst \
+             VIEWS_DIR=build/chip4/views PATHS_OUT=build/chip4/paths \
+             CI_FUNCTION_DIR=build/signoff/afc_chip4.ci_function
+
+chip4-%: FORCE
+	+$(MAKE) --no-print-directory $(CHIP4_VARS) $*
+
+# ===========================================================================
+# Function checks
+# ===========================================================================
+# Model tests of the four-lane sources, then the lock, design, bench,
+# mutant and coverage checks of their RTL
+.PHONY: ci-function-chip4
+ci-function-chip4:
+	cd chip4 && python3 -m pytest -q -p no:cacheprovider tests/model
+	signoff run signoff/afc_chip4.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/afc_chip4.ci_function
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+# The four-lane layout to the filled GDS, the sign-off command on it and
+# the project's own checks. The views are not written yet.
+.PHONY: signoff4
+signoff4:
+	+$(MAKE) --no-print-directory $(CHIP4_VARS) \
+	  OWN_CHECKS="four-state scan-shift utilization em board-timing check-floorplan check-scan-enable pad-currents" \
+	  signoff-base
