@@ -134,11 +134,15 @@ check-floorplan: $(if $(filter $(RESULTS_DIR)/3_place.def,$(FLOORPLAN_DEF)),plac
 
 # The pinout is frozen: the placed pads must match doc/pinout.rst, which
 # flow/pinout.py --write made from the layout at RTL freeze.
+FLOORPLAN_CHECK   ?= flow/check_floorplan.py
+UTILIZATION_CHECK ?= flow/check_utilization.py
+PINOUT_DOC        ?= doc/pinout.rst
+
 define check_floorplan
-	python3 flow/check_floorplan.py $(1) --config $(FLOW_CONFIG) \
+	python3 $(FLOORPLAN_CHECK) $(1) --config $(FLOW_CONFIG) \
 	  --core $(call flow_var,CORE_AREA) \
 	  --lef $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) $(2)
-	python3 flow/pinout.py $(1) --check doc/pinout.rst
+	python3 flow/pinout.py $(1) --check $(PINOUT_DOC)
 endef
 
 # The scan data pins of the functional mode carry nothing only because every
@@ -187,7 +191,7 @@ ci-flow: $(RESULTS_DIR)/3_3_place_gp.def
 UTILIZATION_DEF ?= $(RESULTS_DIR)/3_place.def
 
 utilization: $(if $(filter $(RESULTS_DIR)/3_place.def,$(UTILIZATION_DEF)),place)
-	python3 flow/check_utilization.py $(UTILIZATION_DEF) --config $(FLOW_CONFIG) \
+	python3 $(UTILIZATION_CHECK) $(UTILIZATION_DEF) --config $(FLOW_CONFIG) \
 	  --core $(call flow_var,CORE_AREA) \
 	  --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)
 
