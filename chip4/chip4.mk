@@ -25,7 +25,10 @@ CHIP4_VARS = LEVEL=afc_chip4 DESIGN_JSON=chip4/design.json FLOW_CONFIG=chip4/flo
              EQCHECK_DIR=$(shell realpath -m build)/eqcheck_chip4 \
              BOARD_TIMING_WORK=build/chip4/board_timing BOARD_TIMING_OUT=build/chip4/board_timing.rst \
              VIEWS_DIR=build/chip4/views PATHS_OUT=build/chip4/paths \
-             CI_FUNCTION_DIR=build/signoff/afc_chip4.ci_function
+             CI_FUNCTION_DIR=build/signoff/afc_chip4.ci_function \
+             FLOORPLAN_CHECK=chip4/flow/check_floorplan.py \
+             UTILIZATION_CHECK=chip4/flow/check_utilization.py \
+             PINOUT_DOC=chip4/doc/pinout.rst
 
 chip4-%: FORCE
 	+$(MAKE) --no-print-directory $(CHIP4_VARS) $*
@@ -42,6 +45,17 @@ ci-function-chip4:
 	  --out build/signoff/afc_chip4.ci_function
 
 # ===========================================================================
+# Version field
+# ===========================================================================
+# Each bit of the ID version field must come from a tie cell of its own that
+# feeds the read logic, so that a revision changes one contact or via a bit.
+VERSION_BITS_NETLIST ?= $(CHIP4_RESULTS)/1_synth.v
+
+.PHONY: check-version-bits
+check-version-bits:
+	python3 flow/check_version_bits.py $(VERSION_BITS_NETLIST) --version 2
+
+# ===========================================================================
 # Sign-off
 # ===========================================================================
 # The four-lane layout to the filled GDS, the sign-off command on it and
@@ -49,5 +63,5 @@ ci-function-chip4:
 .PHONY: signoff4
 signoff4:
 	+$(MAKE) --no-print-directory $(CHIP4_VARS) \
-	  OWN_CHECKS="four-state scan-shift utilization em board-timing check-floorplan check-scan-enable pad-currents" \
-	  signoff-base
+	  OWN_CHECKS="four-state scan-shift utilization em board-timing check-floorplan check-scan-enable pad-currents check-version-bits" \
+	  VERSION_BITS_NETLIST=$(CHIP4_RESULTS)/6_final.v signoff-base

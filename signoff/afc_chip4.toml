@@ -244,3 +244,12 @@ build   = "python3 tests/faults/signal_on_topmetal1.py $results/6_final.def"
 command = "make chip4-check-floorplan FLOORPLAN_DEF=$results/6_final.def"
 says    = "signal wires on TopMetal1"
 needs   = ["$results/6_final.def"]
+
+# Each bit of the ID version field comes from a tie cell of its own, so the
+# netlist check must fail when a bit is merged into the read logic.
+[[fault]]
+name    = "version_bit_folded"
+build   = "python3 chip4/faults/version_bit_folded.py $results/1_synth.v"
+command = "make check-version-bits VERSION_BITS_NETLIST=$results/1_synth.v"
+says    = "reaches no logic"
+needs   = ["$results/1_synth.v"]
