@@ -226,9 +226,14 @@ check-resets: synth
 # Releases 1.1 and 1.2 are checked as their new RTL: model tests and
 # function checks, and the synthesized netlist proved equal to it. Their
 # layouts need release 1.0's routed die and are built by make signoff.
+#
+# The four-lane die is checked as the two-lane one: model tests, function
+# and coverage checks, the flow through global placement with its checks and
+# the early sign-off, equivalence, and the version bits of its netlist.
 ci: ci-function ci-flow equivalence check-resets four-state ci-function-eco eco-equivalence \
-    ci-function-metal metal-equivalence
-	@echo "ci: 10 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run; releases 1.1 and 1.2 model tests, function and coverage checks and equivalence)"
+    ci-function-metal metal-equivalence ci-function-chip4 chip4-ci-flow chip4-equivalence \
+    chip4-check-version-bits
+	@echo "ci: 14 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run; releases 1.1 and 1.2 model tests, function and coverage checks and equivalence; four-lane model tests, function and coverage checks, flow, equivalence and version bits)"
 
 # ===========================================================================
 # Clock tree, routing and GDS
@@ -377,14 +382,15 @@ endef
 # ===========================================================================
 # Whole sign-off
 # ===========================================================================
-# The die that ships is release 1.2: release 1.0's layout, rebuilt from the
-# committed sources, with the functional ECO of release 1.1 (eco/eco.mk) and
-# the metal-only ECO of release 1.2 (eco/metal/metal.mk). Every stage to the
-# filled GDS, the sign-off command on it, then the project's own checks on
-# the final layout. Each step runs even when one before it failed, and the
-# target fails if any did. signoff-eco and signoff-base sign off the layouts
-# of releases 1.1 and 1.0 in the same way.
-.PHONY: signoff signoff-eco signoff-base
+# The two-lane die that ships is release 1.2: release 1.0's layout, rebuilt
+# from the committed sources, with the functional ECO of release 1.1
+# (eco/eco.mk) and the metal-only ECO of release 1.2 (eco/metal/metal.mk).
+# Every stage to the filled GDS, the sign-off command on it, then the
+# project's own checks on the final layout (signoff-metal). Each step runs
+# even when one before it failed, and the target fails if any did.
+# signoff-eco and signoff-base sign off the layouts of releases 1.1 and 1.0
+# in the same way, and signoff4 (chip4/chip4.mk) the four-lane die.
+.PHONY: signoff signoff-metal signoff-eco signoff-base
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
 SIGNOFF_ARGS ?=
@@ -408,7 +414,16 @@ define signoff_run
 	echo "make signoff: every check passed"
 endef
 
-signoff: metal-gds
+# Release 1.2 of the two-lane die, then the four-lane die; each runs even
+# when the other failed.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-metal || failed="$$failed signoff-metal"; \
+	$(MAKE) --no-print-directory signoff4 || failed="$$failed signoff4"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both dies, every check passed"
+
+signoff-metal: metal-gds
 	$(call signoff_run,signoff/afc_chip_metal.toml,$(METAL_RESULTS),build/signoff/afc_chip_metal,\
 	  SCAN_CHAINS=$(METAL_RESULTS)/scan_chains.txt SCAN_NETLIST=$(SCAN_DIR)/metal_6_final.v \
 	  FOUR_STATE_BENCH=$(METAL_SRC)/tests/netlist/four_state_tb.sv)

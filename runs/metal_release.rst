@@ -235,7 +235,42 @@ layouts of releases 1.0 (``signoff/afc_chip.toml``) and 1.1
 with the same 24 ports. Sign-off 1.6d thus still counts the bond pads'
 TopMetal2 openings as signal wiring on every layout of the die.
 
-8. Not run
+8. Rebuild W15 after the four-lane sources
+==========================================
+
+W15 ran ``make signoff NUM_CORES=8`` from a clean clone of commit 5173495,
+which adds the four-lane die beside the two-lane sources, with an empty
+``build/``, in 41 minutes. That commit makes the flow's configuration file
+and the level's sign-off folder make variables, with the two-lane values as
+defaults, and lets synthesis keep cells that a configuration names, which
+the two-lane configuration leaves empty. The rebuild shows that none of
+this reaches the releases' layouts. The final DEFs of releases 1.0, 1.1 and
+1.2 are listed below with the runs that they equal.
+
+.. table:: Final files of W15
+
+   ======================  ====================  ==========
+   File                    SHA-256 (first 16)    Equals
+   ======================  ====================  ==========
+   Release 1.0 DEF         ``72bcc510af0af0ff``  W4
+   Release 1.1 DEF         ``ce1de8bf877ae067``  W10
+   Release 1.2 DEF         ``cb32b69989d90567``  W12
+   Release 1.2 netlist     ``a5fe270501d9e97d``  W12
+   ======================  ====================  ==========
+
+The sign-off ends as W14's, and every own check passed:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 192 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN afc_chip_metal (not signed off): 31 passed; open: routing; not applicable: rebuilt, levels
+   make signoff: every check passed
+
+From the next commit on, ``make signoff`` runs release 1.2 as
+``make signoff-metal`` and then the four-lane die.
+
+9. Not run
 ==========
 
 The extra DRC rules stay off as in release 1.1, and the 708 markers in the

@@ -70,6 +70,8 @@ M3    2026-12-22  db2e29d   metal ECO again, timing         +0.955 / +3.534  0.0
 W12   2026-12-22  fee6dc3   release 1.2, clean checkout     +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,262   ``metal_release.rst``
 W13   2026-12-22  fee6dc3   release run of sign-off on W12  +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,262   ``metal_release.rst``
 W14   2026-12-22  64751a0   release 1.2 rebuilt, clean      +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,262   ``metal_release.rst``
+S3    2026-12-22  5173495   synthesis, four-lane die        -0.92 estimate   --           --       --        --   --      45,416   ``synthesis_lanes4.rst``
+W15   2026-12-22  5173495   releases 1.x rebuilt, clean     +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,262   ``metal_release.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -106,7 +108,8 @@ W10's build, with its scripts not yet committed, W12 is the release run of
 release 1.2 and W13 is ``signoff run --release`` on W12's build. W14
 rebuilt release 1.2 from a clean clone of a later commit, whose changes
 after W12 leave every input of the layout as it was, to try the pending
-top-layer item again. Their cells
+top-layer item again, and W15 rebuilt all three releases after the
+four-lane sources were added beside them. Their cells
 are those of the synthesis of the new RTL, and their slack is sign-off's. The
 ECO routes only the changed nets incrementally, so it has no overflow figure
 of its own.
