@@ -45,6 +45,15 @@ ci-function-chip4:
 	  --out build/signoff/afc_chip4.ci_function
 
 # ===========================================================================
+# Bench vectors
+# ===========================================================================
+# The vectors in chip4/tests/cases are generated from the reference model
+# and committed; this writes them again.
+.PHONY: chip4-cases
+chip4-cases:
+	OMP_NUM_THREADS=1 python3 chip4/tests/gen_cases.py --output chip4/tests/cases
+
+# ===========================================================================
 # Version field
 # ===========================================================================
 # Each bit of the ID version field must come from a tie cell of its own that
@@ -52,7 +61,7 @@ ci-function-chip4:
 VERSION_BITS_NETLIST ?= $(CHIP4_RESULTS)/1_synth.v
 
 .PHONY: check-version-bits
-check-version-bits:
+check-version-bits: $(if $(filter $(CHIP4_RESULTS)/1_synth.v,$(VERSION_BITS_NETLIST)),synth)
 	python3 flow/check_version_bits.py $(VERSION_BITS_NETLIST) --version 2
 
 # ===========================================================================

@@ -183,9 +183,10 @@ taken at the chip reset. The core datapath reset does not change registers.
    0x1B    NOTCH3_RHO      RW     0x0000_F852
    ======= =============== ====== ============= =====================================================================
 
-The die is built with ``LANES`` = 2, so ID reads 0xAFC0_0122. ANF_COEF reads
-sign-extended to 32 bits. HOWL_STATE bits 30 to 18 read 0, and its bits 17 to
-0 and the NOTCHn_C registers read the 18 stored bits. Writing CTRL with
+The two-lane die is built with ``LANES`` = 2, so ID reads 0xAFC0_0122. The
+four-lane die reads 0xAFC0_0124 (section 7). ANF_COEF reads sign-extended to
+32 bits. HOWL_STATE bits 30 to 18 read 0, and its bits 17 to 0 and the
+NOTCHn_C registers read the 18 stored bits. Writing CTRL with
 CORE_RST set also stores the other CTRL bits, IRQ_POL included. With
 ``LANES`` = 2, MU0 and MU1 serve microphones 0 and 1, MU2 and MU3 microphones
 2 and 3, each model with its own step size.
@@ -263,8 +264,10 @@ stores it.
 4.4 Releases
 ------------
 
-Software tells the releases apart by the version field of ID (bits 7 to 4).
-The releases are listed below with their ID values on the die.
+Software tells the releases apart by bits 7 to 0 of ID. The version field
+(bits 7 to 4) gives the function, and bits 3 to 0 give ``LANES``, which tells
+the two-lane die from the four-lane die (section 7). The releases are listed
+below with their ID values on the die.
 
 .. table:: Releases
 
@@ -274,7 +277,8 @@ The releases are listed below with their ID values on the die.
    1.0      0        0xAFC0_0102   No SATURATED: STATUS bit 3 and IRQ_EN bit 3 read 0 and take no writes
    1.1      1        0xAFC0_0112   No IRQ_POL: CTRL bit 8 reads 0 and takes no writes, and ``irq`` is
                                    high on a request
-   1.2      2        0xAFC0_0122   --
+   1.2      2        0xAFC0_0122   Two lanes, each serving two microphones with models of 1,024 taps
+   2.0      2        0xAFC0_0124   --
    =======  =======  ============  ====================================================================
 
 Releases 1.0 and 1.1 therefore drive ``irq`` high on a request whatever is
@@ -362,3 +366,35 @@ any time.
                          follows. The datapath state is kept.
    SPI transfer reset    The transfer in progress is abandoned; a write not yet complete is discarded.
    ===================== ============================================================================================
+
+7. Four-lane die
+================
+
+Release 2.0 is built with ``LANES`` = 4. Each lane serves one microphone
+with a model of 2,048 taps in 16 partitions, and MUn sets the step size of
+lane n, which serves microphone n. The ports, pads, bus formats, register map,
+interrupt, meeting requests and reset outcomes are those of release 1.2
+(sections 1 to 6). The transmit group is handed over about 77 core cycles
+after the tick at either lane count, so the SATURATED timing of section 4.2
+and the handover rows of section 5 hold unchanged.
+
+The items that depend on ``LANES`` are listed below.
+
+.. table:: Items that depend on ``LANES``
+
+   ============================= ========================================== ==========================================
+   Item                          Release 1.2, ``LANES`` = 2                 Release 2.0, ``LANES`` = 4
+   ============================= ========================================== ==========================================
+   ID                            0xAFC0_0122                                0xAFC0_0124
+   Model of a microphone         1,024 taps in 8 partitions. Lane 0 serves  2,048 taps in 16 partitions. Lane n
+                                 microphones 0 and 1, lane 1 microphones 2  serves microphone n
+                                 and 3
+   MUn                           Step size of the model of microphone n     Step size of lane n
+   FRAME_LAST after each frame   2,170                                      2,204
+   at the nominal core clock
+   ============================= ========================================== ==========================================
+
+FRAME_MAX holds the largest FRAME_LAST since it was cleared, so it reads the
+same figure while every frame runs at the nominal clock. The clear after a
+reset takes 1,024 cycles at either lane count, because every lane clears its
+own SRAMs in parallel.

@@ -173,8 +173,12 @@ class NotchBank:
     def clear(self):
         # v1, v2, u1, u2 of each notch
         self.state = [[0, 0, 0, 0] for _ in range(4)]
+        self.rests = [0, 0, 0, 0]
 
     def process(self, sample, enables, coefficients, radii):
+        # rests[n] is the part of notch n's output that its past gives, so
+        # that an enabled notch returns sat24(input + rests[n])
+        self.rests = [0, 0, 0, 0]
         value = sample
         for notch in range(4):
             state = self.state[notch]
@@ -189,6 +193,7 @@ class NotchBank:
             a2 = rsh(rho * rho, 16)
             acc = (value << 16) + c * v1 + (v2 << 16) - a1 * u1 - a2 * u2
             result = sat24(rsh(acc, 16))
+            self.rests[notch] = rsh(acc - (value << 16), 16)
 
             state[:] = [value, v1, result, u1]
             value = result
@@ -225,6 +230,7 @@ class Shifter:
         self.line = [0] * HILBERT_LENGTH
         self.phase = 0
         self.clamped = False
+        self.mixer_terms = (1 << 17, 0, 0)
 
     def quadrature(self):
         line = self.line
@@ -238,11 +244,17 @@ class Shifter:
         self.line.insert(0, sample)
         in_phase = self.line[HILBERT_CENTRE]
         self.clamped = False
+
+        # cos(i), sin(i) and Q of the mixer sum, so that the result is
+        # sat24(rsh(I * cos(i) - Q * sin(i), 17)), and with the shifter
+        # disabled terms that return I
+        self.mixer_terms = (1 << 17, 0, 0)
         if not enabled:
             return in_phase
 
         quadrature = self.quadrature()
         index = self.phase >> 22
+        self.mixer_terms = (nco_cosine(index), nco_sine(index), quadrature)
         mixed = rsh(in_phase * nco_cosine(index) - quadrature * nco_sine(index), 17)
         self.clamped = clamps24(mixed)
         result = sat24(mixed)

@@ -7,20 +7,16 @@
 module afc_chip_tb;
 
   // ==========================================================================
-  // Vector formats written by tests/gen_cases.py
+  // Vector formats written by chip4/tests/gen_cases.py
   // ==========================================================================
 
-  // A full frame holds 12 words. A compact frame holds the feed and the
-  // expected DAC sample only, and its microphones, errors and irq are 0.
-  localparam int FULL_WORDS      = 12;
-  localparam int COMPACT_WORDS   = 2;
+  localparam int FRAME_WORDS     = 23;
   localparam int FRAME_HEADER    = 2;
-  localparam int FRAME_CAPACITY  = 8192;
+  localparam int FRAME_CAPACITY  = 49152;
   localparam int OPERATION_WORDS = 8;
   localparam int MAX_OPERATIONS  = 4096;
 
-  // The vectors of release 1.2 are written into the patched copy
-  localparam string CASES = "build/metal/src/tests/cases/";
+  localparam string CASES = "chip4/tests/cases/";
 
   // frame check modes
   localparam int EXACT        = 0;
@@ -29,6 +25,8 @@ module afc_chip_tb;
   localparam int LATENCY      = 4;
   localparam int PASSTHROUGH  = 8;
   localparam int SLOT_3_CUT   = 32;
+  localparam int FEED_LATENCY = 64;
+  localparam int FEED_CLEARED = 128;
   localparam int LENGTH_SHIFT = 16;
 
   // operation kinds
@@ -123,7 +121,6 @@ module afc_chip_tb;
   real         period_ns       = 9.708;
   real         core_period_ns  = 9.708;
   int          frame_count     = 0;
-  int          frame_size      = FULL_WORDS;
   int          operation_count = 0;
   logic [31:0] frame_words     [0:FRAME_CAPACITY - 1];
   logic [31:0] operation_words [0:OPERATION_WORDS * MAX_OPERATIONS];
@@ -143,7 +140,7 @@ module afc_chip_tb;
     $readmemh({CASES, test_name, "/frames.hex"}, frame_words);
     $readmemh({CASES, test_name, "/operations.hex"}, operation_words);
     if ($isunknown(frame_words[0]) || $isunknown(frame_words[1]) || $isunknown(operation_words[0])
-        || (frame_words[1] != FULL_WORDS && frame_words[1] != COMPACT_WORDS)
+        || frame_words[1] != FRAME_WORDS
         || frame_words[0] * frame_words[1] > FRAME_CAPACITY - FRAME_HEADER
         || operation_words[0] > MAX_OPERATIONS) begin
       $display("BENCH FAIL: no vectors for run %s in %s", test_name, CASES);
@@ -151,23 +148,27 @@ module afc_chip_tb;
       $finish;
     end
     frame_count     = int'(frame_words[0]);
-    frame_size      = int'(frame_words[1]);
     operation_count = int'(operation_words[0]);
     $display("run %s: %0d frames, %0d operations, seed %0d, core clock %0.3f ns",
              test_name, frame_count, operation_count, seed, period_ns);
     loaded = 1'b1;
   end
 
-  // word index of a full frame: d0 to d3, f, e0 to e3, x, mode, irq
+  // Word index in a frame: d0 to d3, f, e0 to e3, x, mode, irq, then
+  // the latency terms of the group that goes out in the frame. These are
+  // the estimates y0 to y3, the rests r0 to r3 that notches 0 to 3 add to
+  // the feed at the centre of the Hilbert filter, and cos, sin and Q of the
+  // mixer.
+  localparam int WORD_MODE     = 10;
+  localparam int WORD_IRQ      = 11;
+  localparam int WORD_ESTIMATE = 12;
+  localparam int WORD_REST     = 16;
+  localparam int WORD_COSINE   = 20;
+  localparam int WORD_SINE     = 21;
+  localparam int WORD_Q        = 22;
+
   function automatic logic [31:0] frame_word(int frame, int index);
-    if (frame_size == COMPACT_WORDS) begin
-      case (index)
-        4:       return frame_words[FRAME_HEADER + frame * COMPACT_WORDS];
-        9:       return frame_words[FRAME_HEADER + frame * COMPACT_WORDS + 1];
-        default: return 32'h0;
-      endcase
-    end
-    return frame_words[FRAME_HEADER + frame * FULL_WORDS + index];
+    return frame_words[FRAME_HEADER + frame * FRAME_WORDS + index];
   endfunction
 
   function automatic logic [23:0] frame_sample(int frame, int index);
@@ -405,6 +406,36 @@ module afc_chip_tb;
   bit   traffic_start = 1'b0;
   bit   traffic_done  = 1'b0;
 
+  function automatic logic [23:0] sat24(input logic signed [63:0] value);
+    if (value > 64'sd8388607) begin
+      return 24'h7F_FFFF;
+    end
+    if (value < -64'sd8388608) begin
+      return 24'h80_0000;
+    end
+    return value[23:0];
+  endfunction
+
+  // e = sat24(d - y)
+  function automatic logic [23:0] cancelled(input logic [23:0] microphone,
+                                            input logic [31:0] estimate);
+    return sat24(64'(signed'(microphone)) - 64'(signed'(estimate)));
+  endfunction
+
+  // Each notch gives sat24(v + r), and the mixer
+  // sat24(rsh(I cos(i) - Q sin(i), 17)) with I the last notch output.
+  function automatic logic [23:0] delayed_feed(input int frame, input logic [23:0] feed);
+    logic signed [63:0] value;
+    logic signed [63:0] mixed;
+    value = 64'(signed'(feed));
+    for (int notch = 0; notch < 4; notch++) begin
+      value = 64'(signed'(sat24(value + 64'(signed'(frame_word(frame, WORD_REST + notch))))));
+    end
+    mixed = value * 64'(signed'(frame_word(frame, WORD_COSINE)))
+            - 64'(signed'(frame_word(frame, WORD_Q))) * 64'(signed'(frame_word(frame, WORD_SINE)));
+    return sat24((mixed + 64'sd65536) >>> 17);
+  endfunction
+
   task automatic check_slot(input int frame, input int slot, input logic [31:0] mic_word,
                             input logic [31:0] dac_word);
     int          mode;
@@ -412,7 +443,8 @@ module afc_chip_tb;
     logic [31:0] dac_expected;
     logic [31:0] mic_compare;
     logic [31:0] dac_compare;
-    mode = int'(frame_word(frame, 10));
+    logic [23:0] latency_expected;
+    mode = int'(frame_word(frame, WORD_MODE));
     if ((mode & 3) == SKIP || ((mode & SLOT_3_CUT) != 0 && slot == 3)) begin
       return;
     end
@@ -436,17 +468,23 @@ module afc_chip_tb;
                          frame, slot, dac_expected, dac_word));
     end
 
-    // one-frame microphone latency and feed-to-DAC latency of one frame
-    // plus the 31 samples of the Hilbert filter, from the sent samples
+    // One-frame microphone latency, and feed-to-DAC latency of one frame
+    // plus the 31 samples of the Hilbert filter, from the samples that this
+    // bench sent. Only the terms that the past adds come from the vectors.
     if ((mode & LATENCY) != 0 && slot < 4) begin
-      if (mic_word[31:8] !== sent_microphone(frame - 1, slot)) begin
-        mismatch($sformatf("frame %0d microphone %0d latency: expected d(%0d) = %06h got %06h",
-                           frame, slot, frame - 1, sent_microphone(frame - 1, slot),
-                           mic_word[31:8]));
+      latency_expected = cancelled(sent_microphone(frame - 1, slot),
+                                   frame_word(frame, WORD_ESTIMATE + slot));
+      if (mic_word[31:8] !== latency_expected) begin
+        mismatch($sformatf("frame %0d microphone %0d latency: expected d(%0d) - y = %06h got %06h",
+                           frame, slot, frame - 1, latency_expected, mic_word[31:8]));
       end
-      if (slot == 0 && dac_word[31:8] !== sent_feed(frame - 32)) begin
-        mismatch($sformatf("frame %0d DAC latency: expected f(%0d) = %06h got %06h",
-                           frame, frame - 32, sent_feed(frame - 32), dac_word[31:8]));
+    end
+    if ((mode & FEED_LATENCY) != 0 && slot == 0) begin
+      latency_expected = delayed_feed(frame, (mode & FEED_CLEARED) != 0 ? 24'h0
+                                                                          : sent_feed(frame - 32));
+      if (dac_word[31:8] !== latency_expected) begin
+        mismatch($sformatf("frame %0d DAC latency: expected f(%0d) forwarded = %06h got %06h",
+                           frame, frame - 32, latency_expected, dac_word[31:8]));
       end
     end
 
@@ -465,7 +503,7 @@ module afc_chip_tb;
 
   task automatic check_irq(input int frame);
     logic [31:0] expected;
-    expected = frame_word(frame, 11);
+    expected = frame_word(frame, WORD_IRQ);
     if (expected < 2 && irq !== expected[0]) begin
       mismatch($sformatf("frame %0d irq expected %0d got %b", frame, expected[0], irq));
     end
@@ -489,7 +527,7 @@ module afc_chip_tb;
     end
 
     for (int frame = 0; frame < frame_count; frame++) begin
-      length = int'(frame_word(frame, 10) >> LENGTH_SHIFT) & 8'hFF;
+      length = int'(frame_word(frame, WORD_MODE) >> LENGTH_SHIFT) & 8'hFF;
       if (length == 0) begin
         length = FRAME_BITS;
       end

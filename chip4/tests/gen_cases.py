@@ -18,7 +18,7 @@ from model.afc_model import AfcChip  # noqa: E402
 
 
 # =============================================================================
-# File formats shared with tb/afc_chip_tb.sv
+# File formats shared with chip4/tb/afc_chip_tb.sv
 # =============================================================================
 
 BEFORE = -1                      # frame index of operations before the traffic
@@ -27,9 +27,11 @@ BEFORE = -1                      # frame index of operations before the traffic
 EXACT        = 0
 LENIENT      = 1
 SKIP         = 2
-LATENCY      = 4                 # output N carries d(N-1) and f(N-32) unchanged
+LATENCY      = 4                 # output N carries sat24(d(N-1) - y) in every microphone slot
 PASSTHROUGH  = 8                 # output N carries d(N-1) and f(N-1) unchanged
 SLOT_3_CUT   = 32                # slot 3 of tdm_mic_out, cut by a TDM reset, not compared
+FEED_LATENCY = 64                # output N carries f(N-32) through the notches and mixer
+FEED_CLEARED = 128               # with FEED_LATENCY: a clear since f(N-32), which counts as 0
 LENGTH_SHIFT = 16                # [23:16] length of a short frame in BCLK periods
 
 IRQ_ANY = 2
@@ -56,9 +58,16 @@ ABORT_SHIFT   = 8                # [15:8] rising edges before spi_cs_n rises, 0 
 BITS_SHIFT    = 16               # [23:16] transfer length, 0 = standard
 RELEASE_SHIFT = 24               # [31:24] rst_n rises after this falling edge, 0 = none
 
-# frame file formats, in words a frame
-FULL_WORDS    = 12
-COMPACT_WORDS = 2                # feed and expected DAC sample only
+# frame file format, in words a frame
+FRAME_WORDS = 23
+
+# Latency terms of a frame's expected group, from the tick before: the
+# estimates y(0) to y(3), the rests r(0) to r(3) that notches 0 to 3 added
+# to f(N-32), and cos(i), sin(i) and Q of the mixer. A notch adds
+# u = sat24(v + r), and the DAC word is sat24(rsh(I cos(i) - Q sin(i), 17))
+# with I the last notch output. A shifter that is disabled gives
+# cos(i) = 2^17 and sin(i) = Q = 0.
+NO_MIXER = (1 << 17, 0, 0)
 
 # schedule inside a frame, in BCLK periods
 TICK_POSITION   = 127
@@ -103,9 +112,10 @@ STATUS_OVERRUN   = 1 << 2
 STATUS_SATURATED = 1 << 3
 STATUS_ALL       = 0xF
 
-# Busy cycles of every frame at two lanes, power sweeps included, as
-# measured on the RTL. The model does not count cycles.
-BUSY_CYCLES = 2170
+# Busy cycles of every frame, power sweeps included, as measured on the RTL
+# for each lane count. The model does not count cycles. Four lanes start
+# the sweep at cycle 144 instead of 110, after twice as many step factors.
+BUSY_CYCLES = {2: 2170, 4: 2204}
 
 
 def notch_enable(mask):
@@ -163,9 +173,8 @@ class Signals:
 
 class Scenario:
 
-    def __init__(self, name, lanes, seed, compact=False):
+    def __init__(self, name, lanes, seed):
         self.name = name
-        self.compact = compact
         self.lanes = lanes
         self.chip = AfcChip(lanes)
         self.signals = Signals(seed)
@@ -176,6 +185,13 @@ class Scenario:
         self.frame_open = False
         self.played = []
         self.irq_checked = None
+
+        # the last processed tick: its frame, its group and the frame whose
+        # feed stood at the centre of the Hilbert filter
+        self.processed = None
+        self.line = None
+        self.line_sources = [None] * 63
+        self.terms = {}
 
     # -------------------------------------------------------------------------
     # Operations
@@ -284,10 +300,27 @@ class Scenario:
     def open(self, microphones, feed, mode=EXACT, silent=False, length=256):
         # a TDM interface in reset or without a frame pulse sends zeros
         group = [0] * 5 if silent else list(self.chip.last_group)
+        estimates, rests, mixer = (0,) * 4, (0,) * 4, NO_MIXER
+        index = len(self.frames)
+
+        # Both latencies are checked wherever the group that goes out is the
+        # one that the tick of the frame before produced. The feed's also
+        # needs the 31 ticks before that taken, or a clear of the delay line
+        # among them, whose zero words stand for the feed.
+        if not silent and (mode & 3) == EXACT and self.processed is not None:
+            frame, produced, centre = self.processed
+            if frame == index - 1 and produced is self.chip.last_group:
+                mode |= LATENCY
+                estimates = self.terms[frame][0]
+                if centre == index - 32 or centre is None:
+                    mode |= FEED_LATENCY | (FEED_CLEARED if centre is None else 0)
+                    rests = self.terms[centre][1] if centre is not None else (0,) * 4
+                    mixer = self.terms[frame][2]
         if length != 256:
             mode |= length << LENGTH_SHIFT
         self.frames.append(dict(microphones=[clip(v) for v in microphones], feed=clip(feed),
-                                expected=group, mode=mode, irq=None))
+                                expected=group, mode=mode, irq=None,
+                                latency=list(estimates) + list(rests) + list(mixer)))
         self.played.append(group[4])
         self.frame_open = True
         self.frame_operations = []
@@ -306,11 +339,30 @@ class Scenario:
         self.frame_open = False
 
         if tick == "taken":
-            self.chip.frame(frame["microphones"], frame["feed"])
+            self.process(frame)
         elif tick == "overrun":
             self.chip.overrun()
         elif tick not in ("ignored", "none"):
             raise ValueError(tick)
+
+    def process(self, frame):
+        chip = self.chip
+        if chip.bypass:
+            chip.frame(frame["microphones"], frame["feed"])
+            return
+
+        # a clear or a chip reset empties the Hilbert delay line
+        if chip.shifter.line is not self.line:
+            self.line = chip.shifter.line
+            self.line_sources = [None] * 63
+        estimates = tuple(chip.filter_outputs)
+        chip.frame(frame["microphones"], frame["feed"])
+
+        index = len(self.frames) - 1
+        self.line_sources.insert(0, index)
+        self.line_sources.pop()
+        self.terms[index] = (estimates, tuple(chip.notches.rests), chip.shifter.mixer_terms)
+        self.processed = (index, chip.last_group, self.line_sources[31])
 
     def schedule(self):
         # SPI operations ahead of the first pinned one share the window
@@ -381,41 +433,24 @@ class Scenario:
         self.save_operations(folder / "operations.hex")
 
     def save_frames(self, path):
-        if self.compact:
-            self.save_compact_frames(path)
-            return
         lines = [
-            "// generated by tests/gen_cases.py from the reference model, do not edit",
+            "// generated by chip4/tests/gen_cases.py from the reference model, do not edit",
             "// frame count, words a frame, then per frame:",
-            "// d0 d1 d2 d3 f, expected e0 e1 e2 e3 x, mode, irq",
-            f"{len(self.frames):08x} {FULL_WORDS:08x}",
+            "// d0 d1 d2 d3 f, expected e0 e1 e2 e3 x, mode, irq,",
+            "// latency terms y0 y1 y2 y3 r0 r1 r2 r3 cos sin Q",
+            f"{len(self.frames):08x} {FRAME_WORDS:08x}",
         ]
         for frame in self.frames:
             inputs = [v & 0xFF_FFFF for v in frame["microphones"] + [frame["feed"]]]
             outputs = [v & 0xFF_FFFF for v in frame["expected"]]
-            words = inputs + outputs + [frame["mode"], frame["irq"]]
+            terms = [v & FULL_MASK for v in frame["latency"]]
+            words = inputs + outputs + [frame["mode"], frame["irq"]] + terms
             lines.append(" ".join(f"{w:08x}" for w in words))
-        path.write_text("\n".join(lines) + "\n")
-
-    def save_compact_frames(self, path):
-        # the testbench takes microphones, errors, mode and irq as 0, so the
-        # model must give exactly that in every frame
-        for index, frame in enumerate(self.frames):
-            if (any(frame["microphones"]) or any(frame["expected"][:4])
-                    or frame["mode"] != EXACT or frame["irq"] != 0):
-                raise ValueError(f"{self.name}: frame {index} does not fit the compact format")
-        lines = [
-            "// generated by tests/gen_cases.py from the reference model, do not edit",
-            "// frame count, words a frame, then per frame: f, expected x",
-            f"{len(self.frames):08x} {COMPACT_WORDS:08x}",
-        ]
-        for frame in self.frames:
-            lines.append(f"{frame['feed'] & 0xFF_FFFF:06x} {frame['expected'][4] & 0xFF_FFFF:06x}")
         path.write_text("\n".join(lines) + "\n")
 
     def save_operations(self, path):
         lines = [
-            "// generated by tests/gen_cases.py from the reference model, do not edit",
+            "// generated by chip4/tests/gen_cases.py from the reference model, do not edit",
             "// operation count, then per operation:",
             "// frame position kind flags address data expected mask",
             f"{len(self.operations):08x}",
@@ -494,8 +529,7 @@ def workload(lanes):
     for index in range(latency_frames + 1):
         microphones = scenario.signals.mixed_microphones(index)
         feed = tone(index, 1100, 0.5) + scenario.signals.noise(0.1)
-        mode = EXACT | (LATENCY if index >= 1 else 0)
-        scenario.open(microphones, feed, mode)
+        scenario.open(microphones, feed)
         if index == latency_frames:
             scenario.write(MU0, 0x2000)
         scenario.close()
@@ -529,8 +563,8 @@ def workload(lanes):
         elif index == total - 3:
             scenario.figure()
         elif index == total - 2:
-            scenario.read(FRAME_LAST, value=BUSY_CYCLES)
-            scenario.read(FRAME_MAX, value=BUSY_CYCLES)
+            scenario.read(FRAME_LAST, value=BUSY_CYCLES[scenario.lanes])
+            scenario.read(FRAME_MAX, value=BUSY_CYCLES[scenario.lanes])
         else:
             scenario.read(checks[index % len(checks)])
         scenario.close()
@@ -1271,8 +1305,8 @@ def hold_estimates(scenario):
         if index % 8 == 0:
             scenario.read(STATUS)
         elif index % 8 == 4:
-            scenario.read(FRAME_LAST, value=BUSY_CYCLES)
-            scenario.read(FRAME_MAX, value=BUSY_CYCLES)
+            scenario.read(FRAME_LAST, value=BUSY_CYCLES[scenario.lanes])
+            scenario.read(FRAME_MAX, value=BUSY_CYCLES[scenario.lanes])
         scenario.close()
         expect_clamped(scenario, ())
     else:
@@ -1288,8 +1322,8 @@ def hold_estimates(scenario):
 
 
 def clamp_each_error(scenario, held):
-    # Each microphone clamps alone, those that each lane serves second
-    # included. The bit raises irq through IRQ_EN bit 3 only, survives a
+    # Each microphone clamps alone, so every lane's error sets the bit on
+    # its own. The bit raises irq through IRQ_EN bit 3 only, survives a
     # write of 0 to it, and clears on a write of 1.
     for microphone in range(4):
         scenario.open(held.clamping(microphone), DC_FEED)
@@ -1502,13 +1536,26 @@ def bypass_at_handover(scenario):
         scenario.close()
 
 
-def nco_turn(lanes):
-    scenario = Scenario("nco_turn", lanes, 1111, compact=True)
+# Echo paths longer than 1,024 samples, so that every model adapts its
+# taps 1,024 to 2,047 and every partition power of a four-lane model is
+# summed from non-zero history
+LONG_ECHO_PATHS = [
+    [(3, 0.02), (1100, 0.015)],
+    [(700, -0.02), (1500, 0.01)],
+    [(1024, 0.02), (2000, -0.01)],
+    [(1200, 0.015), (1800, 0.015)],
+]
+LONG_STEPS = (0x0800, 0x0C00, 0x1000, 0x0600)
 
-    # With every step size at 0 the models stay at 0, so each error is its
-    # microphone word, here 0, and the DAC sample carries the test.
-    for lane in range(4):
-        scenario.write(MU0 + lane, 0)
+
+def nco_turn(lanes):
+    scenario = Scenario("nco_turn", lanes, 1111)
+
+    # The microphones hear the DAC through long, quiet echo paths, which
+    # the models learn. The errors stay far below HOWL_ON, so the detector
+    # never engages, and its coefficient follows the DAC alone.
+    for lane, step in enumerate(LONG_STEPS):
+        scenario.write(MU0 + lane, step)
     scenario.write(SHIFT, 0xC0)
     scenario.write(HOWL_STEP, 0xFF)
     scenario.write(CTRL, HOWL_EN | SHIFT_EN)
@@ -1516,8 +1563,8 @@ def nco_turn(lanes):
     # A tone at 16 kHz drives the adaptive notch to its upper limit, a tone
     # at 50 Hz then to its lower one. The 12 Hz shift meanwhile takes the
     # phase past three quarters of a turn, through every quadrant. A core
-    # clock of 13.5 ns still ends each frame's 2,170 busy cycles before the
-    # next tick, and saves a quarter of the simulated cycles.
+    # clock of 13.5 ns still ends each frame's busy cycles before the next
+    # tick, and saves a quarter of the simulated cycles.
     detector = scenario.chip.detector
     limits = {"upper": None, "lower": None}
     index = 0
@@ -1531,7 +1578,7 @@ def nco_turn(lanes):
             feed = 0.45 * (1 << 23) * (1 if index % 2 else -1)
         else:
             feed = tone(index, 50, 0.45)
-        scenario.open([0, 0, 0, 0], feed)
+        scenario.open(echo(scenario, LONG_ECHO_PATHS, talker=0.001), feed)
         if index == 0:
             scenario.set_clock(13500, 0)
         if index - 1 in limits.values():
@@ -1546,6 +1593,10 @@ def nco_turn(lanes):
                 and detector.coefficient == -0x2_0000:
             limits["lower"] = index
         index += 1
+    chip = scenario.chip
+    upper_halves = chip.coefficients[:, chip.taps // 2:]
+    if chip.status & STATUS_ENGAGE or not upper_halves.any(axis=1).all():
+        raise RuntimeError("nco_turn: detector engaged, or a model's upper half never adapted")
     scenario.finish()
     print(f"nco_turn: upper limit in frame {limits['upper']}, lower in {limits['lower']}")
     return scenario
@@ -1572,8 +1623,8 @@ RUNS = {
 # =============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="write testbench vectors into tests/cases")
-    parser.add_argument("--lanes", type=int, default=2)
+    parser = argparse.ArgumentParser(description="write testbench vectors into chip4/tests/cases")
+    parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--output", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()

@@ -330,7 +330,7 @@ def detector_vectors(rng):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the forward-path unit vectors.")
-    parser.add_argument("--out", default=str(ROOT / "build" / "unit_fwd"))
+    parser.add_argument("--out", default=str(ROOT.parent / "build" / "chip4" / "unit_fwd"))
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 

@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // howl_detect_files.f : sources of the detector unit testbench
 // ---------------------------------------------------------------------------
-rtl/pipelined_multiplier.sv
-rtl/howl_detect.sv
-tests/unit/howl_detect_tb.sv
+chip4/rtl/pipelined_multiplier.sv
+chip4/rtl/howl_detect.sv
+chip4/tests/unit/howl_detect_tb.sv

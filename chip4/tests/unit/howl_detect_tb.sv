@@ -18,7 +18,7 @@ module howl_detect_tb;
 
   real   period_ns = 9.708;
   int    seed      = 1;
-  string vectors   = "build/unit_fwd/howl_detect.hex";
+  string vectors   = "build/chip4/unit_fwd/howl_detect.hex";
   logic  clk       = 1'b0;
   logic  rst_n     = 1'b0;
   int    cycle     = 0;

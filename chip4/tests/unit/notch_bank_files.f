@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // notch_bank_files.f : sources of the notch bank unit testbench
 // ---------------------------------------------------------------------------
-rtl/pipelined_multiplier.sv
-rtl/notch_bank.sv
-tests/unit/notch_bank_tb.sv
+chip4/rtl/pipelined_multiplier.sv
+chip4/rtl/notch_bank.sv
+chip4/tests/unit/notch_bank_tb.sv

@@ -7,16 +7,16 @@ ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
-rtl/sram_history.sv
-rtl/sram_delay.sv
-rtl/sram_coef.sv
-rtl/pipelined_multiplier.sv
-rtl/sine_rom.sv
-rtl/notch_bank.sv
-rtl/shifter.sv
-rtl/howl_detect.sv
-rtl/lane.sv
-rtl/history.sv
-rtl/step_unit.sv
-rtl/sequencer.sv
-tests/unit/sequencer_tb.sv
+chip4/rtl/sram_history.sv
+chip4/rtl/sram_delay.sv
+chip4/rtl/sram_coef.sv
+chip4/rtl/pipelined_multiplier.sv
+chip4/rtl/sine_rom.sv
+chip4/rtl/notch_bank.sv
+chip4/rtl/shifter.sv
+chip4/rtl/howl_detect.sv
+chip4/rtl/lane.sv
+chip4/rtl/history.sv
+chip4/rtl/step_unit.sv
+chip4/rtl/sequencer.sv
+chip4/tests/unit/sequencer_tb.sv

@@ -19,7 +19,7 @@ module shifter_tb;
 
   real   period_ns = 9.708;
   int    seed      = 1;
-  string vectors   = "build/unit_fwd/shifter.hex";
+  string vectors   = "build/chip4/unit_fwd/shifter.hex";
   logic  clk       = 1'b0;
   logic  rst_n     = 1'b0;
   int    cycle     = 0;

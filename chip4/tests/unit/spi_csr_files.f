@@ -3,8 +3,9 @@
 // ---------------------------------------------------------------------------
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-rtl/sync2.sv
-rtl/reset_sync.sv
-rtl/spi_if.sv
-rtl/csr.sv
-tests/unit/spi_csr_tb.sv
+chip4/rtl/sync2.sv
+chip4/rtl/reset_sync.sv
+chip4/rtl/spi_if.sv
+chip4/rtl/tie_cell.sv
+chip4/rtl/csr.sv
+chip4/tests/unit/spi_csr_tb.sv

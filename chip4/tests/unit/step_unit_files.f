@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
 // step_unit_files.f : sources of the step unit testbench
 // ---------------------------------------------------------------------------
-rtl/step_unit.sv
-tests/unit/step_unit_tb.sv
+chip4/rtl/step_unit.sv
+chip4/tests/unit/step_unit_tb.sv

@@ -24,7 +24,7 @@ module step_unit_tb #(
 
   real   period_ns = 9.708;
   int    seed = 1;
-  string vectors = "build/unit_seq/step_vectors_4.hex";
+  string vectors = "build/chip4/unit_seq/step_vectors_4.hex";
   logic  clk = 1'b0;
   logic  rst_n = 1'b0;
   int    cycle = 0;

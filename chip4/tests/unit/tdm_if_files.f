@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-rtl/sync2.sv
-rtl/reset_sync.sv
-rtl/tdm_if.sv
-tests/unit/tdm_if_tb.sv
+chip4/rtl/sync2.sv
+chip4/rtl/reset_sync.sv
+chip4/rtl/tdm_if.sv
+chip4/tests/unit/tdm_if_tb.sv
