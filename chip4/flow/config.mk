@@ -35,9 +35,11 @@ export CORNERS              = slow fast
 # an input pad as a buffer.
 export DONT_USE_CELLS += sg13g2_IOPad*
 
-# Cells of the TDM and SPI interfaces keep their instance paths, so that the
-# floorplan can hold them to their regions.
-export SYNTH_KEEP_MODULES = tdm_if spi_if
+# Cells of the TDM and SPI interfaces and of the shifter keep their instance
+# paths, so that the floorplan can hold them to their regions. Held by its
+# registers alone, the shifter kept its logic north of the history SRAM, and
+# its control paths crossed the spine twice (run Q2).
+export SYNTH_KEEP_MODULES = tdm_if spi_if shifter
 
 # Registers with a common enable share a clock gate of the kit. Its test
 # enable is joined to scan_en by the scan swap, so that every gate is open
@@ -51,16 +53,19 @@ export SYNTH_DONT_TOUCH = u_core.u_csr.g_version*
 # ===========================================================================
 # Floorplan
 # ===========================================================================
-# The outline is set at RTL freeze from 56% utilization: the placed frozen
-# netlist has 699,106 um2 of standard cells and 1,371,104 um2 of SRAMs, so
-# the core is 1,923 um square. Two lane columns of 685.49 um leave a north
-# spine of 551.5 um, and the history and Hilbert SRAMs (784.48 um) stand in
-# the south band below the lanes. The die adds 375 um a side: seal ring
-# offset (70), bond pad (70), pad cell (180) and 55 um for the core ring.
+# The outline comes from the synthesized netlist at 56% utilization. Its
+# standard cells take 744,318 um2, and 853,624 um2 by their layout views
+# once the floorplan has swapped the 7,518 flip-flops for their scan twins.
+# The ten SRAMs take 2,427,773 um2 (eight 685.49 x 385.37, one 784.48 x
+# 336.46 and one 784.48 x 64.36). The core is sqrt(3,281,397 / 0.56) =
+# 2,420 um square. The die adds 375 um a side as on the two-lane die: seal
+# ring and its offset (70), bond pad (70), pad cell (180) and 55 um for the
+# core ring (two 10 um rings 3 um apart, 5 um off the core) and its
+# clearance. So the die is 2,420 + 2 x 375 = 3,170 um square.
 # The core origin snaps to the site width and row height, so that the cells
 # sit on the routing tracks.
-DIE_SIZE  = 2673
-CORE_SIZE = 1923
+DIE_SIZE  = 3170
+CORE_SIZE = 2420
 
 export DIE_AREA  = 0 0 $(DIE_SIZE) $(DIE_SIZE)
 export CORE_AREA = $(shell awk -v die=$(DIE_SIZE) -v core=$(CORE_SIZE) 'BEGIN { \
@@ -77,8 +82,8 @@ export MAX_ROUTING_LAYER   = Metal5
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
 
 export MACRO_PLACE_HALO     = 40 40
-export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/macro_place.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/keepouts.tcl
+export MACRO_PLACEMENT_TCL  = $(CHIP4_FLOW_DIR)/scripts/floorplan_macros.tcl
+export POST_MACRO_PLACE_TCL = $(CHIP4_FLOW_DIR)/scripts/floorplan_regions.tcl
 export TAPCELL_TCL          = $(FLOW_DIR)/scripts/cut_rows.tcl
 
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
@@ -89,7 +94,7 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/group_buffers.tcl
+export PRE_DETAIL_PLACE_TCL   = $(CHIP4_FLOW_DIR)/scripts/place_spares.tcl
 
 # Repair aims below the Liberty limits, because the SRAM pins' limits of
 # 64 fF and 0.595 ns were broken after extraction by single nets (126 fF at
@@ -127,7 +132,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # and the hook reads the constraints again before it repairs. SDC_FILE is
 # not passed to the stage, hence names of its own.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
+export POST_CTS_TCL           = $(CHIP4_FLOW_DIR)/scripts/cts_repair.tcl
 export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/afc_chip_func.sdc
 export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/afc_chip_shift.sdc
 export SPI_RELEASE_SDC_FILE   = $(PROJECT_DIR)/constraints/afc_chip_spi_release.sdc
@@ -143,8 +148,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/timing_modes.tcl
 
 # After the stage's repairs, a last slew repair and a buffer at each driven
-# SRAM input, whose slew limit and own pin metal long nets broke.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/sram_inputs.tcl
+# SRAM input, whose slew limit and own pin metal long nets broke. The
+# Hilbert SRAM's buffers join the shifter's region at its pins.
+export POST_GLOBAL_ROUTE_TCL = $(CHIP4_FLOW_DIR)/scripts/route_sram_inputs.tcl
 
 # ===========================================================================
 # Detailed route

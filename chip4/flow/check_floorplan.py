@@ -1,0 +1,328 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# check_floorplan.py : four-lane layout held to its floorplan
+# ---------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+import check_floorplan as shared  # noqa: E402
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+LANES        = 4
+WEST_LANES   = (0, 1)
+NORTH_LANES  = (0, 2)
+HALO_UM      = 40.0
+CHANNEL_UM   = 350.0
+STRIP_UM     = 40.0
+ROW_UM       = 3.78
+SITE_UM      = 0.48
+CSR_DEPTH_UM = 250.0
+SCAN_CHAINS  = 4
+
+TDM_PREFIX     = "u_core.u_tdm_if."
+SPI_PREFIX     = "u_core.u_spi_if."
+SHIFTER_PREFIX = "u_core.u_shifter."
+CSR_PREFIX     = "u_core.u_csr."
+FLOP_MASTERS   = re.compile(r"sg13g2_s?df")
+SCAN_MASTERS   = re.compile(r"sg13g2_sdf")
+
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+def find_macros(placed, failures):
+    coef = {}
+    history = hilbert = None
+    for name, entry in placed.items():
+        if entry["master"] == shared.COEF_MASTER:
+            match = re.search(r"g_lane\[(\d+)\]\.u_lane\.u_coef_(a|b)\.", name)
+            if not match:
+                failures.append("coefficient SRAM %s has no lane in its path" % name)
+                continue
+            coef[(int(match.group(1)), match.group(2))] = name
+        elif entry["master"] == shared.HISTORY_MASTER:
+            history = name
+        elif entry["master"] == shared.HILBERT_MASTER:
+            hilbert = name
+    expected = {(lane, half) for lane in range(LANES) for half in "ab"}
+    if set(coef) != expected or history is None or hilbert is None:
+        failures.append("expected lanes 0 to 3 of two coefficient SRAMs, 1 history and 1 Hilbert SRAM, "
+                        "found %s, %s, %s" % (sorted(coef), history, hilbert))
+        return None
+    return coef, history, hilbert
+
+
+def check_region(layout, cells, legal_cells, name, prefix, placed, failures, flops_only=False):
+    region = layout["regions"].get(name)
+    members = [cell for cell in cells if cell.startswith(prefix)
+               and (not flops_only or FLOP_MASTERS.match(placed[cell]["master"]))]
+    if region is None:
+        failures.append("no region %s" % name)
+        return None
+    if not members:
+        failures.append("no cell of %s" % prefix)
+        return region
+    outside = [cell for cell in members if cell in legal_cells and not shared.inside(cells[cell], region)]
+    if outside:
+        failures.append("%d cells of %s lie outside region %s, such as %s" % (len(outside), prefix, name, outside[0]))
+    return region
+
+
+def check_chains(path, placed, failures):
+    if not os.path.exists(path):
+        failures.append("no scan chain file %s" % path)
+        return
+    chains = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words:
+                chains.append(words)
+    if len(chains) != SCAN_CHAINS:
+        failures.append("%d scan chains, not %d" % (len(chains), SCAN_CHAINS))
+        return
+    seen = set()
+    lengths = []
+    for index, words in enumerate(chains):
+        if words[0] != "scan_in[%d]" % index or words[-1] != "scan_out[%d]" % index:
+            failures.append("chain %d runs from %s to %s" % (index, words[0], words[-1]))
+        flops = [word.rsplit(":", 1) for word in words[1:-1]]
+        lengths.append(len(flops))
+        risen = False
+        for flop, edge in flops:
+            if flop in seen:
+                failures.append("flip-flop %s stands in two chains" % flop)
+            seen.add(flop)
+            if edge == "rise":
+                risen = True
+            elif risen:
+                failures.append("falling-edge flip-flop %s follows a rising-edge one in chain %d" % (flop, index))
+                break
+    if max(lengths) - min(lengths) > 1:
+        failures.append("chain lengths %s differ by more than one" % lengths)
+    scan_flops = {name for name, entry in placed.items()
+                  if SCAN_MASTERS.match(entry["master"]) and not name.startswith("spare_")}
+    missing = scan_flops - seen
+    if missing:
+        failures.append("%d scan flip-flops are in no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    print("scan chains: %s flip-flops" % " ".join(str(length) for length in lengths))
+
+
+def check(layout, sizes, settings, core, legalized, chain_file, failures):
+    components = layout["components"]
+    placed = {name: entry for name, entry in components.items() if entry["placed"]}
+    die = layout["die"]
+
+    found = find_macros(placed, failures)
+    if found is None:
+        return
+    coef, history, hilbert = found
+    macros = list(coef.values()) + [history, hilbert]
+    boxes = {name: shared.outline(placed[name], sizes) for name in macros}
+
+    # Orientation: pins face the lane channel or, in the spine, north
+    for (lane, half), name in sorted(coef.items()):
+        want = shared.PINS_DOWN if half == "a" else shared.PINS_UP
+        if placed[name]["orient"] != want:
+            failures.append("%s is %s, not %s" % (name, placed[name]["orient"], want))
+    for label, name in (("history", history), ("Hilbert", hilbert)):
+        if placed[name]["orient"] != shared.PINS_UP:
+            failures.append("%s SRAM is %s, not %s" % (label, placed[name]["orient"], shared.PINS_UP))
+
+    # Lane quadrants: lanes 0 and 1 flush west, 2 and 3 flush east, lanes 0
+    # and 2 flush north, 1 and 3 flush south; A above the channel, B below
+    a_box = {lane: boxes[coef[(lane, "a")]] for lane in range(LANES)}
+    b_box = {lane: boxes[coef[(lane, "b")]] for lane in range(LANES)}
+    for lane in range(LANES):
+        a, b = a_box[lane], b_box[lane]
+        west = lane in WEST_LANES
+        edge = abs(a[0] - core[0]) if west else abs(core[2] - a[2])
+        if edge > SITE_UM or abs(a[0] - b[0]) > 1e-3:
+            failures.append("lane %d is not flush with the %s core edge" % (lane, "west" if west else "east"))
+        if lane in NORTH_LANES:
+            if core[3] - a[3] > ROW_UM:
+                failures.append("lane %d is not flush with the north core edge" % lane)
+        elif b[1] - core[1] > ROW_UM:
+            failures.append("lane %d is not flush with the south core edge" % lane)
+        channel = a[1] - b[3]
+        if channel < CHANNEL_UM - 1e-3:
+            failures.append("lane %d channel is %.1f um, under %.0f" % (lane, channel, CHANNEL_UM))
+    for north, south in ((0, 1), (2, 3)):
+        gap = b_box[north][1] - a_box[south][3]
+        if gap < 2 * HALO_UM - 1e-3:
+            failures.append("lanes %d and %d stand %.1f um apart, under two halos" % (north, south, gap))
+
+    # Spine: the history SRAM inside it, level with the south lanes'
+    # channels, pins north, and no SRAM above it; the Hilbert SRAM south of
+    # it
+    spine = [a_box[0][2], a_box[2][0]]
+    hist = boxes[history]
+    south_channel = [max(b_box[1][3], b_box[3][3]), min(a_box[1][1], a_box[3][1])]
+    if hist[0] < spine[0] + 2 * HALO_UM - 1e-3 or hist[2] > spine[1] - 2 * HALO_UM + 1e-3:
+        failures.append("history SRAM is not inside the spine, two halos from the lanes")
+    if hist[1] < south_channel[0] - 1e-3 or hist[3] > south_channel[1] + 1e-3:
+        failures.append("history SRAM is not level with the south lanes' channels")
+    for name, box in boxes.items():
+        if name != history and box[1] >= hist[3] and box[0] < spine[1] and box[2] > spine[0]:
+            failures.append("%s stands in the spine north of the history SRAM" % name)
+    if boxes[hilbert][3] > hist[1] - 2 * HALO_UM + 1e-3:
+        failures.append("Hilbert SRAM is not south of the history SRAM")
+
+    # Legal macros: inside the core, on the manufacturing grid, apart
+    for name in macros:
+        entry = placed[name]
+        if not shared.inside(boxes[name], core):
+            failures.append("%s lies outside the core" % name)
+        for value in (entry["x"], entry["y"]):
+            if abs(value * 200 - round(value * 200)) > 1e-6:
+                failures.append("%s is off the 5 nm grid" % name)
+        for other in macros:
+            if other < name and shared.overlaps(boxes[name], boxes[other]):
+                failures.append("%s overlaps %s" % (name, other))
+
+    # Halos: set on each SRAM, and free of cells
+    halo_boxes = []
+    for name in macros:
+        halo = placed[name]["halo"]
+        if halo is None or min(halo) < HALO_UM - 1e-3:
+            failures.append("%s has a halo of %s, not %.0f um" % (name, halo, HALO_UM))
+        halo_boxes.append((name, shared.grown(boxes[name], HALO_UM - 1e-3)))
+    ring = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
+    cells = {name: shared.outline(entry, sizes) for name, entry in placed.items()
+             if name not in macros and not entry["master"].startswith(ring)}
+    legal_cells = cells if legalized else {}
+    for name, box in legal_cells.items():
+        for macro, halo in halo_boxes:
+            if shared.overlaps(box, halo):
+                failures.append("cell %s stands in the halo of %s" % (name, macro))
+                break
+
+    # TDM interface and shifter in the band between the Hilbert and history
+    # SRAMs, the TDM interface on its west side
+    band = [spine[0], boxes[hilbert][3] + HALO_UM, spine[1], hist[1] - HALO_UM]
+    tdm = check_region(layout, cells, legal_cells, "tdm_if", TDM_PREFIX, placed, failures)
+    shifter = check_region(layout, cells, legal_cells, "shifter", SHIFTER_PREFIX, placed, failures)
+    for label, region in (("tdm_if", tdm), ("shifter", shifter)):
+        if region is not None and not shared.inside(region, shared.grown(band, HALO_UM)):
+            failures.append("region %s is not in the band between the Hilbert and history SRAMs" % label)
+    if tdm is not None and (tdm[0] + tdm[2]) / 2 >= (hist[0] + hist[2]) / 2:
+        failures.append("region tdm_if is not on the west side of the history SRAM")
+
+    # SPI interface at the north edge of the spine, register file below it
+    spi = check_region(layout, cells, legal_cells, "spi_if", SPI_PREFIX, placed, failures)
+    if spi is not None and not (abs(spi[3] - core[3]) < 1e-3 and spi[0] >= spine[0] + HALO_UM - 1e-3
+                                and spi[2] <= spine[1] - HALO_UM + 1e-3):
+        failures.append("region spi_if is not at the north edge of the spine")
+    csr = check_region(layout, cells, legal_cells, "csr", CSR_PREFIX, placed, failures, flops_only=True)
+    if csr is not None and (core[3] - csr[1] > CSR_DEPTH_UM or csr[0] < spine[0] + HALO_UM - 1e-3
+                            or csr[2] > spine[1] - HALO_UM + 1e-3):
+        failures.append("region csr is not at the north edge of the spine")
+
+    # Lane registers at the SRAM pins: entry and clear inside their channel,
+    # the read words in strips at the pins of their SRAM; the history read
+    # strip above the history SRAM's pins
+    for lane in range(LANES):
+        a, b = a_box[lane], b_box[lane]
+        channel = [a[0], b[3] + HALO_UM, a[2], a[1] - HALO_UM]
+        areas = [(kind, channel) for kind in ("entry_", "memory_clear")]
+        areas += [("read_word_a", [a[0], channel[3] - STRIP_UM, a[2], channel[3]]),
+                  ("read_word_b", [a[0], channel[1], a[2], channel[1] + STRIP_UM])]
+        prefix = "u_core.g_lane[%d].u_lane." % lane
+        registers = [name for name in cells
+                     if name.startswith(prefix) and FLOP_MASTERS.match(placed[name]["master"])]
+        for kind, area in areas:
+            members = [name for name in registers if name.startswith(prefix + kind)]
+            outside = [name for name in members if name in legal_cells and not shared.inside(cells[name], area)]
+            if not members:
+                failures.append("no register %s%s* in lane %d" % (prefix, kind, lane))
+            elif outside:
+                failures.append("%d registers %s%s* lie outside their area, such as %s"
+                                % (len(outside), prefix, kind, outside[0]))
+    strip = [hist[0], hist[3] + HALO_UM, hist[2], hist[3] + HALO_UM + STRIP_UM]
+    read = [name for name in cells if name.startswith("u_core.u_history.read_word")]
+    if not read:
+        failures.append("no register u_core.u_history.read_word*")
+    outside = [name for name in read if name in legal_cells and not shared.inside(cells[name], strip)]
+    if outside:
+        failures.append("%d history read registers lie outside the strip at its pins, such as %s"
+                        % (len(outside), outside[0]))
+
+    # Pads: 12 a side, the signal pads on their sides in the 1.x order
+    pads = {name: entry for name, entry in placed.items() if entry["master"].startswith("sg13g2_IOPad")}
+    side_of = {}
+    for name, entry in pads.items():
+        box = shared.outline(entry, sizes)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        distances = {"west": centre[0] - die[0], "east": die[2] - centre[0],
+                     "south": centre[1] - die[1], "north": die[3] - centre[1]}
+        side_of[name] = (min(distances, key=distances.get), centre)
+    for side in shared.PAD_SIDES:
+        count = sum(1 for s, _ in side_of.values() if s == side)
+        if count != shared.PADS_PER_SIDE:
+            failures.append("%s side has %d pads, not %d" % (side, count, shared.PADS_PER_SIDE))
+    for side, ports in shared.PAD_SIDES.items():
+        along = 1 if side in ("west", "east") else 0
+        found_pads = []
+        for port in ports:
+            name = "u_pad_%s.u_cell" % port
+            if name not in side_of:
+                failures.append("no pad cell %s" % name)
+                continue
+            if side_of[name][0] != side:
+                failures.append("pad %s is on the %s side, not %s" % (port, side_of[name][0], side))
+            found_pads.append((side_of[name][1][along], port))
+        order = [port for _, port in sorted(found_pads)]
+        if order != [port for port in ports if "u_pad_%s.u_cell" % port in side_of]:
+            failures.append("%s pads stand in the order %s" % (side, " ".join(order)))
+
+    # Scan chains
+    if chain_file:
+        check_chains(chain_file, placed, failures)
+
+    # Signal layers
+    if settings.get("MAX_ROUTING_LAYER") != shared.TOP_LAYER:
+        failures.append("MAX_ROUTING_LAYER is %s, not %s" % (settings.get("MAX_ROUTING_LAYER"), shared.TOP_LAYER))
+    above = sorted(layer for layer in layout["routed_layers"] if layer.startswith("TopMetal"))
+    if above:
+        failures.append("signal wires on %s" % " ".join(above))
+
+    counted = [box for name, box in cells.items() if not shared.FILL_MASTERS.match(placed[name]["master"])]
+    area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in counted + list(boxes.values()))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    print("utilization %.1f%% of a %.0f x %.0f um core" % (100 * area / core_area, core[2] - core[0], core[3] - core[1]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF of the four-lane die and its flow settings "
+                                                 "to the floorplan.")
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--config", default="chip4/flow/config.mk", help="flow settings")
+    parser.add_argument("--core", required=True, type=float, nargs=4, metavar=("LLX", "LLY", "URX", "URY"),
+                        help="core area in um")
+    parser.add_argument("--lef", required=True, nargs="+", help="LEF files of every master")
+    parser.add_argument("--chains", help="scan chain order file (default: scan_chains.txt beside the DEF)")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="cells are not legalized yet: hold only macros, regions, pads, chains and settings")
+    args = parser.parse_args()
+
+    chain_file = args.chains or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "scan_chains.txt")
+    layout = shared.read_def(args.def_file)
+    sizes = shared.read_lef_sizes(args.lef)
+    settings = shared.read_settings(args.config)
+    failures = []
+    check(layout, sizes, settings, args.core, not args.global_placement, chain_file, failures)
+
+    for failure in failures:
+        print("FAIL: " + failure)
+    print("floorplan check: %s (%d failures)" % ("FAIL" if failures else "PASS", len(failures)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
