@@ -209,7 +209,7 @@ em:
 # the integration notes
 .PHONY: pad-currents
 pad-currents:
-	python3 flow/pad_currents.py --ir-dir $(EM_IR_DIR) --pinout doc/pinout.rst
+	python3 flow/pad_currents.py --ir-dir $(EM_IR_DIR) --pinout $(PINOUT_DOC)
 
 # Model tests, then the lock, design, bench, mutant and coverage checks on
 # the RTL; coverage counts from RTL freeze on
