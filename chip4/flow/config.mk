@@ -73,7 +73,8 @@ export CORE_AREA = $(shell awk -v die=$(DIE_SIZE) -v core=$(CORE_SIZE) 'BEGIN { 
   y = int((die - core) / 2 / 3.78) * 3.78; \
   printf "%.2f %.2f %.2f %.2f", x, y, x + int(core / 0.48) * 0.48, y + int(core / 3.78 + 0.5) * 3.78 }')
 
-export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/pad_ring.tcl
+export FOOTPRINT_TCL       = $(CHIP4_FLOW_DIR)/scripts/floorplan_pads.tcl
+export PAD_RING_TCL        = $(FLOW_DIR)/scripts/pad_ring.tcl
 export DONT_BUFFER_PORTS   = 1
 export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/scripts/route_layers.tcl
