@@ -5,7 +5,7 @@
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one below.
 EQCHECK_EXE   := $(shell command -v eqcheck)
-EQCHECK_DIR   ?= $(shell realpath -m build)/eqcheck
+EQCHECK_DIR   ?= $(shell realpath -m build)/$(if $(filter afc_chip,$(LEVEL)),eqcheck,eqcheck_$(LEVEL))
 EQCHECK_INPUT  = $(EQCHECK_DIR)/in
 EQCHECK_STAGE ?= $(RESULTS_DIR)/3_3_place_gp
 
