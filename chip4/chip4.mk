@@ -22,7 +22,6 @@ CHIP4_VARS = LEVEL=afc_chip4 DESIGN_JSON=chip4/design.json FLOW_CONFIG=chip4/flo
              FOUR_STATE_DIR=build/chip4/own_checks/four_state \
              FOUR_STATE_BENCH=chip4/tests/netlist/four_state_tb.sv \
              SCAN_DIR=build/chip4/own_checks/scan_shift \
-             EQCHECK_DIR=$(shell realpath -m build)/eqcheck_chip4 \
              BOARD_TIMING_WORK=build/chip4/board_timing BOARD_TIMING_OUT=build/chip4/board_timing.rst \
              VIEWS_DIR=build/chip4/views PATHS_OUT=build/chip4/paths \
              CI_FUNCTION_DIR=build/signoff/afc_chip4.ci_function \

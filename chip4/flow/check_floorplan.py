@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
-import check_floorplan as shared  # noqa: E402
+import check_floorplan as base  # noqa: E402
 
 # ===========================================================================
 # Floorplan
@@ -40,15 +40,15 @@ def find_macros(placed, failures):
     coef = {}
     history = hilbert = None
     for name, entry in placed.items():
-        if entry["master"] == shared.COEF_MASTER:
+        if entry["master"] == base.COEF_MASTER:
             match = re.search(r"g_lane\[(\d+)\]\.u_lane\.u_coef_(a|b)\.", name)
             if not match:
                 failures.append("coefficient SRAM %s has no lane in its path" % name)
                 continue
             coef[(int(match.group(1)), match.group(2))] = name
-        elif entry["master"] == shared.HISTORY_MASTER:
+        elif entry["master"] == base.HISTORY_MASTER:
             history = name
-        elif entry["master"] == shared.HILBERT_MASTER:
+        elif entry["master"] == base.HILBERT_MASTER:
             hilbert = name
     expected = {(lane, half) for lane in range(LANES) for half in "ab"}
     if set(coef) != expected or history is None or hilbert is None:
@@ -68,7 +68,7 @@ def check_region(layout, cells, legal_cells, name, prefix, placed, failures, flo
     if not members:
         failures.append("no cell of %s" % prefix)
         return region
-    outside = [cell for cell in members if cell in legal_cells and not shared.inside(cells[cell], region)]
+    outside = [cell for cell in members if cell in legal_cells and not base.inside(cells[cell], region)]
     if outside:
         failures.append("%d cells of %s lie outside region %s, such as %s" % (len(outside), prefix, name, outside[0]))
     return region
@@ -124,16 +124,16 @@ def check(layout, sizes, settings, core, legalized, chain_file, failures):
         return
     coef, history, hilbert = found
     macros = list(coef.values()) + [history, hilbert]
-    boxes = {name: shared.outline(placed[name], sizes) for name in macros}
+    boxes = {name: base.outline(placed[name], sizes) for name in macros}
 
     # Orientation: pins face the lane channel or, in the spine, north
     for (lane, half), name in sorted(coef.items()):
-        want = shared.PINS_DOWN if half == "a" else shared.PINS_UP
+        want = base.PINS_DOWN if half == "a" else base.PINS_UP
         if placed[name]["orient"] != want:
             failures.append("%s is %s, not %s" % (name, placed[name]["orient"], want))
     for label, name in (("history", history), ("Hilbert", hilbert)):
-        if placed[name]["orient"] != shared.PINS_UP:
-            failures.append("%s SRAM is %s, not %s" % (label, placed[name]["orient"], shared.PINS_UP))
+        if placed[name]["orient"] != base.PINS_UP:
+            failures.append("%s SRAM is %s, not %s" % (label, placed[name]["orient"], base.PINS_UP))
 
     # Lane quadrants: lanes 0 and 1 flush west, 2 and 3 flush east, lanes 0
     # and 2 flush north, 1 and 3 flush south; A above the channel, B below
@@ -177,13 +177,13 @@ def check(layout, sizes, settings, core, legalized, chain_file, failures):
     # Legal macros: inside the core, on the manufacturing grid, apart
     for name in macros:
         entry = placed[name]
-        if not shared.inside(boxes[name], core):
+        if not base.inside(boxes[name], core):
             failures.append("%s lies outside the core" % name)
         for value in (entry["x"], entry["y"]):
             if abs(value * 200 - round(value * 200)) > 1e-6:
                 failures.append("%s is off the 5 nm grid" % name)
         for other in macros:
-            if other < name and shared.overlaps(boxes[name], boxes[other]):
+            if other < name and base.overlaps(boxes[name], boxes[other]):
                 failures.append("%s overlaps %s" % (name, other))
 
     # Halos: set on each SRAM, and free of cells
@@ -192,14 +192,14 @@ def check(layout, sizes, settings, core, legalized, chain_file, failures):
         halo = placed[name]["halo"]
         if halo is None or min(halo) < HALO_UM - 1e-3:
             failures.append("%s has a halo of %s, not %.0f um" % (name, halo, HALO_UM))
-        halo_boxes.append((name, shared.grown(boxes[name], HALO_UM - 1e-3)))
+        halo_boxes.append((name, base.grown(boxes[name], HALO_UM - 1e-3)))
     ring = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
-    cells = {name: shared.outline(entry, sizes) for name, entry in placed.items()
+    cells = {name: base.outline(entry, sizes) for name, entry in placed.items()
              if name not in macros and not entry["master"].startswith(ring)}
     legal_cells = cells if legalized else {}
     for name, box in legal_cells.items():
         for macro, halo in halo_boxes:
-            if shared.overlaps(box, halo):
+            if base.overlaps(box, halo):
                 failures.append("cell %s stands in the halo of %s" % (name, macro))
                 break
 
@@ -209,7 +209,7 @@ def check(layout, sizes, settings, core, legalized, chain_file, failures):
     tdm = check_region(layout, cells, legal_cells, "tdm_if", TDM_PREFIX, placed, failures)
     shifter = check_region(layout, cells, legal_cells, "shifter", SHIFTER_PREFIX, placed, failures)
     for label, region in (("tdm_if", tdm), ("shifter", shifter)):
-        if region is not None and not shared.inside(region, shared.grown(band, HALO_UM)):
+        if region is not None and not base.inside(region, base.grown(band, HALO_UM)):
             failures.append("region %s is not in the band between the Hilbert and history SRAMs" % label)
     if tdm is not None and (tdm[0] + tdm[2]) / 2 >= (hist[0] + hist[2]) / 2:
         failures.append("region tdm_if is not on the west side of the history SRAM")
@@ -238,7 +238,7 @@ def check(layout, sizes, settings, core, legalized, chain_file, failures):
                      if name.startswith(prefix) and FLOP_MASTERS.match(placed[name]["master"])]
         for kind, area in areas:
             members = [name for name in registers if name.startswith(prefix + kind)]
-            outside = [name for name in members if name in legal_cells and not shared.inside(cells[name], area)]
+            outside = [name for name in members if name in legal_cells and not base.inside(cells[name], area)]
             if not members:
                 failures.append("no register %s%s* in lane %d" % (prefix, kind, lane))
             elif outside:
@@ -248,7 +248,7 @@ def check(layout, sizes, settings, core, legalized, chain_file, failures):
     read = [name for name in cells if name.startswith("u_core.u_history.read_word")]
     if not read:
         failures.append("no register u_core.u_history.read_word*")
-    outside = [name for name in read if name in legal_cells and not shared.inside(cells[name], strip)]
+    outside = [name for name in read if name in legal_cells and not base.inside(cells[name], strip)]
     if outside:
         failures.append("%d history read registers lie outside the strip at its pins, such as %s"
                         % (len(outside), outside[0]))
@@ -257,16 +257,16 @@ def check(layout, sizes, settings, core, legalized, chain_file, failures):
     pads = {name: entry for name, entry in placed.items() if entry["master"].startswith("sg13g2_IOPad")}
     side_of = {}
     for name, entry in pads.items():
-        box = shared.outline(entry, sizes)
+        box = base.outline(entry, sizes)
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         distances = {"west": centre[0] - die[0], "east": die[2] - centre[0],
                      "south": centre[1] - die[1], "north": die[3] - centre[1]}
         side_of[name] = (min(distances, key=distances.get), centre)
-    for side in shared.PAD_SIDES:
+    for side in base.PAD_SIDES:
         count = sum(1 for s, _ in side_of.values() if s == side)
-        if count != shared.PADS_PER_SIDE:
-            failures.append("%s side has %d pads, not %d" % (side, count, shared.PADS_PER_SIDE))
-    for side, ports in shared.PAD_SIDES.items():
+        if count != base.PADS_PER_SIDE:
+            failures.append("%s side has %d pads, not %d" % (side, count, base.PADS_PER_SIDE))
+    for side, ports in base.PAD_SIDES.items():
         along = 1 if side in ("west", "east") else 0
         found_pads = []
         for port in ports:
@@ -286,13 +286,13 @@ def check(layout, sizes, settings, core, legalized, chain_file, failures):
         check_chains(chain_file, placed, failures)
 
     # Signal layers
-    if settings.get("MAX_ROUTING_LAYER") != shared.TOP_LAYER:
-        failures.append("MAX_ROUTING_LAYER is %s, not %s" % (settings.get("MAX_ROUTING_LAYER"), shared.TOP_LAYER))
+    if settings.get("MAX_ROUTING_LAYER") != base.TOP_LAYER:
+        failures.append("MAX_ROUTING_LAYER is %s, not %s" % (settings.get("MAX_ROUTING_LAYER"), base.TOP_LAYER))
     above = sorted(layer for layer in layout["routed_layers"] if layer.startswith("TopMetal"))
     if above:
         failures.append("signal wires on %s" % " ".join(above))
 
-    counted = [box for name, box in cells.items() if not shared.FILL_MASTERS.match(placed[name]["master"])]
+    counted = [box for name, box in cells.items() if not base.FILL_MASTERS.match(placed[name]["master"])]
     area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in counted + list(boxes.values()))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     print("utilization %.1f%% of a %.0f x %.0f um core" % (100 * area / core_area, core[2] - core[0], core[3] - core[1]))
@@ -312,9 +312,9 @@ def main():
     args = parser.parse_args()
 
     chain_file = args.chains or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "scan_chains.txt")
-    layout = shared.read_def(args.def_file)
-    sizes = shared.read_lef_sizes(args.lef)
-    settings = shared.read_settings(args.config)
+    layout = base.read_def(args.def_file)
+    sizes = base.read_lef_sizes(args.lef)
+    settings = base.read_settings(args.config)
     failures = []
     check(layout, sizes, settings, args.core, not args.global_placement, chain_file, failures)
 

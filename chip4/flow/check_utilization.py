@@ -9,7 +9,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
-import check_utilization as shared  # noqa: E402
+import check_utilization as base  # noqa: E402
 
 # ===========================================================================
 # Targets
@@ -37,10 +37,10 @@ def main():
 
     failures = []
     try:
-        masters, sites = shared.read_lefs(arguments.lef)
-        components, _ = shared.read_def(arguments.def_file, masters, sites)
-        sizes, margin = shared.read_margin(arguments.config)
-    except (OSError, shared.CheckError) as error:
+        masters, sites = base.read_lefs(arguments.lef)
+        components, _ = base.read_def(arguments.def_file, masters, sites)
+        sizes, margin = base.read_margin(arguments.config)
+    except (OSError, base.CheckError) as error:
         print("FAIL: %s" % error)
         return 1
 
@@ -51,9 +51,9 @@ def main():
     groups = {"standard cells": [0, 0.0], "macros": [0, 0.0]}
     for name, master in components:
         kind = masters[master]["class"]
-        if shared.EXCLUDED.match(kind):
+        if base.EXCLUDED.match(kind):
             continue
-        if not shared.COUNTED.match(kind):
+        if not base.COUNTED.match(kind):
             print("FAIL: master %s of %s has LEF class %s, neither counted nor left out" % (master, name, kind))
             return 1
         cell_width, cell_height = masters[master]["size"]
