@@ -17,7 +17,8 @@ outline set at RTL freeze. R15 to R17 were found in a review of release 1.0,
 and R18 to R25 in the review, development and release runs of the engineering change
 of release 1.1 (Bellwort-AFC design specification, section 14). R26 to R31 were
 found in the review and development runs of the metal-only change of release 1.2
-(section 15). Each finding below held for the plan, and the
+(section 15). D1 to D4 come from a review of the plan of the four-lane die
+(section 16), and D5 and D6 from its placement runs. Each finding below held for the plan, and the
 specification has been corrected for each. The last column names the test or
 run that covers it and says whether it exists yet.
 
@@ -197,4 +198,38 @@ The findings are listed below with their failing case, severity and fix.
                  Metal1 to Metal3 still changes Metal4,   ``[frozen]`` holds only the layers that  metal_layers.txt``: exist (run W12).
                  Metal5, Via3 and Via4 (nine masks in     are truly unchanged, with the reason
                  all).                                    written.
+   D1   high     The four-lane level cannot be built      The sources of the 1.x layouts stand     Clean rebuilds of releases 1.0 to 1.2
+                 from ``rtl/`` without changing releases  frozen in ``rtl/`` and the patches of    after the four-lane sources were added,
+                 1.0 to 1.2: folding in SATURATED and     ``eco/``. The four-lane die has its own  final DEFs equal to W4's, W10's and
+                 IRQ_POL, tie-cell version bits or        committed sources in ``chip4/`` (RTL at  W12's: exist (runs W15, W16). The
+                 ``LANES`` = 4 change release 1.0's       ``LANES`` = 4 with 1.1 and 1.2 folded    four-lane bench reads ID 0xAFC0_0124 at
+                 netlist, and sign-off's design file      in), its own design file, flow settings  the pads (run ``registers``): exists.
+                 takes no parameters.                     and build folders (section 16.1).
+   D2   high     The history SRAM at mid-height cuts the  The history SRAM stands at the south     Global route of the placement runs with
+                 spine into two corridors of about 113 um end of the spine with its pins facing    the congestion map and the spine and
+                 for about 630 north-south nets.          north, the history pair is registered    corridor track counts, and the placed
+                                                          there and in each lane's entry           timing of the broadcast into each lane
+                                                          registers (section 16.3).                (+5.693 ns lane 0, +5.602 ns lane 2):
+                                                                                                   exist (runs Q1 to Q12).
+   D3   medium   A cell figure set from the design's own  The planned size is 64,000, twice the    Sign-off's ``size`` item on the first
+                 first synthesis would let 156,000 cells  requirements' estimate at four lanes.    four-lane synthesis (45,031 cells,
+                 pass.                                                                             PASS): exists (run S3).
+   D4   low      ID version 2 repeats release 1.2, and    The version field stays the function     The ``registers`` run of each bench
+                 the releases table told releases apart   revision, bits 3 to 0 give ``LANES``,    reads its die's ID (0xAFC0_0122 and
+                 by bits 7 to 4 alone.                    and the table tells releases apart by    0xAFC0_0124): exists. The table of the
+                                                          bits 7 to 0.                             interface specification lists 2.0.
+   D5   medium   All traffic between the south band and   The history SRAM stands two halos from   Global route of run Q12 with no edge
+                 the north (about 240 TDM word nets and   the east lanes, which leaves a west      over its adjusted capacity, and the
+                 lane 1's exchange) passes the history    corridor of 184 um, and the corridor's   detailed route with no violation:
+                 SRAM on its west side. Centred, with     rows get a soft placement blockage.      exist (runs Q5 to Q12).
+                 131 um a side, global routing overflowed
+                 368 edges there (run Q1).
+   D6   medium   Repair builds tie cells and clock        The flow joins the SRAMs' ties and the   The four-lane floorplan check of the
+                 buffers outside every region, so the     tree buffers to the region at their      finished layout (cells of each region
+                 Hilbert SRAM's ties stood up to 700 um   pins after each repair, and the spare    inside it) and sign-off's ``clocks``
+                 from its pins and the shifter's gated    tie cells get names of their own.        and ``ir`` checks: exist (runs Q11,
+                 branch reached a shift port skew of                                               Q12, T1).
+                 1.345 ns against 1.2, and a spare tie
+                 cell named like its net stopped the IR
+                 check (run Q11).
    ==== ======== ======================================== ======================================== ==========================================

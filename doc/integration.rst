@@ -430,3 +430,19 @@ The items below limit the hand-off or are still open.
   interface specification, section 5).
 - On release 1.2 ``irq`` is low from the chip reset until the host writes
   IRQ_POL, which an active-low line reads as a request (section 7).
+
+15. Four-lane die
+=================
+
+The four-lane die (release 2.0, not yet released) takes the same board: the
+same 48 leads with the same signals and supplies, the same bond table order on
+each side and the same clocks and port timing. Software tells it from the
+two-lane die by ID bits 3 to 0 (4 instead of 2) and from the releases by bits
+7 to 0 (0xAFC0_0124). Each lane then serves one microphone with a model of
+2,048 taps (64 ms at 32 kHz), and MUn sets the step size of lane n. FRAME_LAST
+reads 2,204 cycles. Its die is 3,170 um square in the first pass and 3,192 um
+at the outline set at its RTL freeze, so the package cavity must take the
+larger die. Its workload draws 26.3 mW at the typical corner (run T2), about 22 mA through the six core supply pads
+of each rail.
+These figures come from its first full pass, which is not signed off
+(Bellwort-AFC design specification, section 16).

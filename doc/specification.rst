@@ -32,7 +32,8 @@ processing, the number formats, the schedule and the physical plan.
 ========
 
 The core is divided into the units below. Cell counts are the plan's
-estimates, replaced by the figures of the first synthesis in section 12.
+estimates, replaced by the figures of the first synthesis in section 12 (two
+lanes) and section 16.2 (four lanes).
 
 .. table:: Units of the core
 
@@ -632,7 +633,9 @@ and bond table) does not change.
 ``LANES`` is 2. The first synthesis gave 52,043 cells at four lanes and
 39,938 at two, so two lanes is the supported value nearest the planned 32,000
 (run records S1 and S2). With clock gates inferred from register enables the
-die has 34,181 cells (run G2). Every register bit behind an enable of eight
+die has 34,181 cells (run G2). The four-lane die, with the function of
+release 1.2 and clock gates inferred, has 45,416 cells (run S3, section 16.2),
+which replaces S1's 52,043 as the figure of the four-lane die. Every register bit behind an enable of eight
 bits or more is clocked through a kit clock gate with its test enable on
 ``scan_en``.
 
@@ -1103,3 +1106,195 @@ and no spare cell. The same holds for any field that software reads to
 tell revisions apart. Spare clusters beside the SPI read-data registers
 and the register file's port registers would also keep such changes off the
 long nets.
+
+16. Four-lane die
+=================
+
+The four-lane die ``afc_chip4`` is a derivative of release 1.2 and a new
+full implementation from the RTL, released as 2.0. It has the function of
+release 1.2 (SATURATED, IRQ_POL and the register map), ``LANES`` = 4 with one
+2,048-tap model for each microphone, ten SRAMs, and the 48 pads of the
+two-lane die in the same order on each side, so that a board built for the
+two-lane die takes it unchanged. ID reads 0xAFC0_0124 (Bellwort-AFC interface
+specification, sections 4.4 and 7).
+
+16.1 Sources
+------------
+
+Release 1.0's layout is rebuilt from the RTL in ``rtl/`` and checked against
+its recorded DEF, and releases 1.1 and 1.2 are patches on those sources, so
+the two-lane sources stand frozen. The four-lane die has sources of its own
+in ``chip4/``, which a reader opens without a make step: the RTL with the
+changes of releases 1.1 and 1.2 folded in, one module per file, elaborating at
+``LANES`` = 4 as written (the top's default), its testbench, reference model,
+tests and vectors, its design file, its flow settings and scripts, and its
+floorplan, utilization and pinout checks. Its builds go to ``build/chip4``,
+and ``signoff/afc_chip4.toml`` signs it off with the locked limits of the
+four-lane level. The flow stages and checks of the two-lane die run for it
+with its own settings (``make chip4-place`` and so on).
+
+16.2 Size
+---------
+
+The first synthesis at four lanes with the release settings gave 45,416 cells,
+7,518 of them registers, and sign-off's size check counts 45,031 (run S3). A
+lane is about 5,000 cells, as planned, and the shared units are 1.2 to 3.5
+times their estimates, as at two lanes. The die is therefore 36% above the
+plan's sum of 33,700 and 42% above the requirements' estimate of 32,000 at
+four lanes. Sign-off's planned size is 64,000 cells, twice that estimate,
+and its bar is 1.5 times that. The counts by unit are given below.
+
+.. table:: Cells by unit at four lanes (run S3, every unit kept)
+
+   =============== ======== ======== =============
+   Unit            Cells    Plan     S1, release 1.0
+   =============== ======== ======== =============
+   lanes, together 20,067   20,000   20,540
+   ``step_unit``   7,220    4,000    10,472
+   ``shifter``     4,834    2,500    4,984
+   ``notch_bank``  4,262    2,000    5,195
+   ``howl_detect`` 3,453    1,500    3,944
+   ``tdm_if``      1,801    1,300    1,819
+   ``sequencer``   1,725    500      2,105
+   ``csr``         1,174    1,000    1,801
+   ``history``     585      500      675
+   ``spi_if``      480      300      531
+   pads and core   88       100      125
+   total           45,689   33,700   52,191
+   =============== ======== ======== =============
+
+16.3 Floorplan
+--------------
+
+The outline is set from the synthesized netlist at 56% utilization. Its
+standard cells take 853,624 um2 once the flip-flops are swapped for their scan
+twins, and the ten SRAMs 2,427,773 um2, so the core is
+sqrt(3,281,397 / 0.56) = 2,420 um square. The die adds 375 um on each side as
+on the two-lane die (section 10), so it is 3,170 um square. Section 16.7 gives
+the outline at the RTL freeze.
+
+The lanes stand in the four quadrants, lanes 0 and 1 in the west column and
+lanes 2 and 3 in the east column, lanes 0 and 2 flush with the north core edge
+and lanes 1 and 3 with the south edge. Each lane is built against its own
+pair of coefficient SRAMs as on the two-lane die: SRAM A in R0 above a logic
+channel of 397.09 um with its pins facing down, SRAM B in MX below it with its
+pins facing up, the read words in strips of 40 um at the pins and the entry
+registers in a band across the channel. The lane pairs stand two halos
+(83.35 um) apart, with no rows between them.
+
+The spine between the columns is 1,048 um wide. The history SRAM stands at its
+south end with its pins facing north, level with the south lanes' channels,
+and its address, read and broadcast registers stand in a strip of 40 um above
+its pins. The spine above it is open to the north edge for the broadcast, the
+register file's bits and the north lanes' exchange with the south. The
+history pair is registered in that strip and again in each lane's entry
+registers, so the run of up to 1.6 mm to the north lanes has a whole cycle.
+All traffic between the south band and the north passes the history SRAM on
+its west side, so it stands two halos from the east lanes, which leaves a
+corridor of 184 um on the west and 80 um on the east. The Hilbert SRAM stands
+flush with the south core edge below it, with its pins facing north into a
+band of 271 um that holds the TDM interface on its west side and the shifter
+beside it. The SPI interface stands at the north edge of the spine, centred on
+its pads, with the register file's registers in a band below it. The channel
+widths come from the cells, not from the tracks: a lane's channel has about
+1,275 horizontal tracks a layer after the adjustments and exchanges 168 to 322
+nets with the spine. The corridors beside the history SRAM have 459 (west)
+and 200 (east) adjusted tracks on Metal2 and Metal4 for about 290 and 150
+nets, with 210 more that may take either side. The figures come from the
+placement runs of the four-lane die (runs Q1 to Q11).
+
+The power grid is that of section 10: core ring on TopMetal1 and TopMetal2,
+Metal1 rails with TopMetal1 and TopMetal2 straps, and Metal5 straps over each
+SRAM that cross its Metal4 supply pins and join TopMetal1. Signals use Metal1
+to Metal5.
+
+16.4 Frame schedule
+-------------------
+
+The schedule of the four-lane RTL is given below, as measured by the
+sequencer's unit bench and the workload run. The sweep takes 2,048 cycles at
+either lane count, and it starts 34 cycles later than at two lanes.
+
+.. table:: Frame schedule of the RTL, four lanes
+
+   ============================================ ==========
+   Step                                         Cycle
+   ============================================ ==========
+   Transmit group handed over                   77
+   First tap of the sweep read                  144
+   Last tap read                                2,191
+   History write of x_new done                  2,196
+   Lanes done                                   2,202
+   Busy time (FRAME_LAST)                       2,204
+   ============================================ ==========
+
+16.5 Verification
+-----------------
+
+The four-lane testbench (``chip4/tb``) runs every run of section 13 at
+``LANES`` = 4 from vectors that the four-lane model writes
+(``chip4/tests/gen_cases.py``). In every frame whose output group follows a
+tick, it checks both latency bounds on its own: each microphone slot against
+the error of the sample that the bench sent one frame earlier, and the DAC
+slot against the feed that it sent 32 frames earlier, taken through the notch
+and mixer terms that the vectors give. Frames after a clear or reset, a group
+sent again after an overrun, frames under a TDM reset and frames marked as not
+compared are left out, and bypass frames keep the pass-through check. The
+``nco_turn`` run adapts every model over quiet echo paths of up to 2,000
+samples, so that the upper half of each model (SRAM B and partitions 8 to 15)
+is written and read.
+
+16.6 Version field and spare cells
+----------------------------------
+
+Each bit of the ID version field is driven by a kit tie cell of its own
+(``tie_cell``, four instances ``u_core.u_csr.g_version``), which synthesis
+keeps, so that a later version change costs one contact or via a bit and no
+spare cell. ``flow/check_version_bits.py`` holds each bit of the netlist to a
+tie cell of the right kind that feeds the read logic.
+
+Fifteen spare clusters are placed from the first placement, one in each
+unit's region or at the centre of its registers, one in each lane channel,
+and two beside the SPI read word and the register file's port registers. Each
+holds the twelve cells of the two-lane clusters (section 14.5): a scan
+flip-flop, a multiplexer, an exclusive-OR, two buffers, a NAND, a NOR, two
+inverters and three tie cells, 180 cells and 2,613 um2 in all.
+
+16.7 RTL freeze and outline
+---------------------------
+
+The RTL of the four-lane die is frozen at the commit that declares it in
+the run records (Runs T1 and T2, first full pass of the four-lane die),
+with the sources of ``chip4/rtl`` as added at commit 5173495. The first
+full pass met timing in both modes with room to spare, so it called for no
+RTL change. The frozen netlist has 45,416 cells by the synthesis's count,
+7,518 of them registers, and 45,382 by sign-off's size check. Placed on
+the first outline it has 52,522 standard cells, and 58,546 when finished
+(run T2). A later change of this RTL needs a reason from a report, a review
+or a failing test, written in its commit, and the pinout, that of releases
+1.0 to 1.2, does not change.
+
+The outline that 56% utilization of the frozen netlist's placed standard
+cells and SRAMs gives is derived below. It is the figure to be locked as
+the outline goal of the four-lane level, and the closure of the die is
+built on it.
+
+.. table:: Outline of the four-lane die at RTL freeze
+
+   ==================================== ===============================
+   Item                                 Size
+   ==================================== ===============================
+   Standard cells, placed (run T2)      911,602 um2
+   SRAMs (eight coefficient, history,   2,427,774 um2
+   Hilbert)
+   Sum                                  3,339,376 um2
+   Core at 56%                          sqrt(3,339,376 / 0.56) =
+                                        2,441.96 um, so 2,442 um square
+   Seal ring, bond pad, pad cell and    375 um a side (section 10)
+   core ring
+   Die                                  2,442 + 2 x 375 = 3,192 um
+                                        square, 10,188,864 um2
+   ==================================== ===============================
+
+The first pass stands on the outline of section 16.3, a core of 2,420 um
+and a die of 3,170 um, at 57.0% placed and 58.1% finished.

@@ -270,6 +270,16 @@ The sign-off ends as W14's, and every own check passed:
 From the next commit on, ``make signoff`` runs release 1.2 as
 ``make signoff-metal`` and then the four-lane die.
 
+W16 ran ``make signoff NUM_CORES=6`` from a clean clone of commit ae1b8e6,
+which holds the four-lane flow, with an empty ``build/``. Its part for the
+two-lane die ended as W15's: the final DEFs of releases 1.0, 1.1 and 1.2
+and the 1.2 netlist have the hashes of the table above, ``SIGNOFF OPEN
+afc_chip_metal (not signed off): 31 passed; open: routing``, and every own
+check passed. It then rebuilt the four-lane layout, whose final DEF and
+netlist equal those of run T1 (Runs T1 and T2, first full pass of the
+four-lane die), and was stopped in that die's sign-off, which T1 had
+already run on the same layout.
+
 9. Not run
 ==========
 

@@ -72,6 +72,22 @@ W13   2026-12-22  fee6dc3   release run of sign-off on W12  +0.955 / +3.534  0.0
 W14   2026-12-22  64751a0   release 1.2 rebuilt, clean      +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,262   ``metal_release.rst``
 S3    2026-12-22  5173495   synthesis, four-lane die        -0.92 estimate   --           --       --        --   --      45,416   ``synthesis_lanes4.rst``
 W15   2026-12-22  5173495   releases 1.x rebuilt, clean     +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,262   ``metal_release.rst``
+Q1    2026-12-22  5c93df0   history centred, four lanes     +0.384 / +0.795  --           --       368       --   57.1%   45,416   ``placement_lanes4.rst``
+Q2    2026-12-22  5c93df0   shifter registers in band       +0.095 / +0.678  --           --       --        --   57.1%   45,416   ``placement_lanes4.rst``
+Q3    2026-12-22  5c93df0   shifter held whole              +0.408 / -1.873  --           --       462       --   57.1%   45,416   ``placement_lanes4.rst``
+Q4    2026-12-22  5c93df0   history level, south channels   +0.693 / +0.234  --           --       609       --   57.1%   45,416   ``placement_lanes4.rst``
+Q5    2026-12-22  5c93df0   history two halos from east     +0.716 / -0.466  --           --       42 (54)   --   57.1%   45,416   ``placement_lanes4.rst``
+Q6    2026-12-22  5c93df0   band end free                   +0.564 / -0.819  --           --       8 (8)     --   57.1%   45,416   ``placement_lanes4.rst``
+Q7    2026-12-22  5c93df0   corridor soft blockage, GDS     +0.715 / +0.651  --           --       3 (3)     0    57.1%   45,416   ``placement_lanes4.rst``
+Q8    2026-12-22  5c93df0   SRAM ties at pins, GDS          +0.716 / +0.638  --           --       1 (1)     0    57.1%   45,416   ``placement_lanes4.rst``
+Q9    2026-12-22  5c93df0   ties joined after tree, GDS     +0.716 / +0.638  --           --       2 (2)     0    57.1%   45,416   ``placement_lanes4.rst``
+Q10   2026-12-22  5c93df0   ties joined at route, GDS       +0.716 / +0.638  --           --       2 (2)     0    57.1%   45,416   ``placement_lanes4.rst``
+Q11   2026-12-22  5c93df0   scripts as delivered, GDS       +0.716 / +0.638  --           --       2 (2)     0    58.2%   45,416   ``placement_lanes4.rst``
+Q12   2026-12-22  5c93df0   tree buffers in regions, GDS    +0.716 / +0.638  --           --       0 (0)     0    58.1%   45,416   ``placement_lanes4.rst``
+T1    2026-12-22  ae1b8e6   whole sign-off, four-lane die   +0.797 / +3.616  0.0 / 0.0    +0.075    0 (0)     0    58.1%   45,382   ``signoff_lanes4.rst``
+T2    2026-12-22  512fec1   whole sign-off, version ties    +1.079 / +5.254  0.0 / 0.0    +0.082    0 (0)     0    58.1%   45,382   ``signoff_lanes4.rst``
+T3    2026-12-22  512fec1   sign-off record of T2           +1.079 / --      --           +0.082    --        --   58.1%   45,382   ``signoff_lanes4.rst``
+W16   2026-12-22  ae1b8e6   releases rebuilt, clean clone   +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,262   ``metal_release.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -120,3 +136,20 @@ P2 by the RTL. Runs P1, P2 and C1 ran on the commit named, with the flow
 changes that they record not yet committed. C1 passed its
 checks and the early sign-off (PARTIAL), and its netlist is equal to the RTL
 by the equivalence check.
+
+S3 is the first synthesis of the four-lane die ``afc_chip4``, and Q1 to Q12
+are its placement and layout runs in the four-lane build folder, each from
+the floorplan through the tree and global routing, Q7 to Q12 on to the
+filled GDS. They ran with their flow changes not yet committed; the commit
+named is the last one before them, and commit ae1b8e6 holds the scripts of
+Q12. Their slack is the placed figure with ideal clocks, their cells are
+those of synthesis with the shifter kept as a module, and their utilization
+counts standard cells and SRAMs in the four-lane core of 2,420 um.
+
+T1 and T2 are whole sign-off runs of the four-lane die with its own checks
+(``make signoff4``) in the development build, T1 on the scripts of Q12 and
+T2 with the version tie cells kept, and T3 renewed the record of sign-off's
+figures from T2's build; their slack is sign-off's and their cells
+are sign-off's count of the synthesized netlist. W16 rebuilt all three
+releases of the two-lane die and the four-lane layout from a clean clone and
+was stopped in the four-lane sign-off, which T1 had run on the same layout.
