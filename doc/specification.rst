@@ -1201,7 +1201,7 @@ widths come from the cells, not from the tracks: a lane's channel has about
 nets with the spine. The corridors beside the history SRAM have 459 (west)
 and 200 (east) adjusted tracks on Metal2 and Metal4 for about 290 and 150
 nets, with 210 more that may take either side. The figures come from the
-placement runs of the four-lane die (runs Q1 to Q11).
+placement runs of the four-lane die (runs Q1 to Q12).
 
 The power grid is that of section 10: core ring on TopMetal1 and TopMetal2,
 Metal1 rails with TopMetal1 and TopMetal2 straps, and Metal5 straps over each
