@@ -1,6 +1,6 @@
 # Four-lane die: ten SRAMs, one lane for each microphone with 2,048-tap
 # models. Planned size: twice the specification's 32,000 cells at four lanes.
-# The outline is added as goals at this die's RTL freeze.
+# The outline goals below were set at this die's RTL freeze.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 64000
@@ -86,3 +86,22 @@ density = true
 [[goal]]
 figure = "bench_frame_cycles"
 max = 3200
+
+# Outline set at RTL freeze: the frozen netlist's placed standard cells
+# (911,602 um2) and the ten SRAMs (2,427,774 um2) at 56% utilization give
+# a core of sqrt(3,339,376 / 0.56) = 2,441.96, so 2,442 um square, and with
+# 375 um a side for the core ring, pad ring and seal ring a 3,192 um square
+# die (Bellwort-AFC design specification, section 16.7).
+[[goal]]
+figure = "die_area_um2"
+max = 10188864
+
+[[goal]]
+figure = "die_width_um"
+min = 3192
+max = 3192
+
+[[goal]]
+figure = "die_height_um"
+min = 3192
+max = 3192
