@@ -133,16 +133,19 @@ check-floorplan: $(if $(filter $(RESULTS_DIR)/3_place.def,$(FLOORPLAN_DEF)),plac
 	$(call check_floorplan,$(FLOORPLAN_DEF))
 
 # The pinout is frozen: the placed pads must match doc/pinout.rst, which
-# flow/pinout.py --write made from the layout at RTL freeze.
+# flow/pinout.py --write made from the layout at RTL freeze. A die of
+# another size keeps its own bond table, and its pad order, sides, leads and
+# cells must still be those of the frozen pinout.
 FLOORPLAN_CHECK   ?= flow/check_floorplan.py
 UTILIZATION_CHECK ?= flow/check_utilization.py
 PINOUT_DOC        ?= doc/pinout.rst
+PINOUT_FROZEN     ?= doc/pinout.rst
 
 define check_floorplan
 	python3 $(FLOORPLAN_CHECK) $(1) --config $(FLOW_CONFIG) \
 	  --core $(call flow_var,CORE_AREA) \
 	  --lef $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) $(2)
-	python3 flow/pinout.py $(1) --check $(PINOUT_DOC)
+	python3 flow/pinout.py $(1) --check $(PINOUT_DOC) --frozen $(PINOUT_FROZEN)
 endef
 
 # The scan data pins of the functional mode carry nothing only because every

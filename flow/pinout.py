@@ -167,6 +167,43 @@ def write_rst(leads, die):
 
 
 # ===========================================================================
+# Freeze
+# ===========================================================================
+# The pad order and, for each lead, its signal, pad kind, side and cell, as
+# written in a pinout document. Bond pad centres follow the die size and
+# are left out.
+def frozen_rows(text, source):
+    rows = []
+    for caption, columns in (("Pad order by side", 13), ("Bond table", 5)):
+        table = re.search(r"\.\. table:: %s\n\n   (=[= ]*)\n.*?\n   =[= ]*\n(.*?)\n   =[= ]*\n"
+                          % re.escape(caption), text, re.S)
+        if not table:
+            raise PinoutError("%s has no table '%s'" % (source, caption))
+        spans = [match.span() for match in re.finditer(r"=+", table.group(1))]
+        if len(spans) < columns:
+            raise PinoutError("%s has %d columns in table '%s'" % (source, len(spans), caption))
+        for line in table.group(2).splitlines():
+            line = line[3:]
+            fields = tuple(line[start:end + 1].strip() for start, end in spans[:columns])
+            if "" in fields:
+                raise PinoutError("%s has an unreadable row in table '%s': %s" % (source, caption, line.strip()))
+            rows.append((caption,) + fields)
+    return rows
+
+
+def check_frozen(text, path):
+    with open(path) as handle:
+        frozen = frozen_rows(handle.read(), path)
+    layout = frozen_rows(text, "the layout")
+    if len(layout) != len(frozen):
+        return "%d rows against %d in %s" % (len(layout), len(frozen), path)
+    for mine, theirs in zip(layout, frozen):
+        if mine != theirs:
+            return "%s: %s against %s" % (mine[0], " ".join(mine[1:]), " ".join(theirs[1:]))
+    return None
+
+
+# ===========================================================================
 # Main
 # ===========================================================================
 def main():
@@ -174,9 +211,11 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF with the pad ring")
     parser.add_argument("--write", metavar="RST", help="write the pinout document")
     parser.add_argument("--check", metavar="RST", help="fail when the layout's pinout differs from this document")
+    parser.add_argument("--frozen", metavar="RST",
+                        help="fail when the pad order, sides or leads differ from this document of the freeze")
     args = parser.parse_args()
-    if not args.write and not args.check:
-        parser.error("give --write or --check")
+    if not args.write and not args.check and not args.frozen:
+        parser.error("give --write, --check or --frozen")
     try:
         die, pads, bonds, _ = read_def(args.def_file)
         text = write_rst(pinout(die, pads, bonds), die)
@@ -200,6 +239,16 @@ def main():
                   % (args.check, differing[0].strip() if differing else "line order"))
             return 1
         print("pinout check: PASS (48 pads as in %s)" % args.check)
+    if args.frozen:
+        try:
+            difference = check_frozen(text, args.frozen)
+        except (OSError, PinoutError) as error:
+            print("pinout freeze check: FAIL: %s" % error)
+            return 1
+        if difference:
+            print("pinout freeze check: FAIL: differs from %s at %s" % (args.frozen, difference))
+            return 1
+        print("pinout freeze check: PASS (pad order, sides, leads and cells as in %s)" % args.frozen)
     return 0
 
 
