@@ -53,19 +53,19 @@ export SYNTH_DONT_TOUCH = u_core.u_csr.g_version*
 # ===========================================================================
 # Floorplan
 # ===========================================================================
-# The outline comes from the synthesized netlist at 56% utilization. Its
-# standard cells take 744,318 um2, and 853,624 um2 by their layout views
-# once the floorplan has swapped the 7,518 flip-flops for their scan twins.
-# The ten SRAMs take 2,427,773 um2 (eight 685.49 x 385.37, one 784.48 x
-# 336.46 and one 784.48 x 64.36). The core is sqrt(3,281,397 / 0.56) =
-# 2,420 um square. The die adds 375 um a side as on the two-lane die: seal
+# The outline was set at RTL freeze from the placed layout of the first pass
+# at 56% utilization. Its standard cells took 911,602 um2 (52,522 cells,
+# scan twins, tree and repair buffers included) and the ten SRAMs take
+# 2,427,774 um2 (eight 685.49 x 385.37, one 784.48 x 336.46 and one
+# 784.48 x 64.36). The core is sqrt(3,339,376 / 0.56) = 2,441.96, so
+# 2,442 um square. The die adds 375 um a side as on the two-lane die: seal
 # ring and its offset (70), bond pad (70), pad cell (180) and 55 um for the
 # core ring (two 10 um rings 3 um apart, 5 um off the core) and its
-# clearance. So the die is 2,420 + 2 x 375 = 3,170 um square.
+# clearance. So the die is 2,442 + 2 x 375 = 3,192 um square.
 # The core origin snaps to the site width and row height, so that the cells
 # sit on the routing tracks.
-DIE_SIZE  = 3170
-CORE_SIZE = 2420
+DIE_SIZE  = 3192
+CORE_SIZE = 2442
 
 export DIE_AREA  = 0 0 $(DIE_SIZE) $(DIE_SIZE)
 export CORE_AREA = $(shell awk -v die=$(DIE_SIZE) -v core=$(CORE_SIZE) 'BEGIN { \

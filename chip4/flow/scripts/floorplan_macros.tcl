@@ -116,13 +116,21 @@ foreach {lane x a_y b_y} [list 0 $core_llx $north_a_y $north_b_y \
 # it open into those channels. About 750 nets pass it between the south
 # lanes and the band below it on one side and the spine on the other: the
 # TDM words (240) and lane 1 (170) on the west, lane 3 and the shifter on
-# the east. It therefore stands two halos from the east lanes, which leaves
+# the east. From run Q5 it stood two halos from the east lanes, which left
 # 184 um to the west lanes. Centred, with 131 um on each side, global
 # routing overflowed at the west corridor wherever the SRAM stood in
-# height (runs Q1, Q3 and Q4).
+# height (runs Q1, Q3 and Q4). The east corridor keeps its two halos, and
+# the 22 um that the outline of the RTL freeze added to the spine go to the
+# west corridor. Its north mouth, where the TDM words enter it, was the only
+# place over capacity in global routing with the east corridor at 102 and
+# 91 um (runs U1 and U2), and with the west corridor at 206 um one edge
+# was over by one track (run U3).
 set south_channel_lly [expr {$south_b_y + $lane_height}]
 
 set x [snap_down [expr {$east_x - 2 * $halo - [macro_width $history]}] $site_width]
+set east_corridor [expr {$east_x - $x - [macro_width $history]}]
+puts [format "History SRAM corridors %.2f (west) and %.2f um (east)" \
+  [expr {$x - $core_llx - $lane_width}] $east_corridor]
 set history_y [snap_up [expr {$south_channel_lly + ($south_a_y - $south_channel_lly - [macro_height $history]) / 2}] \
   $row_height]
 if {$history_y < $south_channel_lly || $history_y + [macro_height $history] > $south_a_y} {
@@ -133,8 +141,8 @@ place $history $x $history_y MX
 # The Hilbert SRAM stands flush with the south core edge under the history
 # SRAM, pins facing north toward the band between the two. That band holds
 # the TDM interface on its west side and the shifter beside it. The south
-# pad nets reach the core beside the SRAM or along the core ring.
-set x [snap_down [expr {$east_x - 2 * $halo - [macro_width $hilbert]}] $site_width]
+# pad nets reach the core beside the SRAM or along the core ring. It is
+# aligned with the history SRAM's west edge.
 set hilbert_y [snap_up $core_lly $row_height]
 place $hilbert $x $hilbert_y MX
 
