@@ -362,9 +362,25 @@ paths:
 	done | tee $(PATHS_OUT)/paths.txt
 
 # The README's picture of the routed die, from the flow's own image
+PICTURE_OUT ?= doc/layout.png
+
 .PHONY: picture
 picture:
-	convert $(FLOW_BUILD)/afc_chip_route.png -resize 640x640 -colors 64 -strip doc/layout.png
+	convert $(FLOW_BUILD)/afc_chip_route.png -resize 640x640 -colors 64 -strip $(PICTURE_OUT)
+
+# Congestion map of a global route of the built tree, with the flow's
+# tracks and layer adjustments
+CONGESTION_OUT ?= doc/congestion.png
+
+.PHONY: congestion
+congestion: cts
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS_DIR)/4_cts.def IMAGE=$(FLOW_BUILD)/afc_chip_congestion.png \
+	    LEF_FILES="$(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)" \
+	    TRACKS_TCL=$(call flow_var,MAKE_TRACKS) LAYERS_TCL=$(call flow_var,FASTROUTE_TCL) \
+	    MIN_ROUTING_LAYER=$(call flow_var,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_var,MAX_ROUTING_LAYER) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/save_congestion.tcl \
+	  > $(LOG_DIR)/congestion_image.log 2>&1
+	convert $(FLOW_BUILD)/afc_chip_congestion.png -resize 640x640 -colors 64 -strip $(CONGESTION_OUT)
 
 # Seal ring from the kit's generator, sized to the die, then density fill
 # by flow/gds_finish.py: $(1) merged GDS, $(2) final GDS, and optionally

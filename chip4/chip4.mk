@@ -27,7 +27,8 @@ CHIP4_VARS = LEVEL=afc_chip4 DESIGN_JSON=chip4/design.json FLOW_CONFIG=chip4/flo
              CI_FUNCTION_DIR=build/signoff/afc_chip4.ci_function \
              FLOORPLAN_CHECK=chip4/flow/check_floorplan.py \
              UTILIZATION_CHECK=chip4/flow/check_utilization.py \
-             PINOUT_DOC=chip4/doc/pinout.rst
+             PINOUT_DOC=chip4/doc/pinout.rst \
+             PICTURE_OUT=doc/layout4.png CONGESTION_OUT=doc/congestion4.png
 
 chip4-%: FORCE
 	+$(MAKE) --no-print-directory $(CHIP4_VARS) $*
