@@ -211,6 +211,21 @@ em:
 pad-currents:
 	python3 flow/pad_currents.py --ir-dir $(EM_IR_DIR) --pinout $(PINOUT_DOC)
 
+# Mean current of the output pads on each side's I/O supply pads, in each
+# mode, against their DC limit: the bond table, the kit's I/O Liberty of
+# every sign-off corner and its LEFs, and the board loads and clock periods
+# of the locked limits
+KIT_REF             = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IO_CURRENTS_LIBERTY ?= $(addprefix $(KIT_REF)/sg13g2_io/lib/sg13g2_io_,slow_1p08V_3p0V_125C.lib \
+                         typ_1p2V_3p3V_25C.lib fast_1p32V_3p6V_m40C.lib)
+IO_CURRENTS_LIMITS  ?= signoff/$(LEVEL).limits.toml
+
+.PHONY: io-currents
+io-currents:
+	python3 flow/io_currents.py --pinout $(PINOUT_DOC) --liberty $(IO_CURRENTS_LIBERTY) \
+	  --io-lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef --tech-lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  --limits $(IO_CURRENTS_LIMITS)
+
 # Model tests, then the lock, design, bench, mutant and coverage checks on
 # the RTL; coverage counts from RTL freeze on
 CI_FUNCTION_DIR = build/signoff/afc_chip.ci_function
