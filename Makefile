@@ -330,7 +330,12 @@ BOARD_TIMING_CONFIG ?= signoff/$(LEVEL).toml
 
 # Name of the run that built the layout, for the summary. It is empty by
 # default, and the summary then names no run, only the hash of the DEF.
-BOARD_TIMING_RUN    ?=
+# BOARD_TIMING_TRIAL, when set, says that the run is a trial layout whose
+# figures the release run will replace.
+BOARD_TIMING_RUN     ?=
+BOARD_TIMING_TRIAL   ?=
+BOARD_TIMING_TITLE   ?= Board timing summary
+BOARD_TIMING_COMMAND ?= make board-timing
 
 .PHONY: board-timing
 board-timing:
@@ -339,7 +344,8 @@ board-timing:
 	  --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) \
 	  --slow-libs $(call flow_var,SLOW_LIB_FILES) --fast-libs $(call flow_var,FAST_LIB_FILES) \
 	  --platform-dir $(call flow_var,PLATFORM_DIR) --jobs $(BOARD_TIMING_JOBS) --work $(BOARD_TIMING_WORK) \
-	  --config $(BOARD_TIMING_CONFIG) --run "$(BOARD_TIMING_RUN)" --out $(BOARD_TIMING_OUT)
+	  --config $(BOARD_TIMING_CONFIG) --run "$(BOARD_TIMING_RUN)" $(if $(BOARD_TIMING_TRIAL),--trial) \
+	  --title "$(BOARD_TIMING_TITLE)" --command "$(BOARD_TIMING_COMMAND)" --out $(BOARD_TIMING_OUT)
 
 # ===========================================================================
 # Worst paths and clock arrivals

@@ -22,7 +22,9 @@ CHIP4_VARS = LEVEL=afc_chip4 DESIGN_JSON=chip4/design.json FLOW_CONFIG=chip4/flo
              FOUR_STATE_DIR=build/chip4/own_checks/four_state \
              FOUR_STATE_BENCH=chip4/tests/netlist/four_state_tb.sv \
              SCAN_DIR=build/chip4/own_checks/scan_shift \
-             BOARD_TIMING_WORK=build/chip4/board_timing BOARD_TIMING_OUT=build/chip4/board_timing.rst \
+             BOARD_TIMING_WORK=build/chip4/board_timing BOARD_TIMING_OUT=doc/board_timing4.rst \
+             BOARD_TIMING_TITLE="Board timing summary of the four-lane die" \
+             BOARD_TIMING_COMMAND="make chip4-board-timing" \
              VIEWS_DIR=build/chip4/views PATHS_OUT=build/chip4/paths \
              CI_FUNCTION_DIR=build/signoff/afc_chip4.ci_function \
              FLOORPLAN_CHECK=chip4/flow/check_floorplan.py \

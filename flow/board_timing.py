@@ -25,22 +25,28 @@ TCL_SCRIPT = PROJECT_DIR / "flow" / "board_timing.tcl"
 # ===========================================================================
 # Each board path: port, direction, mode, clock and the checks it must
 # pass. A bound is a maximum delay of the mode's own constraints, with no
-# board budget behind it. The SPI shifter's clear is released by spi_cs_n,
-# which an overlay times as recovery and removal against sclk.
+# board budget behind it. irq asserts on either edge, as CTRL.IRQ_POL sets
+# it, so its rise and fall at the pad are bounded apart. The SPI shifter's
+# clear is released by spi_cs_n, which an overlay times as recovery and
+# removal against sclk.
 Board = collections.namedtuple("Board", "port direction mode clock checks")
 
 DATA_CHECKS = ("setup", "hold")
 RELEASE_CHECKS = ("recovery", "removal")
-BOUND_CHECKS = ("bound",)
+EDGE_CHECKS = ("bound_rise", "bound_fall")
+BOUND_CHECKS = ("bound",) + EDGE_CHECKS
 LATE_CHECKS = ("setup", "recovery")
+
+# Check column of the summary, where it differs from the check's name
+CHECK_TEXT = {"bound_rise": "bound, rise", "bound_fall": "bound, fall"}
 
 
 def synchronous(mode, clock, ports):
     return [Board(name, direction, mode, clock, DATA_CHECKS) for name, direction in ports]
 
 
-def asynchronous(name, direction):
-    return [Board(name, direction, mode, None, BOUND_CHECKS) for mode in ("func", "shift")]
+def asynchronous(name, direction, checks=("bound",)):
+    return [Board(name, direction, mode, None, checks) for mode in ("func", "shift")]
 
 
 INTERFACES = [
@@ -61,9 +67,9 @@ INTERFACES = [
         + [(f"scan_out[{index}]", "out") for index in range(4)])),
     ("Asynchronous", asynchronous("rst_n", "in")
         + asynchronous("bypass", "in")
-        + asynchronous("irq", "out")
-        + [Board("spi_cs_n", "in", "func", "sclk", BOUND_CHECKS + RELEASE_CHECKS),
-           Board("spi_cs_n", "in", "shift", None, BOUND_CHECKS)]),
+        + asynchronous("irq", "out", EDGE_CHECKS)
+        + [Board("spi_cs_n", "in", "func", "sclk", ("bound",) + RELEASE_CHECKS),
+           Board("spi_cs_n", "in", "shift", None, ("bound",))]),
 ]
 
 ROLES = ("slow", "fast")
@@ -209,6 +215,8 @@ def run_session(arguments, configuration, role, mode, constraints, spef):
         "PLATFORM_DIR": arguments.platform_dir,
         "PROJECT_DIR": str(PROJECT_DIR),
         "BOUND_PORTS": port_list(mode, True),
+        "EDGE_PORTS": " ".join(sorted({board.port for _, boards in INTERFACES for board in boards
+                                       if set(EDGE_CHECKS) & set(board.checks)})),
         "PORTS": port_list(mode, False),
         "REPORT_FILE": str(report),
     })
@@ -390,9 +398,10 @@ def judge_bound(configuration, mode, row):
     if row["budget"] - limit > TOLERANCE:
         failures.append(f"{name} bound: the constraints leave the chip {row['budget']:.3f} ns "
                         f"where the limits give {limit:.3f} ns, in {mode} at {corner}")
+    check = CHECK_TEXT.get(row["check"], "bound")
     for key, view in (("limit_slack", "of the limits"), ("slack", "as signed off")):
         if row[key] < 0:
-            failures.append(f"{name} misses its bound by {-row[key]:.3f} ns {view} in {mode} at {corner}")
+            failures.append(f"{name} misses its {check} by {-row[key]:.3f} ns {view} in {mode} at {corner}")
     return failures
 
 
@@ -476,6 +485,9 @@ def source_text(arguments, sections):
                 + (f"in a checkout at commit {commit}" if commit
                    else "outside a git checkout, so the commit is not known")
                 + ", and the layout is identified by its hash alone.")
+    if arguments.run and arguments.trial:
+        text += (f" Run {arguments.run} is a trial layout, not a release run, so its figures will "
+                 "change, and the release run writes this summary again from its own layout.")
     text += f" The layout is ``{layout}`` (SHA-256 ``{arguments.layout_hash}``)"
     extracted = all(conditions["parasitics"] == "extracted" for conditions, _ in sections.values())
     if extracted and arguments.spef_dir:
@@ -509,8 +521,11 @@ def interface_text(interface, boards, clock_ports):
                   "same bound holds ``rst_n``, which then drives every asynchronous reset directly, and the "
                   "other three pins, which the tester holds still or does not strobe during shift."),
         paragraph("CTRL.IRQ_POL (release 1.2) acts in front of the ``irq`` flip-flop, so the pin is driven "
-                  "by the same register and pad at either polarity. Its row below is the worse of the "
-                  "pin's rise and fall, so it holds for an active-high and an active-low line alike."),
+                  "by the same register and pad at either polarity. A request raises the pin at IRQ_POL = 0 "
+                  "and lowers it at IRQ_POL = 1, and its clearing does the reverse, so the bound is checked "
+                  "on the rise and on the fall at the pad, each in a row of its own. The path from IRQ_POL "
+                  "into the flip-flop is a core path in ``clk``, and sign-off times it with the bit free, "
+                  "because no constraint holds it at either value."),
         paragraph("The fall of ``spi_cs_n`` also releases the SPI shifter's clear ahead of the first "
                   "rising edge of ``spi_sclk``. That release is timed as recovery and removal against "
                   "``sclk``, with the board delay of ``spi_mosi``, from release constraints that are read "
@@ -537,13 +552,13 @@ def render(arguments, configuration, sections, tables, others, failures, verdict
     lines = [".. " + "-" * 75,
              f".. {arguments.out.name} : board paths through the pads, by interface",
              ".. " + "-" * 75,
-             ".. Generated by flow/board_timing.py (make board-timing). Do not edit by hand.", "",
+             f".. Generated by flow/board_timing.py ({arguments.command}). Do not edit by hand.", "",
              "=" * len(title), title, "=" * len(title), ""]
 
     lines += heading("1. Conditions", "=")
     lines += paragraph("The board paths of the die are timed flat, with the pad ring, through the pad "
                        "cells at the slow and fast corners, one corner a session. This summary is "
-                       "generated by ``flow/board_timing.py``, which ``make board-timing`` runs, and "
+                       f"generated by ``flow/board_timing.py``, which ``{arguments.command}`` runs, and "
                        "every run writes it again.")
     lines += paragraph(source_text(arguments, sections) + " The sessions are listed below.")
     body = []
@@ -596,7 +611,7 @@ def render(arguments, configuration, sections, tables, others, failures, verdict
             timed = [entry.get(corner) for corner in corners]
             first = next((row for row in timed if row is not None), None)
             cells = [f"``{port}``"] + ([mode] if several_modes else [])
-            cells += [direction, check, edges_text(first and first["edges"], clock_ports),
+            cells += [direction, CHECK_TEXT.get(check, check), edges_text(first and first["edges"], clock_ports),
                       figure(first and first.get("limit_budget"))]
             for row in timed:
                 cells += [figure(row and row["used"]), figure(row and row.get("limit_slack"))]
@@ -672,6 +687,8 @@ def parse_arguments():
     parser.add_argument("--out", type=Path, required=True, help="reStructuredText summary to write")
     parser.add_argument("--title", default="Board timing summary")
     parser.add_argument("--run", default="", help="name of the run that built the layout")
+    parser.add_argument("--trial", action="store_true", help="the run is a trial, not a release run")
+    parser.add_argument("--command", default="make board-timing", help="command that writes the summary")
     parser.add_argument("--run-table", type=Path, default=PROJECT_DIR / "runs" / "runs.rst")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--openroad", default="openroad")

@@ -183,9 +183,13 @@ proc output_loads {lines} {
   format "%.3f:%.3f" [lindex $values 0] [lindex $values end]
 }
 
-# The worst end of each kind of check that starts or ends at the port
-proc worst_ends {port direction side} {
+# The worst end of each kind of check that starts or ends at the port, or
+# only of the paths that end in one transition at an output
+proc worst_ends {port direction side {transition ""}} {
   set from_to [expr {$direction eq "in" ? "-from" : "-to"}]
+  if {$transition ne ""} {
+    set from_to "-${transition}_to"
+  }
   set worst {}
   foreach end [sta::find_timing_paths $from_to $port -path_delay $side \
                  -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
@@ -193,6 +197,9 @@ proc worst_ends {port direction side} {
       set kind [expr {$side eq "max" ? "bound" : "least"}]
     } else {
       set kind [lindex [$end check_role] end]
+    }
+    if {$transition ne ""} {
+      set kind ${kind}_$transition
     }
     if {![dict exists $worst $kind] || [$end slack] < [[dict get $worst $kind] slack]} {
       dict set worst $kind $end
@@ -296,9 +303,16 @@ proc report_ports {report ports} {
     }
     set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
 
+    # An output in EDGE_PORTS gets its rise and fall at the pad bounded
+    # apart, for a pin whose active edge the design can change.
+    set queries [list max {} min {}]
+    if {$direction eq "out" && [lsearch -exact $::env(EDGE_PORTS) $name] >= 0} {
+      set queries [list max rise max fall min {}]
+    }
+
     set found 0
-    foreach side {max min} {
-      dict for {kind end} [worst_ends $port $direction $side] {
+    foreach {side transition} $queries {
+      dict for {kind end} [worst_ends $port $direction $side $transition] {
         if {[$end is_path_delay]} {
           set figures [bound_figures $end $name]
         } else {
