@@ -435,14 +435,213 @@ The items below limit the hand-off or are still open.
 =================
 
 The four-lane die (release 2.0, not yet released) takes the same board: the
-same 48 leads with the same signals and supplies, the same bond table order on
-each side and the same clocks and port timing. Software tells it from the
-two-lane die by ID bits 3 to 0 (4 instead of 2) and from the releases by bits
-7 to 0 (0xAFC0_0124). Each lane then serves one microphone with a model of
-2,048 taps (64 ms at 32 kHz), and MUn sets the step size of lane n. FRAME_LAST
-reads 2,204 cycles. Its die is 3,170 um square in the first pass and 3,192 um
-at the outline set at its RTL freeze, so the package cavity must take the
-larger die. Its workload draws 26.3 mW at the typical corner (run T2), about 22 mA through the six core supply pads
-of each rail.
-These figures come from its first full pass, which is not signed off
-(Bellwort-AFC design specification, section 16).
+same 48 leads with the same signals and supplies, the same pad order on each
+side and the same clocks and port timing. Its first full pass, run T2, is not
+signed off (Bellwort-AFC design specification, section 16), and its figures
+below are marked by run. Figures of the layout are those of the first pass on
+the first outline of 3,170 um and will change on the outline set at its RTL
+freeze, a die of 3,192 um with a core of 2,442 um. Each of them is marked
+"first pass, run T2", with the command or file that gives it again in
+section 15.6.
+
+15.1 Differences from releases 1.x
+----------------------------------
+
+The items in which the four-lane die differs from release 1.2 are listed
+below. Software tells it from the two-lane die by ID bits 3 to 0 and from the
+releases by bits 7 to 0 (Bellwort-AFC interface specification, sections 4.4
+and 7).
+
+.. table:: Four-lane die against release 1.2
+
+   ================================  ==========================  =========================================
+   Item                              Release 1.2 (run W12)       Four-lane die (run T2)
+   ================================  ==========================  =========================================
+   ID                                0xAFC0_0122                 0xAFC0_0124
+   Lanes, ``LANES``                  2                           4
+   Model of microphone n             1,024 taps, 32 ms           2,048 taps, 64 ms, in lane n
+   MUn                               step of microphone n        step of lane n
+   SRAMs                             6                           10
+   FRAME_LAST at 103 MHz             2,170 cycles                2,204 cycles
+   Cells after synthesis             34,262                      45,416 (run S3, RTL freeze)
+   Power, workload, typical corner   18.2 mW                     26.3 mW
+   Core current, VDD                 15.08 mA                    21.78 mA
+   Die                               2,673 um square             3,170 um (first pass), 3,192 um at the
+                                                                 outline of the RTL freeze
+   Scan chain length                 1,477 to 1,482              1,879 to 1,880 (first pass, run T2)
+   ================================  ==========================  =========================================
+
+The package cavity must take the larger die. The host programs the four MUn
+registers as on release 1.2, but each then sets one lane's step size, so the
+values tuned for a two-lane die with two models a lane need not carry over.
+Of the 26.3 mW, the clock network takes 9.6 mW and the SRAMs 6.6 mW.
+
+15.2 Supply currents
+--------------------
+
+The core current through each supply pad over the workload at the typical
+corner is listed below, as ``make chip4-pad-currents`` sums it from
+sign-off's IR check (first pass, run T2). As on the two-lane die, the IR
+check feeds the grid from all six pads of a rail at one ideal voltage, and
+the pads on the west and east sides, next to the lanes, carry the most.
+
+.. table:: Core current per pad (first pass, run T2)
+
+   ====  =====  ======  =======  ====  =====  ======  =======
+   Lead  Rail   Side    Current  Lead  Rail   Side    Current
+   ====  =====  ======  =======  ====  =====  ======  =======
+   4     VDD    west    6.93 mA  3     VSS    west    7.42 mA
+   14    VDD    south   2.81 mA  17    VSS    south   1.89 mA
+   19    VDD    south   1.23 mA  22    VSS    south   2.04 mA
+   30    VDD    east    7.08 mA  31    VSS    east    7.67 mA
+   39    VDD    north   2.08 mA  38    VSS    north   1.90 mA
+   47    VDD    north   1.66 mA  46    VSS    north   0.86 mA
+   ====  =====  ======  =======  ====  =====  ======  =======
+
+The six pads of each rail carry 21.78 mA (VDD) and 21.79 mA (VSS). The static
+IR drop is 3.26 mV (0.27%) on VDD and 2.83 mV (0.24%) on VSS against 3%, and
+the supply pads and core ring stay within 2.5% of their DC electromigration
+limit (first pass, run T2).
+
+The I/O supply current of the output pads by side is listed below, from
+``make chip4-io-currents`` at 3.6 V, the fast corner's I/O supply, with one
+transition of every output per bit of its interface clock in ``func`` and per
+cycle in ``shift`` (I/O supply current of the four-lane die, section 4). It
+reads the bond table and the kit only, so it holds on the new outline. Each
+side is compared with the DC limit of its own IOVDD and IOVSS pads, 2,730 mA
+a pad by the kit's LEFs.
+
+.. table:: Mean I/O supply current by side, worst case
+
+   =====  ==================================  ===========  ========  =========  ==========
+   Side   Outputs                             IOVDD/IOVSS  ``func``  ``shift``  Use, worst
+   =====  ==================================  ===========  ========  =========  ==========
+   West   ``tdm_mic_out``, ``tdm_dac_out``    2 / 2        0.34 mA   1.03 mA    0.019%
+   North  ``spi_miso``, ``irq``               1 / 1        0.21 mA   1.03 mA    0.038%
+   East   ``scan_out[3:0]``                   1 / 1        0 mA      2.07 mA    0.076%
+   South  none                                2 / 2        --        --         --
+   =====  ==================================  ===========  ========  =========  ==========
+
+These are means. Peak currents, ground bounce on the bond wires when several
+outputs of a side switch together, and the input pads' own current are not
+analysed.
+
+15.3 Version field
+------------------
+
+The version field of ID (bits 7 to 4) is driven by four kit tie cells of its
+own in the register file's region, one a bit, which synthesis and the layout
+keep under their names (Bellwort-AFC design specification, section 16.6).
+``flow/check_version_bits.py`` checks in the synthesized and final netlists
+that each bit comes from one tie cell of the right kind that feeds the read
+logic. The cells of version 2 are listed below.
+
+.. table:: Version tie cells (first pass, run T2)
+
+   ===  =====  ================  ==========================================  ====================  ============
+   Bit  Value  Cell              Instance                                    Place (um)            Strap
+   ===  =====  ================  ==========================================  ====================  ============
+   4    0      ``sg13g2_tielo``  ``u_core.u_csr.g_version[0].u_tie.g_low``   1,590.2, 2,581.7, N   Metal2
+   5    1      ``sg13g2_tiehi``  ``u_core.u_csr.g_version[1].u_tie.g_high``  1,496.2, 2,623.3, S   Metal2, 3
+   6    0      ``sg13g2_tielo``  ``u_core.u_csr.g_version[2].u_tie.g_low``   1,612.8, 2,581.7, FN  Metal2 to 4
+   7    0      ``sg13g2_tielo``  ``u_core.u_csr.g_version[3].u_tie.g_low``   1,594.1, 2,581.7, N   Metal2, 3
+   ===  =====  ================  ==========================================  ====================  ============
+
+Each output pin is joined to its strap by one Via1 cut. The kit's
+``sg13g2_tiehi`` and ``sg13g2_tielo`` share a footprint of 1.92 by 3.78 um
+with the output pin in the same column on Metal1, L_LO in the lower half of
+the cell and L_HI in the upper half, but their transistors differ, so
+exchanging one cell for the other changes the active, gate poly, contact and
+Metal1 layers (only the n-well and p+ implant stay). A version bit is
+therefore changed in one via, not in the cell: the bit is given a second tie
+cell of the other value beside its own, with its Metal2 strap drawn over the
+output pins of both, and the one Via1 cut that joins the strap to either pin
+sets the bit. A revision moves that cut to the other cell, which changes the
+Via1 mask alone, and in the netlist the bit's load moves from one tie cell to
+the other. No contact layer changes, because both outputs are the cells' own
+Metal1 pins.
+
+The first pass has the four version tie cells only, with no partner cell of
+the other value. A version change of that layout would exchange a cell, or
+route the bit to a tie cell of the other value in the register file's spare
+cluster, 20 to 120 um away, on Metal1 to Metal3 and their vias. The partner
+cells and straps are still to be added.
+
+15.4 Spare clusters
+-------------------
+
+The four-lane die carries 15 clusters of spare cells for fixes in the metal
+layers alone, placed from the first placement by
+``chip4/flow/scripts/place_spares.tcl``. Each holds the 12 cells of a
+two-lane cluster (section 13): a scan flip-flop with reset
+(``sg13g2_sdfrbp_1``), a multiplexer, an XOR, a two-input NAND and NOR, two
+inverters (sizes 1 and 2), two buffers (sizes 2 and 4) and three tie cells,
+one tie-high for the inputs that idle high and two tie-low, one of them for
+the flip-flop's clock, data and scan pins alone. Every input is tied and
+every output open, and every spare but the flip-flop is kept from resizing
+and removal. The 180 cells take 2,612.7 um2, 0.045% of the core of the first
+pass. The clusters are listed below, each at the centre of its cells in the
+final layout.
+
+.. table:: Spare clusters (first pass, run T2)
+
+   =============  ======================================================  ===================  ==============
+   Cluster        Beside                                                  Centre (um)          Region
+   =============  ======================================================  ===================  ==============
+   ``csr``        register file                                           1,601, 2,597         ``csr``
+   ``csr_port``   register file's port registers in the SPI interface     1,618, 2,655         ``spi_if``
+   ``spi``        SPI interface                                           1,599, 2,702         ``spi_if``
+   ``spi_read``   SPI read word (``reply_q``)                             1,593, 2,695         ``spi_if``
+   ``sequencer``  sequencer                                               1,398, 1,444         --
+   ``step``       step unit                                               1,788, 2,056         --
+   ``howl``       howling detector                                        1,521, 2,013         --
+   ``notch``      notch bank                                              1,358, 2,259         --
+   ``shifter``    frequency shifter                                       1,740, 609           ``shifter``
+   ``history``    history SRAM's read registers                           1,664, 1,195         ``history_read``
+   ``tdm``        TDM interface                                           1,276, 605           ``tdm_if``
+   ``lane0``      channel of lane 0 (north-west)                          875, 2,125           --
+   ``lane1``      channel of lane 1 (south-west)                          860, 1,031           --
+   ``lane2``      channel of lane 2 (north-east)                          2,337, 2,145         --
+   ``lane3``      channel of lane 3 (south-east)                          2,338, 999           --
+   =============  ======================================================  ===================  ==============
+
+A cluster stands next to the cell nearest the centre of its unit's cells, and
+inside the unit's region where that cell is held to one. The spares are named
+``spare_CLUSTER_INDEX_KIND``, so a fix finds them by name. As on release 1.1,
+a fix must clear ``dont_touch`` on a spare before it rewires it, and re-tie
+the inputs that it leaves unused. None is used yet.
+
+15.5 Board timing
+-----------------
+
+Every board path of the first pass meets its budget, 88 of 88 checks at the
+slow and fast corners, with ``irq`` bounded on its rise and on its fall, so at
+either IRQ_POL. The closest are the hold of ``scan_en`` (+0.260 ns, fast),
+the removal of the SPI shifter's clear (+0.484 ns, fast) and, of the
+functional data ports, the setup of ``spi_miso`` (+4.821 ns, slow). Each
+check is listed in the Board timing summary of the four-lane die, sections 3
+to 6 (first pass, run T2).
+
+15.6 Figures to renew
+---------------------
+
+The figures of this section that depend on the layout are renewed from the
+layout of the release run as listed below.
+
+.. table:: Sources of the layout figures
+
+   ==============================  ================================================================
+   Figures                         Source
+   ==============================  ================================================================
+   Power, IR drop, EM              Sign-off's power and IR checks, ``make chip4-em``
+   Core current per pad            ``make chip4-pad-currents``
+   Board timing                    Board timing summary of the four-lane die, which ``make
+                                   chip4-board-timing`` and ``make signoff4`` write again
+   Scan chain length               ``scan_chains.txt`` of the flow's results
+   Version tie cells               The final DEF, cells ``u_core.u_csr.g_version*``
+   Spare clusters                  The final DEF, cells ``spare_*``, and the lines ``Spares`` of
+                                   the detailed placement's log
+   ==============================  ================================================================
+
+The I/O supply current by side depends on the bond table and the kit alone,
+and ``make chip4-io-currents`` gives it again.
