@@ -214,6 +214,21 @@ em:
 pad-currents:
 	python3 flow/pad_currents.py --ir-dir $(EM_IR_DIR) --pinout $(PINOUT_DOC)
 
+# Mean current of the output pads on each side's I/O supply pads, in each
+# mode, against their DC limit: the bond table, the kit's I/O Liberty of
+# every sign-off corner and its LEFs, and the board loads and clock periods
+# of the locked limits
+KIT_REF             = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IO_CURRENTS_LIBERTY ?= $(addprefix $(KIT_REF)/sg13g2_io/lib/sg13g2_io_,slow_1p08V_3p0V_125C.lib \
+                         typ_1p2V_3p3V_25C.lib fast_1p32V_3p6V_m40C.lib)
+IO_CURRENTS_LIMITS  ?= signoff/$(LEVEL).limits.toml
+
+.PHONY: io-currents
+io-currents:
+	python3 flow/io_currents.py --pinout $(PINOUT_DOC) --liberty $(IO_CURRENTS_LIBERTY) \
+	  --io-lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef --tech-lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  --limits $(IO_CURRENTS_LIMITS)
+
 # Model tests, then the lock, design, bench, mutant and coverage checks on
 # the RTL; coverage counts from RTL freeze on
 CI_FUNCTION_DIR = build/signoff/afc_chip.ci_function
@@ -318,7 +333,12 @@ BOARD_TIMING_CONFIG ?= signoff/$(LEVEL).toml
 
 # Name of the run that built the layout, for the summary. It is empty by
 # default, and the summary then names no run, only the hash of the DEF.
-BOARD_TIMING_RUN    ?=
+# BOARD_TIMING_TRIAL, when set, says that the run is a trial layout whose
+# figures the release run will replace.
+BOARD_TIMING_RUN     ?=
+BOARD_TIMING_TRIAL   ?=
+BOARD_TIMING_TITLE   ?= Board timing summary
+BOARD_TIMING_COMMAND ?= make board-timing
 
 .PHONY: board-timing
 board-timing:
@@ -327,7 +347,8 @@ board-timing:
 	  --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) \
 	  --slow-libs $(call flow_var,SLOW_LIB_FILES) --fast-libs $(call flow_var,FAST_LIB_FILES) \
 	  --platform-dir $(call flow_var,PLATFORM_DIR) --jobs $(BOARD_TIMING_JOBS) --work $(BOARD_TIMING_WORK) \
-	  --config $(BOARD_TIMING_CONFIG) --run "$(BOARD_TIMING_RUN)" --out $(BOARD_TIMING_OUT)
+	  --config $(BOARD_TIMING_CONFIG) --run "$(BOARD_TIMING_RUN)" $(if $(BOARD_TIMING_TRIAL),--trial) \
+	  --title "$(BOARD_TIMING_TITLE)" --command "$(BOARD_TIMING_COMMAND)" --out $(BOARD_TIMING_OUT)
 
 # ===========================================================================
 # Worst paths and clock arrivals

@@ -22,7 +22,9 @@ CHIP4_VARS = LEVEL=afc_chip4 DESIGN_JSON=chip4/design.json FLOW_CONFIG=chip4/flo
              FOUR_STATE_DIR=build/chip4/own_checks/four_state \
              FOUR_STATE_BENCH=chip4/tests/netlist/four_state_tb.sv \
              SCAN_DIR=build/chip4/own_checks/scan_shift \
-             BOARD_TIMING_WORK=build/chip4/board_timing BOARD_TIMING_OUT=build/chip4/board_timing.rst \
+             BOARD_TIMING_WORK=build/chip4/board_timing BOARD_TIMING_OUT=doc/board_timing4.rst \
+             BOARD_TIMING_TITLE="Board timing summary of the four-lane die" \
+             BOARD_TIMING_COMMAND="make chip4-board-timing" \
              VIEWS_DIR=build/chip4/views PATHS_OUT=build/chip4/paths \
              CI_FUNCTION_DIR=build/signoff/afc_chip4.ci_function \
              FLOORPLAN_CHECK=chip4/flow/check_floorplan.py \
@@ -68,9 +70,11 @@ check-version-bits: $(if $(filter $(CHIP4_RESULTS)/1_synth.v,$(VERSION_BITS_NETL
 # Sign-off
 # ===========================================================================
 # The four-lane layout to the filled GDS, the sign-off command on it and
-# the project's own checks. The views are not written yet.
+# the project's own checks. The views are not written yet. The I/O current
+# check stands in for the DC limits of the I/O supply pads, which sign-off's
+# IR check does not analyse.
 .PHONY: signoff4
 signoff4:
 	+$(MAKE) --no-print-directory $(CHIP4_VARS) \
-	  OWN_CHECKS="four-state scan-shift utilization em board-timing check-floorplan check-scan-enable pad-currents check-version-bits" \
+	  OWN_CHECKS="four-state scan-shift utilization em board-timing check-floorplan check-scan-enable pad-currents io-currents check-version-bits" \
 	  VERSION_BITS_NETLIST=$(CHIP4_RESULTS)/6_final.v signoff-base
