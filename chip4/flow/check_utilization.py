@@ -24,6 +24,12 @@ HEADROOM    = 4.0
 MARGIN_UM   = 375.0
 SQUARE_TOL  = 1.0
 
+# The core's edges snap to the site width and the row height, so a core set
+# at the target may hold its cells just under it. The layout stands under
+# the target only when its core is wider or taller than the target's by
+# more than one row.
+ROW_HEIGHT  = 3.78
+
 
 def main():
     parser = argparse.ArgumentParser(description="Utilization of a placed DEF of the four-lane die, held to "
@@ -73,8 +79,11 @@ def main():
           % (TARGET_PCT, math.sqrt(area / (TARGET_PCT / 100.0)), math.sqrt(area / (TARGET_PCT / 100.0)) + margin))
 
     # Targets
-    if utilization < TARGET_PCT:
-        failures.append("utilization %.1f%% lies under the target of %.0f%%" % (utilization, TARGET_PCT))
+    target_side = math.sqrt(area / (TARGET_PCT / 100.0))
+    if max(width, height) > target_side + ROW_HEIGHT:
+        failures.append("utilization %.2f%% lies under the target of %.0f%%: the core is %.1f um, over the %.1f um "
+                        "that the target gives by more than a row" % (utilization, TARGET_PCT, max(width, height),
+                                                                       target_side))
     if utilization > TARGET_PCT + HEADROOM:
         failures.append("utilization %.1f%% lies over %.0f%%, so the outline must be set again"
                         % (utilization, TARGET_PCT + HEADROOM))
