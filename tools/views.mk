@@ -132,7 +132,7 @@ views-check:
 	  $(call read_timing,$(mode),$(corner),$(VIEWS_DIR)/afc_chip_$(mode).sdc)) wait;)
 	$(foreach corner,$(VIEWS_CORNERS),$(call read_timing,model,$(corner),$(VIEWS_WORK)/model_func.sdc)) wait
 	python3 flow/views_check.py --views $(VIEWS_DIR) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
-	  --signoff-report $(VIEWS_SIGNOFF_REPORT) --pinout doc/pinout.rst --die $(call flow_var,DIE_AREA) \
+	  --signoff-report $(VIEWS_SIGNOFF_REPORT) --pinout $(PINOUT_DOC) --die $(call flow_var,DIE_AREA) \
 	  --setup-margin $(VIEWS_SETUP_MARGIN) --hold-margin $(VIEWS_HOLD_MARGIN) --arc-margin $(VIEWS_ARC_MARGIN) \
 	  --spef-dir $(VIEWS_SPEF_DIR) --max-rc $(filter slow%,$(VIEWS_CORNERS)) --min-rc $(filter fast%,$(VIEWS_CORNERS)) \
 	  --run "$(VIEWS_RUN)" --layout $(VIEWS_ODB) --def $(VIEWS_DEF) --record $(VIEWS_DIR)/views_check.txt
