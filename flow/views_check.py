@@ -136,6 +136,9 @@ def check_gds(record, gds, die):
 
 
 def check_models(record, work, corners, bonds, arcs, arc_margin):
+    """Each corner's model against flat timing; returns the model's output
+    arrivals of each corner."""
+    models = {}
     signals = len([name for name, _, _ in bonds if name not in SUPPLIES])
     for corner in corners:
         lines = log_lines(work / f"check_liberty_{corner}.log")
@@ -149,6 +152,7 @@ def check_models(record, work, corners, bonds, arcs, arc_margin):
                     f"{related} pins with arcs")
         model = {match.group(1): float(match.group(2))
                  for match in matches(lines, r"views arrival model \S+: (\S+) (\S+)")}
+        models[corner] = model
         flat = arcs.get(corner, {})
         for port in sorted(set(model) | set(flat)):
             if port in model and port in flat:
@@ -158,6 +162,62 @@ def check_models(record, work, corners, bonds, arcs, arc_margin):
                             f"difference {difference:+.3f} (at most {arc_margin:g})")
             else:
                 record.item(f"arc {corner} {port}", False, "arrival missing in the model or in flat timing")
+    return models
+
+
+def model_periods(path):
+    """Minimum period of each clock pin of a timing model, or None when the
+    file cannot be read."""
+    try:
+        text = Path(path).read_text(errors="replace")
+    except OSError:
+        return None
+    periods = {}
+    pin = None
+    for line in text.splitlines():
+        words = line.strip()
+        match = re.match(r'pin\("([^"]+)"\)', words)
+        if match:
+            pin = match.group(1)
+        elif re.match(r"timing_type\s*:\s*minimum_period\s*;", words):
+            periods.setdefault(pin, None)
+        elif pin in periods and periods[pin] is None:
+            match = re.match(r'values\("([-\d.eE+]+)"\)', words)
+            if match:
+                periods[pin] = float(match.group(1))
+    return periods
+
+
+def check_model_corners(record, views, models, max_rc, min_rc):
+    """The fast model must carry the fast corner's delays. One written with
+    several corners loaded can take slow figures, which hide hold misses
+    above it. Both arrivals of a port start at the same clock edge."""
+    slow, fast = models.get(max_rc, {}), models.get(min_rc, {})
+    ports = sorted(set(slow) | set(fast))
+    if not ports:
+        record.item("arc corners", False, f"no model arrivals of {max_rc} and {min_rc} to compare")
+    for port in ports:
+        if port not in slow or port not in fast:
+            record.item(f"arc corners {port}", False, f"arrival missing in the model of {max_rc} or {min_rc}")
+            continue
+        difference = slow[port] - fast[port]
+        record.item(f"arc corners {port}", difference > 0.0,
+                    f"model {max_rc} {slow[port]:.3f} ns, {min_rc} {fast[port]:.3f} ns, "
+                    f"fast earlier by {difference:+.3f}")
+
+    slow = model_periods(views / f"afc_chip_{max_rc}.lib")
+    fast = model_periods(views / f"afc_chip_{min_rc}.lib")
+    if not slow or not fast:
+        record.item("period corners", False, f"no minimum period read from the models of {max_rc} and {min_rc}")
+        return
+    for pin in sorted(set(slow) | set(fast)):
+        if slow.get(pin) is None or fast.get(pin) is None:
+            record.item(f"period corners {pin}", False, f"minimum period missing in the model of {max_rc} or {min_rc}")
+            continue
+        difference = slow[pin] - fast[pin]
+        record.item(f"period corners {pin}", difference > 0.0,
+                    f"minimum period {max_rc} {slow[pin]:.3f} ns, {min_rc} {fast[pin]:.3f} ns, "
+                    f"fast shorter by {difference:+.3f}")
 
 
 def check_timing(record, work, corners, modes, figures, margins):
@@ -351,7 +411,8 @@ def main():
     check_gds(record, views / "afc_chip.gds", die)
     check_parasitics(record, views, args.corners, args.spef_dir, args.max_rc, args.min_rc)
     check_timing(record, work, args.corners, args.modes, figures, (args.setup_margin, args.hold_margin))
-    check_models(record, work, args.corners, bonds, flat_arrivals(work, args.corners), args.arc_margin)
+    models = check_models(record, work, args.corners, bonds, flat_arrivals(work, args.corners), args.arc_margin)
+    check_model_corners(record, views, models, args.max_rc, args.min_rc)
 
     commit = checkout_commit()
     heading = [

@@ -77,4 +77,5 @@ foreach port $::env(ARRIVAL_PORTS) {
     error "views: the model has no arc to $port"
   }
   puts [format "views arrival model %s: %s %.4f" $::env(CORNER) $port [expr {[$end data_arrival_time] * 1e9}]]
+  report_checks -to [get_ports $port] -path_delay max -unconstrained -digits 3
 }
