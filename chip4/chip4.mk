@@ -67,9 +67,9 @@ check-version-bits: $(if $(filter $(CHIP4_RESULTS)/1_synth.v,$(VERSION_BITS_NETL
 # Sign-off
 # ===========================================================================
 # The four-lane layout to the filled GDS, the sign-off command on it and
-# the project's own checks. The views are not written yet.
+# the project's own checks, the hand-off views among them.
 .PHONY: signoff4
 signoff4:
 	+$(MAKE) --no-print-directory $(CHIP4_VARS) \
-	  OWN_CHECKS="four-state scan-shift utilization em board-timing check-floorplan check-scan-enable pad-currents check-version-bits" \
+	  OWN_CHECKS="four-state scan-shift utilization em board-timing check-floorplan check-scan-enable views pad-currents check-version-bits" \
 	  VERSION_BITS_NETLIST=$(CHIP4_RESULTS)/6_final.v signoff-base
