@@ -446,3 +446,11 @@ larger die. Its workload draws 26.3 mW at the typical corner (run T2), about 22 
 of each rail.
 These figures come from its first full pass, which is not signed off
 (Bellwort-AFC design specification, section 16).
+
+``make chip4-views``, which ``make signoff4`` also runs, writes the
+four-lane die's hand-off views into ``build/chip4/views``, with the files,
+corners and modes of section 12 and the same names, because the top module
+is ``afc_chip`` on both dies. They have been written and read back only in
+a trial on the first-pass layout of 3,170 um, which passed every read-back
+item (Hand-off views of the four-lane die, trial, section 4). The views of
+release 2.0 will be written by its release run.
