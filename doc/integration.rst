@@ -442,7 +442,7 @@ below are marked by run. Figures of the layout are those of the first pass on
 the first outline of 3,170 um and will change on the outline set at its RTL
 freeze, a die of 3,192 um with a core of 2,442 um. Each of them is marked
 "first pass, run T2", with the command or file that gives it again in
-section 15.6.
+section 15.7.
 
 15.1 Differences from releases 1.x
 ----------------------------------
@@ -622,7 +622,18 @@ functional data ports, the setup of ``spi_miso`` (+4.821 ns, slow). Each
 check is listed in the Board timing summary of the four-lane die, sections 3
 to 6 (first pass, run T2).
 
-15.6 Figures to renew
+15.6 Hand-off views
+-------------------
+
+``make chip4-views``, which ``make signoff4`` also runs, writes the
+four-lane die's hand-off views into ``build/chip4/views``, with the files,
+corners and modes of section 12 and the same names, because the top module
+is ``afc_chip`` on both dies. They have been written and read back only in
+a trial on the first-pass layout of 3,170 um, which passed every read-back
+item (Hand-off views of the four-lane die, trial, section 4). The views of
+release 2.0 will be written by its release run.
+
+15.7 Figures to renew
 ---------------------
 
 The figures of this section that depend on the layout are renewed from the
