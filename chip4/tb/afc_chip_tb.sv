@@ -46,7 +46,10 @@ module afc_chip_tb;
   // transfer times its own edges, 50 ns apart, instead of the sclk grid.
   // An irq check compares the pin with data bit 0 and, with IRQ_COUNT,
   // the number of its changes since the last irq check with the expected
-  // word.
+  // word. An aimed write or strap edge has instead in word 7 the core
+  // cycle, counted from the cycle that takes its frame's tick, in which it
+  // must reach the core, and in word 6 its meeting case [7:0] and the
+  // cycle it must meet, relative to the handover [15:8].
 
   // operation flags
   localparam int EARLY_CS      = 1 << 0;
@@ -54,11 +57,14 @@ module afc_chip_tb;
   localparam int IRQ_COUNT     = 1 << 2;
   localparam int NONZERO       = 1 << 3;
   localparam int BEFORE_TICK   = 1 << 4;
+  localparam int AIMED         = 1 << 5;
+  localparam int HANDOVER_SEEN = 1 << 6;
   localparam int ABORT_SHIFT   = 8;
   localparam int BITS_SHIFT    = 16;
   localparam int RELEASE_SHIFT = 24;
 
   // frame timing, in BCLK periods
+  localparam real BCLK_NS        = 122.0;
   localparam int FRAME_BITS      = 256;
   localparam int TICK_POSITION   = 127;
   localparam int IRQ_POSITION    = 124;
@@ -207,7 +213,7 @@ module afc_chip_tb;
     wait (loaded);
     #(3.217 + 1.733 * (seed % 7));
     forever begin
-      #61.0;
+      #(BCLK_NS / 2.0);
       tdm_bclk = ~tdm_bclk;
     end
   end
@@ -219,6 +225,46 @@ module afc_chip_tb;
       #50.0;
       spi_grid = ~spi_grid;
     end
+  end
+
+  // ==========================================================================
+  // Core cycles seen at the pads
+  // ==========================================================================
+  // Every rising edge of clk starts a core cycle, numbered by this count.
+  // The tick toggle, the strap and the SPI request toggle reach the core
+  // through two-flop synchronizers, so the core takes its tick in the
+  // cycle that starts at the second clk edge after the rising tdm_bclk edge
+  // of the tick. A write lands one cycle after its request is synchronized,
+  // and irq shows a STATUS bit set in cycle n from cycle n + 2.
+
+  localparam int TICK_SYNC_EDGES  = 2;
+  localparam int STRAP_SYNC_EDGES = 2;
+  localparam int WRITE_SYNC_EDGES = 3;
+  localparam int IRQ_EDGES        = 2;
+  localparam int HANDOVER_WINDOW  = 400;
+
+  longint  core_edges    = 0;
+  realtime last_clk_rise = 0.0;
+
+  always @(posedge clk) begin
+    core_edges++;
+    last_clk_rise = $realtime;
+  end
+
+  // core cycle of each frame's tick, and of the first change of irq after it
+  longint tick_cycle   [int];
+  int     first_change [int];
+  int     tick_frame   = -1;
+  logic   irq_seen     = 1'b0;
+
+  always @(posedge clk) begin
+    #0.1;
+    if (irq !== irq_seen && tick_frame >= 0 && !first_change.exists(tick_frame)
+        && core_edges >= tick_cycle[tick_frame]
+        && core_edges - tick_cycle[tick_frame] < HANDOVER_WINDOW) begin
+      first_change[tick_frame] = int'(core_edges - tick_cycle[tick_frame]);
+    end
+    irq_seen = irq;
   end
 
   // ==========================================================================
@@ -256,6 +302,9 @@ module afc_chip_tb;
   bit      reset_done      = 1'b0;
   realtime last_cs_rise    = 0.0;
   realtime last_reset_rise = 0.0;
+
+  // core cycle count at the last rising sclk edge of a transfer
+  longint  request_edges   = 0;
 
   initial begin
     #2.0;
@@ -323,6 +372,7 @@ module afc_chip_tb;
       end
 
       if (edge_index == edges) begin
+        request_edges = core_edges;
         if (early) begin
           #10.0;
         end else begin
@@ -400,11 +450,12 @@ module afc_chip_tb;
   // on the rising edge, with the chip. Bits 7 to 0 of every input slot and
   // all unused slots carry random bits, which the chip must ignore.
 
-  int   tdm_frame     = -1;
-  int   tdm_position  = 0;
-  event position_event;
-  bit   traffic_start = 1'b0;
-  bit   traffic_done  = 1'b0;
+  int      tdm_frame     = -1;
+  int      tdm_position  = 0;
+  realtime position_time = 0.0;
+  event    position_event;
+  bit      traffic_start = 1'b0;
+  bit      traffic_done  = 1'b0;
 
   function automatic logic [23:0] sat24(input logic signed [63:0] value);
     if (value > 64'sd8388607) begin
@@ -547,6 +598,11 @@ module afc_chip_tb;
         tdm_feed_in = feed_slots[position / 32][31 - position % 32];
 
         @(posedge tdm_bclk);
+        position_time = $realtime;
+        if (position == TICK_POSITION) begin
+          tick_cycle[frame] = core_edges + TICK_SYNC_EDGES;
+          tick_frame        = frame;
+        end
         mic_received = {mic_received[30:0], tdm_mic_out};
         dac_received = {dac_received[30:0], tdm_dac_out};
         tdm_frame    = frame;
@@ -564,6 +620,86 @@ module afc_chip_tb;
     tdm_fsync = 1'b0;
     traffic_done = 1'b1;
   end
+
+  // ==========================================================================
+  // Meeting requests
+  // ==========================================================================
+  // Cases of the meeting rows of the interface specification that a run can
+  // aim at. A case is hit when its request reaches the core in the cycle
+  // that the case needs, relative to the handover that irq showed.
+
+  localparam int MEETING_CASES = 11;
+
+  localparam string MEETING_NAMES [MEETING_CASES] = '{
+    "none",
+    "STATUS write, SATURATED set in the same cycle",
+    "STATUS write a cycle after the set",
+    "STATUS write a cycle before the set",
+    "clear with IRQ_POL change, taken a cycle before the handover",
+    "clear taken in the cycle of the handover",
+    "bypass edge taken a cycle before the handover",
+    "bypass edge taken in the cycle of the handover",
+    "IRQ_POL change, bit set in the same cycle",
+    "IRQ_POL change, bit set a cycle before",
+    "IRQ_POL change, bit set a cycle after"
+  };
+
+  int meeting_attempts [MEETING_CASES];
+  int meeting_hits     [MEETING_CASES];
+  int handover_cycle   = -1;
+
+  // The request's last edge fell in core cycle request_edge, and it must
+  // reach the core in cycle aim after its frame's tick.
+  task automatic count_meeting(input int index, input int frame, input longint request_edge,
+                               input int latency, input int aim, input logic [31:0] meeting);
+    int    meeting_case;
+    int    relation;
+    int    arrival;
+    string verdict;
+    meeting_case = int'(meeting[7:0]);
+    relation     = int'(signed'(meeting[15:8]));
+
+    // a request aimed before its tick is judged once the tick is seen
+    while (!tick_cycle.exists(frame)) begin
+      @(position_event);
+    end
+    arrival = int'(request_edge + latency - tick_cycle[frame]);
+    if (arrival != aim) begin
+      mismatch($sformatf("operation %0d reached the core in cycle %0d after the tick, aimed at %0d",
+                         index, arrival, aim));
+    end
+    if (meeting_case <= 0 || meeting_case >= MEETING_CASES) begin
+      mismatch($sformatf("operation %0d has unknown meeting case %0d", index, meeting_case));
+      return;
+    end
+    if (handover_cycle < 0) begin
+      mismatch($sformatf("operation %0d aimed before irq showed a handover", index));
+      return;
+    end
+    meeting_attempts[meeting_case]++;
+    verdict = "missed";
+    if (arrival - handover_cycle == relation) begin
+      meeting_hits[meeting_case]++;
+      verdict = "hit";
+    end
+    $display("[%0.3f us] meeting %0d (%s): cycle %0d, handover %0d, %s",
+             $realtime / 1000.0, meeting_case, MEETING_NAMES[meeting_case], arrival,
+             handover_cycle, verdict);
+  endtask
+
+  // Start time of a request aimed at a core cycle. The clocks run on fixed
+  // periods, so the clk edges after the tick follow from the last one seen,
+  // and the request's last edge is placed half a cycle after the edge whose
+  // synchronizer stages bring it to the core in the aimed cycle.
+  function automatic realtime aimed_time(input int aim, input int latency, input realtime lead);
+    realtime tick_edge;
+    realtime first_edge;
+    tick_edge  = position_time + real'(TICK_POSITION - tdm_position) * BCLK_NS;
+    first_edge = last_clk_rise
+                 + real'($floor((tick_edge - last_clk_rise) / core_period_ns) + 1) * core_period_ns;
+    return first_edge + real'(TICK_SYNC_EDGES - 1 + aim - latency) * core_period_ns
+           + core_period_ns / 2.0 - lead;
+  endfunction
 
   // ==========================================================================
   // Operations
@@ -605,6 +741,8 @@ module afc_chip_tb;
     int          release_edge;
     int          delay_ps;
     bit          early;
+    bit          aimed;
+    realtime     start;
     logic [63:0] mosi_bits;
     logic [63:0] miso_bits;
 
@@ -620,7 +758,8 @@ module afc_chip_tb;
     length       = (flags >> BITS_SHIFT) & 8'hFF;
     release_edge = (flags >> RELEASE_SHIFT) & 8'hFF;
     early        = (flags & EARLY_CS) != 0;
-    delay_ps     = (kind == OP_READ || kind == OP_FIGURE) ? 0 : int'(mask);
+    aimed        = (flags & AIMED) != 0 && (kind == OP_WRITE || kind == OP_BYPASS);
+    delay_ps     = (kind == OP_READ || kind == OP_FIGURE || aimed) ? 0 : int'(mask);
 
     // traffic starts with the first operation that belongs to a frame
     if (frame >= 0) begin
@@ -637,10 +776,24 @@ module afc_chip_tb;
       #(real'(delay_ps) / 1000.0);
     end
 
+    // An aimed write times its own edges, 50 ns apart, to its 40th
+    if (aimed) begin
+      start = aimed_time(int'(signed'(mask)), kind == OP_WRITE ? WRITE_SYNC_EDGES : STRAP_SYNC_EDGES,
+                         kind == OP_WRITE ? 40 * 100.0 - 50.0 : 0.0);
+      if (start < $realtime) begin
+        mismatch($sformatf("operation %0d placed too late for its aimed cycle", index));
+      end else begin
+        #(start - $realtime);
+      end
+    end
+
     case (kind)
       OP_WRITE: begin
         spi_write(address, data, cut, early, length == 0 ? 40 : length, release_edge,
-                  delay_ps > 0, index);
+                  delay_ps > 0 || aimed, index);
+        if (aimed) begin
+          count_meeting(index, frame, request_edges, WRITE_SYNC_EDGES, int'(signed'(mask)), expected);
+        end
       end
 
       OP_READ, OP_FIGURE: begin
@@ -685,6 +838,9 @@ module afc_chip_tb;
 
       OP_BYPASS: begin
         bypass = data[0];
+        if (aimed) begin
+          count_meeting(index, frame, core_edges, STRAP_SYNC_EDGES, int'(signed'(mask)), expected);
+        end
       end
 
       OP_TEST_MODE: begin
@@ -701,6 +857,18 @@ module afc_chip_tb;
                              index, frame, irq_changes, expected));
         end
         irq_changes = 0;
+
+        // the frame before set an enabled STATUS bit, and its handover shows
+        if ((flags & HANDOVER_SEEN) != 0) begin
+          if (!first_change.exists(frame - 1)) begin
+            mismatch($sformatf("operation %0d: irq did not change after the tick of frame %0d",
+                               index, frame - 1));
+          end else begin
+            handover_cycle = first_change[frame - 1] - IRQ_EDGES;
+            $display("[%0.3f us] handover in cycle %0d after the tick of frame %0d",
+                     $realtime / 1000.0, handover_cycle, frame - 1);
+          end
+        end
       end
 
       OP_CLOCK: begin
@@ -774,12 +942,35 @@ module afc_chip_tb;
     $finish;
   end
 
+  // every meeting case that the run aims at must be hit at least once
+  function automatic int missed_meetings();
+    int missed;
+    missed = 0;
+    for (int meeting_case = 1; meeting_case < MEETING_CASES; meeting_case++) begin
+      if (meeting_attempts[meeting_case] > 0) begin
+        $display("MEETING %0d (%s): %0d of %0d attempts hit", meeting_case,
+                 MEETING_NAMES[meeting_case], meeting_hits[meeting_case],
+                 meeting_attempts[meeting_case]);
+        if (meeting_hits[meeting_case] == 0) begin
+          missed++;
+        end
+      end
+    end
+    return missed;
+  endfunction
+
   initial begin : finish
+    int missed;
     wait (loaded && reset_done);
     wait (operations_done && (frame_count == 0 || traffic_done));
     #1000.0;
-    if (errors == 0) begin
+    missed = missed_meetings();
+    if (errors == 0 && missed == 0) begin
       $display("BENCH PASS");
+    end else if (missed > 0) begin
+      $display("BENCH FAIL: %0d meeting cases of run %s never hit, %0d mismatches", missed,
+               test_name, errors);
+      $error("afc_chip_tb: %0d meeting cases never hit", missed);
     end else begin
       $display("BENCH FAIL: %0d mismatches in run %s", errors, test_name);
       $error("afc_chip_tb: %0d mismatches", errors);

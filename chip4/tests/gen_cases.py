@@ -54,6 +54,8 @@ CHAIN         = 1 << 1           # starts after the previous operation, shortest
 IRQ_COUNT     = 1 << 2           # irq check also counts the changes since the last one
 NONZERO       = 1 << 3           # read value must not be 0
 BEFORE_TICK   = 1 << 4           # must end before position 122 of its frame
+AIMED         = 1 << 5           # write or strap edge aimed at a core cycle after the tick
+HANDOVER_SEEN = 1 << 6           # irq check whose frame before showed its handover on irq
 ABORT_SHIFT   = 8                # [15:8] rising edges before spi_cs_n rises, 0 = all
 BITS_SHIFT    = 16               # [23:16] transfer length, 0 = standard
 RELEASE_SHIFT = 24               # [31:24] rst_n rises after this falling edge, 0 = none
@@ -275,13 +277,13 @@ class Scenario:
     def set_test_mode(self, level, position):
         self.add(self.current(), position, OP_TEST_MODE, 0, 0, int(level))
 
-    def check_irq(self, position, pulses=None):
+    def check_irq(self, position, pulses=None, flags=0):
         # The pin against the model. With pulses, its changes since the last
         # check are counted too: one for a new level and two for each pulse.
         level = int(self.chip.irq)
-        flags = changes = 0
+        changes = 0
         if pulses is not None:
-            flags = IRQ_COUNT
+            flags |= IRQ_COUNT
             changes = int(level != self.irq_checked) + 2 * pulses
         self.irq_checked = level
         self.add(self.current(), position, OP_IRQ, flags, 0, level, changes)
@@ -292,6 +294,19 @@ class Scenario:
         position = TICK_POSITION + math.floor(time_ns / BCLK_NS)
         delay = round((time_ns - (position - TICK_POSITION) * BCLK_NS) * 1000)
         self.add(self.current(), position, kind, 0, address, data, mask=max(delay, 1))
+
+    def place_at_cycle(self, kind, cycle, meeting, address=0, data=0):
+        # An operation that reaches the core in the given core cycle after
+        # the cycle that takes the tick, as the bench counts clk edges from
+        # the tick's rising BCLK edge. It starts from the position a BCLK
+        # period ahead of the earliest time that it may need. The model is
+        # not changed.
+        case, relation = meeting
+        lead_ns = WRITE_EDGE_NS if kind == OP_WRITE else 0
+        earliest_ns = (cycle - 2) * CORE_NS - lead_ns
+        position = TICK_POSITION + math.floor(earliest_ns / BCLK_NS) - 1
+        self.add(self.current(), position, kind, AIMED, address, data,
+                 expected=case | (relation & 0xFF) << 8, mask=cycle)
 
     # -------------------------------------------------------------------------
     # Frames
@@ -1332,6 +1347,8 @@ def clamp_each_error(scenario, held):
         expect_clamped(scenario, (microphone,))
 
         scenario.open(held.quiet, DC_FEED)
+        if microphone == 0:
+            scenario.check_irq(EARLY_IRQ, flags=HANDOVER_SEEN)
         if microphone == 1:
             scenario.write(IRQ_EN, STATUS_ALL & ~STATUS_SATURATED)
         elif microphone == 2:
@@ -1350,23 +1367,28 @@ def clamp_each_error(scenario, held):
             raise RuntimeError("saturation: the held estimates moved")
 
 
-# Writes that meet the setting of SATURATED. Each time is that of the 40th
-# rising edge of spi_sclk after the rising BCLK edge of the tick, in core
-# cycles. The bit is set in the cycle of the handover, a write of STATUS
-# in the same cycle leaves it set, and one in the cycle after clears it. A
-# clear asked for in the cycle in which the frame asks for its handover
-# drops the group, and one a cycle later follows it. The times were
-# measured on the RTL for the frames in which they stand, and each lies
-# about half a cycle from either end of the cycle that it aims at.
+# Writes that meet the setting of SATURATED, aimed at core cycles after the
+# cycle that takes the tick. The core sets the bit in the cycle of the
+# handover, HANDOVER_CYCLE, which irq shows two cycles later and the bench
+# reads from the pin in the frame after the first clamp. A write of STATUS
+# in the cycle of the set leaves it set, and one in the cycle after clears
+# it. A write of CTRL.CORE_RST reaches the sequencer a cycle after the
+# write, so a write two cycles before the set drops the group and one a
+# cycle before it lets the group stand. Each meeting names its case of the
+# bench and the cycle of its request relative to the set.
+HANDOVER_CYCLE = 77
+
 SET_BEFORE  = "set before"
 SET_SAME    = "set same"
 SET_AFTER   = "set after"
 CLEAR_SAME  = "clear same"
 CLEAR_AFTER = "clear after"
 
-STATUS_MEETINGS   = [(SET_SAME, 76.25), (SET_AFTER, 77.05), (SET_BEFORE, 74.75),
-                     (SET_SAME, 76.45), (CLEAR_AFTER, 75.15)]
-DAC_MEETING       = (CLEAR_SAME, 74.10)
+MEETING_CASES = {SET_SAME: (1, 0), SET_AFTER: (2, 1), SET_BEFORE: (3, -1),
+                 CLEAR_SAME: (4, -2), CLEAR_AFTER: (5, -1)}
+
+STATUS_MEETINGS   = [SET_SAME, SET_AFTER, SET_BEFORE, SET_SAME, CLEAR_AFTER]
+DAC_MEETING       = CLEAR_SAME
 DAC_MEETING_FRAME = 40
 DAC_CLAMPS        = {39: (4,)}
 SHIFT_ON_FRAME    = 34
@@ -1381,15 +1403,16 @@ MEETING_READ      = 8
 MEETING_PULSES = {SET_BEFORE: 0, SET_SAME: 0, SET_AFTER: 1, CLEAR_AFTER: 1, CLEAR_SAME: 0}
 
 
-def meeting(scenario, kind, edge_cycles, control=0):
+def meeting(scenario, kind, control=0):
     # The frame is taken before or after the write, as the outcome needs.
     # The write lands after the frame's irq check, which sees the level
     # before it.
-    time_ns = edge_cycles * CORE_NS - WRITE_EDGE_NS
+    case = MEETING_CASES[kind]
+    cycle = HANDOVER_CYCLE + case[1]
     chip = scenario.chip
     level = int(chip.irq)
     if kind in (SET_BEFORE, SET_SAME, SET_AFTER):
-        scenario.place_after_tick(OP_WRITE, time_ns, STATUS, STATUS_SATURATED)
+        scenario.place_at_cycle(OP_WRITE, cycle, case, STATUS, STATUS_SATURATED)
         if kind == SET_AFTER:
             scenario.close(irq=level)
             chip.write(STATUS, STATUS_SATURATED)
@@ -1397,7 +1420,7 @@ def meeting(scenario, kind, edge_cycles, control=0):
             chip.write(STATUS, STATUS_SATURATED)
             scenario.close(irq=level)
     else:
-        scenario.place_after_tick(OP_WRITE, time_ns, CTRL, CORE_RST | control)
+        scenario.place_at_cycle(OP_WRITE, cycle, case, CTRL, CORE_RST | control)
         if kind == CLEAR_AFTER:
             scenario.close(irq=level)
             chip.write(CTRL, CORE_RST | control)
@@ -1409,43 +1432,42 @@ def meeting(scenario, kind, edge_cycles, control=0):
 def status_meetings(scenario, held):
     # IRQ_POL is 1 from the meetings before, and the clear writes it back
     # to 0
-    for attempt, (kind, edge_cycles) in enumerate(STATUS_MEETINGS):
+    for attempt, kind in enumerate(STATUS_MEETINGS):
         microphone = attempt % 4
         scenario.open(held.clamping(microphone), DC_FEED)
         scenario.check_irq(IRQ_BEFORE_TICK, 0)
-        meeting(scenario, kind, edge_cycles)
+        meeting(scenario, kind)
         scenario.open(held.quiet, DC_FEED)
         scenario.check_irq(EARLY_IRQ, MEETING_PULSES[kind])
         read_and_clear(scenario)
         scenario.close()
 
 
-# Writes of CTRL that change IRQ_POL as SATURATED is set, timed as the
+# Writes of CTRL that change IRQ_POL as SATURATED is set, aimed as the
 # meetings above. A change in the cycle of the set leaves irq as it was,
 # and one a cycle before or after it makes a pulse of one cycle. IRQ_POL
 # changes at every attempt, so irq is at the same level before and after
-# it. Seven attempts, 14 frames, keep the phase of the meetings that
-# follow to within 0.04 cycles.
+# it.
 POLARITY_BEFORE = "polarity before"
 POLARITY_SAME   = "polarity same"
 POLARITY_AFTER  = "polarity after"
 
-POLARITY_MEETINGS = [(POLARITY_SAME, 76.30), (POLARITY_BEFORE, 75.02), (POLARITY_AFTER, 76.74),
-                     (POLARITY_SAME, 76.46), (POLARITY_BEFORE, 75.17), (POLARITY_AFTER, 76.89),
-                     (POLARITY_SAME, 75.61)]
+POLARITY_CASES    = {POLARITY_SAME: (8, 0), POLARITY_AFTER: (9, 1), POLARITY_BEFORE: (10, -1)}
+POLARITY_MEETINGS = [POLARITY_SAME, POLARITY_BEFORE, POLARITY_AFTER, POLARITY_SAME,
+                     POLARITY_BEFORE, POLARITY_AFTER, POLARITY_SAME]
 POLARITY_PULSES   = {POLARITY_BEFORE: 1, POLARITY_SAME: 0, POLARITY_AFTER: 1}
 
 
 def polarity_meetings(scenario, held):
     chip = scenario.chip
     polarity = 0
-    for attempt, (kind, edge_cycles) in enumerate(POLARITY_MEETINGS):
+    for attempt, kind in enumerate(POLARITY_MEETINGS):
         scenario.open(held.clamping(attempt % 4), DC_FEED)
         level = int(chip.irq)
         scenario.check_irq(IRQ_BEFORE_TICK, 0 if attempt else None)
         polarity ^= IRQ_POL
-        time_ns = edge_cycles * CORE_NS - WRITE_EDGE_NS
-        scenario.place_after_tick(OP_WRITE, time_ns, CTRL, polarity)
+        case = POLARITY_CASES[kind]
+        scenario.place_at_cycle(OP_WRITE, HANDOVER_CYCLE + case[1], case, CTRL, polarity)
         chip.write(CTRL, polarity)
         scenario.close(irq=level)
         scenario.open(held.quiet, DC_FEED)
@@ -1472,9 +1494,9 @@ def clamp_dac(scenario):
         elif index == DAC_MEETING_FRAME:
             read_and_clear(scenario, MEETING_READ)
             scenario.check_irq(IRQ_BEFORE_TICK)
-            meeting(scenario, *DAC_MEETING, control=SHIFT_EN | control | IRQ_POL)
+            meeting(scenario, DAC_MEETING, control=SHIFT_EN | control | IRQ_POL)
         elif index == DAC_MEETING_FRAME + 1:
-            scenario.check_irq(EARLY_IRQ, MEETING_PULSES[DAC_MEETING[0]])
+            scenario.check_irq(EARLY_IRQ, MEETING_PULSES[DAC_MEETING])
             read_and_clear(scenario)
         else:
             read_and_clear(scenario)
@@ -1485,14 +1507,13 @@ def clamp_dac(scenario):
             raise RuntimeError("saturation: no full-scale DAC word")
 
 
-# Rises of the bypass strap at the handover of a clamped DAC word, timed
-# from the rising BCLK edge of the tick in core cycles. The first is taken
-# a cycle before the handover, which drops the group and leaves SATURATED
-# clear. The second is taken in the cycle of the handover, so the group and
+# Rises of the bypass strap at the handover of a clamped DAC word, aimed at
+# the cycle in which the core takes the edge. The first is taken a cycle
+# before the handover, which drops the group and leaves SATURATED clear.
+# The second is taken in the cycle of the handover, so the group and
 # SATURATED stand. Either way the all-zero group of the clear goes out
-# next. The times were measured on the RTL for the frames in which they
-# stand, and each lies half a cycle from either end of its cycle.
-BYPASS_MEETINGS = [("drop", 75.53), ("stand", 76.75)]
+# next.
+BYPASS_MEETINGS = [("drop", (6, -1)), ("stand", (7, 0))]
 CLAMP_LIMIT     = 40
 BYPASS_FALL     = 8
 
@@ -1504,7 +1525,7 @@ def bypass_at_handover(scenario):
     # again for the second attempt.
     chip = scenario.chip
     feed = 0.4 * (1 << 23)
-    for kind, edge_cycles in BYPASS_MEETINGS:
+    for kind, case in BYPASS_MEETINGS:
         for _ in range(CLAMP_LIMIT):
             ahead = copy.deepcopy(chip)
             ahead.frame(LIMIT_WORDS, int(feed))
@@ -1518,7 +1539,7 @@ def bypass_at_handover(scenario):
         status = chip.read(STATUS)
         scenario.open(LIMIT_WORDS, feed)
         scenario.check_irq(IRQ_BEFORE_TICK)
-        scenario.place_after_tick(OP_BYPASS, edge_cycles * CORE_NS, data=1)
+        scenario.place_at_cycle(OP_BYPASS, HANDOVER_CYCLE + case[1], case, data=1)
         scenario.close()
         expect_clamped(scenario, (4,))
 
