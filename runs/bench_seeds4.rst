@@ -149,10 +149,9 @@ after the change (section 4).
 4. Sign-off of the function
 ===========================
 
-B4 started at commit d970ed4, the bench change, with ``-j 4``. The
-checks below had passed when this record was written, and the mutant check
-was still running (110 mutant runs done), so its verdict and the final line
-are still to be added here.
+B4 ran at commit d970ed4, the bench change, with ``-j 4``, in 11 minutes.
+Every check that it ran passed, and the mutant and coverage figures equal
+those of run T2 before the change.
 
 .. code-block:: text
 
@@ -160,10 +159,22 @@ are still to be added here.
    PASS  design       14 of 14 items passed, 1 s
    PASS  coverage     3 of 3 items passed, 50 s
    PASS  bench        17 of 17 items passed, 55 s
+   PASS  mutants      2 of 2 items passed, 655 s
+   SIGNOFF PARTIAL afc_chip4 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
 
-Coverage left four points unreached, the default arms of two case
-statements and two clamps of the step unit's energy sums, as in the
-uncovered list of B4.
+The figures are listed below.
+
+.. table:: Function figures of B4 against T2
+
+   ====================  ============================  ==================
+   Figure                B4                            T2
+   ====================  ============================  ==================
+   Lines covered         99.756% (1,636 of 1,640)      99.76%
+   Branches covered      99.385% (646 of 650)          99.39%
+   Mutants, all          90% (27 of 30 caught)         90%
+   Mutants, control      80% (16 of 20 caught)         80%
+   ``frame_cycles``      2,204                         2,204
+   ====================  ============================  ==================
 
 5. Not run and open
 ===================
@@ -180,4 +191,4 @@ aimed request is placed from the clock periods, which the bench keeps
 fixed during these runs. A BCLK edge that fell exactly on a ``clk`` edge
 would leave the cycle of the tick to the order of simulation, which the
 bench does not guard. The two-lane bench of releases 1.0 to 1.2 was not
-changed, and the netlist runs of sign-off were not part of B4.
+changed, and the netlist runs of sign-off (gatesim) were not part of B4.
