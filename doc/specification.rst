@@ -1249,9 +1249,16 @@ is written and read.
 
 Each bit of the ID version field is driven by a kit tie cell of its own
 (``tie_cell``, four instances ``u_core.u_csr.g_version``), which synthesis
-keeps, so that a later version change costs one contact or via a bit and no
-spare cell. ``flow/check_version_bits.py`` holds each bit of the netlist to a
-tie cell of the right kind that feeds the read logic.
+and the layout keep, so that a later version change touches no logic cell.
+``flow/check_version_bits.py`` holds each bit of the netlist to a tie cell of
+the right kind that feeds the read logic. The kit's tie-high and tie-low
+cells differ in their base layers, so a change in one via a bit needs a
+second tie cell of the other value beside each version tie, under the bit's
+Metal2 strap, and the Via1 cut that joins the strap to one of the two output
+pins then sets the bit. The layout of release 2.0 has no such partner cells,
+so a version change there reroutes the bit to a tie cell of the other value
+in the register file's spare cluster on Metal1 to Metal3 (Bellwort-AFC
+integration notes, section 15.3).
 
 Fifteen spare clusters are placed from the first placement, one in each
 unit's region or at the centre of its registers, one in each lane channel,
