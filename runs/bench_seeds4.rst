@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 ======================================================
-Runs B1 to B5: meeting requests of the four-lane bench
+Runs H1 to H5: meeting requests of the four-lane bench
 ======================================================
 
 1. Cause
@@ -21,7 +21,7 @@ edge, so the cycle in which it takes the tick depends on the phase of
 clocks (0.389 ns a seed step for ``clk`` and 1.733 ns for ``tdm_bclk``),
 and at seeds 2 to 6 some requests fell one cycle from their aim.
 
-The RTL follows the specification at every such cycle. Run B1 traced the
+The RTL follows the specification at every such cycle. Run H1 traced the
 core cycles of the tick, the handover, the writes and ``irq`` in both
 simulators. At seed 1 the seventh IRQ_POL attempt writes CTRL in the cycle
 of the set, as the generator meant. At seed 2 the tick is taken a cycle
@@ -47,7 +47,7 @@ actually met. Neither departs from the specification, and the RTL was not
 changed.
 
 The two-lane bench of release 1.2 (``make metal-source``) fails at seeds 2
-and 3 at the same operations, and in run B5 its traced cycles are the same
+and 3 at the same operations, and in run H5 its traced cycles are the same
 as the four-lane ones above, so the same cause applies there. Its sources
 were not changed.
 
@@ -100,14 +100,14 @@ the other eleven are equal to those committed before.
 3. Runs
 =======
 
-B1 and B2 ran every run of the four-lane bench at seeds 1 to 6 in the
+H1 and H2 ran every run of the four-lane bench at seeds 1 to 6 in the
 simulator of sign-off, built as sign-off builds it, before and after the
 change. The table gives each run's verdict.
 
-.. table:: Four-lane bench by seed, before (B1) and after (B2)
+.. table:: Four-lane bench by seed, before (H1) and after (H2)
 
    ==============  ============  ============
-   Run             B1, seeds     B2, seeds
+   Run             H1, seeds     H2, seeds
                    1 2 3 4 5 6   1 2 3 4 5 6
    ==============  ============  ============
    workload        P P P P P P   P P P P P P
@@ -124,12 +124,12 @@ change. The table gives each run's verdict.
    nco_turn        P P P P P P   P P P P P P
    ==============  ============  ============
 
-In B2 every case of the ``saturation`` run was hit at every seed, each in
+In H2 every case of the ``saturation`` run was hit at every seed, each in
 all of its attempts. The team's simulator gave the same verdicts for
 ``saturation`` at seeds 2 and 3 before the change and at seeds 1 and 2
 after it, with the same mismatches and meeting lines.
 
-B3 showed the new check failing on a bad input. The generator was copied
+H3 showed the new check failing on a bad input. The generator was copied
 into ``build/`` with the handover cycle set to 78, one cycle late, its
 ``saturation`` vectors were written there, and the bench was run on them
 from that folder at seed 1. Every attempt landed a cycle late, and the run
@@ -143,13 +143,13 @@ ended as below, together with 20 mismatches of the outcomes.
    BENCH FAIL: 10 meeting cases of run saturation never hit, 20 mismatches
    %Error: afc_chip_tb.sv:973: Assertion failed in afc_chip_tb.finish: afc_chip_tb: 10 meeting cases never hit
 
-B4 ran ``signoff run signoff/afc_chip4.toml --only lock,design,bench,mutants,coverage``
+H4 ran ``signoff run signoff/afc_chip4.toml --only lock,design,bench,mutants,coverage``
 after the change (section 4).
 
 4. Sign-off of the function
 ===========================
 
-B4 ran at commit d970ed4, the bench change, with ``-j 4``, in 11 minutes.
+H4 ran at commit d970ed4, the bench change, with ``-j 4``, in 11 minutes.
 Every check that it ran passed, and the mutant and coverage figures equal
 those of run T2 before the change.
 
@@ -164,10 +164,10 @@ those of run T2 before the change.
 
 The figures are listed below.
 
-.. table:: Function figures of B4 against T2
+.. table:: Function figures of H4 against T2
 
    ====================  ============================  ==================
-   Figure                B4                            T2
+   Figure                H4                            T2
    ====================  ============================  ==================
    Lines covered         99.756% (1,636 of 1,640)      99.76%
    Branches covered      99.385% (646 of 650)          99.39%
@@ -191,4 +191,4 @@ aimed request is placed from the clock periods, which the bench keeps
 fixed during these runs. A BCLK edge that fell exactly on a ``clk`` edge
 would leave the cycle of the tick to the order of simulation, which the
 bench does not guard. The two-lane bench of releases 1.0 to 1.2 was not
-changed, and the netlist runs of sign-off (gatesim) were not part of B4.
+changed, and the netlist runs of sign-off (gatesim) were not part of H4.

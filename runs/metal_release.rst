@@ -280,8 +280,28 @@ netlist equal those of run T1 (Runs T1 and T2, first full pass of the
 four-lane die), and was stopped in that die's sign-off, which T1 had
 already run on the same layout.
 
-9. Not run
-==========
+9. Failing bench seeds
+======================
+
+The ``saturation`` run of the release 1.2 bench fails at the bench's seeds 2
+and 3, as the four-lane bench did before runs H1 to H5 (Runs H1 to H5,
+meeting requests of the four-lane bench). The cause is the same and lies in
+the bench, not in the RTL: the vectors aim each meeting request a fixed time
+in ns after the BCLK edge of the frame's tick, chosen at seed 1, and the
+seed moves the phase of ``clk`` against ``tdm_bclk`` by up to a core cycle.
+At seed 2 an IRQ_POL write then lands one cycle before SATURATED is set, and
+at seed 3 a ``bypass`` edge one cycle before the handover, and the RTL gives
+the outcome that the interface specification (section 5) states for the
+cycle in which each request lands. Run H5 traced both seeds on the release
+1.2 sources made by ``make metal-source`` and found the same cycles as on the
+four-lane die. The released bench and vectors stay as they are. Sign-off
+runs seed 1, at which every run passes and the requests land in the cycles
+that the vectors aim at (traced in H5), so W12's verdict stands. This is listed as a weakness of the released
+bench, which the four-lane bench has corrected by aiming its requests in
+core cycles counted at the pads.
+
+10. Not run
+===========
 
 The extra DRC rules stay off as in release 1.1, and the 708 markers in the
 bond pad and I/O cells are left to their black boxes. The metal fill of

@@ -1,0 +1,156 @@
+.. ---------------------------------------------------------------------------
+.. releases.rst : releases 1.0 to 1.2 of the two-lane die
+.. ---------------------------------------------------------------------------
+
+=====================================
+Releases 1.0 to 1.2 (two-lane die)
+=====================================
+
+The two-lane die ``afc_chip`` is built with ``LANES`` = 2, each lane serving
+two microphones with models of 1,024 taps, on a die of 2,673 um square. It
+was released three times. Release 1.0 is the implementation from the RTL,
+release 1.1 adds the SATURATED status bit by an engineering change on the
+routed database, and release 1.2 adds IRQ_POL and ID version 2 by a
+metal-only change. None of them is signed off: each ends SIGNOFF OPEN on the
+pending top-layer item of routing alone. Their sources stay frozen in
+``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``eco/``, and ``make signoff``
+still rebuilds all three and checks each final DEF against its release run.
+
+1. Release 1.2
+==============
+
+Release 1.2 is commit fee6dc3, tagged ``v1.2``. It is release 1.1's routed layout with a metal-only change that
+adds CTRL.IRQ_POL, the polarity of ``irq``, and sets the ID version to 2
+(0xAFC0_0122; Bellwort-AFC interface specification, sections 4.3 and 4.4).
+The change is made from five of the 120 spare cells of release 1.1 by
+moving pins onto other nets and routing those nets again
+(``eco/metal/metal.mk``, specification section 15): no cell is added,
+removed, moved or resized, and 20 nets are rerouted. The rerouted nets lie
+on Metal1 to Metal3, but five of them had wiring on Metal4 and Metal5 before,
+so the revision changes nine masks, Metal1 to Metal5 and Via1 to Via4: the
+flow routes a changed net whole, and re-using a changed net's old upper
+wiring was not tried (Release 1.2: metal-only change runs, section 4). The
+top metals and their vias and every base layer are unchanged. ``make``
+rebuilds release 1.1's layout, checks that it equals W10's DEF, and runs the
+stages; the source changes stand as patches in ``eco/metal/``, applied on top
+of those of release 1.1 in ``build/metal/src``, which
+``eco/metal/design.json`` describes, and ``signoff/afc_chip_metal.toml``
+signs the result off against release 1.1. Later commits add records and a
+sentence to the generator of the board timing summary, and change no input
+of the layout.
+
+Its release run, W12, ran ``make signoff`` from a clean checkout of that
+commit with an empty ``build/``, in 70 minutes. The design is **not signed
+off**: W12 ends SIGNOFF OPEN with 30 checks passed, and the only open item
+is the pending top-layer item described in section 2, which was tried again with
+sign-off 1.6d and still fails the same way. ``[frozen]`` passed with ports,
+pins, pin order, outline, placement, base layers, clock tree and the top
+metal and via layers held, ``equiv`` proved the patched layout equal to
+the new RTL's netlist, and ``rtl`` matched it to the new RTL (401 of 19,591
+compare points on random cycles, as in release 1.1). Every own check of
+``make signoff`` passed. ``signoff run --release`` on W12's build (run W13)
+ends SIGNOFF FAIL with 31 checks passed and routing, on that item alone,
+failed; its lock, goals and record checks passed. Run W14 rebuilt release
+1.2 from a clean checkout of commit 64751a0 (``make signoff``, 36 minutes):
+its final DEF and netlist equal W12's, every own check passed, and the
+sign-off of all three layouts still fails the top-layer item alone, in the
+same words. The record of the change and of its runs is
+``runs/metal_release.rst``.
+
+2. Release 1.1
+==============
+
+Release 1.1 is commit 42b2b20, tagged ``v1.1``. It is release 1.0's routed layout with one functional change,
+the SATURATED status bit (Bellwort-AFC interface specification, section
+4.2), made as an engineering change on the routed database
+(``eco/eco.mk``, specification section 14). ``make`` rebuilds release 1.0's
+layout from the committed sources, checks that it equals W4's DEF, and then
+runs the ECO stages: 279 cells added (the patch, its repair buffers and 120
+spare cells), 42 removed, none moved or resized, 464 nets routed again.
+The RTL, bench and model changes stand as patches in ``eco/``, which make
+applies to a copy of the sources in ``build/eco/src``; ``eco/design.json``
+describes that copy, and ``signoff/afc_chip_eco.toml`` signs it off with
+the same limits and a ``[frozen]`` table against release 1.0. Later commits
+add records and move one make target, and change no input of the layout.
+
+Its release run, W10, ran ``make signoff`` from a clean checkout of that
+commit with an empty ``build/``. The design is **not signed off**: W10 ends
+SIGNOFF OPEN with 30 checks passed, and the only open item is the one that ``signoff/pending``
+lists as a fault of the sign-off check (``tool:``). The check counts the
+die's 24 signal ports on the bond pads' TopMetal2 openings as signal wires
+above Metal5, and the project's floorplan check of the routed DEF (``make
+check-floorplan``, run by ``make signoff``) stands in for it: no signal wire
+of the die runs above Metal5, and the check fails on a signal wire planted
+on TopMetal1. The item was tried again with sign-off 1.6d and still fails
+the same way. Every own check of ``make signoff`` passed. ``signoff run
+--release`` on W10's build (run W11) ends SIGNOFF FAIL
+with 31 checks passed and routing, on that item alone, failed, since a
+release allows no open item; its lock, goals and record checks passed. The record of the ECO
+and of both runs is ``runs/eco_release.rst``.
+
+3. Release 1.0
+==============
+
+Release 1.0 is commit baea680, tagged ``v1.0``, with release runs W4
+and W5 (``runs/signoff_release.rst``). ``make signoff-base`` still signs off
+its layout, ``make signoff-eco`` that of release 1.1, and the flow's full
+implementation from the RTL (``make gds``) builds release 1.0.
+
+4. Checks and hand-off
+======================
+
+The new RTL of releases 1.1 and 1.2 is checked by ``make ci`` with the
+model tests of each patched model, the lock, design, bench, mutant and
+coverage checks of ``signoff/afc_chip_eco.toml`` and
+``signoff/afc_chip_metal.toml``, and the equivalence of each synthesized
+netlist with its RTL. Their layouts need release 1.0's routed die, so only
+``make signoff`` builds and signs them off. The shipped RTL of release 1.2
+is read in ``build/metal/src/rtl`` after ``make metal-source``.
+
+The die is handed over as the views that ``make views`` writes from the
+release 1.2 layout (GDS, LEF, Liberty at three corners, netlists, SPEF per
+corner from sign-off's extraction and SDC per mode, read back in
+``runs/views.rst``), with the Pinout and bond table (``doc/pinout.rst``),
+the Board timing summary (``doc/board_timing.rst``) and the integration
+notes (``doc/integration.rst``). The release of the SPI shifter's clear is
+timed by the board timing only, as the specification's section 8.4
+explains.
+
+5. Targets and results
+======================
+
+The targets of the two-lane die are compared with the results of release
+1.2 below. Each figure names the run that gave it (Flow runs, section 1).
+
+.. table:: Targets and results of release 1.2
+
+   ==================================  =============================  ======================================================  =========
+   Target                              Limit                          Result                                                  Run
+   ==================================  =============================  ======================================================  =========
+   Core clock, slow corner, 5% OCV     9.708 ns                       func setup +0.955 ns, hold +0.246 ns                    W12
+   Hold, fast corner                   0 ns                           func +0.086 ns, shift +0.086 ns                         W12
+   Scan shift at 25 MHz                40 ns                          setup +3.534 ns; 4 chains shift through (2,996 cycles)  W12
+   Frame load (``frame_cycles``)       at most 3,200 cycles           2,170 cycles                                            W12 bench
+   Cells, ``LANES`` = 2                about 32,000 planned           34,262 after synthesis of the new RTL, 44,644 placed    W12
+   Microphone latency                  one frame                      one frame, asserted in every frame                      W12 bench
+   Feed latency                        one frame plus 31 samples      one frame plus 31 samples, asserted                     W12 bench
+   SATURATED status bit                interface specification 4.2    each output clamped alone, clear, irq, meeting rows     W12 bench
+   IRQ_POL and ID version 2            interface spec. 4.3, 4.4       read-back, both polarities per source, reset, meetings  W12 bench
+   Bench on the RTL and netlists       all pass                       12 runs; gate-level 24 of 24 items                      W12
+   Mutants caught, all and control     85% and 70%                    90% and 80%; 7 survivors argued                         W12, B3
+   Coverage, lines and branches        90% (from RTL freeze)          99.76% and 99.39%, no exclusion                         W12
+   Netlist equal to the RTL            proved                         patched layout equal to the new RTL's netlist and RTL   W12, CI
+   Changed only where the ECO reaches  release 1.0 frozen             279 cells added, 42 removed, 0 moved or resized         W10
+   Metal-only change (release 1.2)     release 1.1 frozen             0 cells added, removed, moved or resized; 20 nets       W12
+   Spare cells for metal fixes         --                             5 of 120 used by release 1.2, 85 logic cells left       W12
+   Clock domain crossings              listed schemes                 4,851 crossings, all listed, both modes                 W12
+   Clock tree                          port skew 1.2 ns (shift)       port skew 0.64 ns; flip-flops within 0.61 ns            W12
+   Board paths through the pads        every budget met               84 of 84 (TDM, SPI, scan, asynchronous pins)            W12
+   Utilization at RTL freeze           56%                            56.0% placed (N10), 57.3% routed with the ECOs          N10, W12
+   Die                                 2,673 um square (locked goal)  2,673 um, 7,144,929 um2                                 W12
+   Routing                             Metal1 to Metal5               0 violations, 0 antennas; ports on bond pads pending    W12
+   Static IR drop                      3% per rail                    2.92 mV (0.24%)                                         W12
+   DC electromigration                 kit limits                     worst 1.9% (VDD pad rail)                               W12
+   Power, workload                     --                             18.2 mW at the typical corner                           W12
+   DRC, LVS                            clean                          clean (main deck and density; extra rules left out)     W12
+   ==================================  =============================  ======================================================  =========
