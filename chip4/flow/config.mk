@@ -89,6 +89,13 @@ export TAPCELL_TCL          = $(FLOW_DIR)/scripts/cut_rows.tcl
 
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
+# Every timing repair keeps a setup margin, the floorplan's first one
+# included, since repair to zero on the outline of the freeze left an
+# 18 x 24 multiply in lane 1 at +0.881 ns against the first pass's +1.079
+# (run T4). With the margin the worst path is a coefficient SRAM's read,
+# +1.056 ns (run U5).
+export SETUP_SLACK_MARGIN = 0.25
+
 # ===========================================================================
 # Placement
 # ===========================================================================
@@ -140,12 +147,6 @@ export SPI_RELEASE_SDC_FILE   = $(PROJECT_DIR)/constraints/afc_chip_spi_release.
 
 # Hold into the SRAM inputs needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
-
-# Repair keeps a setup margin, since repair to zero on the outline of the
-# freeze left an 18 x 24 multiply in lane 1 at +0.881 ns against the first
-# pass's +1.079 (run T4). With the margin the worst path is a coefficient
-# SRAM's read, +1.056 ns (run U5).
-export SETUP_SLACK_MARGIN = 0.25
 
 # ===========================================================================
 # Global route
