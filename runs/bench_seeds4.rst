@@ -176,7 +176,68 @@ The figures are listed below.
    ``frame_cycles``      2,204                         2,204
    ====================  ============================  ==================
 
-5. Not run and open
+5. Netlist runs
+===============
+
+A whole sign-off run of the four-lane die that was started before the
+bench change reached the main line failed its gate-level check (gatesim)
+in the ``saturation`` run. It failed on both netlists and from every start
+with the same 13 mismatches, as below.
+
+.. code-block:: text
+
+   [6161.554 us] MISMATCH operation 61 (frame 196): irq changed 2 times, expected 0
+   [6661.266 us] MISMATCH operation 101 (frame 212): irq expected 1 got 0
+   [10291.421 us] MISMATCH operation 217 (frame 328): register 0x02 expected 00000008 got 00000000
+   BENCH FAIL: 13 mismatches in run saturation
+   %Error: afc_chip_tb.sv:785: Assertion failed in afc_chip_tb.finish: afc_chip_tb: 13 mismatches
+
+The netlists were not the cause. The check compiles the bench once for
+each netlist, and each run reads its vectors from the checkout when it
+starts. In that run the benches were compiled before the change was
+merged and the ``saturation`` runs started after it, so the bench of
+commit c78fa97 read the vectors of d970ed4. Line 785 is the final check
+of that bench (976 in the current one). The log has no meeting or
+handover line, and the compiled benches hold none of the current bench's
+messages. The report of that run lists the current bench among its
+inputs, so the mix does not show there. That bench does not know the flag AIMED, so it took each
+aimed cycle (75 to 78) as a delay in ps after the position that the
+generator had placed about a BCLK period ahead of the request. From that
+placement each aimed request reaches the core 18 to 26 core cycles before
+its aim, a figure worked out from the generator and not traced.
+
+H6 reproduced the failure. The bench of c78fa97 was compiled in the
+simulator with the build command of the check, once on the RTL and once
+on the routed netlist, and run with the current vectors from seed 1. Both
+gave the 13 mismatches above, at the same times. H7 compiled the current
+bench in the same way on the synthesized and on the routed netlist and ran
+``saturation`` from the four starts of the check (seeds 1, 2 and 3, and
+all ones). The handover was seen in cycle 77 after the tick on both
+netlists, as on the RTL. H8 ran ``saturation`` on the RTL at seeds 1 to 6.
+The starts of the check change only the simulator's initial state, and
+the bench's clock phases stay those of seed 1, so H9 also ran both
+netlists with the phases of seeds 2 to 4 (``+seed=N``). The verdicts are
+listed below.
+
+.. table:: ``saturation`` runs before and after
+
+   ====  ============  ===========================  =====================  ===================================
+   Run   Bench         Model                        Starts                 Verdict
+   ====  ============  ===========================  =====================  ===================================
+   --    c78fa97       synthesized, routed          1, 2, 3, ones          FAIL, 13 mismatches each (sign-off)
+   H6    c78fa97       RTL, routed                  1                      FAIL, the same 13 mismatches
+   H7    d970ed4       synthesized, routed          1, 2, 3, ones          PASS, 15 of 15 attempts hit
+   H8    d970ed4       RTL                          seeds 1 to 6           PASS, 15 of 15 attempts hit
+   H9    d970ed4       synthesized, routed          phases of seeds 2-4    PASS, 15 of 15 attempts hit
+   ====  ============  ===========================  =====================  ===================================
+
+Every run that passed hit each of the ten meeting cases in all of its
+attempts. The bench, the vectors, the RTL and the netlists were not
+changed, so the hit check and its failure in H3 stand. The gate-level
+check must be run again on one checkout that stays unchanged while it
+runs.
+
+6. Not run and open
 ===================
 
 The other meeting rows of the specification are not aimed at by any run:
@@ -191,4 +252,6 @@ aimed request is placed from the clock periods, which the bench keeps
 fixed during these runs. A BCLK edge that fell exactly on a ``clk`` edge
 would leave the cycle of the tick to the order of simulation, which the
 bench does not guard. The two-lane bench of releases 1.0 to 1.2 was not
-changed, and the netlist runs of sign-off (gatesim) were not part of H4.
+changed. The whole gate-level check of sign-off was not run again with the
+current bench, so its other eleven runs were not repeated on the netlists
+after the change.
