@@ -232,7 +232,9 @@ listed below.
    ====  ============  ===========================  =====================  ===================================
 
 Every run that passed hit each of the ten meeting cases in all of its
-attempts. The bench, the vectors, the RTL and the netlists were not
+attempts. H10 ran the other eleven runs of the current bench on both
+netlists in the same build, all eleven from seed 1 and all but
+``nco_turn`` from all ones, and every one of them passed. The bench, the vectors, the RTL and the netlists were not
 changed, so the hit check and its failure in H3 stand. The gate-level
 check must be run again on one checkout that stays unchanged while it
 runs.
@@ -253,5 +255,5 @@ fixed during these runs. A BCLK edge that fell exactly on a ``clk`` edge
 would leave the cycle of the tick to the order of simulation, which the
 bench does not guard. The two-lane bench of releases 1.0 to 1.2 was not
 changed. The whole gate-level check of sign-off was not run again with the
-current bench, so its other eleven runs were not repeated on the netlists
-after the change.
+current bench. Of its other eleven runs, H10 left out seeds 2 and 3 on
+both netlists and ``nco_turn`` from all ones.
