@@ -15,8 +15,9 @@ set source_pin  $::env(SOURCE_PIN)
 # Trace
 # ===========================================================================
 # From a scan enable pin, follow the driver of each net back through
-# non-inverting buffers and the hold repair's delay cells. The trace must end
-# on the pad's core-side output.
+# buffers, the hold repair's delay cells and inverters. The trace must end on
+# the pad's core-side output through an even number of inverters, because
+# timing repair may rebuffer the scan enable tree with inverter pairs.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -27,6 +28,7 @@ proc driver_of {net} {
 }
 
 proc traced {iterm} {
+  set inversions 0
   for {set step 0} {$step < 64} {incr step} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -39,14 +41,19 @@ proc traced {iterm} {
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[$inst getName] eq $::source_inst && [[$driver getMTerm] getName] eq $::source_pin} {
+      if {$inversions % 2} {
+        return "reaches the pad through $inversions inverters"
+      }
       return ""
     }
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
       return "driven by [$inst getName] ($master)"
     }
     set iterm [$inst findITerm A]
   }
-  return "over 64 buffers"
+  return "over 64 buffers and inverters"
 }
 
 # ===========================================================================
@@ -93,5 +100,5 @@ if {$checked == 0} {
   puts "FAIL: no scan flip-flop in $::env(DEF_FILE)"
   lappend faults "none"
 }
-puts [format "scan enable check: %s (%d scan flip-flops, %d spares with both scan pins tied, %d not driven from %s/%s through buffers alone)" \
+puts [format "scan enable check: %s (%d scan flip-flops, %d spares with both scan pins tied, %d not driven from %s/%s through buffers and inverter pairs)" \
   [expr {[llength $faults] ? "FAIL" : "PASS"}] $checked $held [llength $faults] $source_inst $source_pin]
