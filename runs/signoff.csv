@@ -14,19 +14,19 @@ afc_chip,synth_cells,34094
 afc_chip,timed_endpoints,41078
 afc_chip,wire_length_um,2.43987e+06
 afc_chip4,bench_frame_cycles,2204
-afc_chip4,cell_area_um2,975630
-afc_chip4,core_area_um2,5.85369e+06
-afc_chip4,die_area_um2,1.00489e+07
+afc_chip4,cell_area_um2,985929
+afc_chip4,core_area_um2,5.96248e+06
+afc_chip4,die_area_um2,1.01889e+07
 afc_chip4,excepted_endpoints,12148
 afc_chip4,exceptions,39
-afc_chip4,hold_slack_ns,0.082173
+afc_chip4,hold_slack_ns,0.082857
 afc_chip4,max_delays_ns,9.7
 afc_chip4,period_ns,9.708
-afc_chip4,power_mw,26.0368
-afc_chip4,setup_slack_ns,1.07853
+afc_chip4,power_mw,26.2161
+afc_chip4,setup_slack_ns,1.05602
 afc_chip4,synth_cells,45382
-afc_chip4,timed_endpoints,51203
-afc_chip4,wire_length_um,3.44216e+06
+afc_chip4,timed_endpoints,51204
+afc_chip4,wire_length_um,3.58746e+06
 afc_chip_eco,bench_frame_cycles,2170
 afc_chip_eco,cell_area_um2,750098
 afc_chip_eco,core_area_um2,3.69966e+06
