@@ -18,7 +18,8 @@ and R18 to R25 in the review, development and release runs of the engineering ch
 of release 1.1 (Bellwort-AFC design specification, section 14). R26 to R31 were
 found in the review and development runs of the metal-only change of release 1.2
 (section 15). D1 to D4 come from a review of the plan of the four-lane die
-(section 16), and D5 and D6 from its placement runs. Each finding below held for the plan, and the
+(section 16), D5 and D6 from its placement runs, and D7 to D15 from its
+closure on the locked outline, its bench runs and its hand-off. Each finding below held for the plan, and the
 specification has been corrected for each. The last column names the test or
 run that covers it and says whether it exists yet.
 
@@ -232,4 +233,48 @@ The findings are listed below with their failing case, severity and fix.
                  1.345 ns against 1.2, and a spare tie
                  cell named like its net stopped the IR
                  check (run Q11).
+   D7   medium   Global routing on the outline of the     The 22 um that the outline adds to the   Global route of runs U1 to U3 with the
+                 freeze put edges over capacity at the    spine go to the west corridor (206 um);  congestion map, and the detailed route
+                 history SRAM's west corridor, whose      the east corridor keeps its two halos    with no violation: exist (runs U3, U4,
+                 north mouth takes the sequencer's        (80 um).                                 T5).
+                 transmit words to the TDM interface (6
+                 edges with the east corridor at 102 um,
+                 run U1).
+   D8   medium   The bench aimed each meeting request a   The bench counts core cycles at the pads The ``saturation`` run at seeds 1 to 6
+                 fixed time after the tick's BCLK edge,   and aims each request at its cycle after with every case hit, and the hit count
+                 measured at one seed. Other seeds move   the tick, and counts the hits of every   seen failing on vectors aimed a cycle
+                 the clocks' phases, so requests land a   meeting case, failing on a case never    late: exist (runs H1 to H5). Release 1.2's
+                 core cycle off, the run fails, and a row hit.                                     bench has the same fault and stays as
+                 can go unhit while the run passes.                                                released.
+   D9   medium   Repair to zero slack on the new outline  Every timing repair keeps a setup margin Sign-off's slack: +1.056 ns, on a
+                 left the worst setup path at +0.881 ns   of 0.25 ns, the floorplan's included.    coefficient SRAM's read (runs U5, T5).
+                 against the first pass's +1.079 ns (run
+                 T4).
+   D10  low      The stage stamps count a setting only    The margin is set in the floorplan       Rebuild U7 from the committed settings,
+                 from its section of the flow settings    section.                                 final DEF equal to U5's: exists.
+                 on, and the floorplan's timing repair
+                 reads the setup margin of a later
+                 section, so a changed margin kept a
+                 stale floorplan (run U6).
+   D11  low      A version change in one via a bit needs  None in release 2.0. A version change    ``flow/check_version_bits.py`` holds each
+                 a second tie cell of the other value     reroutes the bit to the register file's  bit to its own tie cell: exists. A one-via
+                 under each bit's strap; the kit's tie    spare tie on Metal1 to Metal3            change is not covered.
+                 cells differ in their base layers, and   (integration notes, section 15.3).
+                 the layout has no partner cells.
+   D12  medium   A timing view written with several       Each corner's view is written in a       The views check, seen failing on a fast
+                 corners loaded takes the slow corner's   session of its own, and the read-back    model written with both corners loaded:
+                 minimum clock periods in its fast model, compares each output arc and clock       exists (trial on T2, release run).
+                 which hides hold misses at the next      period of the slow and fast models.
+                 level.
+   D13  low      The board timing summary bounded ``irq`` ``irq`` is bounded on its rise and its   Board timing summary of the four-lane die,
+                 on one edge, so one IRQ_POL polarity was fall at the pad.                         88 checks, seen failing on reports without
+                 not shown timed.                                                                  the fall: exists (runs T2, T5).
+   D14  low      The pinout check compared the whole      The check also holds the pad order,      ``make chip4-check-floorplan`` in ``make
+                 document, bond pad centres included, so  sides, leads and cells to the frozen     signoff4``, seen failing on swapped pads,
+                 a die of another size needed a new       pinout of the two-lane die.              a moved pad and a missing lead: exists
+                 document that nothing held to the frozen                                          (runs T4, T5).
+                 pinout.
+   D15  low      The I/O supply rails were not analysed,  An estimate of the output pads' mean     ``make chip4-io-currents`` in ``make
+                 and sign-off's IR check covers the core  current per side against the DC limit of signoff4``, seen failing on four bad
+                 rails only.                              that side's I/O supply pads.             inputs: exists (runs T4, T5).
    ==== ======== ======================================== ======================================== ==========================================
