@@ -434,15 +434,13 @@ The items below limit the hand-off or are still open.
 15. Four-lane die
 =================
 
-The four-lane die (release 2.0, not yet released) takes the same board: the
-same 48 leads with the same signals and supplies, the same pad order on each
-side and the same clocks and port timing. Its first full pass, run T2, is not
-signed off (Bellwort-AFC design specification, section 16), and its figures
-below are marked by run. Figures of the layout are those of the first pass on
-the first outline of 3,170 um and will change on the outline set at its RTL
-freeze, a die of 3,192 um with a core of 2,442 um. Each of them is marked
-"first pass, run T2", with the command or file that gives it again in
-section 15.7.
+The four-lane die (release 2.0) takes the same board: the same 48 leads with
+the same signals and supplies, the same pad order on each side and the same
+clocks and port timing. It is not signed off, because the top-layer item of
+sign-off's routing check stays open as on the two-lane die (section 14).
+Figures of the layout below are those of the release layout, 3,192 um square
+with a core of 2,442 um, from release run @RUN@, and section 15.7 names the
+command or file that gives each of them again.
 
 15.1 Differences from releases 1.x
 ----------------------------------
@@ -455,8 +453,7 @@ and 7).
 .. table:: Four-lane die against release 1.2
 
    ================================  ==========================  =========================================
-   Item                              Release 1.2 (run W12)       Four-lane die (run T2)
-   ================================  ==========================  =========================================
+   Item                              Release 1.2 (run W12)       Four-lane die (run @RUN@) ================================  ==========================  =========================================
    ID                                0xAFC0_0122                 0xAFC0_0124
    Lanes, ``LANES``                  2                           4
    Model of microphone n             1,024 taps, 32 ms           2,048 taps, 64 ms, in lane n
@@ -464,44 +461,43 @@ and 7).
    SRAMs                             6                           10
    FRAME_LAST at 103 MHz             2,170 cycles                2,204 cycles
    Cells after synthesis             34,262                      45,416 (run S3, RTL freeze)
-   Power, workload, typical corner   18.2 mW                     26.3 mW
-   Core current, VDD                 15.08 mA                    21.78 mA
-   Die                               2,673 um square             3,170 um (first pass), 3,192 um at the
-                                                                 outline of the RTL freeze
-   Scan chain length                 1,477 to 1,482              1,879 to 1,880 (first pass, run T2)
+   Power, workload, typical corner   18.2 mW                     26.2 mW
+   Core current, VDD                 15.08 mA                    21.75 mA
+   Die                               2,673 um square             3,192 um square
+   Scan chain length                 1,477 to 1,482              1,879 to 1,880
    ================================  ==========================  =========================================
 
 The package cavity must take the larger die. The host programs the four MUn
 registers as on release 1.2, but each then sets one lane's step size, so the
 values tuned for a two-lane die with two models a lane need not carry over.
-Of the 26.3 mW, the clock network takes 9.6 mW and the SRAMs 6.6 mW.
+Of the 26.2 mW, the clock network takes 9.7 mW and the SRAMs 6.6 mW.
 
 15.2 Supply currents
 --------------------
 
 The core current through each supply pad over the workload at the typical
 corner is listed below, as ``make chip4-pad-currents`` sums it from
-sign-off's IR check (first pass, run T2). As on the two-lane die, the IR
+sign-off's IR check (run @RUN@). As on the two-lane die, the IR
 check feeds the grid from all six pads of a rail at one ideal voltage, and
 the pads on the west and east sides, next to the lanes, carry the most.
 
-.. table:: Core current per pad (first pass, run T2)
+.. table:: Core current per pad (run @RUN@)
 
    ====  =====  ======  =======  ====  =====  ======  =======
    Lead  Rail   Side    Current  Lead  Rail   Side    Current
    ====  =====  ======  =======  ====  =====  ======  =======
-   4     VDD    west    6.93 mA  3     VSS    west    7.42 mA
-   14    VDD    south   2.81 mA  17    VSS    south   1.89 mA
-   19    VDD    south   1.23 mA  22    VSS    south   2.04 mA
-   30    VDD    east    7.08 mA  31    VSS    east    7.67 mA
-   39    VDD    north   2.08 mA  38    VSS    north   1.90 mA
-   47    VDD    north   1.66 mA  46    VSS    north   0.86 mA
+   4     VDD    west    6.84 mA  3     VSS    west    7.43 mA
+   14    VDD    south   2.89 mA  17    VSS    south   1.83 mA
+   19    VDD    south   1.23 mA  22    VSS    south   2.03 mA
+   30    VDD    east    7.25 mA  31    VSS    east    7.95 mA
+   39    VDD    north   1.98 mA  38    VSS    north   1.78 mA
+   47    VDD    north   1.57 mA  46    VSS    north   0.73 mA
    ====  =====  ======  =======  ====  =====  ======  =======
 
-The six pads of each rail carry 21.78 mA (VDD) and 21.79 mA (VSS). The static
-IR drop is 3.26 mV (0.27%) on VDD and 2.83 mV (0.24%) on VSS against 3%, and
-the supply pads and core ring stay within 2.5% of their DC electromigration
-limit (first pass, run T2).
+The six pads of each rail carry 21.75 mA (VDD) and 21.76 mA (VSS). The static
+IR drop is 3.13 mV (0.26%) on VDD and 2.73 mV (0.23%) on VSS against 3%, and
+the supply pads and core ring stay within 2.8% of their DC electromigration
+limit (run @RUN@).
 
 The I/O supply current of the output pads by side is listed below, from
 ``make chip4-io-currents`` at 3.6 V, the fast corner's I/O supply, with one
@@ -536,15 +532,15 @@ keep under their names (Bellwort-AFC design specification, section 16.6).
 that each bit comes from one tie cell of the right kind that feeds the read
 logic. The cells of version 2 are listed below.
 
-.. table:: Version tie cells (first pass, run T2)
+.. table:: Version tie cells (run @RUN@)
 
    ===  =====  ================  ==========================================  ====================  ============
    Bit  Value  Cell              Instance                                    Place (um)            Strap
    ===  =====  ================  ==========================================  ====================  ============
-   4    0      ``sg13g2_tielo``  ``u_core.u_csr.g_version[0].u_tie.g_low``   1,590.2, 2,581.7, N   Metal2
-   5    1      ``sg13g2_tiehi``  ``u_core.u_csr.g_version[1].u_tie.g_high``  1,496.2, 2,623.3, S   Metal2, 3
-   6    0      ``sg13g2_tielo``  ``u_core.u_csr.g_version[2].u_tie.g_low``   1,612.8, 2,581.7, FN  Metal2 to 4
-   7    0      ``sg13g2_tielo``  ``u_core.u_csr.g_version[3].u_tie.g_low``   1,594.1, 2,581.7, N   Metal2, 3
+   4    0      ``sg13g2_tielo``  ``u_core.u_csr.g_version[0].u_tie.g_low``   1,624.3, 2,604.4, FN  Metal2, 3
+   5    1      ``sg13g2_tiehi``  ``u_core.u_csr.g_version[1].u_tie.g_high``  1,637.8, 2,646.0, FS  Metal2, 3
+   6    0      ``sg13g2_tielo``  ``u_core.u_csr.g_version[2].u_tie.g_low``   1,622.4, 2,604.4, FN  Metal2, 3
+   7    0      ``sg13g2_tielo``  ``u_core.u_csr.g_version[3].u_tie.g_low``   1,626.2, 2,604.4, FN  Metal2, 3
    ===  =====  ================  ==========================================  ====================  ============
 
 Each output pin is joined to its strap by one Via1 cut. The kit's
@@ -561,11 +557,12 @@ Via1 mask alone, and in the netlist the bit's load moves from one tie cell to
 the other. No contact layer changes, because both outputs are the cells' own
 Metal1 pins.
 
-The first pass has the four version tie cells only, with no partner cell of
-the other value. A version change of that layout would exchange a cell, or
-route the bit to a tie cell of the other value in the register file's spare
-cluster, 20 to 120 um away, on Metal1 to Metal3 and their vias. The partner
-cells and straps are still to be added.
+The layout of release 2.0 has the four version tie cells only, with no
+partner cell of the other value, so the change in one via is not available
+on it. A version change of release 2.0 would exchange a cell, or route the
+bit to a tie cell of the other value in the register file's spare cluster
+(``csr``, about 45 um from the version ties) on Metal1 to Metal3 and their
+vias. The partner cells and straps are an open item.
 
 15.4 Spare clusters
 -------------------
@@ -579,30 +576,29 @@ inverters (sizes 1 and 2), two buffers (sizes 2 and 4) and three tie cells,
 one tie-high for the inputs that idle high and two tie-low, one of them for
 the flip-flop's clock, data and scan pins alone. Every input is tied and
 every output open, and every spare but the flip-flop is kept from resizing
-and removal. The 180 cells take 2,612.7 um2, 0.045% of the core of the first
-pass. The clusters are listed below, each at the centre of its cells in the
-final layout.
+and removal. The 180 cells take 2,612.7 um2, 0.044% of the core. The clusters
+are listed below, each at the centre of its cells as placed.
 
-.. table:: Spare clusters (first pass, run T2)
+.. table:: Spare clusters (run @RUN@)
 
    =============  ======================================================  ===================  ==============
    Cluster        Beside                                                  Centre (um)          Region
    =============  ======================================================  ===================  ==============
-   ``csr``        register file                                           1,601, 2,597         ``csr``
-   ``csr_port``   register file's port registers in the SPI interface     1,618, 2,655         ``spi_if``
-   ``spi``        SPI interface                                           1,599, 2,702         ``spi_if``
-   ``spi_read``   SPI read word (``reply_q``)                             1,593, 2,695         ``spi_if``
-   ``sequencer``  sequencer                                               1,398, 1,444         --
-   ``step``       step unit                                               1,788, 2,056         --
-   ``howl``       howling detector                                        1,521, 2,013         --
-   ``notch``      notch bank                                              1,358, 2,259         --
-   ``shifter``    frequency shifter                                       1,740, 609           ``shifter``
-   ``history``    history SRAM's read registers                           1,664, 1,195         ``history_read``
-   ``tdm``        TDM interface                                           1,276, 605           ``tdm_if``
-   ``lane0``      channel of lane 0 (north-west)                          875, 2,125           --
-   ``lane1``      channel of lane 1 (south-west)                          860, 1,031           --
-   ``lane2``      channel of lane 2 (north-east)                          2,337, 2,145         --
-   ``lane3``      channel of lane 3 (south-east)                          2,338, 999           --
+   ``csr``        register file                                           1,582, 2,626         ``csr``
+   ``csr_port``   register file's port registers in the SPI interface     1,584, 2,667         ``spi_if``
+   ``spi``        SPI interface                                           1,584, 2,731         ``spi_if``
+   ``spi_read``   SPI read word (``reply_q``)                             1,599, 2,723         ``spi_if``
+   ``sequencer``  sequencer                                               1,438, 1,409         --
+   ``step``       step unit                                               1,721, 2,089         --
+   ``howl``       howling detector                                        1,643, 1,926         --
+   ``notch``      notch bank                                              1,352, 2,175         --
+   ``shifter``    frequency shifter                                       1,665, 617           ``shifter``
+   ``history``    history SRAM's read registers                           1,665, 1,217         ``history_read``
+   ``tdm``        TDM interface                                           1,243, 606           ``tdm_if``
+   ``lane0``      channel of lane 0 (north-west)                          842, 2,213           ``lane0_entry``
+   ``lane1``      channel of lane 1 (south-west)                          824, 1,022           --
+   ``lane2``      channel of lane 2 (north-east)                          2,332, 2,170         --
+   ``lane3``      channel of lane 3 (south-east)                          2,342, 994           --
    =============  ======================================================  ===================  ==============
 
 A cluster stands next to the cell nearest the centre of its unit's cells, and
@@ -614,13 +610,10 @@ the inputs that it leaves unused. None is used yet.
 15.5 Board timing
 -----------------
 
-Every board path of the first pass meets its budget, 88 of 88 checks at the
-slow and fast corners, with ``irq`` bounded on its rise and on its fall, so at
-either IRQ_POL. The closest are the hold of ``scan_en`` (+0.260 ns, fast),
-the removal of the SPI shifter's clear (+0.484 ns, fast) and, of the
-functional data ports, the setup of ``spi_miso`` (+4.821 ns, slow). Each
-check is listed in the Board timing summary of the four-lane die, sections 3
-to 6 (first pass, run T2).
+Every board path meets its budget, 88 of 88 checks at the slow and fast
+corners, with ``irq`` bounded on its rise and on its fall, so at either
+IRQ_POL. The closest are @BT_CLOSEST@. Each check is listed in the Board
+timing summary of the four-lane die, sections 3 to 6 (run @RUN@).
 
 15.6 Hand-off views
 -------------------
@@ -628,10 +621,8 @@ to 6 (first pass, run T2).
 ``make chip4-views``, which ``make signoff4`` also runs, writes the
 four-lane die's hand-off views into ``build/chip4/views``, with the files,
 corners and modes of section 12 and the same names, because the top module
-is ``afc_chip`` on both dies. They have been written and read back only in
-a trial on the first-pass layout of 3,170 um, which passed every read-back
-item (Hand-off views of the four-lane die, trial, section 4). The views of
-release 2.0 will be written by its release run.
+is ``afc_chip`` on both dies. Release run @RUN@ wrote them from the release
+layout and read each back (Hand-off views of the four-lane die).
 
 15.7 Figures to renew
 ---------------------

@@ -1304,4 +1304,10 @@ built on it.
    ==================================== ===============================
 
 The first pass stands on the outline of section 16.3, a core of 2,420 um
-and a die of 3,170 um, at 57.0% placed and 58.1% finished.
+and a die of 3,170 um, at 57.0% placed and 58.1% finished. The locked
+limits hold the outline above as goals, and the release layout is built on
+it: 56.0% placed and 57.3% finished (runs U7 and T5). The 22 um that it
+adds to the spine go to the history SRAM's west corridor, 206 um wide,
+whose north mouth carries the sequencer's transmit words to the TDM
+interface, and the east corridor keeps its two halos of 80 um (Runs U1 to
+U7, T4 and T5: closure on the locked outline, section 3).

@@ -2,9 +2,9 @@
 .. closure_lanes4.rst : four-lane die on the outline of its RTL freeze
 .. ---------------------------------------------------------------------------
 
-==========================================================
-Runs U1 to U6 and T4 to T5: closure on the locked outline
-==========================================================
+=======================================================
+Runs U1 to U7, T4 and T5: closure on the locked outline
+=======================================================
 
 1. Outline
 ==========
@@ -108,6 +108,8 @@ Layout                 Cells           Cell area     Utilization
 Freeze (first pass)    52,522 placed   911,602 um2   56% by construction
 U4 placed              52,510          911,215 um2   55.998%
 U4 routed (T4)         58,282          969,350 um2   56.97%
+U7 placed              52,535          911,448 um2   56.00%
+U7 routed (T5)         59,066          985,929 um2   57.25%
 =====================  ==============  ============  ==================
 
 The placed layout stands 0.002 points under the target of 56% because the
@@ -185,5 +187,94 @@ on its layout (``--only slack``) gave +1.056 ns setup and +0.083 ns hold,
 against +0.881 and +0.077 ns in T4. Its worst setup path is now the read of
 lane 1's coefficient SRAM B (``u_coef_b.u_macro/A_DOUT[8]`` to
 ``read_word_b[8]``), whose macro access takes most of the cycle, so repair
-cannot shorten it further. The margin is kept. U6 rebuilt U5 in the
-development build from the committed settings.
+cannot shorten it further. The margin is kept.
+
+U6 rebuilt U5 in the development build, but kept U4's floorplan and
+placement and ran only the stages from the tree on, because the margin was
+set in the clock tree section of the flow settings while the floorplan's
+first timing repair reads it too. Its DEF differed from U5's. With the
+setting moved to the floorplan section, U7 ran again from the floorplan
+and its final DEF equals U5's (``ff34fdf9e458fbf3``), at eight threads
+against U5's four. U7's global route has one gcell edge over its adjusted
+capacity by one track, at the history SRAM's north-west corner.
+
+7. Sign-off of U7, run T5
+=========================
+
+T5 ran ``make signoff4 NUM_CORES=8 SIGNOFF_ARGS=--record`` in the
+development build at commit 1fc67c5 on U7's layout, in 50 minutes, with no
+file changed during the run. Sign-off ended as below, and it wrote its
+figures to ``runs/signoff.csv`` for the record check of later runs.
+
+.. code-block:: text
+
+   OPEN  routing      4 of 5 items passed, 743 s
+   SIGNOFF OPEN afc_chip4 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, record
+
+Every other check passed, the bench (12 runs), mutants (90% and 80%),
+coverage (99.76% and 99.39%) and the gate-level runs (24 of 24) included.
+The top-layer item names 24 nets, which is the number of signal ports, and
+the five that it prints stand at the bond pad centres of the new bond
+table. The floorplan check of the routed DEF finds no signal wire above
+Metal5.
+
+Of the own checks, the scan enable trace failed: the setup repair had
+rebuffered the scan enable tree with pairs of inverters
+(``rebuffer16115`` to ``rebuffer16120``), and the trace followed buffers
+and delay cells alone. The trace now follows inverters too and requires an
+even number of them between a flip-flop's scan enable and the pad. It
+passes on T5's layout and fails on a copy in which one buffer of the tree
+was made an inverter (7 inverters). Every other own check passed: four-state
+(no unknown control output, 294 output changes), scan shift (4 chains of
+1,879 and 1,880 flip-flops, 3,792 cycles), utilization (57.3%), EM (2.8% of
+the VDD pad's limit, 2.0% of VSS's), board timing (88 of 88), floorplan and
+pinout, views (37 items), pad currents, I/O currents and version bits.
+
+8. Worst paths
+==============
+
+The worst path of each check, mode and corner in T5 is listed below, from
+sign-off's extraction with 5% OCV and the clock uncertainty.
+
+=========  =====  ======  ========  ==============================================================
+Check      Mode   Corner  Slack     Path
+=========  =====  ======  ========  ==============================================================
+Setup      func   slow    +1.056    ``g_lane[1].u_lane.u_coef_b.u_macro/A_DOUT[8]`` to ``read_word_b[8]``
+Setup      func   typ     +4.308    ``u_shifter.operand_a[1]`` to ``u_multiplier.partial_low[32]``
+Setup      func   fast    +6.100    ``u_shifter.operand_a[1]`` to ``u_multiplier.partial_low[32]``
+Setup      shift  slow    +4.383    ``scan_en`` to ``u_spi_if.miso_q`` (SCE)
+Setup      shift  fast    +7.022    ``scan_en`` to ``u_spi_if.miso_q`` (SCE)
+Hold       func   slow    +0.295    ``g_lane[0]`` ``coefficient_new[12]`` to ``update_term[8]`` (SCD)
+Hold       func   fast    +0.083    ``u_notch_bank`` ``partial_high[27]`` to ``g_lane[0]`` ``accumulator[4]`` (SCD)
+Hold       shift  fast    +0.083    as in ``func``
+Recovery   func   slow    +2.104    ``u_clk_reset.stage2_q`` to ``u_shifter.phase[20]``
+Recovery   shift  slow    +1.466    ``rst_n`` to ``u_shifter.phase[20]``
+Removal    func   fast    +0.302    ``u_bclk_reset.stage2_q`` to ``u_tdm_if.rx_feed_q[15]``
+=========  =====  ======  ========  ==============================================================
+
+Hold at the fast corner is +0.083 ns against the first pass's +0.082 ns,
+and setup at the slow corner +1.056 ns against +1.079 ns. The 23 ps lie in
+the read of a coefficient SRAM, whose macro access is fixed, so the layout
+keeps the first pass's margin on every path that repair can shorten. No
+violation was left for an ECO stage on the routed database, so none was
+run.
+
+9. Electrical and power
+=======================
+
+The figures below come from T5's sign-off and own checks at the typical
+corner with mean currents.
+
+==========================  ================================================
+Figure                      T5
+==========================  ================================================
+Power, workload             26.22 mW (clock 9.7 mW, SRAMs 6.6 mW)
+Static IR drop              VDD 3.13 mV (0.261%), VSS 2.73 mV (0.227%)
+EM, pads and core ring      VDD 2.8%, VSS 2.0% of the kit's DC limits
+Core current per rail       VDD 21.75 mA, VSS 21.76 mA over six pads each
+Core current by side, VDD   west 6.84, south 4.12, east 7.25, north 3.55 mA
+Core current by side, VSS   west 7.43, south 3.86, east 7.95, north 2.51 mA
+I/O current, worst side     east 2.07 mA in ``shift`` against 2,730 mA
+Clock latency, skew         4.47 ns, 0.86 ns; port skew 0.58 ns
+Clock slew, typical         84 ps (at most 150)
+==========================  ================================================

@@ -88,6 +88,15 @@ T1    2026-12-22  ae1b8e6   whole sign-off, four-lane die   +0.797 / +3.616  0.0
 T2    2026-12-22  512fec1   whole sign-off, version ties    +1.079 / +5.254  0.0 / 0.0    +0.082    0 (0)     0    58.1%   45,382   ``signoff_lanes4.rst``
 T3    2026-12-22  512fec1   sign-off record of T2           +1.079 / --      --           +0.082    --        --   58.1%   45,382   ``signoff_lanes4.rst``
 W16   2026-12-22  ae1b8e6   releases rebuilt, clean clone   +0.955 / +3.534  0.0 / 0.0    +0.086    --        0    57.3%   34,262   ``metal_release.rst``
+U1    2026-12-22  2275a28   global route, east at 102 um    +0.622 / +0.774  --           --       6 (6)     --   56.0%   45,382   ``closure_lanes4.rst``
+U2    2026-12-22  2275a28   global route, east at 91 um     +0.803 / -1.680  --           --       2 (2)     --   56.0%   45,382   ``closure_lanes4.rst``
+U3    2026-12-22  2275a28   GDS, west corridor 206          +0.564 / +2.109  --           --       1 (1)     0    57.0%   45,382   ``closure_lanes4.rst``
+U4    2026-12-22  d2955c4   GDS, scripts as committed (U3)  +0.564 / +2.109  --           --       1 (1)     0    57.0%   45,382   ``closure_lanes4.rst``
+T4    2026-12-22  b382760   whole sign-off, new outline     +0.881 / +4.536  0.0 / 0.0    +0.077    1 (1)     0    57.0%   45,382   ``closure_lanes4.rst``
+U5    2026-12-22  67fc3b1   GDS, setup margin 0.25 ns       +1.056 / +4.383  0.0 / 0.0    +0.083    1 (1)     0    57.3%   45,382   ``closure_lanes4.rst``
+U6    2026-12-22  b81cc78   GDS from the tree, stale plan   --               --           --       --        0    --      45,382   ``closure_lanes4.rst``
+U7    2026-12-22  1fc67c5   GDS, margin in floorplan        +1.056 / +4.383  0.0 / 0.0    +0.083    1 (1)     0    57.3%   45,382   ``closure_lanes4.rst``
+T5    2026-12-23  1fc67c5   whole sign-off, record          +1.056 / +4.383  0.0 / 0.0    +0.083    1 (1)     0    57.3%   45,382   ``closure_lanes4.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -153,3 +162,16 @@ figures from T2's build; their slack is sign-off's and their cells
 are sign-off's count of the synthesized netlist. W16 rebuilt all three
 releases of the two-lane die and the four-lane layout from a clean clone and
 was stopped in the four-lane sign-off, which T1 had run on the same layout.
+
+U1 to U7 lay the four-lane die out on the outline of its RTL freeze
+(3,192 um die, 2,442 um core) in the development build or a worktree of
+their own, U1 and U2 to global routing and the others to the GDS. U1 to U3
+and U5 ran with their flow changes not yet committed, on the commit named,
+and U5's final DEF equals U7's. Their slack is the placed figure with ideal
+clocks for U1 to U4 and sign-off's for U5 and U7, their overflow counts the
+gcell edges over the adjusted capacity after the global route's repairs,
+and their utilization counts standard cells and SRAMs in the core of
+2,442 um, placed for U1 and U2 and routed for the others. T4 and T5 are whole
+sign-off runs of the four-lane die with its own checks (``make signoff4``)
+in the development build, and T5 recorded sign-off's figures.
+
