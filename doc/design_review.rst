@@ -243,9 +243,10 @@ The findings are listed below with their failing case, severity and fix.
    D8   medium   The bench aimed each meeting request a   The bench counts core cycles at the pads The ``saturation`` run at seeds 1 to 6
                  fixed time after the tick's BCLK edge,   and aims each request at its cycle after with every case hit, and the hit count
                  measured at one seed. Other seeds move   the tick, and counts the hits of every   seen failing on vectors aimed a cycle
-                 the clocks' phases, so requests land a   meeting case, failing on a case never    late: exist (runs H1 to H5). Release 1.2's
-                 core cycle off, the run fails, and a row hit.                                     bench has the same fault and stays as
-                 can go unhit while the run passes.                                                released.
+                 the clocks' phases, so requests land a   meeting case, failing on a case never    late: exist (runs H1 to H5). Both netlists
+                 core cycle off, the run fails, and a row hit.                                     pass the same run with every case hit
+                 can go unhit while the run passes.                                                (runs H7 to H10, W17). Release 1.2's bench
+                                                                                                   has the same fault and stays as released.
    D9   medium   Repair to zero slack on the new outline  Every timing repair keeps a setup margin Sign-off's slack: +1.056 ns, on a
                  left the worst setup path at +0.881 ns   of 0.25 ns, the floorplan's included.    coefficient SRAM's read (runs U5, T5).
                  against the first pass's +1.079 ns (run
@@ -263,7 +264,7 @@ The findings are listed below with their failing case, severity and fix.
                  the layout has no partner cells.
    D12  medium   A timing view written with several       Each corner's view is written in a       The views check, seen failing on a fast
                  corners loaded takes the slow corner's   session of its own, and the read-back    model written with both corners loaded:
-                 minimum clock periods in its fast model, compares each output arc and clock       exists (trial on T2, release run).
+                 minimum clock periods in its fast model, compares each output arc and clock       exists (trial on T2, run W17).
                  which hides hold misses at the next      period of the slow and fast models.
                  level.
    D13  low      The board timing summary bounded ``irq`` ``irq`` is bounded on its rise and its   Board timing summary of the four-lane die,

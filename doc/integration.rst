@@ -405,8 +405,9 @@ and all nine in each of the other eight.
 
 The items below limit the hand-off or are still open.
 
-- The design is not signed off. Run W12 ends OPEN on one item, which stays on
-  the list of pending sign-off items until it closes. The check of the top
+- The design is not signed off. Run W12 (release 1.2) and run W17 (release
+  2.0) end OPEN on one item, which stays on the list of pending sign-off
+  items until it closes. The check of the top
   routing layer counts the 24 signal ports on the bond pads' TopMetal2
   openings as wires above Metal5. The project's floorplan check of the routed
   layout holds every signal wire to Metal5 or below in its place.
@@ -439,7 +440,7 @@ the same signals and supplies, the same pad order on each side and the same
 clocks and port timing. It is not signed off, because the top-layer item of
 sign-off's routing check stays open as on the two-lane die (section 14).
 Figures of the layout below are those of the release layout, 3,192 um square
-with a core of 2,442 um, from release run @RUN@, and section 15.7 names the
+with a core of 2,442 um, from release run W17, and section 15.7 names the
 command or file that gives each of them again.
 
 15.1 Differences from releases 1.x
@@ -453,7 +454,8 @@ and 7).
 .. table:: Four-lane die against release 1.2
 
    ================================  ==========================  =========================================
-   Item                              Release 1.2 (run W12)       Four-lane die (run @RUN@) ================================  ==========================  =========================================
+   Item                              Release 1.2 (run W12)       Four-lane die (run W17)
+   ================================  ==========================  =========================================
    ID                                0xAFC0_0122                 0xAFC0_0124
    Lanes, ``LANES``                  2                           4
    Model of microphone n             1,024 taps, 32 ms           2,048 taps, 64 ms, in lane n
@@ -477,11 +479,11 @@ Of the 26.2 mW, the clock network takes 9.7 mW and the SRAMs 6.6 mW.
 
 The core current through each supply pad over the workload at the typical
 corner is listed below, as ``make chip4-pad-currents`` sums it from
-sign-off's IR check (run @RUN@). As on the two-lane die, the IR
+sign-off's IR check (run W17). As on the two-lane die, the IR
 check feeds the grid from all six pads of a rail at one ideal voltage, and
 the pads on the west and east sides, next to the lanes, carry the most.
 
-.. table:: Core current per pad (run @RUN@)
+.. table:: Core current per pad (run W17)
 
    ====  =====  ======  =======  ====  =====  ======  =======
    Lead  Rail   Side    Current  Lead  Rail   Side    Current
@@ -497,7 +499,7 @@ the pads on the west and east sides, next to the lanes, carry the most.
 The six pads of each rail carry 21.75 mA (VDD) and 21.76 mA (VSS). The static
 IR drop is 3.13 mV (0.26%) on VDD and 2.73 mV (0.23%) on VSS against 3%, and
 the supply pads and core ring stay within 2.8% of their DC electromigration
-limit (run @RUN@).
+limit (run W17).
 
 The I/O supply current of the output pads by side is listed below, from
 ``make chip4-io-currents`` at 3.6 V, the fast corner's I/O supply, with one
@@ -532,7 +534,7 @@ keep under their names (Bellwort-AFC design specification, section 16.6).
 that each bit comes from one tie cell of the right kind that feeds the read
 logic. The cells of version 2 are listed below.
 
-.. table:: Version tie cells (run @RUN@)
+.. table:: Version tie cells (run W17)
 
    ===  =====  ================  ==========================================  ====================  ============
    Bit  Value  Cell              Instance                                    Place (um)            Strap
@@ -579,7 +581,7 @@ every output open, and every spare but the flip-flop is kept from resizing
 and removal. The 180 cells take 2,612.7 um2, 0.044% of the core. The clusters
 are listed below, each at the centre of its cells as placed.
 
-.. table:: Spare clusters (run @RUN@)
+.. table:: Spare clusters (run W17)
 
    =============  ======================================================  ===================  ==============
    Cluster        Beside                                                  Centre (um)          Region
@@ -612,8 +614,11 @@ the inputs that it leaves unused. None is used yet.
 
 Every board path meets its budget, 88 of 88 checks at the slow and fast
 corners, with ``irq`` bounded on its rise and on its fall, so at either
-IRQ_POL. The closest are @BT_CLOSEST@. Each check is listed in the Board
-timing summary of the four-lane die, sections 3 to 6 (run @RUN@).
+IRQ_POL. The closest are the removal of the SPI shifter's clear (+0.341 ns,
+fast), the hold of ``scan_en`` (+0.918 ns, fast) and, of the functional
+data ports, the setup of ``spi_miso`` (+4.871 ns, slow). Each check is
+listed in the Board timing summary of the four-lane die, sections 3 to 6
+(run W17).
 
 15.6 Hand-off views
 -------------------
@@ -621,7 +626,7 @@ timing summary of the four-lane die, sections 3 to 6 (run @RUN@).
 ``make chip4-views``, which ``make signoff4`` also runs, writes the
 four-lane die's hand-off views into ``build/chip4/views``, with the files,
 corners and modes of section 12 and the same names, because the top module
-is ``afc_chip`` on both dies. Release run @RUN@ wrote them from the release
+is ``afc_chip`` on both dies. Release run W17 wrote them from the release
 layout and read each back (Hand-off views of the four-lane die).
 
 15.7 Figures to renew

@@ -68,3 +68,9 @@ otherwise the same arguments. It ended with exit code 1:
 The typical corner and the least delay of the asynchronous pins are not timed,
 as before. The two-lane summary of release 1.2 was not written again, so it
 keeps its 84 checks of run W12.
+
+Release run W17 wrote the summary again from the release layout on the
+3,192 um die: 88 of 88 checks met, ``irq`` at +4.3 ns or more on both edges,
+and the closest margins the removal of the SPI shifter's clear (+0.341 ns,
+fast) and the hold of ``scan_en`` (+0.918 ns, fast). The committed Board
+timing summary of the four-lane die is that run's.

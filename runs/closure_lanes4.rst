@@ -92,7 +92,7 @@ north mouth. The extra width therefore goes to the west corridor (U3). The
 shift figure of U2 is the recovery bound of ``rst_n`` before the tree's
 repair, as in runs Q3, Q5 and Q6. U4 rebuilt U3 in the development build
 from the committed scripts, in which the SRAM stands two halos from the
-east lanes by query: its final DEF equals U3's (``fbfe53a8250612ac``).
+east lanes by query: its final DEF equals U3's (MD5 ``fbfe53a8250612ac``).
 ``doc/congestion4.png`` is the congestion map of U4's global route
 (``make chip4-congestion``).
 
@@ -194,7 +194,7 @@ placement and ran only the stages from the tree on, because the margin was
 set in the clock tree section of the flow settings while the floorplan's
 first timing repair reads it too. Its DEF differed from U5's. With the
 setting moved to the floorplan section, U7 ran again from the floorplan
-and its final DEF equals U5's (``ff34fdf9e458fbf3``), at eight threads
+and its final DEF equals U5's (SHA-256 ``0a4ec09adf36897d``), at eight threads
 against U5's four. U7's global route has one gcell edge over its adjusted
 capacity by one track, at the history SRAM's north-west corner.
 

@@ -97,6 +97,9 @@ U5    2026-12-22  67fc3b1   GDS, setup margin 0.25 ns       +1.056 / +4.383  0.0
 U6    2026-12-22  b81cc78   GDS from the tree, stale plan   --               --           --       --        0    --      45,382   ``closure_lanes4.rst``
 U7    2026-12-22  1fc67c5   GDS, margin in floorplan        +1.056 / +4.383  0.0 / 0.0    +0.083    1 (1)     0    57.3%   45,382   ``closure_lanes4.rst``
 T5    2026-12-23  1fc67c5   whole sign-off, record          +1.056 / +4.383  0.0 / 0.0    +0.083    1 (1)     0    57.3%   45,382   ``closure_lanes4.rst``
+W17   2026-12-23  f622bca   release 2.0 and 1.2, clean      +1.056 / +4.383  0.0 / 0.0    +0.083    1 (1)     0    57.3%   45,382   ``release_2_0.rst``
+W18   2026-12-23  f622bca   release run of sign-off on W17  +1.056 / +4.383  0.0 / 0.0    +0.083    --        0    57.3%   45,382   ``release_2_0.rst``
+X2    2026-12-22  67fc3b1   extra DRC rules on U5's GDS     --               --           --       --        0    57.3%   45,382   ``release_2_0.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -174,4 +177,12 @@ and their utilization counts standard cells and SRAMs in the core of
 2,442 um, placed for U1 and U2 and routed for the others. T4 and T5 are whole
 sign-off runs of the four-lane die with its own checks (``make signoff4``)
 in the development build, and T5 recorded sign-off's figures.
+
+W17 is the release run of release 2.0, ``make signoff`` from a clean clone
+with an empty ``build/``: it rebuilt releases 1.0 to 1.2 and signed off
+release 1.2, then built and signed off the four-lane die. Its figures are
+the four-lane die's. W18 ran sign-off's release bars once on W17's
+four-lane build, and X2 the kit's extra DRC rules once on a layout whose
+final DEF equals W17's. The clean-clone CI run of the release commit, C2,
+has no row, since it builds nothing after global placement.
 

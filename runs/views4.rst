@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. views4.rst : hand-off views of the four-lane die, trial read-back
+.. views4.rst : hand-off views of the four-lane die and their read-back
 .. ---------------------------------------------------------------------------
 
-=============================================
-Hand-off views of the four-lane die, trial
-=============================================
+===================================
+Hand-off views of the four-lane die
+===================================
 
 1. Views
 ========
@@ -13,11 +13,10 @@ The four-lane die ``afc_chip4`` is handed to integration as the same views
 as release 1.2, written from its routed layout by ``make chip4-views`` into
 ``build/chip4/views``, which is never committed. ``make signoff4`` runs the
 same target among its own checks, after the sign-off command, with the
-layout, report and extraction of that run. Every figure in this record
-comes from a trial on the first-pass layout (run T2, die 3,170 um square),
-not from a release run. The views of release 2.0 will be written by its
-release run, on the outline set at RTL freeze (die 3,192 um square), and
-they do not exist yet.
+layout, report and extraction of that run. Sections 1 to 7 record a trial
+on the first-pass layout (run T2, die 3,170 um square). Section 8 records
+the views of release 2.0, which release run W17 wrote from the release
+layout (die 3,192 um square).
 
 The views of the trial are listed below with their size and the first 16
 digits of their SHA-256, as ``MANIFEST.sha256`` gives them in full.
@@ -256,3 +255,50 @@ periods only. The resistance of the SPEF files is the same at every
 corner, and a reader that ignores ``*C_UNIT`` reads the nominal
 capacitance. The views were not read by an integrator's own tools, and
 none were handed over.
+
+8. Release views, run W17
+=========================
+
+Release run W17 (``make signoff`` from a clean clone of commit f622bca)
+wrote the views of release 2.0 from the release layout, whose final DEF has
+the SHA-256 ``0a4ec09adf36897d``, and read each back. All 37 read-back items
+passed. The views are listed below with their size and the first 16 digits
+of their SHA-256.
+
+=================================  ===========  ====================  ==============================================================
+File                               Bytes        SHA-256               View
+=================================  ===========  ====================  ==============================================================
+``afc_chip.gds``                   222,528,532  ``d835c13a2b4280c6``  Die with seal ring and fill, a copy of W17's final GDS
+``afc_chip.lef``                   11,271       ``ecf2759854778fa1``  Abstract: 3,192 um square, 28 pins on the 48 bond pads
+``afc_chip.v``                     8,441,407    ``cbbc4eb72e34777a``  Final netlist with the pad ring
+``afc_chip.pg.v``                  10,217,189   ``88a0fa464ba73388``  The same with the supply connections of every cell
+``afc_chip_slow_1p08V_125C.lib``   44,886       ``4fc508c5e0f97790``  Timing model of the die in ``func``, slow corner
+``afc_chip_typ_1p20V_25C.lib``     44,490       ``7d973fe4b1f40f4d``  Timing model, typical corner
+``afc_chip_fast_1p32V_m40C.lib``   44,866       ``fdda62e2fd1a78a8``  Timing model, fast corner
+``afc_chip_slow_1p08V_125C.spef``  60,584,440   ``7de55b62cad173ea``  Sign-off's extraction, slow corner
+``afc_chip_typ_1p20V_25C.spef``    60,584,437   ``27a497bd28ad9c19``  Sign-off's extraction, typical corner
+``afc_chip_fast_1p32V_m40C.spef``  60,584,440   ``853df3dc05f9eb71``  Sign-off's extraction, fast corner
+``afc_chip_func.sdc``              7,940        ``19911c4d1bd22b42``  Constraints of the ``func`` mode, as in ``constraints/``
+``afc_chip_shift.sdc``             3,229        ``0ae9b5b2291d368f``  Constraints of the ``shift`` mode, as in ``constraints/``
+=================================  ===========  ====================  ==============================================================
+
+The main read-back results of W17 are given below.
+
+.. code-block:: text
+
+   PASS  layout                       DEF SHA-256 0a4ec09adf36897d, read by sign-off
+   PASS  lef outline                  3192.000 x 3192.000 um, die 3192 x 3192
+   PASS  lef pads                     48 of 48 bond pads at their centre with their use, on TopMetal2
+   PASS  gds read                     top cells afc_chip, 3192.000 x 3192.000 um, 57 layers, 457 cells
+   PASS  spef rc                      slow_1p08V_125C against fast_1p32V_m40C: C 565.31 to 444.17 pF (ratio 1.273)
+   PASS  sta func slow_1p08V_125C     setup 1.056 (sign-off 1.056, -0.000), hold 0.295 (sign-off 0.295, +0.000) ns
+   PASS  sta func fast_1p32V_m40C     setup 6.100 (sign-off 6.100, +0.000), hold 0.083 (sign-off 0.083, +0.000) ns
+   PASS  sta shift fast_1p32V_m40C    setup 6.076 (sign-off 6.076, +0.000), hold 0.083 (sign-off 0.083, +0.000) ns
+   PASS  arc corners tdm_mic_out      model slow_1p08V_125C 68.950 ns, fast_1p32V_m40C 64.288 ns, fast earlier by +4.661
+   PASS  period corners clk           minimum period slow_1p08V_125C 8.654 ns, fast_1p32V_m40C 3.608 ns, fast shorter by +5.045
+   views check: 37 passed, 0 failed
+
+What section 7 lists as not checked in the trial holds for the release
+views too: the power-aware netlist is written but not read back, no timing
+model is written for the ``shift`` mode, and the 24 nets between the signal
+ports and their pad cells have no parasitics in sign-off's extraction.
