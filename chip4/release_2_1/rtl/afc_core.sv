@@ -127,6 +127,24 @@ module afc_core #(
   logic                    lane_clear_tail_q;
   logic                    lane_enable;
 
+  // unit clocks
+  logic                    notch_clk;
+  logic                    shifter_clk;
+  logic                    howl_clk;
+  logic                    step_clk;
+  logic                    notch_active;
+  logic                    shifter_active;
+  logic                    howl_active;
+  logic                    step_active;
+  logic                    notch_active_q;
+  logic                    shifter_active_q;
+  logic                    howl_active_q;
+  logic                    step_active_q;
+  logic                    notch_enable;
+  logic                    shifter_enable;
+  logic                    howl_enable;
+  logic                    step_enable;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -300,6 +318,61 @@ module afc_core #(
   );
 
   // ==========================================================================
+  // Unit clock enables
+  // ==========================================================================
+
+  // The notch bank, shifter, detector and step unit each run part of a
+  // frame. A unit's clock runs from its start or a clear until one cycle
+  // after the unit reports no further work, so that a last pipeline stage
+  // or memory read is taken before the clock stops.
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      notch_active_q   <= 1'b0;
+      shifter_active_q <= 1'b0;
+      howl_active_q    <= 1'b0;
+      step_active_q    <= 1'b0;
+    end else begin
+      notch_active_q   <= notch_active;
+      shifter_active_q <= shifter_active;
+      howl_active_q    <= howl_active;
+      step_active_q    <= step_active;
+    end
+  end
+
+  assign notch_enable   = clear | notch_start | notch_active | notch_active_q;
+  assign shifter_enable = clear | shifter_start | shifter_active | shifter_active_q;
+  assign howl_enable    = clear | howl_start | howl_active | howl_active_q;
+  assign step_enable    = clear | step_start | read_stage_valid | step_active | step_active_q;
+
+  clock_gate u_notch_gate (
+    .clk       (clk),
+    .enable    (notch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (notch_clk)
+  );
+
+  clock_gate u_shifter_gate (
+    .clk       (clk),
+    .enable    (shifter_enable),
+    .scan_en   (scan_en),
+    .gated_clk (shifter_clk)
+  );
+
+  clock_gate u_howl_gate (
+    .clk       (clk),
+    .enable    (howl_enable),
+    .scan_en   (scan_en),
+    .gated_clk (howl_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step_enable),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  // ==========================================================================
   // Forward path and detector
   // ==========================================================================
 
@@ -308,7 +381,7 @@ module afc_core #(
   assign notch_c_used  = {notch3_c, notch_c[53:0]};
 
   notch_bank u_notch_bank (
-    .clk       (clk),
+    .clk       (notch_clk),
     .rst_n     (clk_rst_n),
     .clear     (clear),
     .start     (notch_start),
@@ -317,11 +390,12 @@ module afc_core #(
     .notch_c   (notch_c_used),
     .notch_rho (notch_rho),
     .done      (notch_done),
+    .active    (notch_active),
     .result    (notch_result)
   );
 
   shifter u_shifter (
-    .clk           (clk),
+    .clk           (shifter_clk),
     .rst_n         (clk_rst_n),
     .clear         (clear),
     .start         (shifter_start),
@@ -329,12 +403,13 @@ module afc_core #(
     .shift_en      (shift_en),
     .shift_setting (shift_setting),
     .done          (shifter_done),
+    .active        (shifter_active),
     .x_new         (x_new),
     .x_clamped     (x_clamped)
   );
 
   howl_detect u_howl_detect (
-    .clk           (clk),
+    .clk           (howl_clk),
     .rst_n         (clk_rst_n),
     .clear         (clear),
     .start         (howl_start),
@@ -354,7 +429,8 @@ module afc_core #(
     .engaged       (engaged),
     .frozen_c      (frozen_c),
     .anf_coef      (anf_coef),
-    .done          (howl_done)
+    .done          (howl_done),
+    .active        (howl_active)
   );
 
   // ==========================================================================
@@ -382,7 +458,7 @@ module afc_core #(
   step_unit #(
     .LANES (LANES)
   ) u_step_unit (
-    .clk          (clk),
+    .clk          (step_clk),
     .rst_n        (clk_rst_n),
     .clear        (clear),
     .start        (step_start),
@@ -397,6 +473,7 @@ module afc_core #(
     .sample_upd   (sample_upd),
     .ready        (step_ready),
     .busy         (step_busy),
+    .active       (step_active),
     .step         (step)
   );
 

@@ -23,7 +23,8 @@ module howl_detect (
   output logic               engaged,
   output logic signed [17:0] frozen_c,
   output logic signed [17:0] anf_coef,
-  output logic               done
+  output logic               done,
+  output logic               active            // clock needed next cycle
 );
 
   // Issue slots. Every product takes two passes through the 18 x 13
@@ -424,5 +425,14 @@ module howl_detect (
     notch3_en = howl_en ? engaged : notch3_en_reg;
     notch3_c  = howl_en ? frozen_c : notch3_c_reg;
   end
+
+
+  // ==========================================================================
+  // Clock request
+  // ==========================================================================
+
+  // The done pulse and the engage and release events are cleared in the
+  // cycle after busy falls.
+  assign active = busy | done;
 
 endmodule

@@ -12,6 +12,7 @@ module notch_bank (
   input  logic        [71:0] notch_c,      // notch n at [18n+:18]
   input  logic        [63:0] notch_rho,    // notch n at [16n+:16]
   output logic               done,
+  output logic               active,       // clock needed next cycle
   output logic signed [23:0] result
 );
 
@@ -354,5 +355,12 @@ module notch_bank (
       end
     end
   end
+
+  // ==========================================================================
+  // Clock request
+  // ==========================================================================
+
+  // The done pulse still has to be cleared after busy falls.
+  assign active = busy | done;
 
 endmodule

@@ -11,6 +11,7 @@ module shifter (
   input  logic               shift_en,
   input  logic        [7:0]  shift_setting,
   output logic               done,
+  output logic               active,       // clock needed next cycle
   output logic signed [23:0] x_new,
   output logic               x_clamped     // x_new was clamped by the mixer's saturation
 );
@@ -479,6 +480,14 @@ module shifter (
       done <= mix_done;
     end
   end
+
+  // ==========================================================================
+  // Clock request
+  // ==========================================================================
+
+  // The memory clear starts at reset without a start, and the last memory
+  // access and done pulse are taken after busy falls.
+  assign active = busy | clearing | ram_enable | done;
 
   // ==========================================================================
   // Checks

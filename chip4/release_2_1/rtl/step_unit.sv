@@ -20,6 +20,7 @@ module step_unit #(
   input  logic signed [23:0]     sample_upd,      // broadcast, four cycles after the read stage
   output logic                   ready,           // step factors of the first partition ready
   output logic                   busy,
+  output logic                   active,          // clock needed next cycle
   output logic        [LANES*24-1:0] step         // g of lane l at [24l+:24]
 );
 
@@ -724,6 +725,18 @@ module step_unit #(
       g_next[round_lane[LANE_BITS-1:0]] <= zero_operand ? 24'd0 : g_saturated;
     end
   end
+
+  // ==========================================================================
+  // Clock request
+  // ==========================================================================
+
+  // Busy covers the step factors and the sweep's power and energy sums. The
+  // reciprocal of a clear, the divider, the multiplier and the stages of the
+  // broadcast stream can run on beyond it, and so can a batch request.
+  assign active = busy | zero_pending | (div_state != DIV_IDLE) | (|stream_valid)
+                  | energy_now | square_power | square_energy | sum_power | sum_energy
+                  | power_push | compare_now | mue_pending | mult_running | mult_product
+                  | round_valid | g_request | g_active;
 
   // ==========================================================================
   // Step outputs
