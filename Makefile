@@ -351,6 +351,32 @@ board-timing:
 	  --title "$(BOARD_TIMING_TITLE)" --command "$(BOARD_TIMING_COMMAND)" --out $(BOARD_TIMING_OUT)
 
 # ===========================================================================
+# Power breakdown
+# ===========================================================================
+# The workload power of the power check split by class, unit, clock gate
+# and register, with the clock tree's levels and insertion delay at the
+# typical corner, from the level's sign-off folder and final netlist.
+# POWER_BEFORE, a sign-off folder and netlist of an earlier run, adds a
+# comparison with it. POWER_RUN and POWER_BEFORE_RUN name the runs.
+POWER_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
+POWER_NETLIST     ?= $(RESULTS_DIR)/6_final.v
+POWER_OUT         ?= build/power/power_breakdown.rst
+POWER_GATES_OUT   ?= build/power/power_gates.rst
+POWER_WORK        ?= build/power
+POWER_SUBJECT     ?= the die
+POWER_COMMAND     ?= make power-breakdown
+POWER_RUN         ?=
+POWER_BEFORE      ?=
+POWER_BEFORE_RUN  ?=
+
+.PHONY: power-breakdown
+power-breakdown:
+	python3 flow/power_breakdown.py --signoff $(POWER_SIGNOFF_DIR) --netlist $(POWER_NETLIST) \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --before-run "$(POWER_BEFORE_RUN)") \
+	  --run "$(POWER_RUN)" --subject "$(POWER_SUBJECT)" --command "$(POWER_COMMAND)" \
+	  --threads $(NUM_CORES) --work $(POWER_WORK) --out $(POWER_OUT) --gates-out $(POWER_GATES_OUT)
+
+# ===========================================================================
 # Worst paths and clock arrivals
 # ===========================================================================
 # The routed die with sign-off's extraction: the worst setup endpoints of

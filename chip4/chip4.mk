@@ -30,7 +30,10 @@ CHIP4_VARS = LEVEL=afc_chip4 DESIGN_JSON=chip4/design.json FLOW_CONFIG=chip4/flo
              FLOORPLAN_CHECK=chip4/flow/check_floorplan.py \
              UTILIZATION_CHECK=chip4/flow/check_utilization.py \
              PINOUT_DOC=chip4/doc/pinout.rst \
-             PICTURE_OUT=doc/layout4.png CONGESTION_OUT=doc/congestion4.png
+             PICTURE_OUT=doc/layout4.png CONGESTION_OUT=doc/congestion4.png \
+             POWER_OUT=runs/power_breakdown_2_0.rst POWER_GATES_OUT=runs/power_gates_2_0.rst \
+             POWER_WORK=build/chip4/power POWER_SUBJECT="release 2.0" \
+             POWER_COMMAND="make chip4-power-breakdown"
 
 chip4-%: FORCE
 	+$(MAKE) --no-print-directory $(CHIP4_VARS) $*
