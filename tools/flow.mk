@@ -37,6 +37,7 @@ define run_synthesis
 	    SYNTH_LIB_FILES="$(call flow_var,SLOW_LIB_FILES)" \
 	    DONT_USE_CELLS="$(call flow_var,DONT_USE_CELLS)" \
 	    CLOCK_GATE_CELL="$(call flow_var,CLOCK_GATE_CELL)" \
+	    CLOCK_GATE_MAX_BITS="$(call flow_var,CLOCK_GATE_MAX_BITS)" \
 	    TECH_LEF=$(call flow_var,TECH_LEF) SC_LEF=$(call flow_var,SC_LEF) \
 	    NUM_CORES=$(NUM_CORES) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
 	  $(SYNTH_EXE) tools/synth.tcl 2>&1 | tee $(LOG_DIR)/1_2_synth.log; test $${PIPESTATUS[0]} -eq 0

@@ -70,7 +70,11 @@ if {$::env(CLOCK_GATE_CELL) ne ""} {
   unset_path_exceptions -from [get_ports rst_n]
   set_input_delay -clock clk 1.0 [get_ports {rst_n test_mode}]
   set_clock_groups -asynchronous -group clk -group bclk -group sclk
-  set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+  if {$::env(CLOCK_GATE_MAX_BITS) ne ""} {
+    set_clock_gating -cells $::env(CLOCK_GATE_CELL) -max_bits $::env(CLOCK_GATE_MAX_BITS) -free_trees
+  } else {
+    set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+  }
 }
 
 # ===========================================================================
