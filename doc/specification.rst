@@ -1311,3 +1311,65 @@ adds to the spine go to the history SRAM's west corridor, 206 um wide,
 whose north mouth carries the sequencer's transmit words to the TDM
 interface, and the east corridor keeps its two halos of 80 um (Runs U1 to
 U7, T4 and T5: closure on the locked outline, section 3).
+
+17. Release 2.1 change
+======================
+
+Release 2.1 is the four-lane die with less workload power at the function,
+outline and pinout of release 2.0. Its power check gave 26.22 mW for
+release 2.0, and three quarters of it went into clocking registers: the
+clock tree 8.10 mW, the registers' clock pins 9.48 mW and the clock gates
+1.48 mW (Power breakdown of release 2.0, section 1). Most of the tree's
+power toggled in every cycle to reach the 913 inferred gates and 820
+ungated registers of the units outside the lanes, although the notch bank,
+shifter and detector work fewer than 50 cycles of the 3,218 in a frame.
+Release 2.1 therefore gives these units and the step unit clock gates of
+their own, and lets synthesis put more registers behind each inferred gate.
+
+17.1 Sources
+------------
+
+The five modules that differ from release 2.0 stand in
+``chip4/release_2_1/rtl/``: ``afc_core``, ``notch_bank``, ``shifter``,
+``howl_detect`` and ``step_unit``. The design file
+``chip4/release_2_1/design.json`` lists them with release 2.0's other files,
+and the flow settings of ``chip4/release_2_1/flow/`` are those of release 2.0
+with the changes of this section. Release 2.0's sources and settings stay as
+released, so that its layout rebuilds to its final DEF. The bench, vectors
+and reference model of release 2.0 are those of release 2.1.
+
+17.2 Unit clock gates
+---------------------
+
+Each of the four units drives an output ``active`` while it needs its clock
+in the next cycle, and a clock gate in ``afc_core`` (the ``clock_gate``
+wrapper of section 8) runs the unit's clock while the enable below is high.
+The enable adds ``active`` of the cycle before, so that a last pipeline
+stage, memory read or done pulse is taken one cycle after the unit reports
+itself idle. The test enable of each gate is ``scan_en``, so every gate is
+open while the chains shift. The registers' clears are asynchronous, so a
+chip reset reaches a unit whose gate is closed, and a clear of the core
+datapath opens every unit's gate in its cycle.
+
+.. table:: Enables of the unit clock gates
+
+   ================== ============================================ ===================================
+   Gate               Enable                                       ``active``
+   ================== ============================================ ===================================
+   ``u_notch_gate``   clear, start, ``active`` or its last value   busy, done
+   ``u_shifter_gate`` clear, start, ``active`` or its last value   busy, memory clear, memory access,
+                                                                   done
+   ``u_howl_gate``    clear, start, ``active`` or its last value   busy, done
+   ``u_step_gate``    clear, start, the sweep's read stage,        busy, reciprocal of a clear,
+                      ``active`` or its last value                 divider, stream stages, multiplier,
+                                                                   batch request
+   ================== ============================================ ===================================
+
+17.3 Inferred clock gates
+-------------------------
+
+Synthesis puts up to 64 register bits behind one inferred gate, with the
+tree behind a gate counted as free (``CLOCK_GATE_MAX_BITS`` in the flow
+settings). The kit's fanout limit of eight still binds each gate's output,
+so a gate drives at most eight registers and the enable group is shared
+over several gates.
