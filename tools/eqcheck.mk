@@ -4,8 +4,11 @@
 
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one below.
-EQCHECK_EXE   := $(shell command -v eqcheck)
-EQCHECK_DIR   ?= $(shell realpath -m build)/$(if $(filter afc_chip,$(LEVEL)),eqcheck,eqcheck_$(LEVEL))
+# EQUIVALENCE_DIR names the folder without the tool, for a release's make
+# variables.
+EQCHECK_EXE     := $(shell command -v eqcheck)
+EQUIVALENCE_DIR ?= build/$(if $(filter afc_chip,$(LEVEL)),eqcheck,eqcheck_$(LEVEL))
+EQCHECK_DIR     ?= $(shell realpath -m $(EQUIVALENCE_DIR))
 EQCHECK_INPUT  = $(EQCHECK_DIR)/in
 EQCHECK_STAGE ?= $(RESULTS_DIR)/3_3_place_gp
 
