@@ -39,6 +39,7 @@ include eco/eco.mk
 include eco/metal/source.mk
 include eco/metal/metal.mk
 include chip4/chip4.mk
+include chip4/release_2_1/release_2_1.mk
 
 .PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow equivalence utilization em views FORCE
 

@@ -60,10 +60,10 @@ chip4-cases:
 # ===========================================================================
 # Each bit of the ID version field must come from a tie cell of its own that
 # feeds the read logic, so that a revision changes one contact or via a bit.
-VERSION_BITS_NETLIST ?= $(CHIP4_RESULTS)/1_synth.v
+VERSION_BITS_NETLIST ?= $(RESULTS_DIR)/1_synth.v
 
 .PHONY: check-version-bits
-check-version-bits: $(if $(filter $(CHIP4_RESULTS)/1_synth.v,$(VERSION_BITS_NETLIST)),synth)
+check-version-bits: $(if $(filter $(RESULTS_DIR)/1_synth.v,$(VERSION_BITS_NETLIST)),synth)
 	python3 flow/check_version_bits.py $(VERSION_BITS_NETLIST) --version 2
 
 # ===========================================================================
@@ -73,8 +73,10 @@ check-version-bits: $(if $(filter $(CHIP4_RESULTS)/1_synth.v,$(VERSION_BITS_NETL
 # the project's own checks, the hand-off views among them. The I/O current
 # check stands in for the DC limits of the I/O supply pads, which sign-off's
 # IR check does not analyse.
+CHIP4_OWN_CHECKS = four-state scan-shift utilization em board-timing check-floorplan check-scan-enable \
+                   views pad-currents io-currents check-version-bits
+
 .PHONY: signoff4
 signoff4:
-	+$(MAKE) --no-print-directory $(CHIP4_VARS) \
-	  OWN_CHECKS="four-state scan-shift utilization em board-timing check-floorplan check-scan-enable views pad-currents io-currents check-version-bits" \
+	+$(MAKE) --no-print-directory $(CHIP4_VARS) OWN_CHECKS="$(CHIP4_OWN_CHECKS)" \
 	  VERSION_BITS_NETLIST=$(CHIP4_RESULTS)/6_final.v signoff-base

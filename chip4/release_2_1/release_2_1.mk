@@ -1,0 +1,61 @@
+# ---------------------------------------------------------------------------
+# release_2_1.mk : build of release 2.1 of the four-lane die
+# ---------------------------------------------------------------------------
+
+RELEASE21_BUILD   = $(CURDIR)/build/chip4_release_2_1
+RELEASE21_FLOW    = $(RELEASE21_BUILD)/flow
+RELEASE21_RESULTS = $(RELEASE21_FLOW)/results
+RELEASE21_SCRIPTS = chip4/release_2_1/flow/scripts
+
+# ===========================================================================
+# Stages
+# ===========================================================================
+# Release 2.1 runs the stages and checks of the four-lane die with its own
+# design file, settings and build folders: make release21-place,
+# release21-gds and so on. A stage reads release 2.0's scripts and those of
+# chip4/release_2_1/flow/scripts, which may source them.
+RELEASE21_VARS = LEVEL=afc_chip4_release_2_1 DESIGN_JSON=chip4/release_2_1/design.json \
+                 FLOW_CONFIG=chip4/release_2_1/flow/config.mk FLOW_BUILD=$(RELEASE21_FLOW) \
+                 FLOORPLAN_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/floorplan_*.tcl $(RELEASE21_SCRIPTS)/floorplan_*.tcl)" \
+                 PLACE_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/place_*.tcl $(RELEASE21_SCRIPTS)/place_*.tcl)" \
+                 CTS_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/cts_*.tcl $(RELEASE21_SCRIPTS)/cts_*.tcl)" \
+                 GROUTE_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/route_*.tcl $(RELEASE21_SCRIPTS)/route_*.tcl)" \
+                 FOUR_STATE_DIR=build/chip4_release_2_1/own_checks/four_state \
+                 FOUR_STATE_BENCH=chip4/tests/netlist/four_state_tb.sv \
+                 SCAN_DIR=build/chip4_release_2_1/own_checks/scan_shift \
+                 EQUIVALENCE_DIR=build/chip4_release_2_1/equivalence \
+                 BOARD_TIMING_WORK=build/chip4_release_2_1/board_timing \
+                 BOARD_TIMING_OUT=doc/board_timing4_2_1.rst \
+                 BOARD_TIMING_TITLE="Board timing summary of release 2.1" \
+                 BOARD_TIMING_COMMAND="make release21-board-timing" \
+                 VIEWS_DIR=build/chip4_release_2_1/views PATHS_OUT=build/chip4_release_2_1/paths \
+                 FLOORPLAN_CHECK=chip4/flow/check_floorplan.py \
+                 UTILIZATION_CHECK=chip4/flow/check_utilization.py \
+                 PINOUT_DOC=chip4/doc/pinout.rst \
+                 IO_CURRENTS_LIMITS=signoff/afc_chip4.limits.toml \
+                 PICTURE_OUT=doc/layout4_2_1.png CONGESTION_OUT=doc/congestion4_2_1.png
+
+release21-%: FORCE
+	+$(MAKE) --no-print-directory $(RELEASE21_VARS) $*
+
+# ===========================================================================
+# Function checks
+# ===========================================================================
+# The function is that of release 2.0, so the four-lane model and its tests
+# stand for both. Then the lock, design, bench, mutant and coverage checks
+# of the RTL of release 2.1.
+.PHONY: ci-function-release21
+ci-function-release21:
+	cd chip4 && python3 -m pytest -q -p no:cacheprovider tests/model
+	signoff run signoff/afc_chip4_release_2_1.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/afc_chip4_release_2_1.ci_function
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+# The layout of release 2.1 to the filled GDS, the sign-off command on it
+# and the own checks of the four-lane die
+.PHONY: signoff21
+signoff21:
+	+$(MAKE) --no-print-directory $(RELEASE21_VARS) OWN_CHECKS="$(CHIP4_OWN_CHECKS)" \
+	  VERSION_BITS_NETLIST=$(RELEASE21_RESULTS)/6_final.v signoff-base
