@@ -430,7 +430,8 @@ endef
 # project's own checks on the final layout (signoff-metal). Each step runs
 # even when one before it failed, and the target fails if any did.
 # signoff-eco and signoff-base sign off the layouts of releases 1.1 and 1.0
-# in the same way, and signoff4 (chip4/chip4.mk) the four-lane die.
+# in the same way, signoff4 (chip4/chip4.mk) release 2.0 of the four-lane
+# die and signoff21 (chip4/release_2_1/release_2_1.mk) its release 2.1.
 .PHONY: signoff signoff-metal signoff-eco signoff-base
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
@@ -455,12 +456,12 @@ define signoff_run
 	echo "make signoff: every check passed"
 endef
 
-# Release 1.2 of the two-lane die, then the four-lane die; each runs even
-# when the other failed.
+# The releases that ship: 1.2 of the two-lane die, then 2.1 of the
+# four-lane die; each runs even when the other failed.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-metal || failed="$$failed signoff-metal"; \
-	$(MAKE) --no-print-directory signoff4 || failed="$$failed signoff4"; \
+	$(MAKE) --no-print-directory signoff21 || failed="$$failed signoff21"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both dies, every check passed"
 
