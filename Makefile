@@ -477,3 +477,50 @@ signoff-eco: eco-gds
 
 signoff-base: gds
 	$(call signoff_run,signoff/$(LEVEL).toml,$(RESULTS_DIR),build/signoff/$(LEVEL),SCAN_STAGE=6_final)
+
+# ===========================================================================
+# Rebuild of the releases
+# ===========================================================================
+# The layout of every release is rebuilt from the committed files to its
+# final DEF, which must equal that of its release run: 1.0 (W4), 1.1 (W10),
+# 1.2 (W12) and 2.0 (W17). The stages of releases 1.1 and 1.2 already stop
+# on a start layout other than W4's or W10's. Each build runs even when one
+# before it failed.
+RELEASE_1_2_DEF_SHA256 = cb32b69989d905673fe28f42059f4ce5cc25e376d8b7544a80ff2887524da49d
+RELEASE_2_0_DEF_SHA256 = 0a4ec09adf36897d93fe2b1d2b60cc1fab7bdd51c34047bb0d3a440eacb54c02
+
+RELEASE_1_0_DEF ?= $(RESULTS_DIR)/6_final.def
+RELEASE_1_1_DEF ?= $(ECO_RESULTS)/6_final.def
+RELEASE_1_2_DEF ?= $(METAL_RESULTS)/6_final.def
+RELEASE_2_0_DEF ?= $(CHIP4_RESULTS)/6_final.def
+
+RELEASE_DEFS = 1.0:$(RELEASE_1_0_DEF):$(ECO_BASE_DEF_SHA256) \
+               1.1:$(RELEASE_1_1_DEF):$(METAL_BASE_DEF_SHA256) \
+               1.2:$(RELEASE_1_2_DEF):$(RELEASE_1_2_DEF_SHA256) \
+               2.0:$(RELEASE_2_0_DEF):$(RELEASE_2_0_DEF_SHA256)
+
+.PHONY: rebuild-releases check-release-defs
+rebuild-releases:
+	@failed=""; \
+	$(MAKE) --no-print-directory metal || failed="$$failed releases-1.x"; \
+	$(MAKE) --no-print-directory chip4-finish || failed="$$failed release-2.0"; \
+	$(MAKE) --no-print-directory check-release-defs || failed="$$failed DEFs"; \
+	if [ -n "$$failed" ]; then echo "make rebuild-releases: failed:$$failed"; exit 1; fi; \
+	echo "make rebuild-releases: every release rebuilt to its recorded DEF"
+
+check-release-defs:
+	@failed=0; \
+	for release in $(RELEASE_DEFS); do \
+	  IFS=: read name def expected <<< "$$release"; \
+	  if ! [[ "$$expected" =~ ^[0-9a-f]{64}$$ ]]; then \
+	    echo "FAIL: release $$name: no recorded SHA-256 ('$$expected')"; failed=1; continue; fi; \
+	  if [ ! -s "$$def" ]; then echo "FAIL: release $$name: no DEF $$def"; failed=1; continue; fi; \
+	  hash=$$(sha256sum "$$def" | cut -c1-64); \
+	  if [ "$$hash" = "$$expected" ]; then \
+	    echo "release $$name: $$def has SHA-256 $${hash:0:16}, as recorded"; \
+	  else \
+	    echo "FAIL: release $$name: $$def has SHA-256 $${hash:0:16}, not the recorded $${expected:0:16}"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "release DEFs: FAIL"; exit 1; fi; \
+	echo "release DEFs: PASS"
