@@ -246,13 +246,15 @@ check-resets: synth
 # function checks, and the synthesized netlist proved equal to it. Their
 # layouts need release 1.0's routed die and are built by make signoff.
 #
-# The four-lane die is checked as the two-lane one: model tests, function
-# and coverage checks, the flow through global placement with its checks and
-# the early sign-off, equivalence, and the version bits of its netlist.
+# Release 2.1 of the four-lane die is checked as the two-lane die: model
+# tests, function and coverage checks, the flow through global placement
+# with its checks and the early sign-off, equivalence, and the version bits
+# of its netlist. Release 2.0 shares its bench and model and keeps the lock
+# check and its flow, equivalence and version bits.
 ci: ci-function ci-flow equivalence check-resets four-state ci-function-eco eco-equivalence \
-    ci-function-metal metal-equivalence ci-function-chip4 chip4-ci-flow chip4-equivalence \
-    chip4-check-version-bits
-	@echo "ci: 14 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run; releases 1.1 and 1.2 model tests, function and coverage checks and equivalence; four-lane model tests, function and coverage checks, flow, equivalence and version bits)"
+    ci-function-metal metal-equivalence ci-function-release21 release21-ci-flow release21-equivalence \
+    release21-check-version-bits ci-lock-chip4 chip4-ci-flow chip4-equivalence chip4-check-version-bits
+	@echo "ci: 18 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run; releases 1.1 and 1.2 model tests, function and coverage checks and equivalence; release 2.1 model tests, function and coverage checks, flow, equivalence and version bits; release 2.0 lock, flow, equivalence and version bits)"
 
 # ===========================================================================
 # Clock tree, routing and GDS

@@ -46,6 +46,12 @@ ci-function-chip4:
 	signoff run signoff/afc_chip4.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/afc_chip4.ci_function
 
+# Release 2.1 replaces 2.0 on the die and shares its bench, so CI holds
+# 2.0's configuration to the lock alone.
+.PHONY: ci-lock-chip4
+ci-lock-chip4:
+	signoff run signoff/afc_chip4.toml -j $(NUM_CORES) --only lock --out build/signoff/afc_chip4.ci_lock
+
 # ===========================================================================
 # Bench vectors
 # ===========================================================================
