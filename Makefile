@@ -39,6 +39,7 @@ include eco/eco.mk
 include eco/metal/source.mk
 include eco/metal/metal.mk
 include chip4/chip4.mk
+include chip4/release_2_1/release_2_1.mk
 
 .PHONY: synth floorplan place early check-floorplan check-resets timing ci ci-function ci-flow equivalence utilization em views FORCE
 
@@ -245,13 +246,15 @@ check-resets: synth
 # function checks, and the synthesized netlist proved equal to it. Their
 # layouts need release 1.0's routed die and are built by make signoff.
 #
-# The four-lane die is checked as the two-lane one: model tests, function
-# and coverage checks, the flow through global placement with its checks and
-# the early sign-off, equivalence, and the version bits of its netlist.
+# Release 2.1 of the four-lane die is checked as the two-lane die: model
+# tests, function and coverage checks, the flow through global placement
+# with its checks and the early sign-off, equivalence, and the version bits
+# of its netlist. Release 2.0 shares its bench and model and keeps the lock
+# check and its flow, equivalence and version bits.
 ci: ci-function ci-flow equivalence check-resets four-state ci-function-eco eco-equivalence \
-    ci-function-metal metal-equivalence ci-function-chip4 chip4-ci-flow chip4-equivalence \
-    chip4-check-version-bits
-	@echo "ci: 14 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run; releases 1.1 and 1.2 model tests, function and coverage checks and equivalence; four-lane model tests, function and coverage checks, flow, equivalence and version bits)"
+    ci-function-metal metal-equivalence ci-function-release21 release21-ci-flow release21-equivalence \
+    release21-check-version-bits ci-lock-chip4 chip4-ci-flow chip4-equivalence chip4-check-version-bits
+	@echo "ci: 18 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run; releases 1.1 and 1.2 model tests, function and coverage checks and equivalence; release 2.1 model tests, function and coverage checks, flow, equivalence and version bits; release 2.0 lock, flow, equivalence and version bits)"
 
 # ===========================================================================
 # Clock tree, routing and GDS
@@ -455,7 +458,8 @@ endef
 # project's own checks on the final layout (signoff-metal). Each step runs
 # even when one before it failed, and the target fails if any did.
 # signoff-eco and signoff-base sign off the layouts of releases 1.1 and 1.0
-# in the same way, and signoff4 (chip4/chip4.mk) the four-lane die.
+# in the same way, signoff4 (chip4/chip4.mk) release 2.0 of the four-lane
+# die and signoff21 (chip4/release_2_1/release_2_1.mk) its release 2.1.
 .PHONY: signoff signoff-metal signoff-eco signoff-base
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
@@ -480,12 +484,12 @@ define signoff_run
 	echo "make signoff: every check passed"
 endef
 
-# Release 1.2 of the two-lane die, then the four-lane die; each runs even
-# when the other failed.
+# The releases that ship: 1.2 of the two-lane die, then 2.1 of the
+# four-lane die; each runs even when the other failed.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-metal || failed="$$failed signoff-metal"; \
-	$(MAKE) --no-print-directory signoff4 || failed="$$failed signoff4"; \
+	$(MAKE) --no-print-directory signoff21 || failed="$$failed signoff21"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both dies, every check passed"
 
@@ -501,3 +505,50 @@ signoff-eco: eco-gds
 
 signoff-base: gds
 	$(call signoff_run,signoff/$(LEVEL).toml,$(RESULTS_DIR),build/signoff/$(LEVEL),SCAN_STAGE=6_final)
+
+# ===========================================================================
+# Rebuild of the releases
+# ===========================================================================
+# The layout of every release is rebuilt from the committed files to its
+# final DEF, which must equal that of its release run: 1.0 (W4), 1.1 (W10),
+# 1.2 (W12) and 2.0 (W17). The stages of releases 1.1 and 1.2 already stop
+# on a start layout other than W4's or W10's. Each build runs even when one
+# before it failed.
+RELEASE_1_2_DEF_SHA256 = cb32b69989d905673fe28f42059f4ce5cc25e376d8b7544a80ff2887524da49d
+RELEASE_2_0_DEF_SHA256 = 0a4ec09adf36897d93fe2b1d2b60cc1fab7bdd51c34047bb0d3a440eacb54c02
+
+RELEASE_1_0_DEF ?= $(RESULTS_DIR)/6_final.def
+RELEASE_1_1_DEF ?= $(ECO_RESULTS)/6_final.def
+RELEASE_1_2_DEF ?= $(METAL_RESULTS)/6_final.def
+RELEASE_2_0_DEF ?= $(CHIP4_RESULTS)/6_final.def
+
+RELEASE_DEFS = 1.0:$(RELEASE_1_0_DEF):$(ECO_BASE_DEF_SHA256) \
+               1.1:$(RELEASE_1_1_DEF):$(METAL_BASE_DEF_SHA256) \
+               1.2:$(RELEASE_1_2_DEF):$(RELEASE_1_2_DEF_SHA256) \
+               2.0:$(RELEASE_2_0_DEF):$(RELEASE_2_0_DEF_SHA256)
+
+.PHONY: rebuild-releases check-release-defs
+rebuild-releases:
+	@failed=""; \
+	$(MAKE) --no-print-directory metal || failed="$$failed releases-1.x"; \
+	$(MAKE) --no-print-directory chip4-finish || failed="$$failed release-2.0"; \
+	$(MAKE) --no-print-directory check-release-defs || failed="$$failed DEFs"; \
+	if [ -n "$$failed" ]; then echo "make rebuild-releases: failed:$$failed"; exit 1; fi; \
+	echo "make rebuild-releases: every release rebuilt to its recorded DEF"
+
+check-release-defs:
+	@failed=0; \
+	for release in $(RELEASE_DEFS); do \
+	  IFS=: read name def expected <<< "$$release"; \
+	  if ! [[ "$$expected" =~ ^[0-9a-f]{64}$$ ]]; then \
+	    echo "FAIL: release $$name: no recorded SHA-256 ('$$expected')"; failed=1; continue; fi; \
+	  if [ ! -s "$$def" ]; then echo "FAIL: release $$name: no DEF $$def"; failed=1; continue; fi; \
+	  hash=$$(sha256sum "$$def" | cut -c1-64); \
+	  if [ "$$hash" = "$$expected" ]; then \
+	    echo "release $$name: $$def has SHA-256 $${hash:0:16}, as recorded"; \
+	  else \
+	    echo "FAIL: release $$name: $$def has SHA-256 $${hash:0:16}, not the recorded $${expected:0:16}"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "release DEFs: FAIL"; exit 1; fi; \
+	echo "release DEFs: PASS"
