@@ -1,0 +1,170 @@
+# ---------------------------------------------------------------------------
+# place_spares.tcl : spare clusters and version tie partners of release 2.1
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. .. .. flow scripts place_spares.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ===========================================================================
+# Version tie cells
+# ===========================================================================
+set version_ties [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core\.u_csr\.g_version\\?\[(\d+)\\?\]\.} [$inst getName] -> bit]} {
+    dict set version_ties $bit $inst
+  }
+}
+if {[dict size $version_ties] != 4} {
+  error "found [dict size $version_ties] version tie cells, expected 4"
+}
+
+set partner_of {sg13g2_tielo sg13g2_tiehi sg13g2_tiehi sg13g2_tielo}
+
+# ===========================================================================
+# Free slots
+# ===========================================================================
+# Boxes as {llx lly urx ury} in database units
+proc box_of {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc box_free {llx lly urx ury boxes} {
+  foreach box $boxes {
+    lassign $box box_llx box_lly box_urx box_ury
+    if {$llx < $box_urx && $box_llx < $urx && $lly < $box_ury && $box_lly < $ury} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc box_inside {llx lly urx ury boxes} {
+  foreach box $boxes {
+    lassign $box box_llx box_lly box_urx box_ury
+    if {$llx >= $box_llx && $urx <= $box_urx && $lly >= $box_lly && $ury <= $box_ury} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Hard obstacles of the legalizer: fixed cells, SRAMs, pads and hard
+# blockages
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    lappend obstacles [box_of [$inst getBBox]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend obstacles [box_of [$blockage getBBox]]
+  }
+}
+
+# Rows nearest a height first
+proc rows_near {block y count} {
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    lappend rows [list [expr {abs($row_y - $y)}] $row]
+  }
+  lrange [lsort -integer -index 0 $rows] 0 [expr {$count - 1}]
+}
+
+# ===========================================================================
+# Partners
+# ===========================================================================
+# The pair stands in one row at a free slot nearest the version tie's
+# global placement: the version tie unmirrored with its output pin at its
+# east edge, the partner abutting it on the east, mirrored, so that the two
+# output pins stand two Metal2 tracks apart. Both are set FIRM before the
+# legalizer runs, so that it fits the other cells round them and no later
+# legalization, sizing, repair or fill moves them. Placed after detailed
+# placement instead, the partner would need a free slot beside a cell that
+# the legalizer had already packed in.
+set reserved {}
+dict for {bit tie} [lsort -stride 2 -integer -index 0 $version_ties] {
+  set tie_master [$tie getMaster]
+  set master_name [string map $partner_of [$tie_master getName]]
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name in the libraries"
+  }
+  set width  [$tie_master getWidth]
+  set height [$tie_master getHeight]
+  if {[$master getWidth] != $width} {
+    error "the kit's tie cells differ in width"
+  }
+
+  set group [$tie getGroup]
+  set regions {}
+  if {$group ne "NULL"} {
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend regions [box_of $box]
+    }
+  }
+
+  lassign [$tie getLocation] tie_x tie_y
+  set slot {}
+  foreach entry [rows_near $block $tie_y 40] {
+    set row [lindex $entry 1]
+    set pitch [$row getSpacing]
+    lassign [$row getOrigin] row_x row_y
+    set sites [expr {[$row getSiteCount] - 2 * $width / $pitch}]
+    set start [expr {max(0, min($sites, round(double($tie_x - $row_x) / $pitch)))}]
+    for {set step 0} {$step <= 200 && $slot eq ""} {incr step} {
+      foreach site [list [expr {$start + $step}] [expr {$start - $step}]] {
+        if {$site < 0 || $site > $sites} {
+          continue
+        }
+        set llx [expr {$row_x + $site * $pitch}]
+        set urx [expr {$llx + 2 * $width}]
+        set ury [expr {$row_y + $height}]
+        if {$regions ne "" && ![box_inside $llx $row_y $urx $ury $regions]} {
+          continue
+        }
+        if {[box_free $llx $row_y $urx $ury $obstacles] && [box_free $llx $row_y $urx $ury $reserved]} {
+          set slot [list $llx $row_y [$row getOrient]]
+          break
+        }
+      }
+    }
+    if {$slot ne ""} {
+      break
+    }
+  }
+  if {$slot eq ""} {
+    error "no free slot for version bit $bit and its partner"
+  }
+  lassign $slot x y orient
+
+  set name [regsub {u_tie\..*$} [$tie getName] u_partner]
+  set partner [odb::dbInst_create $block $master $name]
+  if {$partner eq "NULL"} {
+    error "instance $name exists already"
+  }
+  if {$group ne "NULL"} {
+    $group addInst $partner
+  }
+
+  $tie setOrient $orient
+  $tie setLocation $x $y
+  $partner setOrient [dict get {R0 MY MX R180} $orient]
+  $partner setLocation [expr {$x + $width}] $y
+  foreach inst [list $tie $partner] {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+  lappend reserved [list $x $y [expr {$x + 2 * $width}] [expr {$y + $height}]]
+
+  puts [format "Version bit %d: %s %s at %.2f %.2f, partner %s at %.2f %.2f %s" $bit \
+    [$tie_master getName] [string map {\\ {}} [$tie getName]] [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] $master_name [expr {double($x + $width) / $dbu}] \
+    [expr {double($y) / $dbu}] [$partner getOrient]]
+}
+
+global_connect
