@@ -129,8 +129,12 @@ early: place
 # which also finds any signal wire above Metal5.
 FLOORPLAN_DEF ?= $(RESULTS_DIR)/3_place.def
 
+# Options of the die's own check, such as --version-partners from release
+# 2.1 on
+FLOORPLAN_CHECK_ARGS ?=
+
 check-floorplan: $(if $(filter $(RESULTS_DIR)/3_place.def,$(FLOORPLAN_DEF)),place)
-	$(call check_floorplan,$(FLOORPLAN_DEF))
+	$(call check_floorplan,$(FLOORPLAN_DEF),$(FLOORPLAN_CHECK_ARGS))
 
 # The pinout is frozen: the placed pads must match doc/pinout.rst, which
 # flow/pinout.py --write made from the layout at RTL freeze. A die of

@@ -32,6 +32,18 @@ CSR_PREFIX     = "u_core.u_csr."
 FLOP_MASTERS   = re.compile(r"sg13g2_s?df")
 SCAN_MASTERS   = re.compile(r"sg13g2_sdf")
 
+# Version tie cells and the partner of the other value beside each. Metal2
+# runs north-south on a 0.48 um pitch, and both kit tie cells have their
+# output pin in the same column of the footprint, so two cells in one row
+# never share a Metal2 track. The strap over both pins is held to one cell
+# width: pin columns at most 1.92 um (four tracks) apart, which an abutting
+# pair meets unless its pins face away from each other.
+VERSION_TIE   = re.compile(r"u_core\.u_csr\.g_version\[(\d+)\]\.")
+VERSION_FIELD = 4
+TIE_OUTPUT    = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
+TIE_OTHER     = {"sg13g2_tiehi": "sg13g2_tielo", "sg13g2_tielo": "sg13g2_tiehi"}
+PIN_SPAN_UM   = 1.92
+
 
 # ===========================================================================
 # Checks
@@ -112,6 +124,90 @@ def check_chains(path, placed, failures):
     if missing:
         failures.append("%d scan flip-flops are in no chain, such as %s" % (len(missing), sorted(missing)[0]))
     print("scan chains: %s flip-flops" % " ".join(str(length) for length in lengths))
+
+
+def read_tie_pins(paths):
+    columns = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["PIN"]:
+                    pin = words[1]
+                elif words[:1] == ["END"] and words[1:2] == [pin]:
+                    pin = None
+                elif words[:1] == ["RECT"] and macro in TIE_OUTPUT and pin == TIE_OUTPUT[macro]:
+                    x1, y1, x2, y2 = (float(v) for v in words[1:5])
+                    if macro not in columns or y2 - y1 > columns[macro][2]:
+                        columns[macro] = (x1, x2, y2 - y1)
+    return {macro: (x1, x2) for macro, (x1, x2, _) in columns.items()}
+
+
+def tie_outputs_in_nets(path):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not match:
+        return None
+    return {name.replace("\\", "") for name, _ in re.findall(r"\( (\S+) (L_HI|L_LO) \)", match.group(1))}
+
+
+def pin_column(entry, sizes, columns):
+    width = sizes[entry["master"]][0]
+    x1, x2 = columns[entry["master"]]
+    if entry["orient"] in ("FN", "S"):
+        x1, x2 = width - x2, width - x1
+    return entry["x"] + (x1 + x2) / 2
+
+
+def check_version_partners(def_file, layout, sizes, lef_files, failures):
+    placed = {name: entry for name, entry in layout["components"].items() if entry["placed"]}
+    columns = read_tie_pins(lef_files)
+    if set(columns) != set(TIE_OUTPUT):
+        failures.append("no output pin of %s in the LEF files" % " and ".join(sorted(set(TIE_OUTPUT) - set(columns))))
+        return
+    connected = tie_outputs_in_nets(def_file)
+    if connected is None:
+        failures.append("no NETS section in %s" % def_file)
+        return
+
+    ties = {}
+    for name, entry in placed.items():
+        match = VERSION_TIE.match(name)
+        if match and entry["master"] in TIE_OUTPUT and name in connected:
+            ties.setdefault(int(match.group(1)), []).append(name)
+    open_ties = [name for name, entry in placed.items()
+                 if entry["master"] in TIE_OUTPUT and name not in connected]
+
+    taken = set()
+    for bit in range(VERSION_FIELD):
+        found = ties.get(bit, [])
+        if len(found) != 1:
+            failures.append("version bit %d: %d tie cells drive it, expected 1" % (bit, len(found)))
+            continue
+        tie = placed[found[0]]
+        tie_pin = pin_column(tie, sizes, columns)
+        beside = []
+        for name in open_ties:
+            entry = placed[name]
+            if (name not in taken and entry["master"] == TIE_OTHER[tie["master"]]
+                    and abs(entry["y"] - tie["y"]) < 1e-3):
+                distance = abs(pin_column(entry, sizes, columns) - tie_pin)
+                if distance <= PIN_SPAN_UM + 1e-3:
+                    beside.append((distance, name))
+        if not beside:
+            failures.append("version bit %d: no %s with an open output beside %s in its row "
+                            "(output pins at most %.2f um apart)"
+                            % (bit, TIE_OTHER[tie["master"]], found[0], PIN_SPAN_UM))
+            continue
+        distance, name = min(beside)
+        taken.add(name)
+        print("version bit %d: %s %s at %.2f %.2f %s, partner %s %s at %.2f %.2f %s, pins %.2f um apart"
+              % (bit, tie["master"], found[0], tie["x"], tie["y"], tie["orient"], placed[name]["master"], name,
+                 placed[name]["x"], placed[name]["y"], placed[name]["orient"], distance))
 
 
 def check(layout, sizes, settings, core, legalized, chain_file, failures):
@@ -309,6 +405,9 @@ def main():
     parser.add_argument("--chains", help="scan chain order file (default: scan_chains.txt beside the DEF)")
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not legalized yet: hold only macros, regions, pads, chains and settings")
+    parser.add_argument("--version-partners", action="store_true",
+                        help="each version tie cell needs a tie cell of the other value with an open output "
+                             "beside it in its row (legalized layouts, release 2.1 on)")
     args = parser.parse_args()
 
     chain_file = args.chains or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "scan_chains.txt")
@@ -317,6 +416,11 @@ def main():
     settings = base.read_settings(args.config)
     failures = []
     check(layout, sizes, settings, args.core, not args.global_placement, chain_file, failures)
+    if args.version_partners:
+        if args.global_placement:
+            failures.append("version tie partners are checked on a legalized layout only")
+        else:
+            check_version_partners(args.def_file, layout, sizes, args.lef, failures)
 
     for failure in failures:
         print("FAIL: " + failure)
