@@ -46,6 +46,12 @@ def main():
         value = (arguments.version >> bit) & 1
         master = "sg13g2_tiehi" if value else "sg13g2_tielo"
         found = [(name, cell) for name, cell in ties.items() if name.startswith(f"{arguments.prefix}[{bit}].")]
+
+        # Beside its tie, a tie cell of the other value with an open output
+        # is the bit's partner, which a version change joins in its place.
+        partners = [name for name, (kind, pins) in found
+                    if len(found) > 1 and kind in TIE_PIN and kind != master and not pins.get(TIE_PIN[kind])]
+        found = [(name, cell) for name, cell in found if name not in partners]
         if len(found) != 1:
             failures.append(f"bit {bit}: {len(found)} tie cells, expected 1")
             continue
@@ -64,7 +70,8 @@ def main():
             failures.append(f"bit {bit}: net {net} of {name} reaches no logic")
             continue
         print(f"bit {bit}: {kind} {name} -> {len(logic)} load(s): "
-              + ", ".join(f"{load_name} ({load_master})" for load_master, load_name in logic))
+              + ", ".join(f"{load_name} ({load_master})" for load_master, load_name in logic)
+              + "".join(f"; partner {partner} (open)" for partner in partners))
     extra = [name for name in ties if not any(name.startswith(f"{arguments.prefix}[{bit}].") for bit in range(arguments.bits))]
     if extra:
         failures.append(f"tie cells outside the field: {extra}")
