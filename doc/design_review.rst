@@ -257,11 +257,15 @@ The findings are listed below with their failing case, severity and fix.
                  reads the setup margin of a later
                  section, so a changed margin kept a
                  stale floorplan (run U6).
-   D11  low      A version change in one via a bit needs  None in release 2.0. A version change    ``flow/check_version_bits.py`` holds each
-                 a second tie cell of the other value     reroutes the bit to the register file's  bit to its own tie cell: exists. A one-via
-                 under each bit's strap; the kit's tie    spare tie on Metal1 to Metal3            change is not covered.
-                 cells differ in their base layers, and   (integration notes, section 15.3).
-                 the layout has no partner cells.
+   D11  low      A version change in one via a bit needs  None in release 2.0, where a version     ``flow/check_version_bits.py`` holds each
+                 a second tie cell of the other value     change reroutes the bit to the register  bit to its own tie cell: exists. The
+                 under each bit's strap; the kit's tie    file's spare tie on Metal1 to Metal3     floorplan check with
+                 cells differ in their base layers, and   (integration notes, section 15.3).       ``--version-partners`` holds each partner
+                 the layout has no partner cells.         Release 2.1 places a partner of the      beside its tie on the routed layout of
+                                                          other value beside each version tie,     release 2.1, seen failing on such a layout
+                                                          fixed before legalization (section       without the partner of bit 2: exists. A
+                                                          16.6).                                   one-via change is not covered, since no
+                                                                                                   strap is drawn over both pins.
    D12  medium   A timing view written with several       Each corner's view is written in a       The views check, seen failing on a fast
                  corners loaded takes the slow corner's   session of its own, and the read-back    model written with both corners loaded:
                  minimum clock periods in its fast model, compares each output arc and clock       exists (trial on T2, run W17).

@@ -1260,6 +1260,24 @@ so a version change there reroutes the bit to a tie cell of the other value
 in the register file's spare cluster on Metal1 to Metal3 (Bellwort-AFC
 integration notes, section 15.3).
 
+Release 2.1 has a partner for each version tie
+(``u_core.u_csr.g_version[b].u_partner``), a tie cell of the other value
+whose output is left open, in the register file's region. The detailed
+placement hook of release 2.1 places each pair in one row at the free sites
+nearest the version tie's global placement, before legalization. The
+version tie is unmirrored, and the partner abuts it on the east and is
+mirrored, so that the two output pins stand 0.96 um (two Metal2 tracks)
+apart. Both cells are fixed from then on, and later legalization, repair and
+fill leave them in place. The bit's wire is routed from the version tie's
+pin and no strap is drawn over both pins, so a change on release 2.1 moves
+the Via1 cut and adds a short Metal2 jog to the partner's pin. The floorplan
+check of the placed and routed layouts (option ``--version-partners``)
+requires exactly one tie cell to drive each version bit and a tie cell of
+the other value with an open output in the same row, with its output pin at
+most 1.92 um (one cell width, four Metal2 tracks) from that of the version
+tie. The version bit check of the netlists lists such a cell as the bit's
+partner and does not count it as a second driver.
+
 Fifteen spare clusters are placed from the first placement, one in each
 unit's region or at the centre of its registers, one in each lane channel,
 and two beside the SPI read word and the register file's port registers. Each
