@@ -254,6 +254,16 @@ command = "make check-version-bits VERSION_BITS_NETLIST=$results/1_synth.v"
 says    = "reaches no logic"
 needs   = ["$results/1_synth.v"]
 
+# Each version bit has a partner tie cell of the other value beside its
+# tie, so the floorplan check of the routed DEF must fail when one is
+# missing.
+[[fault]]
+name    = "version_partner_missing"
+build   = "python3 chip4/faults/version_partner_missing.py $results/6_final.def"
+command = "make release21-check-floorplan FLOORPLAN_DEF=$results/6_final.def"
+says    = "with an open output beside u_core.u_csr.g_version[2]"
+needs   = ["$results/6_final.def"]
+
 # ---------------------------------------------------------------------------
 # Goals and record of the release
 # ---------------------------------------------------------------------------

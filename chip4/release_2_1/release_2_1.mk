@@ -29,11 +29,14 @@ RELEASE21_VARS = LEVEL=afc_chip4_release_2_1 DESIGN_JSON=chip4/release_2_1/desig
                  BOARD_TIMING_TITLE="Board timing summary of release 2.1" \
                  BOARD_TIMING_COMMAND="make release21-board-timing" \
                  VIEWS_DIR=build/chip4_release_2_1/views PATHS_OUT=build/chip4_release_2_1/paths \
-                 FLOORPLAN_CHECK=chip4/flow/check_floorplan.py \
+                 FLOORPLAN_CHECK=chip4/flow/check_floorplan.py FLOORPLAN_CHECK_ARGS=--version-partners \
                  UTILIZATION_CHECK=chip4/flow/check_utilization.py \
                  PINOUT_DOC=chip4/doc/pinout.rst \
                  IO_CURRENTS_LIMITS=signoff/afc_chip4.limits.toml \
-                 PICTURE_OUT=doc/layout4_2_1.png CONGESTION_OUT=doc/congestion4_2_1.png
+                 PICTURE_OUT=doc/layout4_2_1.png CONGESTION_OUT=doc/congestion4_2_1.png \
+                 POWER_OUT=runs/power_breakdown_2_1.rst POWER_GATES_OUT=runs/power_gates_2_1.rst \
+                 POWER_WORK=build/chip4_release_2_1/power POWER_SUBJECT="release 2.1" \
+                 POWER_COMMAND="make release21-power-breakdown"
 
 release21-%: FORCE
 	+$(MAKE) --no-print-directory $(RELEASE21_VARS) $*

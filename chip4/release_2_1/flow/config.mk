@@ -47,6 +47,12 @@ export SYNTH_KEEP_MODULES = tdm_if spi_if shifter
 # while the chains shift.
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 
+# Up to 64 register bits may share an inferred gate, with the tree behind it
+# counted as free. The kit's fanout limit still leaves at most eight
+# registers on one gate, but the gates fell from 917 to 577 and the workload
+# power by 0.59 mW against the unbounded call (runs V1 and V2).
+export CLOCK_GATE_MAX_BITS = 64
+
 # The version field of ID comes from four tie cells, which synthesis must
 # keep so that the bits stay out of the read logic.
 export SYNTH_DONT_TOUCH = u_core.u_csr.g_version*
