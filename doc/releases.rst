@@ -19,7 +19,7 @@ still rebuilds all three and checks each final DEF against its release run.
 1. Release 1.2
 ==============
 
-Release 1.2 is commit fee6dc3, tagged ``v1.2``. It is release 1.1's routed layout with a metal-only change that
+Release 1.2 is commit fee6dc3. It is release 1.1's routed layout with a metal-only change that
 adds CTRL.IRQ_POL, the polarity of ``irq``, and sets the ID version to 2
 (0xAFC0_0122; Bellwort-AFC interface specification, sections 4.3 and 4.4).
 The change is made from five of the 120 spare cells of release 1.1 by
@@ -60,7 +60,7 @@ same words. The record of the change and of its runs is
 2. Release 1.1
 ==============
 
-Release 1.1 is commit 42b2b20, tagged ``v1.1``. It is release 1.0's routed layout with one functional change,
+Release 1.1 is commit 42b2b20. It is release 1.0's routed layout with one functional change,
 the SATURATED status bit (Bellwort-AFC interface specification, section
 4.2), made as an engineering change on the routed database
 (``eco/eco.mk``, specification section 14). ``make`` rebuilds release 1.0's
@@ -91,7 +91,7 @@ and of both runs is ``runs/eco_release.rst``.
 3. Release 1.0
 ==============
 
-Release 1.0 is commit baea680, tagged ``v1.0``, with release runs W4
+Release 1.0 is commit baea680, with release runs W4
 and W5 (``runs/signoff_release.rst``). ``make signoff-base`` still signs off
 its layout, ``make signoff-eco`` that of release 1.1, and the flow's full
 implementation from the RTL (``make gds``) builds release 1.0.

@@ -1141,8 +1141,11 @@ The first synthesis at four lanes with the release settings gave 45,416 cells,
 lane is about 5,000 cells, as planned, and the shared units are 1.2 to 3.5
 times their estimates, as at two lanes. The die is therefore 36% above the
 plan's sum of 33,700 and 42% above the requirements' estimate of 32,000 at
-four lanes. Sign-off's planned size is 64,000 cells, twice that estimate,
-and its bar is 1.5 times that. The counts by unit are given below.
+four lanes. The planned size of the four-lane die, corrected by this trial
+synthesis, is therefore about 45,400 cells. The locked limits set the size
+check's figure to 64,000 cells, twice the requirements' estimate, and the
+check fails above 1.5 times that figure (design review, D3). The counts by unit are given
+below.
 
 .. table:: Cells by unit at four lanes (run S3, every unit kept)
 

@@ -9,7 +9,7 @@ Runs W17, W18, C2 and X2: release 2.0
 1. Release run W17
 ==================
 
-Release 2.0 is commit f622bca, tagged ``v2.0``. W17 ran ``make signoff
+Release 2.0 is commit f622bca. W17 ran ``make signoff
 NUM_CORES=8 BOARD_TIMING_RUN=W17 VIEWS_RUN=W17`` from a clean clone of that
 commit with an empty ``build/`` and an empty ``HOME``, from 00:10 to 01:46
 UTC on 23 December 2026 (96 minutes). It built and signed off release 1.2 (``make
