@@ -65,6 +65,22 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Power vias down to Metal1 under the TopMetal1 stripes, which a strap on
+# Metal2 must clear
+set power_vias {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        lappend power_vias [box_of $sbox]
+      }
+    }
+  }
+}
+
 # Rows nearest a height first
 proc rows_near {block y count} {
   set rows {}
@@ -75,17 +91,35 @@ proc rows_near {block y count} {
   lrange [lsort -integer -index 0 $rows] 0 [expr {$count - 1}]
 }
 
+# Rows by height, with their spans
+set rows_at [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict lappend rows_at $row_y $row
+}
+
+proc row_at {rows_at y llx urx} {
+  if {![dict exists $rows_at $y]} {
+    return ""
+  }
+  foreach row [dict get $rows_at $y] {
+    set box [$row getBBox]
+    if {$llx >= [$box xMin] && $urx <= [$box xMax]} {
+      return $row
+    }
+  }
+  return ""
+}
+
 # ===========================================================================
 # Partners
 # ===========================================================================
-# The pair stands in one row at a free slot nearest the version tie's
-# global placement: the version tie unmirrored with its output pin at its
-# east edge, the partner abutting it on the east, mirrored, so that the two
-# output pins stand two Metal2 tracks apart. Both are set FIRM before the
-# legalizer runs, so that it fits the other cells round them and no later
-# legalization, sizing, repair or fill moves them. Placed after detailed
-# placement instead, the partner would need a free slot beside a cell that
-# the legalizer had already packed in.
+# The partner stands in the row directly above or below its version tie at
+# the same x. Both cells take their own row's orientation (N or FS), which
+# mirrors in y only, so the two output pins share one Metal2 column and the
+# bit's strap can run over both. Both are set FIRM before the legalizer
+# runs, so that it fits the other cells round them and no later
+# legalization, sizing, repair or fill moves them.
 set reserved {}
 dict for {bit tie} [lsort -stride 2 -integer -index 0 $version_ties] {
   set tie_master [$tie getMaster]
@@ -109,12 +143,21 @@ dict for {bit tie} [lsort -stride 2 -integer -index 0 $version_ties] {
   }
 
   lassign [$tie getLocation] tie_x tie_y
+  set reach [expr {250 * $dbu}]
+  set near_vias {}
+  foreach box $power_vias {
+    lassign $box box_llx box_lly
+    if {abs($box_llx - $tie_x) < $reach && abs($box_lly - $tie_y) < $reach} {
+      lappend near_vias $box
+    }
+  }
+
   set slot {}
   foreach entry [rows_near $block $tie_y 40] {
     set row [lindex $entry 1]
     set pitch [$row getSpacing]
     lassign [$row getOrigin] row_x row_y
-    set sites [expr {[$row getSiteCount] - 2 * $width / $pitch}]
+    set sites [expr {[$row getSiteCount] - $width / $pitch}]
     set start [expr {max(0, min($sites, round(double($tie_x - $row_x) / $pitch)))}]
     for {set step 0} {$step <= 200 && $slot eq ""} {incr step} {
       foreach site [list [expr {$start + $step}] [expr {$start - $step}]] {
@@ -122,13 +165,24 @@ dict for {bit tie} [lsort -stride 2 -integer -index 0 $version_ties] {
           continue
         }
         set llx [expr {$row_x + $site * $pitch}]
-        set urx [expr {$llx + 2 * $width}]
-        set ury [expr {$row_y + $height}]
-        if {$regions ne "" && ![box_inside $llx $row_y $urx $ury $regions]} {
-          continue
+        set urx [expr {$llx + $width}]
+        foreach partner_y [list [expr {$row_y - $height}] [expr {$row_y + $height}]] {
+          set partner_row [row_at $rows_at $partner_y $llx $urx]
+          if {$partner_row eq ""} {
+            continue
+          }
+          set lly [expr {min($row_y, $partner_y)}]
+          set ury [expr {max($row_y, $partner_y) + $height}]
+          if {$regions ne "" && ![box_inside $llx $lly $urx $ury $regions]} {
+            continue
+          }
+          if {[box_free $llx $lly $urx $ury $obstacles] && [box_free $llx $lly $urx $ury $reserved]
+              && [box_free $llx $lly $urx $ury $near_vias]} {
+            set slot [list $llx $row_y [$row getOrient] $partner_y [$partner_row getOrient]]
+            break
+          }
         }
-        if {[box_free $llx $row_y $urx $ury $obstacles] && [box_free $llx $row_y $urx $ury $reserved]} {
-          set slot [list $llx $row_y [$row getOrient]]
+        if {$slot ne ""} {
           break
         }
       }
@@ -140,7 +194,7 @@ dict for {bit tie} [lsort -stride 2 -integer -index 0 $version_ties] {
   if {$slot eq ""} {
     error "no free slot for version bit $bit and its partner"
   }
-  lassign $slot x y orient
+  lassign $slot x y orient partner_y partner_orient
 
   set name [regsub {u_tie\..*$} [$tie getName] u_partner]
   set partner [odb::dbInst_create $block $master $name]
@@ -153,18 +207,19 @@ dict for {bit tie} [lsort -stride 2 -integer -index 0 $version_ties] {
 
   $tie setOrient $orient
   $tie setLocation $x $y
-  $partner setOrient [dict get {R0 MY MX R180} $orient]
-  $partner setLocation [expr {$x + $width}] $y
+  $partner setOrient $partner_orient
+  $partner setLocation $x $partner_y
   foreach inst [list $tie $partner] {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
   }
-  lappend reserved [list $x $y [expr {$x + 2 * $width}] [expr {$y + $height}]]
+  lappend reserved [list $x [expr {min($y, $partner_y)}] [expr {$x + $width}] \
+    [expr {max($y, $partner_y) + $height}]]
 
-  puts [format "Version bit %d: %s %s at %.2f %.2f, partner %s at %.2f %.2f %s" $bit \
+  puts [format "Version bit %d: %s %s at %.2f %.2f %s, partner %s at %.2f %.2f %s" $bit \
     [$tie_master getName] [string map {\\ {}} [$tie getName]] [expr {double($x) / $dbu}] \
-    [expr {double($y) / $dbu}] $master_name [expr {double($x + $width) / $dbu}] \
-    [expr {double($y) / $dbu}] [$partner getOrient]]
+    [expr {double($y) / $dbu}] $orient $master_name [expr {double($x) / $dbu}] \
+    [expr {double($partner_y) / $dbu}] $partner_orient]
 }
 
 global_connect
