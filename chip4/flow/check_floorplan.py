@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -32,17 +33,19 @@ CSR_PREFIX     = "u_core.u_csr."
 FLOP_MASTERS   = re.compile(r"sg13g2_s?df")
 SCAN_MASTERS   = re.compile(r"sg13g2_sdf")
 
-# Version tie cells and the partner of the other value beside each. Metal2
-# runs north-south on a 0.48 um pitch, and both kit tie cells have their
-# output pin in the same column of the footprint, so two cells in one row
-# never share a Metal2 track. The strap over both pins is held to one cell
-# width: pin columns at most 1.92 um (four tracks) apart, which an abutting
-# pair meets unless its pins face away from each other.
-VERSION_TIE   = re.compile(r"u_core\.u_csr\.g_version\[(\d+)\]\.")
-VERSION_FIELD = 4
-TIE_OUTPUT    = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
-TIE_OTHER     = {"sg13g2_tiehi": "sg13g2_tielo", "sg13g2_tielo": "sg13g2_tiehi"}
-PIN_SPAN_UM   = 1.92
+# Version tie cells and the partner of the other value for each. Metal2
+# runs north-south on a 0.48 um pitch from the die origin, and both kit tie
+# cells have their output pin in the same column of the footprint, so the
+# partner stands in the row above or below at the same x, where both pins
+# lie under one Metal2 track. On a routed layout the bit's net owns a
+# Metal2 strap on that track over both pins, with its Via1 on one of them.
+VERSION_TIE     = re.compile(r"u_core\.u_csr\.g_version\[(\d+)\]\.")
+VERSION_FIELD   = 4
+TIE_OUTPUT      = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
+TIE_OTHER       = {"sg13g2_tiehi": "sg13g2_tielo", "sg13g2_tielo": "sg13g2_tiehi"}
+METAL2_PITCH_UM = 0.48
+METAL2_WIDTH_UM = 0.20
+KIT_VIA         = re.compile(r"^(Via\d|TopVia\d)_")
 
 
 # ===========================================================================
@@ -127,7 +130,7 @@ def check_chains(path, placed, failures):
 
 
 def read_tie_pins(paths):
-    columns = {}
+    pins = {}
     for path in paths:
         macro = pin = None
         with open(path) as lef:
@@ -140,10 +143,97 @@ def read_tie_pins(paths):
                 elif words[:1] == ["END"] and words[1:2] == [pin]:
                     pin = None
                 elif words[:1] == ["RECT"] and macro in TIE_OUTPUT and pin == TIE_OUTPUT[macro]:
-                    x1, y1, x2, y2 = (float(v) for v in words[1:5])
-                    if macro not in columns or y2 - y1 > columns[macro][2]:
-                        columns[macro] = (x1, x2, y2 - y1)
-    return {macro: (x1, x2) for macro, (x1, x2, _) in columns.items()}
+                    box = tuple(float(v) for v in words[1:5])
+                    if macro not in pins or box[3] - box[1] > pins[macro][3] - pins[macro][1]:
+                        pins[macro] = box
+    return pins
+
+
+def pin_box(entry, sizes, pins):
+    width, height = sizes[entry["master"]]
+    x1, y1, x2, y2 = pins[entry["master"]]
+    if entry["orient"] in ("FN", "S"):
+        x1, x2 = width - x2, width - x1
+    if entry["orient"] in ("FS", "S"):
+        y1, y2 = height - y2, height - y1
+    return (entry["x"] + x1, entry["y"] + y1, entry["x"] + x2, entry["y"] + y2)
+
+
+def pin_tracks(box):
+    half = METAL2_WIDTH_UM / 2
+    first = math.ceil((box[0] + half) / METAL2_PITCH_UM - 1e-6)
+    last = math.floor((box[2] - half) / METAL2_PITCH_UM + 1e-6)
+    return set(range(first, last + 1))
+
+
+def read_net_routes(path, tie_names, failures):
+    """Metal2 wires and Via1 cuts of the nets that the named cells drive."""
+    with open(path) as handle:
+        text = handle.read()
+    dbu = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    via_layers = {}
+    for item in base.statements(text, "VIAS"):
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", item)
+        if layers:
+            via_layers[item.split()[1]] = layers.group(2)
+
+    routes = {}
+    for item in base.statements(text, "NETS"):
+        drivers = [name.replace("\\", "") for name, _ in re.findall(r"\( (\S+) (L_HI|L_LO) \)", item)]
+        owner = [name for name in drivers if name in tie_names]
+        if not owner:
+            continue
+        wires, cuts = [], []
+        for part in re.split(r"\+ (?:ROUTED|FIXED|COVER)|\bNEW\b", item)[1:]:
+            part = re.split(r"\s\+ ", part)[0]
+            part = re.sub(r"RECT \( \S+ \S+ \S+ \S+ \)|MASK \d+|STYLE \d+|TAPER(?:RULE \S+)?|SHAPE \S+", " ", part)
+            tokens = re.findall(r"\( [^)]* \)|\S+", part)
+            layer, point, path = tokens[0], None, []
+            for token in tokens[1:]:
+                if token.startswith("("):
+                    values = token[1:-1].split()
+                    if point is None and "*" in values[:2]:
+                        failures.append("routing of %s starts with a relative point" % item.split()[1])
+                        break
+                    x = point[0] if values[0] == "*" else float(values[0]) / dbu
+                    y = point[1] if values[1] == "*" else float(values[1]) / dbu
+                    extension = float(values[2]) / dbu if len(values) > 2 else None
+                    point = (x, y)
+                    path.append((x, y, extension))
+                elif point is not None:
+                    match = KIT_VIA.match(token)
+                    cut = via_layers.get(token) or (match.group(1) if match else None)
+                    if cut is None:
+                        failures.append("via %s of %s has no known cut layer" % (token, item.split()[1]))
+                        continue
+                    cuts.append((cut, point[0], point[1]))
+                else:
+                    failures.append("unparsed routing '%s' of %s" % (token, item.split()[1]))
+            if layer == "Metal2":
+                for start, end in zip(path, path[1:]):
+                    wires.append((start, end))
+        for name in owner:
+            routes[name] = (wires, cuts)
+    return routes
+
+
+def strap_span(wires, track_x):
+    """Intervals that Metal2 wires cover on a north-south track."""
+    half = METAL2_WIDTH_UM / 2
+    spans = []
+    for (x1, y1, ext1), (x2, y2, ext2) in wires:
+        if abs(x1 - track_x) > 1e-3 or abs(x2 - track_x) > 1e-3:
+            continue
+        low, high = sorted(((y1, ext1), (y2, ext2)))
+        spans.append((low[0] - (half if low[1] is None else low[1]),
+                      high[0] + (half if high[1] is None else high[1])))
+    merged = []
+    for low, high in sorted(spans):
+        if merged and low <= merged[-1][1] + 1e-3:
+            merged[-1] = (merged[-1][0], max(merged[-1][1], high))
+        else:
+            merged.append((low, high))
+    return merged
 
 
 def tie_outputs_in_nets(path):
@@ -155,19 +245,11 @@ def tie_outputs_in_nets(path):
     return {name.replace("\\", "") for name, _ in re.findall(r"\( (\S+) (L_HI|L_LO) \)", match.group(1))}
 
 
-def pin_column(entry, sizes, columns):
-    width = sizes[entry["master"]][0]
-    x1, x2 = columns[entry["master"]]
-    if entry["orient"] in ("FN", "S"):
-        x1, x2 = width - x2, width - x1
-    return entry["x"] + (x1 + x2) / 2
-
-
-def check_version_partners(def_file, layout, sizes, lef_files, failures):
+def check_version_partners(def_file, layout, sizes, lef_files, straps, failures):
     placed = {name: entry for name, entry in layout["components"].items() if entry["placed"]}
-    columns = read_tie_pins(lef_files)
-    if set(columns) != set(TIE_OUTPUT):
-        failures.append("no output pin of %s in the LEF files" % " and ".join(sorted(set(TIE_OUTPUT) - set(columns))))
+    pins = read_tie_pins(lef_files)
+    if set(pins) != set(TIE_OUTPUT):
+        failures.append("no output pin of %s in the LEF files" % " and ".join(sorted(set(TIE_OUTPUT) - set(pins))))
         return
     connected = tie_outputs_in_nets(def_file)
     if connected is None:
@@ -181,6 +263,8 @@ def check_version_partners(def_file, layout, sizes, lef_files, failures):
             ties.setdefault(int(match.group(1)), []).append(name)
     open_ties = [name for name, entry in placed.items()
                  if entry["master"] in TIE_OUTPUT and name not in connected]
+    routes = read_net_routes(def_file, {found[0] for found in ties.values() if len(found) == 1},
+                             failures) if straps else {}
 
     taken = set()
     for bit in range(VERSION_FIELD):
@@ -189,25 +273,58 @@ def check_version_partners(def_file, layout, sizes, lef_files, failures):
             failures.append("version bit %d: %d tie cells drive it, expected 1" % (bit, len(found)))
             continue
         tie = placed[found[0]]
-        tie_pin = pin_column(tie, sizes, columns)
-        beside = []
+        tie_pin = pin_box(tie, sizes, pins)
+        partners = []
         for name in open_ties:
             entry = placed[name]
             if (name not in taken and entry["master"] == TIE_OTHER[tie["master"]]
-                    and abs(entry["y"] - tie["y"]) < 1e-3):
-                distance = abs(pin_column(entry, sizes, columns) - tie_pin)
-                if distance <= PIN_SPAN_UM + 1e-3:
-                    beside.append((distance, name))
-        if not beside:
-            failures.append("version bit %d: no %s with an open output beside %s in its row "
-                            "(output pins at most %.2f um apart)"
-                            % (bit, TIE_OTHER[tie["master"]], found[0], PIN_SPAN_UM))
+                    and abs(abs(entry["y"] - tie["y"]) - ROW_UM) < 1e-3 and abs(entry["x"] - tie["x"]) < 1e-3):
+                shared = pin_tracks(tie_pin) & pin_tracks(pin_box(entry, sizes, pins))
+                if shared:
+                    partners.append((name, min(shared)))
+        if not partners:
+            failures.append("version bit %d: no %s with an open output in the row above or below %s at its x, "
+                            "with both output pins under one Metal2 track"
+                            % (bit, TIE_OTHER[tie["master"]], found[0]))
             continue
-        distance, name = min(beside)
+        name, track = partners[0]
         taken.add(name)
-        print("version bit %d: %s %s at %.2f %.2f %s, partner %s %s at %.2f %.2f %s, pins %.2f um apart"
-              % (bit, tie["master"], found[0], tie["x"], tie["y"], tie["orient"], placed[name]["master"], name,
-                 placed[name]["x"], placed[name]["y"], placed[name]["orient"], distance))
+        partner = placed[name]
+        track_x = track * METAL2_PITCH_UM
+        print("version bit %d: %s %s at %.2f %.2f %s, partner %s %s at %.2f %.2f %s, Metal2 track x %.2f"
+              % (bit, tie["master"], found[0], tie["x"], tie["y"], tie["orient"], partner["master"], name,
+                 partner["x"], partner["y"], partner["orient"], track_x))
+        if not straps:
+            continue
+
+        # Strap on the routed layout
+        if found[0] not in routes:
+            failures.append("version bit %d: no routing found for the net of %s" % (bit, found[0]))
+            continue
+        wires, cuts = routes[found[0]]
+        partner_pin = pin_box(partner, sizes, pins)
+        on_pins = [(which, x, y) for cut, x, y in cuts if cut == "Via1"
+                   for which, box in (("tie", tie_pin), ("partner", partner_pin))
+                   if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+        if len(on_pins) != 1:
+            failures.append("version bit %d: %d Via1 cuts on the two output pins, expected 1" % (bit, len(on_pins)))
+            continue
+        which, via_x, via_y = on_pins[0]
+        if abs(via_x - track_x) > 1e-3:
+            failures.append("version bit %d: Via1 on the %s's output at x %.3f, off the Metal2 track at %.2f"
+                            % (bit, which, via_x, track_x))
+            continue
+        low = min(tie_pin[1], partner_pin[1])
+        high = max(tie_pin[3], partner_pin[3])
+        spans = strap_span(wires, track_x)
+        strap = [span for span in spans if span[0] <= low + 1e-3 and span[1] >= high - 1e-3]
+        if not strap:
+            failures.append("version bit %d: no Metal2 of its net on x %.2f from %.2f to %.2f over both output pins "
+                            "(Metal2 there: %s)" % (bit, track_x, low, high,
+                                                   ", ".join("%.2f to %.2f" % span for span in spans) or "none"))
+            continue
+        print("version bit %d: Metal2 strap at x %.2f from %.2f to %.2f, Via1 on the %s's output at y %.2f"
+              % (bit, track_x, strap[0][0], strap[0][1], which, via_y))
 
 
 def check(layout, sizes, settings, core, legalized, chain_file, failures):
@@ -407,7 +524,11 @@ def main():
                         help="cells are not legalized yet: hold only macros, regions, pads, chains and settings")
     parser.add_argument("--version-partners", action="store_true",
                         help="each version tie cell needs a tie cell of the other value with an open output "
-                             "beside it in its row (legalized layouts, release 2.1 on)")
+                             "in the row above or below, under the same Metal2 track (legalized layouts, "
+                             "release 2.1 on)")
+    parser.add_argument("--version-straps", action="store_true",
+                        help="with --version-partners: each bit's net has a Metal2 strap over both output pins "
+                             "and one Via1 on one of them (routed layouts)")
     args = parser.parse_args()
 
     chain_file = args.chains or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "scan_chains.txt")
@@ -420,7 +541,9 @@ def main():
         if args.global_placement:
             failures.append("version tie partners are checked on a legalized layout only")
         else:
-            check_version_partners(args.def_file, layout, sizes, args.lef, failures)
+            check_version_partners(args.def_file, layout, sizes, args.lef, args.version_straps, failures)
+    elif args.version_straps:
+        failures.append("--version-straps needs --version-partners")
 
     for failure in failures:
         print("FAIL: " + failure)
