@@ -260,12 +260,15 @@ The findings are listed below with their failing case, severity and fix.
    D11  low      A version change in one via a bit needs  None in release 2.0, where a version     ``flow/check_version_bits.py`` holds each
                  a second tie cell of the other value     change reroutes the bit to the register  bit to its own tie cell: exists. The
                  under each bit's strap; the kit's tie    file's spare tie on Metal1 to Metal3     floorplan check with
-                 cells differ in their base layers, and   (integration notes, section 15.3).       ``--version-partners`` holds each partner
-                 the layout has no partner cells.         Release 2.1 places a partner of the      beside its tie on the routed layout of
-                                                          other value beside each version tie,     release 2.1, seen failing on such a layout
-                                                          fixed before legalization (section       without the partner of bit 2: exists. A
-                                                          16.6).                                   one-via change is not covered, since no
-                                                                                                   strap is drawn over both pins.
+                 cells differ in their base layers, and   (integration notes, section 15.3).       ``--version-partners`` and
+                 the layout has no partner cells.         Release 2.1 places a partner of the      ``--version-straps`` holds each partner
+                                                          other value in the row above or below    and strap on the routed layout of release
+                                                          each version tie, both output pins under 2.1, seen failing without the partner of
+                                                          one Metal2 track, and adds the bit's     bit 2 and with the strap of bit 2 cut
+                                                          Metal2 strap over both pins after        short: exists. The router's design rule
+                                                          detailed routing (section 16.6).         check after the straps, seen failing on a
+                                                                                                   planted Metal2 wire of another net beside
+                                                                                                   a strap: exists.
    D12  medium   A timing view written with several       Each corner's view is written in a       The views check, seen failing on a fast
                  corners loaded takes the slow corner's   session of its own, and the read-back    model written with both corners loaded:
                  minimum clock periods in its fast model, compares each output arc and clock       exists (trial on T2, run W17).

@@ -1263,20 +1263,34 @@ integration notes, section 15.3).
 Release 2.1 has a partner for each version tie
 (``u_core.u_csr.g_version[b].u_partner``), a tie cell of the other value
 whose output is left open, in the register file's region. The detailed
-placement hook of release 2.1 places each pair in one row at the free sites
-nearest the version tie's global placement, before legalization. The
-version tie is unmirrored, and the partner abuts it on the east and is
-mirrored, so that the two output pins stand 0.96 um (two Metal2 tracks)
-apart. Both cells are fixed from then on, and later legalization, repair and
-fill leave them in place. The bit's wire is routed from the version tie's
-pin and no strap is drawn over both pins, so a change on release 2.1 moves
-the Via1 cut and adds a short Metal2 jog to the partner's pin. The floorplan
-check of the placed and routed layouts (option ``--version-partners``)
-requires exactly one tie cell to drive each version bit and a tie cell of
-the other value with an open output in the same row, with its output pin at
-most 1.92 um (one cell width, four Metal2 tracks) from that of the version
-tie. The version bit check of the netlists lists such a cell as the bit's
-partner and does not count it as a second driver.
+placement hook of release 2.1 places each partner in the row directly above
+or below its version tie, at the same x, before legalization. Each cell
+takes its own row's orientation (N or FS), which mirrors in y only, so both
+output pins lie under the Metal2 track 1.44 um from the west edge of the
+cells. Both cells are fixed from then on, and later legalization, repair and
+fill leave them in place.
+
+The bit's net owns a Metal2 strap on that track over both output pins.
+Before detailed routing a Metal2 routing blockage covers the track from the
+version tie's pin to the far edge of the partner's pin, so that no other net
+takes it. After detailed routing the blockage is removed, and a wire of the
+bit's net is added on the track from the router's Via1 cut on the version
+tie's pin to the far edge of the partner's pin, with no via on the partner.
+The router's design rule check then runs on the whole layout, and the route
+stage stops on any violation. A version change moves the Via1 cut of a bit
+from one pin to the other under the strap, which changes the Via1 mask
+alone. Note that the end of each strap over the open pin is reported as a
+dead end of the bit's wiring, which is intended.
+
+The floorplan check of the placed and routed layouts (option
+``--version-partners``) requires exactly one tie cell to drive each version
+bit and a tie cell of the other value with an open output in the row above
+or below at the same x, with both output pins under one Metal2 track. On a
+routed layout the option ``--version-straps`` also requires Metal2 of the
+bit's net on that track over the full height of both pins, and exactly one
+Via1 cut on the two pins, placed on the track. The version bit check of the
+netlists lists such a cell as the bit's partner and does not count it as a
+second driver.
 
 Fifteen spare clusters are placed from the first placement, one in each
 unit's region or at the centre of its registers, one in each lane channel,
