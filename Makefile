@@ -29,6 +29,7 @@ FLOORPLAN_EXTRA  ?=
 PLACE_EXTRA      ?=
 CTS_EXTRA        ?=
 GROUTE_EXTRA     ?=
+ROUTE_EXTRA      ?=
 
 include tools/flow.mk
 include tools/eqcheck.mk
@@ -278,7 +279,7 @@ CTS_INPUTS    = $(STAMP_DIR)/place.hash tools/flow.mk flow/scripts/cts_repair.tc
                 constraints/afc_chip_spi_release.sdc $(CTS_EXTRA)
 GROUTE_INPUTS = $(STAMP_DIR)/cts.hash tools/flow.mk flow/scripts/route_layers.tcl \
                 flow/scripts/timing_modes.tcl flow/scripts/sram_inputs.tcl $(GROUTE_EXTRA)
-ROUTE_INPUTS  = $(STAMP_DIR)/global_route.hash tools/flow.mk
+ROUTE_INPUTS  = $(STAMP_DIR)/global_route.hash tools/flow.mk $(ROUTE_EXTRA)
 FINISH_INPUTS = $(STAMP_DIR)/route.hash tools/flow.mk
 GDS_INPUTS    = $(STAMP_DIR)/finish.hash tools/flow.mk flow/gds_finish.py
 

@@ -100,8 +100,8 @@ T5    2026-12-23  1fc67c5   whole sign-off, record          +1.056 / +4.383  0.0
 W17   2026-12-23  f622bca   release 2.0 and 1.2, clean      +1.056 / +4.383  0.0 / 0.0    +0.083    1 (1)     0    57.3%   45,382   ``release_2_0.rst``
 W18   2026-12-23  f622bca   release run of sign-off on W17  +1.056 / +4.383  0.0 / 0.0    +0.083    --        0    57.3%   45,382   ``release_2_0.rst``
 X2    2026-12-22  67fc3b1   extra DRC rules on U5's GDS     --               --           --       --        0    57.3%   45,382   ``release_2_0.rst``
-V1    2026-12-23  e1437d6   GDS, version straps of 2.1      +1.09 / --       0.0 / --     --        --        0    57.0%   --       ``version_straps.rst``
-V2    2026-12-23  e1437d6   sign-off routing and DRC on V1  --               --           --        --        0    57.0%   --       ``version_straps.rst``
+Y1    2026-12-23  e1437d6   GDS, version straps of 2.1      +1.09 / --       0.0 / --     --        --        0    57.0%   --       ``version_straps.rst``
+Y2    2026-12-23  e1437d6   sign-off routing and DRC on Y1  --               --           --        --        0    57.0%   --       ``version_straps.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -188,10 +188,10 @@ four-lane build, and X2 the kit's extra DRC rules once on a layout whose
 final DEF equals W17's. The clean-clone CI run of the release commit, C2,
 has no row, since it builds nothing after global placement.
 
-V1 is a trial of release 2.1's version tie partners and straps, on a copy
+Y1 is a trial of release 2.1's version tie partners and straps, on a copy
 of release 2.0's settings with release 2.1's placement and route hooks,
 which were not yet in release 2.1's own settings. Its slack is the flow's
 final report in the functional mode alone, and its DRC the detailed router's
-count after the straps. V2 ran sign-off's routing and DRC checks on V1's
+count after the straps. Y2 ran sign-off's routing and DRC checks on Y1's
 build, and its DRC column is the sign-off deck's count.
 

@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 ==================================================
-Runs V1 and V2: version straps of release 2.1
+Runs Y1 and Y2: version straps of release 2.1
 ==================================================
 
 1. Cause
@@ -28,14 +28,14 @@ the bit's net is added from the router's Via1 on the tie's pin over the
 partner's pin, with no via there, and the router's design rule check runs
 on the whole database.
 
-V1 ran the four-lane flow to GDS on 8 threads with a copy of release 2.0's
+Y1 ran the four-lane flow to GDS on 8 threads with a copy of release 2.0's
 settings whose detailed placement and detailed route hooks are those of
 release 2.1, on commit e1437d6 (the route hooks committed, the settings
 not). A second build from the same global route with the committed hooks
-gave the same final DEF (SHA-256 prefix ``97926fa60aa174fc``). V2 ran
-``signoff run --only routing`` and ``--only drc`` on V1's results.
+gave the same final DEF (SHA-256 prefix ``97926fa60aa174fc``). Y2 ran
+``signoff run --only routing`` and ``--only drc`` on Y1's results.
 
-The pairs and straps of V1 are listed below (um).
+The pairs and straps of Y1 are listed below (um).
 
 ===  ========================  ========================  =======  ==================
 Bit  Version tie               Partner                   Track x  Strap y
@@ -65,8 +65,8 @@ The routing item left open is the top-layer count of the bond pads' signal
 ports, open on release 2.0 too. The wiring check of the router counts four
 dead ends, one per strap end over the open pin, which section 16.6 expects.
 
-A copy of V1's final DEF with bit 2's Via1 moved from the version tie's pin
+A copy of Y1's final DEF with bit 2's Via1 moved from the version tie's pin
 to the partner's pin (and the bit's net joined to the partner) passed the
 router's design rule check with 0 violations and the floorplan check with
 ``--version-partners --version-straps``, the partner then driving the bit.
-Timing, power, LVS and the other sign-off checks were not run on V1.
+Timing, power, LVS and the other sign-off checks were not run on Y1.

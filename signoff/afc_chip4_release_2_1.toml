@@ -254,14 +254,23 @@ command = "make check-version-bits VERSION_BITS_NETLIST=$results/1_synth.v"
 says    = "reaches no logic"
 needs   = ["$results/1_synth.v"]
 
-# Each version bit has a partner tie cell of the other value beside its
-# tie, so the floorplan check of the routed DEF must fail when one is
-# missing.
+# Each version bit has a partner tie cell of the other value in the row
+# above or below its tie, so the floorplan check of the routed DEF must fail
+# when one is missing.
 [[fault]]
 name    = "version_partner_missing"
 build   = "python3 chip4/faults/version_partner_missing.py $results/6_final.def"
 command = "make release21-check-floorplan FLOORPLAN_DEF=$results/6_final.def"
-says    = "with an open output beside u_core.u_csr.g_version[2]"
+says    = "version bit 2: no sg13g2_tiehi with an open output"
+needs   = ["$results/6_final.def"]
+
+# Each version bit's Metal2 strap runs over both output pins, so the same
+# check must fail on a strap cut short of the partner's pin.
+[[fault]]
+name    = "version_strap_short"
+build   = "python3 chip4/faults/version_strap_short.py $results/6_final.def"
+command = "make release21-check-floorplan FLOORPLAN_DEF=$results/6_final.def"
+says    = "version bit 2: no Metal2 of its net"
 needs   = ["$results/6_final.def"]
 
 # ---------------------------------------------------------------------------

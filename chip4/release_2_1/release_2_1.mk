@@ -19,7 +19,8 @@ RELEASE21_VARS = LEVEL=afc_chip4_release_2_1 DESIGN_JSON=chip4/release_2_1/desig
                  FLOORPLAN_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/floorplan_*.tcl $(RELEASE21_SCRIPTS)/floorplan_*.tcl)" \
                  PLACE_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/place_*.tcl $(RELEASE21_SCRIPTS)/place_*.tcl)" \
                  CTS_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/cts_*.tcl $(RELEASE21_SCRIPTS)/cts_*.tcl)" \
-                 GROUTE_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/route_*.tcl $(RELEASE21_SCRIPTS)/route_*.tcl)" \
+                 GROUTE_EXTRA="$(wildcard $(CHIP4_SCRIPTS)/route_*.tcl)" \
+                 ROUTE_EXTRA="$(wildcard $(RELEASE21_SCRIPTS)/route_*.tcl $(RELEASE21_SCRIPTS)/version_*.tcl)" \
                  FOUR_STATE_DIR=build/chip4_release_2_1/own_checks/four_state \
                  FOUR_STATE_BENCH=chip4/tests/netlist/four_state_tb.sv \
                  SCAN_DIR=build/chip4_release_2_1/own_checks/scan_shift \
@@ -29,7 +30,7 @@ RELEASE21_VARS = LEVEL=afc_chip4_release_2_1 DESIGN_JSON=chip4/release_2_1/desig
                  BOARD_TIMING_TITLE="Board timing summary of release 2.1" \
                  BOARD_TIMING_COMMAND="make release21-board-timing" \
                  VIEWS_DIR=build/chip4_release_2_1/views PATHS_OUT=build/chip4_release_2_1/paths \
-                 FLOORPLAN_CHECK=chip4/flow/check_floorplan.py FLOORPLAN_CHECK_ARGS=--version-partners \
+                 FLOORPLAN_CHECK=chip4/flow/check_floorplan.py FLOORPLAN_CHECK_ARGS="--version-partners --version-straps" \
                  UTILIZATION_CHECK=chip4/flow/check_utilization.py \
                  PINOUT_DOC=chip4/doc/pinout.rst \
                  IO_CURRENTS_LIMITS=signoff/afc_chip4.limits.toml \

@@ -173,6 +173,13 @@ export POST_GLOBAL_ROUTE_TCL = $(CHIP4_FLOW_DIR)/scripts/route_sram_inputs.tcl
 # Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b).
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# Each version bit gets a Metal2 strap over its tie's output and its
+# partner's, so that a version change moves one Via1 cut. The track is kept
+# clear of other nets while the router runs, and the strap is drawn after
+# it (runs Y1 and Y2).
+export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/chip4/release_2_1/flow/scripts/route_keepout.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/chip4/release_2_1/flow/scripts/route_straps.tcl
+
 # ===========================================================================
 # Finish
 # ===========================================================================
