@@ -652,3 +652,121 @@ layout of the release run as listed below.
 
 The I/O supply current by side depends on the bond table and the kit alone,
 and ``make chip4-io-currents`` gives it again.
+
+16. Release 2.1
+===============
+
+Release 2.1 of the four-lane die takes the board of release 2.0 unchanged:
+the same 48 leads, pad order, clocks, port timing and register map, and the
+same function, so the host software of release 2.0 runs on it as it is. It
+draws less supply current, because four units of the core are clocked only
+while they work (Bellwort-AFC design specification, section 17). It is not
+signed off, for the top-layer item of section 14. Figures below are those of
+run V3 (``make signoff21`` on the release layout), which section 15.7 names
+the sources of.
+
+16.1 What changes for the board
+-------------------------------
+
+The items that differ from release 2.0 are listed below.
+
+.. table:: Release 2.1 against release 2.0
+
+   ================================  ==========================  ==========================
+   Item                              Release 2.0 (run W17)       Release 2.1 (run V3)
+   ================================  ==========================  ==========================
+   ID                                0xAFC0_0124                 0xAFC0_0124
+   Power, workload, typical corner   26.22 mW                    21.40 mW
+   Core current, VDD                 21.75 mA                    17.74 mA
+   Clock gates                       913, 4 of them lane gates   577, 8 of them lane or unit
+   Cells after synthesis             45,382                      44,842
+   Board paths                       88 of 88                    88 of 88
+   Scan chain length                 1,879 to 1,880              1,880 to 1,881
+   ================================  ==========================  ==========================
+
+Software cannot tell release 2.1 from release 2.0 by ID: the version field
+gives the function, which release 2.1 keeps. The board needs no change. A
+supply designed for release 2.0 has more margin, and the host's scan
+procedure of section 11 holds, since ``scan_en`` opens every unit gate while
+the chains shift, as it opens every other gate. The chip reset clears every
+register whether or not its unit's clock runs, so the reset sequence of
+section 7 holds as well.
+
+16.2 Power and supply currents
+------------------------------
+
+The workload power falls by 4.82 mW, almost all of it in the clock network,
+as the Power breakdown of release 2.1 gives by class and unit. The lanes
+and SRAMs take what they took in release 2.0 (6.63 mW in the SRAMs), and the
+notch bank, shifter and detector now take under 0.2 mW together.
+
+.. table:: Workload power by class, release 2.0 and 2.1
+
+   ======================================  =====  =====
+   Class                                   W17    V3
+   ======================================  =====  =====
+   Clock tree, gates                       9.58   6.55
+   Registers                               9.54   7.74
+   SRAMs                                   6.62   6.63
+   Logic, pads, leakage                    0.48   0.49
+   Total                                   26.22  21.40
+   ======================================  =====  =====
+
+The core current through each supply pad over the workload at the typical
+corner is listed below, as ``make release21-pad-currents`` sums it from
+sign-off's IR check.
+
+.. table:: Core current per pad and side, release 2.1 (run V3)
+
+   =====  ====  =======  ====  =======  ==================
+   Side   Lead  VDD      Lead  VSS      VDD side, 2.0 (W17)
+   =====  ====  =======  ====  =======  ==================
+   West   4     5.56 mA  3     6.03 mA  6.84 mA
+   South  14    2.36 mA  17    1.50 mA  4.12 mA
+   South  19    1.00 mA  22    1.65 mA
+   East   30    5.95 mA  31    6.53 mA  7.25 mA
+   North  39    1.60 mA  38    1.45 mA  3.55 mA
+   North  47    1.26 mA  46    0.58 mA
+   =====  ====  =======  ====  =======  ==================
+
+The six pads of each rail carry 17.74 mA. By side, VDD takes 5.56 mA west,
+3.36 mA south, 5.95 mA east and 2.86 mA north. The static IR drop is
+2.60 mV (0.22%) on VDD and 2.37 mV (0.20%) on VSS against 3%, and the
+supply pads and core ring stay within 2.3% of their DC electromigration
+limit. The I/O supply current of the output pads is that of release 2.0
+(section 15.2), since outputs, loads and clocks are the same: at most
+0.34 mA a side in ``func`` and 2.07 mA on the east side in ``shift``, 0.08%
+of the DC limit of that side's I/O supply pads.
+
+16.3 Version field
+------------------
+
+Each version tie cell of release 2.1 has a partner tie cell of the other
+value in the row above it, at the same x, with its output open, and the
+bit's net has a Metal2 strap over both output pins, joined by one Via1 cut
+to the tie's pin only (specification, section 16.6). A later version is
+set by moving that cut to the partner's pin, one Via1 cut a bit, which
+changes no other mask. The cells of version 2 are listed below.
+
+.. table:: Version tie cells and partners, release 2.1 (run V3)
+
+   ===  =====  ================  ====================  ================  ====================  ============
+   Bit  Value  Tie               Place (um)            Partner           Place (um)            Strap x (um)
+   ===  =====  ================  ====================  ================  ====================  ============
+   4    0      ``sg13g2_tielo``  1,677.6, 2,604.4, N   ``sg13g2_tiehi``  1,677.6, 2,608.2, FS  1,679.04
+   5    1      ``sg13g2_tiehi``  1,698.7, 2,604.4, N   ``sg13g2_tielo``  1,698.7, 2,608.2, FS  1,700.16
+   6    0      ``sg13g2_tielo``  1,702.1, 2,604.4, N   ``sg13g2_tiehi``  1,702.1, 2,608.2, FS  1,703.52
+   7    0      ``sg13g2_tielo``  1,695.8, 2,604.4, N   ``sg13g2_tiehi``  1,695.8, 2,608.2, FS  1,697.28
+   ===  =====  ================  ====================  ================  ====================  ============
+
+``make release21-check-floorplan`` holds partners and straps on the routed
+DEF, and fails on a missing partner or a strap cut short.
+
+16.4 Board timing and hand-off views
+------------------------------------
+
+The board timing summary of release 2.1 (``doc/board_timing4_2_1.rst``,
+from run V3) meets all 88 path checks at the slow and fast corners. The
+hand-off views are written from the release layout into
+``build/chip4_release_2_1/views`` by ``make signoff21`` and read back, 37
+items passed in run V3.

@@ -27,6 +27,20 @@ afc_chip4,setup_slack_ns,1.05602
 afc_chip4,synth_cells,45382
 afc_chip4,timed_endpoints,51204
 afc_chip4,wire_length_um,3.58746e+06
+afc_chip4_release_2_1,bench_frame_cycles,2204
+afc_chip4_release_2_1,cell_area_um2,968026
+afc_chip4_release_2_1,core_area_um2,5.96248e+06
+afc_chip4_release_2_1,die_area_um2,1.01889e+07
+afc_chip4_release_2_1,excepted_endpoints,12148
+afc_chip4_release_2_1,exceptions,39
+afc_chip4_release_2_1,hold_slack_ns,0.077083
+afc_chip4_release_2_1,max_delays_ns,9.7
+afc_chip4_release_2_1,period_ns,9.708
+afc_chip4_release_2_1,power_mw,21.399
+afc_chip4_release_2_1,setup_slack_ns,1.00034
+afc_chip4_release_2_1,synth_cells,44842
+afc_chip4_release_2_1,timed_endpoints,50221
+afc_chip4_release_2_1,wire_length_um,3.52673e+06
 afc_chip_eco,bench_frame_cycles,2170
 afc_chip_eco,cell_area_um2,750098
 afc_chip_eco,core_area_um2,3.69966e+06
