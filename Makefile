@@ -321,7 +321,7 @@ $(RESULTS_DIR)/6_final.def: $(STAMP_DIR)/finish.hash
 # seal ring and metal fill in the same top cell
 $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.hash
 	$(run_gds_merge)
-	$(call gds_finish,$(RESULTS_DIR)/6_1_merged.gds,$@)
+	$(call gds_finish,$(RESULTS_DIR)/6_1_merged.gds,$@,,,$(if $(call flow_var,FILL_CLOSE_BARS),-rd close_bars="$(call flow_var,FILL_CLOSE_BARS)"))
 
 # ===========================================================================
 # Board timing

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 # Run in KLayout: klayout -b -r flow/gds_finish.py -rd in_gds=MERGED.gds
 #   -rd seal_gds=SEALRING.gds -rd out_gds=FINAL.gds
-#   [-rd base_gds=BASE.gds -rd refill="Metal2 Metal3"]
+#   [-rd base_gds=BASE.gds -rd refill="Metal2 Metal3"] [-rd close_bars="Metal4"]
 
 import time
 
@@ -35,6 +35,7 @@ METAL_FILL = {"Metal1": (5.0, 2.0, 6.2, 3.78), "Metal2": (2.0, 5.0, 2.6, 5.6),
               "Metal3": (5.0, 2.0, 6.2, 3.2), "Metal4": (2.0, 5.0, 3.2, 6.2),
               "Metal5": (5.0, 2.0, 6.2, 3.2)}
 SMALL_METAL_FILL = (1.2, 1.2, 1.8, 1.8)
+CLOSE_BAR_SPACE = 0.6
 TOP_METAL_FILL = (10.0, 10.0, 13.0, 13.0)
 ROW_UM = 3.78
 RAIL_CLEARANCE_UM = 0.89
@@ -170,6 +171,16 @@ activ_cell = fill_cell("FILL_ACTIV", ACTIV[0], *ACTIV_FILL[:2])
 activ_cell.shapes(layer(GATPOLY[0], FILLER)).insert(
     db.Box(-um(GATPOLY_OVER_ACTIV), -um(GATPOLY_OVER_ACTIV),
            um(ACTIV_FILL[0] + GATPOLY_OVER_ACTIV), um(ACTIV_FILL[1] + GATPOLY_OVER_ACTIV)))
+# Layers named in close_bars take their bars 0.6 um apart, as Metal2 does,
+# where wires leave too little room for the wider pitch to reach a layer's
+# least local density (MxFil.h).
+for name in globals().get('close_bars', '').split():
+    if name not in METALS:
+        raise SystemExit("gds_finish: close_bars names %s, not a routing metal" % name)
+    width, height = METAL_FILL[name][:2]
+    METAL_FILL[name] = (width, height, width + CLOSE_BAR_SPACE, height + CLOSE_BAR_SPACE)
+    print("gds_finish: %s fill bars %.1f um apart" % (name, CLOSE_BAR_SPACE))
+
 metal_cells = {name: fill_cell("FILL_" + name.upper(), number, *METAL_FILL[name][:2])
                for name, number in METALS.items()}
 small_cells = {name: fill_cell("FILL_" + name.upper() + "_SMALL", number, *SMALL_METAL_FILL[:2])

@@ -190,3 +190,9 @@ export USE_FILL = 0
 # GDS
 # ===========================================================================
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Metal4 fill bars stand 0.6 um apart, as on Metal2, because the spine's
+# wires left Metal4 at 24.65% in two 800 um windows at the wider pitch,
+# against the least local density of 25% (M4Fil.h, run V3); sign-off's DRC passed on the
+# refilled GDS (run V4).
+export FILL_CLOSE_BARS = Metal4
