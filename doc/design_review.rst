@@ -19,7 +19,8 @@ of release 1.1 (Bellwort-AFC design specification, section 14). R26 to R31 were
 found in the review and development runs of the metal-only change of release 1.2
 (section 15). D1 to D4 come from a review of the plan of the four-lane die
 (section 16), D5 and D6 from its placement runs, and D7 to D15 from its
-closure on the locked outline, its bench runs and its hand-off. Each finding below held for the plan, and the
+closure on the locked outline, its bench runs and its hand-off. D16 to D23 come from the review of release 2.1's unit clock gates
+and version partners (section 17). Each finding below held for the plan, and the
 specification has been corrected for each. The last column names the test or
 run that covers it and says whether it exists yet.
 
@@ -285,4 +286,37 @@ The findings are listed below with their failing case, severity and fix.
    D15  low      The I/O supply rails were not analysed,  An estimate of the output pads' mean     ``make chip4-io-currents`` in ``make
                  and sign-off's IR check covers the core  current per side against the DC limit of signoff4``, seen failing on four bad
                  rails only.                              that side's I/O supply pads.             inputs: exists (runs T4, T5).
+   D16  medium   A unit gate that opens one cycle late    The step unit's enable takes the sweep's The locked bench, 12 runs at seeds 1 to 8
+                 for the first tap of a sweep loses the   read stage directly, beside busy, which  on the RTL and the gate-level runs of both
+                 step unit's first broadcast stage, so    covers the sweep too.                    netlists: pass (runs V3, verification of
+                 the power of partition 0 and the first                                            release 2.1). With the read stage left out
+                 batch request go missing.                                                         of the enable the bench still passes,
+                                                                                                   since busy covers the sweep, so no run
+                                                                                                   shows the late case alone.
+   D17  medium   A gate that closes in the cycle in which The enable keeps the report of the cycle Bench as for D16. With the shifter's extra
+                 its unit reports no work loses a last    before, and the report holds the done    cycle or the detector's done left out the
+                 pipeline stage or memory read, and the   pulse and, in the shifter, the memory    bench passes, since each case is covered
+                 done pulse stays high.                   clear and access.                        twice.
+   D18  medium   A gate closed when the mode changes from Each unit gate's test enable is scan_en, Scan shift through all four chains of the
+                 shift to func leaves its unit as the     so it is open in shift. The resets are   final netlist and the four-state run from
+                 capture left it.                         asynchronous and reach every register    reset: pass (run V3).
+                                                          whatever its gate, and a chip reset
+                                                          follows a test.
+   D19  medium   A core datapath reset (CTRL.CORE_RST)    The clear is a term of every unit gate's The bench's ``reset_core`` run, in mid-
+                 while a unit's gate is closed leaves the enable.                                  traffic, at seeds 1 to 8 and on both
+                 unit's synchronous clears untaken.                                                netlists: pass.
+   D20  low      An SPI write to a register whose unit is The register file is clocked as in       The ``registers`` run at seeds 1 to 8 and
+                 gated is lost or taken late.             release 2.0, and each unit takes its     on both netlists: pass.
+                                                          settings at its start, with its gate
+                                                          open.
+   D21  low      A partner tie cell in its version tie's  The partner stands in the row above or   The floorplan check with ``--version-
+                 row has its output two Metal2 tracks     below, at the same x, under the bit's    straps``, seen failing on a short strap
+                 from the tie's, so a change needs a Via1 Metal2 strap (D11).                      (runs Y1, Y2, V3).
+                 move and a Metal2 jog.
+   D22  low      The locked bench reads ID and expects    Release 2.1 keeps 0xAFC0_0124. Its       None: listed in ``signoff/pending``
+                 0xAFC0_0124, so release 2.1 cannot read  partners and straps let a later version  (``release_2_1_id``).
+                 a version of its own without failing it. be set by one Via1 cut a bit.
+   D23  low      A unit gate held open changes no         The power check and the power            Power breakdown of release 2.1 (run V3):
+                 function, so the locked bench cannot     breakdown's gate table show each unit    unit gates open in 0.6% to 67% of cycles.
+                 catch it, and such a mutant survives.    gate's open fraction.                    No bench run covers it.
    ==== ======== ======================================== ======================================== ==========================================
