@@ -102,6 +102,10 @@ W18   2026-12-23  f622bca   release run of sign-off on W17  +1.056 / +4.383  0.0
 X2    2026-12-22  67fc3b1   extra DRC rules on U5's GDS     --               --           --       --        0    57.3%   45,382   ``release_2_0.rst``
 Y1    2026-12-23  e1437d6   GDS, version straps of 2.1      +1.09 / --       0.0 / --     --        --        0    57.0%   --       ``version_straps.rst``
 Y2    2026-12-23  e1437d6   sign-off routing and DRC on Y1  --               --           --        --        0    57.0%   --       ``version_straps.rst``
+V1    2026-12-23  92e5a31   GDS, unit gates, power          +1.115 / --      --           +0.079    --        --   --      --       ``power_release_2_1.rst``
+V2    2026-12-23  846aebd   whole sign-off, gate bound 64   +0.913 / +3.572  0.0 / 0.0    +0.089    --        0    56.8%   44,842   ``power_release_2_1.rst``
+V3    2026-12-23  c5f99ce   whole sign-off 2.1, record      +1.000 / +3.923  0.0 / 0.0    +0.077    --        2    57.0%   44,842   ``power_release_2_1.rst``
+V4    2026-12-23  fb9f09a   DRC of V3 refilled, Metal4      --               --           --        --        0    57.0%   44,842   ``power_release_2_1.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -194,4 +198,14 @@ which were not yet in release 2.1's own settings. Its slack is the flow's
 final report in the functional mode alone, and its DRC the detailed router's
 count after the straps. Y2 ran sign-off's routing and DRC checks on Y1's
 build, and its DRC column is the sign-off deck's count.
+
+V1 to V4 are development runs of release 2.1 in the development build. V1
+and V2 built the layout from the new RTL with release 2.0's flow settings,
+V2 with the bound on the registers behind an inferred gate, and ran
+sign-off's power and slack checks (V1) or the whole sign-off without the
+project's own checks (V2, under a trial name, so its top-layer item was not
+on the pending list). V3 is ``make signoff21 SIGNOFF_ARGS=--record`` on
+release 2.1's own settings, and V4 ran sign-off's DRC alone on V3's layout
+with the Metal4 fill of commit fb9f09a. Their slack and DRC count are
+sign-off's.
 
