@@ -286,28 +286,32 @@ The findings are listed below with their failing case, severity and fix.
    D15  low      The I/O supply rails were not analysed,  An estimate of the output pads' mean     ``make chip4-io-currents`` in ``make
                  and sign-off's IR check covers the core  current per side against the DC limit of signoff4``, seen failing on four bad
                  rails only.                              that side's I/O supply pads.             inputs: exists (runs T4, T5).
-   D16  medium   A unit gate that opens one cycle late    The step unit's enable takes the sweep's The locked bench, 12 runs at seeds 1 to 8
-                 for the first tap of a sweep loses the   read stage directly, beside busy, which  on the RTL and the gate-level runs of both
-                 step unit's first broadcast stage, so    covers the sweep too.                    netlists: pass (runs V3, verification of
-                 the power of partition 0 and the first                                            release 2.1). With the read stage left out
-                 batch request go missing.                                                         of the enable the bench still passes,
-                                                                                                   since busy covers the sweep, so no run
-                                                                                                   shows the late case alone.
-   D17  medium   A gate that closes in the cycle in which The enable keeps the report of the cycle Bench as for D16. With the shifter's extra
-                 its unit reports no work loses a last    before, and the report holds the done    cycle or the detector's done left out the
-                 pipeline stage or memory read, and the   pulse and, in the shifter, the memory    bench passes, since each case is covered
-                 done pulse stays high.                   clear and access.                        twice.
-   D18  medium   A gate closed when the mode changes from Each unit gate's test enable is scan_en, Scan shift through all four chains of the
-                 shift to func leaves its unit as the     so it is open in shift. The resets are   final netlist and the four-state run from
-                 capture left it.                         asynchronous and reach every register    reset: pass (run V3).
-                                                          whatever its gate, and a chip reset
-                                                          follows a test.
-   D19  medium   A core datapath reset (CTRL.CORE_RST)    The clear is a term of every unit gate's The bench's ``reset_core`` run, in mid-
-                 while a unit's gate is closed leaves the enable.                                  traffic, at seeds 1 to 8 and on both
-                 unit's synchronous clears untaken.                                                netlists: pass.
-   D20  low      An SPI write to a register whose unit is The register file is clocked as in       The ``registers`` run at seeds 1 to 8 and
-                 gated is lost or taken late.             release 2.0, and each unit takes its     on both netlists: pass.
-                                                          settings at its start, with its gate
+   D16  medium   A unit gate that opens one cycle late    The step unit's enable takes the sweep's Unit proofs of release 2.0's units under
+                 for the first tap of a sweep loses the   read stage directly, beside the unit's   2.1's enables: pass, and fail without the
+                 step unit's first broadcast stage, so    own request, which holds the gate open   read stage (run Z5). The locked bench, 12
+                 the power of partition 0 and the first   at every first tap.                      runs at seeds 1 to 8, and four gate-level
+                 batch request go missing.                                                         runs: pass (Z1, Z6). The bench passes
+                                                                                                   without the read stage too, since the
+                                                                                                   request covers it: a weakness of the
+                                                                                                   bench.
+   D17  medium   A gate that closes in the cycle in which The enable keeps the report of the cycle Unit proofs (Z5), seen failing on a notch
+                 its unit reports no work loses a last    before, and the report holds the done    bank without the cycle after. Bench as for
+                 pipeline stage or memory read, and the   pulse and, in the shifter, the memory    D16. The shifter's extra cycle and the
+                 done pulse stays high.                   clear and access.                        detector's done are each covered twice, so
+                                                                                                   the bench and proofs pass without either.
+   D18  medium   A gate closed when the mode changes from Each unit gate's test enable is scan_en, Twin bench against 2.1 held at scan_en =
+                 shift to func leaves its unit as the     so it is open in shift. The resets are   1, 24 falls of scan_en with each gate
+                 capture left it.                         asynchronous and reach every register    closed at 6 to 24 of them (Z9); scan shift
+                                                          whatever its gate, and a chip reset      through all four chains of the final
+                                                          follows a test.                          netlist and the four-state run (V3): pass.
+   D19  medium   A core datapath reset (CTRL.CORE_RST)    The clear is a term of every unit gate's The ``reset_core`` and ``saturation``
+                 while a unit's gate is closed leaves the enable.                                  runs, 140 clears with each gate closed at
+                 unit's synchronous clears untaken.                                                7 to 140 of them, and the twin bench:
+                                                                                                   pass; seen failing with the clear left out
+                                                                                                   of the notch bank's enable (Z7).
+   D20  low      An SPI write to a register whose unit is The register file is clocked as in       The locked runs' 437 writes, with each
+                 gated is lost or taken late.             release 2.0, and each unit takes its     unit's gate closed at 351 to 434 of them,
+                                                          settings at its start, with its gate     and the twin bench: pass (Z8, Z9).
                                                           open.
    D21  low      A partner tie cell in its version tie's  The partner stands in the row above or   The floorplan check with ``--version-
                  row has its output two Metal2 tracks     below, at the same x, under the bit's    straps``, seen failing on a short strap

@@ -209,3 +209,9 @@ release 2.1's own settings, and V4 ran sign-off's DRC alone on V3's layout
 with the Metal4 fill of commit fb9f09a. Their slack and DRC count are
 sign-off's.
 
+Z1 to Z9 are verification runs of release 2.1's unit clock gates on its
+RTL and trial netlists, with no layout of their own, so they have no rows:
+the locked bench at seeds 1 to 8, equivalence runs against release 2.0,
+unit proofs, gate-level runs, planted faults and a twin bench (Runs Z1 to
+Z9: unit clock gates of release 2.1 against release 2.0).
+

@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 ==================================================================
-Runs V1 to V9: unit clock gates of release 2.1 against release 2.0
+Runs Z1 to Z9: unit clock gates of release 2.1 against release 2.0
 ==================================================================
 
 1. Design
@@ -50,22 +50,22 @@ results are listed below.
    ====  =====================  ====================  =================================  ======  ============================================
    Run   Golden                 Candidate             Settings                           Exit    Result
    ====  =====================  ====================  =================================  ======  ============================================
-   V2    2.0 RTL                2.1 netlist           free registers, no reset           2       no answer after 651 s, lane update products
-   V2    2.0 RTL                2.1 netlist           chip reset of 4 cycles             2       no answer after 1,275 s
-   V2    2.0 RTL                2.1 netlist           reset, 4 rounds of every clock     2       no answer after 1,279 s
-   V3    2.1 RTL                2.1 netlist           free registers, own hints          0       proved equal in 13 s
-   V3    2.0 RTL                2.0 netlist           free registers, own hints          0       proved equal in 21 s
-   V3    2.0 netlist            2.1 netlist           reset, gates read as enables       2       no answer after 690 s
-   V3    2.0 netlist            2.1 netlist           five other settings, below         2       no answer, 54 to 686 s
-   V4    2.1 RTL                bad 2.1 netlist       as V3                              2       not proved, 740 s
+   Z2    2.0 RTL                2.1 netlist           free registers, no reset           2       no answer after 651 s, lane update products
+   Z2    2.0 RTL                2.1 netlist           chip reset of 4 cycles             2       no answer after 1,275 s
+   Z2    2.0 RTL                2.1 netlist           reset, 4 rounds of every clock     2       no answer after 1,279 s
+   Z3    2.1 RTL                2.1 netlist           free registers, own hints          0       proved equal in 13 s
+   Z3    2.0 RTL                2.0 netlist           free registers, own hints          0       proved equal in 21 s
+   Z3    2.0 netlist            2.1 netlist           reset, gates read as enables       2       no answer after 690 s
+   Z3    2.0 netlist            2.1 netlist           five other settings, below         2       no answer, 54 to 686 s
+   Z4    2.1 RTL                bad 2.1 netlist       as Z3                              2       not proved, 740 s
    ====  =====================  ====================  =================================  ======  ============================================
 
-The direct comparison (V2) stops at the lanes, which the change does not
+The direct comparison (Z2) stops at the lanes, which the change does not
 touch. The hints of the 2.1 synthesis are written against the 2.1
 reference, which is the likely reason that they did not lead the check
 through the lanes' update multipliers against the 2.0 reference. Those
 points stayed open in every setting. Split in
-three (V3), the two comparisons of a netlist with its own RTL are proved,
+three (Z3), the two comparisons of a netlist with its own RTL are proved,
 but the netlist step is not. The four unit gates and the four
 ``*_active_q`` registers of 2.1 have no partner in 2.0, and the check
 leaves 3,691 compare points that rest on them short of a full comparison. Free
@@ -75,11 +75,11 @@ gates read as enables, and a mode in which registers settle after a few
 ticks all ended without an answer. Registers paired one to one were
 refused, because of the unpartnered gates. The job template keeps the
 setting of the last run, in which the check ran out of its search budget.
-The V3 rows give the run of the committed target (``make
+The Z3 rows give the run of the committed target (``make
 release21-equivalence-2-0 NUM_CORES=3``), which ends with FAIL.
 
 The claim is therefore not proved. What is proved is that each release's
-ungated netlist equals its own RTL with every gate open. V4 shows the
+ungated netlist equals its own RTL with every gate open. Z4 shows the
 target failing on a bad input: a 2.1 netlist synthesized from a scratch
 copy with the notch bank's ``result`` inverted, checked against the true
 2.1 RTL, was not proved (exit 2). Even a pass would not show that a closed
@@ -89,7 +89,7 @@ open under ``scan_en`` at 1. Section 3 covers that part.
 3. Registers held while a gate is shut
 ======================================
 
-``chip4/tests/formal/gate_hold.py`` (V5) takes release 2.0's module of each
+``chip4/tests/formal/gate_hold.py`` (Z5) takes release 2.0's module of each
 unit, adds release 2.1's ``active`` expression to it as a wire, makes every
 register a port with Yosys and proves by k-induction in SymbiYosys (depth
 20, Yices) that in every cycle in which the 2.1 enable is low no register
@@ -110,7 +110,7 @@ unit's second tap stage, four for the notch chain and the third tap stage,
 six for a power sum). The
 results are listed below.
 
-.. table:: Unit proofs (V5)
+.. table:: Unit proofs (Z5)
 
    ============  =========  =====  ============================  ===================  ======
    Unit          Registers  Bits   Held to the flight rule       Flights              Result
@@ -137,7 +137,7 @@ state loaded by a scan shift.
 
 The locked bench was built as sign-off's bench check builds it (``signoff
 run`` with a scratch configuration naming 2.1's design file, ``--only
-bench``) and its binary was run for every run at bench seeds 1 to 8 (V1),
+bench``) and its binary was run for every run at bench seeds 1 to 8 (Z1),
 each as sign-off's command line gives it with ``+seed=N`` added. The seed
 moves the start of ``clk``, ``tdm_bclk`` and the SPI grid, as in runs H1 to
 H10.
@@ -146,7 +146,7 @@ H10.
 
    obj/bench +verilator+seed+1 +test=RUN +seed=N +period_ns=9.708
 
-.. table:: Locked bench on the 2.1 RTL (V1)
+.. table:: Locked bench on the 2.1 RTL (Z1)
 
    ==============  ===============
    Run             Seeds 1 to 8
@@ -174,7 +174,7 @@ every attempt at every seed.
 
 The routed netlist of a trial flow of the 2.1 RTL (``try_default``, with
 the four unit gates and their delayed requests) was run as sign-off's
-gate-level check runs it (V6). ``signoff run --only gatesim`` with the
+gate-level check runs it (Z6). ``signoff run --only gatesim`` with the
 scratch configuration exported the netlist from that run's final DEF,
 flattened it and built the bench on it and on the run's synthesized
 netlist, which has inferred gates.
@@ -185,7 +185,7 @@ an equivalence run, so the runs below were made from its builds with its
 command lines, from a random start (``+verilator+rand+reset+2
 +verilator+seed+1``) and from all ones (``+verilator+rand+reset+1``).
 
-.. table:: Gate-level runs on the 2.1 trial netlists (V6)
+.. table:: Gate-level runs on the 2.1 trial netlists (Z6)
 
    ===========  ========================  ========================  ================
    Run          Routed, random start      Routed, all ones          Synthesized,
@@ -210,10 +210,10 @@ flip-flops.
 =================
 
 Each fault was made in a scratch copy of the 2.1 RTL in the build folder
-(V7). The locked bench ran at seeds 1 to 8 as in section 4, the twin bench
+(Z7). The locked bench ran at seeds 1 to 8 as in section 4, the twin bench
 of section 7 at seed 1, and the unit proof with the fault's enable.
 
-.. table:: Planted faults (V7)
+.. table:: Planted faults (Z7)
 
    ===========================================  ==============  ================  ==========================================
    Fault                                        Locked bench    Twin bench        Unit proof
@@ -248,12 +248,12 @@ Only a scan shift of a netlist built from such RTL would catch it.
 7. Cases of the release
 =======================
 
-A scratch wrapper around the locked bench (V8) counted, in every run at
+A scratch wrapper around the locked bench (Z8) counted, in every run at
 seed 1, the events that met a shut gate, with the bench passing in every
 run. A clear or a register write counts for a unit when its gate was shut
 in the cycle before it. The totals over the 12 runs are listed below.
 
-.. table:: Events at a shut gate in the locked bench (V8)
+.. table:: Events at a shut gate in the locked bench (Z8)
 
    =============================  =====  =====  =======  ========  =====
    Event                          All    Notch  Shifter  Detector  Step
@@ -267,7 +267,7 @@ in the cycle before it. The totals over the 12 runs are listed below.
 The core clears at a shut step gate come from ``reset_core`` (1),
 ``saturation`` (4), ``bypass`` (1) and ``registers`` (1).
 No run of the locked bench drives ``scan_en``, so a mode change is not
-covered there. ``chip4/tests/unit/unit_gates_tb.sv`` (V9) was added for
+covered there. ``chip4/tests/unit/unit_gates_tb.sv`` (Z9) was added for
 it. It runs two 2.1 chips on the same pads, one with ``scan_en`` held high
 as the ungated reference, compares every pad and the outputs of the four
 units in every core cycle, and places core resets, writes of unit settings
@@ -292,18 +292,18 @@ The cases that the release must cover are judged below.
    ======================================  ==================================================  ========
    Case                                    Covered by                                          Result
    ======================================  ==================================================  ========
-   Enable one cycle late for the first     Unit proof of the step unit (V5), every sweep of    pass;
-   tap of a sweep                          the locked bench (V1, V6), V8: gate already open    weakness
+   Enable one cycle late for the first     Unit proof of the step unit (Z5), every sweep of    pass;
+   tap of a sweep                          the locked bench (Z1, Z6), Z8: gate already open    weakness
                                            at all 2,818 first taps; fault (c) not caught       listed
-   Gate shut when the mode changes from    Twin bench (V9): 24 falls of ``scan_en``, gate      pass
+   Gate shut when the mode changes from    Twin bench (Z9): 24 falls of ``scan_en``, gate      pass
    shift to func                           shut at 6 to 24 of them; scan shift of the routed
-                                           netlist (V6)
-   Unit reset alone (CTRL.CORE_RST) while  ``reset_core`` and ``saturation`` (V1, V6, V8):     pass
+                                           netlist (Z6)
+   Unit reset alone (CTRL.CORE_RST) while  ``reset_core`` and ``saturation`` (Z1, Z6, Z8):     pass
    its gate is shut                        140 clears, each unit shut at 7 to 140; twin
-                                           bench (V9); fault (d) caught
-   SPI write to a register whose group is  ``registers`` and every run with writes (V1, V8):   pass
+                                           bench (Z9); fault (d) caught
+   SPI write to a register whose group is  ``registers`` and every run with writes (Z1, Z8):   pass
    gated                                   437 writes, each unit shut at 351 to 434; twin
-                                           bench (V9)
+                                           bench (Z9)
    ======================================  ==================================================  ========
 
 The configuration registers stand in ``csr``, which is not gated, and the
