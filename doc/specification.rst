@@ -1408,3 +1408,27 @@ tree behind a gate counted as free (``CLOCK_GATE_MAX_BITS`` in the flow
 settings). The kit's fanout limit of eight still binds each gate's output,
 so a gate drives at most eight registers and the enable group is shared
 over several gates.
+
+17.4 Metal fill
+---------------
+
+The spine of release 2.1 left Metal4 at 24.65% in two 800 um windows
+against the least local density of 25% (M4Fil.h) at the fill pitch of the
+other levels. Release 2.1 therefore draws its Metal4 fill bars 0.6 um
+apart, as every level draws Metal2 (``FILL_CLOSE_BARS`` in its flow
+settings), and its DRC is clean (Runs V1 to V4: power recovery, release
+2.1, section 4).
+
+17.5 Verification
+-----------------
+
+The locked bench of release 2.0 is the bench of release 2.1. It passes all
+12 runs at bench seeds 1 to 8 on the RTL and in sign-off's gate-level runs.
+For each of the four units, a proof by induction holds release 2.0's
+module to no register change in any cycle in which release 2.1's enable is
+low, except the pipeline registers without reset or enable, whose values
+are proved to be read only after a flight in which the gate stayed open. The equivalence tool did not decide release 2.1's RTL against release
+2.0's with every gate open, and a twin bench compares release 2.1 with a
+copy held at ``scan_en`` = 1 across core resets, register writes and scan
+shifts (Runs Z1 to Z9: unit clock gates of release 2.1 against release 2.0).
+ID reads 0xAFC0_0124 as in release 2.0, because the locked bench reads it.
