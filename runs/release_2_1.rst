@@ -61,22 +61,22 @@ The worst path of each check, mode and corner is listed below.
 
 .. table:: Worst paths of release 2.1 (run W19)
 
-   =====  ====  ======  ========  ===============================================================
-   Check  Mode  Corner  Slack     Path
-   =====  ====  ======  ========  ===============================================================
-   setup  func  slow    +1.000    lane 3 ``filter_first`` to ``accumulator[52]``
-   setup  func  typ     +4.174    lane 3 ``filter_first`` to ``accumulator[51]``
-   setup  func  fast    +6.018    lane 3 ``filter_first`` to ``accumulator[52]``
-   hold   func  slow    +0.266    step unit ``power_store[10][3]`` to a scan input of lane 2
-   hold   func  typ     +0.163    lane 3 ``read_word_a[19]`` to a scan input of ``read_word_a[16]``
-   hold   func  fast    +0.077    step unit ``square_first`` to a scan input of ``round_value[35]``
-   setup  shift slow    +3.923    ``scan_en`` to the SPI interface's ``miso_q``
-   setup  shift typ     +5.920    ``scan_en`` to the SPI interface's ``miso_q``
-   setup  shift fast    +6.978    ``scan_en`` to the TDM interface's ``mic_out_shift_q[89]``
-   hold   shift slow    +0.266    as in ``func``
-   hold   shift typ     +0.157    SPI interface ``request_data_q[12]`` to ``write_data_q[12]``
-   hold   shift fast    +0.077    as in ``func``
-   =====  ====  ======  ========  ===============================================================
+   =====  =====  ======  ========  ===============================================================
+   Check  Mode   Corner  Slack     Path
+   =====  =====  ======  ========  ===============================================================
+   setup  func   slow    +1.000    lane 3 ``filter_first`` to ``accumulator[52]``
+   setup  func   typ     +4.174    lane 3 ``filter_first`` to ``accumulator[51]``
+   setup  func   fast    +6.018    lane 3 ``filter_first`` to ``accumulator[52]``
+   hold   func   slow    +0.266    step unit ``power_store[10][3]`` to a scan input of lane 2
+   hold   func   typ     +0.163    lane 3 ``read_word_a[19]`` to a scan input of ``read_word_a[16]``
+   hold   func   fast    +0.077    step unit ``square_first`` to a scan input of ``round_value[35]``
+   setup  shift  slow     +3.923    ``scan_en`` to the SPI interface's ``miso_q``
+   setup  shift  typ      +5.920    ``scan_en`` to the SPI interface's ``miso_q``
+   setup  shift  fast     +6.978    ``scan_en`` to the TDM interface's ``mic_out_shift_q[89]``
+   hold   shift  slow     +0.266    as in ``func``
+   hold   shift  typ      +0.157    SPI interface ``request_data_q[12]`` to ``write_data_q[12]``
+   hold   shift  fast     +0.077    as in ``func``
+   =====  =====  ======  ========  ===============================================================
 
 The mutants that survived are listed below with the reason that each
 changes nothing that the bench can see. Two are new with release 2.1, and
@@ -107,7 +107,23 @@ W20_TEXT
 3. Rebuilt releases
 ===================
 
-REBUILD_TEXT
+``make rebuild-releases NUM_CORES=3`` ran once in W19's clone after W19,
+from 07:56 to 08:00 UTC beside W20. Releases 1.0 to 1.2 were up to date from
+W19, so it built release 2.0's layout from the synthesized netlist to its
+final DEF and then compared the final DEF of each release with its recorded
+SHA-256.
+
+.. code-block:: text
+
+   release 1.0: .../build/flow/results/6_final.def has SHA-256 72bcc510af0af0ff, as recorded
+   release 1.1: .../build/eco/flow/results/6_final.def has SHA-256 ce1de8bf877ae067, as recorded
+   release 1.2: .../build/metal/flow/results/6_final.def has SHA-256 cb32b69989d90567, as recorded
+   release 2.0: .../build/chip4/flow/results/6_final.def has SHA-256 0a4ec09adf36897d, as recorded
+   release DEFs: PASS
+   make rebuild-releases: every release rebuilt to its recorded DEF
+
+Release 2.0 thus rebuilds from the committed files of release 2.1 to the
+final DEF of W17, and releases 1.0 to 1.2 to those of W4, W10 and W12.
 
 4. Continuous integration, C3 and C4
 ====================================

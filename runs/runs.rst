@@ -106,6 +106,8 @@ V1    2026-12-23  92e5a31   GDS, unit gates, power          +1.115 / --      -- 
 V2    2026-12-23  846aebd   whole sign-off, gate bound 64   +0.913 / +3.572  0.0 / 0.0    +0.089    --        0    56.8%   44,842   ``power_release_2_1.rst``
 V3    2026-12-23  c5f99ce   whole sign-off 2.1, record      +1.000 / +3.923  0.0 / 0.0    +0.077    --        2    57.0%   44,842   ``power_release_2_1.rst``
 V4    2026-12-23  fb9f09a   DRC of V3 refilled, Metal4      --               --           --        --        0    57.0%   44,842   ``power_release_2_1.rst``
+W19   2026-12-23  8b4e172   release 2.1 and 1.2, clean      +1.000 / +3.923  0.0 / 0.0    +0.077    --        0    57.0%   44,842   ``release_2_1.rst``
+W20   2026-12-23  8b4e172   release run of sign-off on W19  +1.000 / +3.923  0.0 / 0.0    +0.077    --        0    57.0%   44,842   ``release_2_1.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -214,4 +216,10 @@ RTL and trial netlists, with no layout of their own, so they have no rows:
 the locked bench at seeds 1 to 8, equivalence runs against release 2.0,
 unit proofs, gate-level runs, planted faults and a twin bench (Runs Z1 to
 Z9: unit clock gates of release 2.1 against release 2.0).
+
+W19 is the release run of release 2.1, ``make signoff`` from a clean clone
+with an empty ``build/``: it rebuilt releases 1.0 to 1.2 and signed off
+release 1.2, then built and signed off release 2.1 of the four-lane die.
+Its figures are release 2.1's, and its layout equals V3's. W20 ran sign-off's
+release bars once on W19's build of release 2.1.
 
