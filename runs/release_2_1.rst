@@ -70,12 +70,12 @@ The worst path of each check, mode and corner is listed below.
    hold   func   slow    +0.266    step unit ``power_store[10][3]`` to a scan input of lane 2
    hold   func   typ     +0.163    lane 3 ``read_word_a[19]`` to a scan input of ``read_word_a[16]``
    hold   func   fast    +0.077    step unit ``square_first`` to a scan input of ``round_value[35]``
-   setup  shift  slow     +3.923    ``scan_en`` to the SPI interface's ``miso_q``
-   setup  shift  typ      +5.920    ``scan_en`` to the SPI interface's ``miso_q``
-   setup  shift  fast     +6.978    ``scan_en`` to the TDM interface's ``mic_out_shift_q[89]``
-   hold   shift  slow     +0.266    as in ``func``
-   hold   shift  typ      +0.157    SPI interface ``request_data_q[12]`` to ``write_data_q[12]``
-   hold   shift  fast     +0.077    as in ``func``
+   setup  shift  slow    +3.923    ``scan_en`` to the SPI interface's ``miso_q``
+   setup  shift  typ     +5.920    ``scan_en`` to the SPI interface's ``miso_q``
+   setup  shift  fast    +6.978    ``scan_en`` to the TDM interface's ``mic_out_shift_q[89]``
+   hold   shift  slow    +0.266    as in ``func``
+   hold   shift  typ     +0.157    SPI interface ``request_data_q[12]`` to ``write_data_q[12]``
+   hold   shift  fast    +0.077    as in ``func``
    =====  =====  ======  ========  ===============================================================
 
 The mutants that survived are listed below with the reason that each
