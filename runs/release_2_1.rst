@@ -102,7 +102,22 @@ the others stand as in release 2.0.
 2. Release run of sign-off, W20
 ===============================
 
-W20_TEXT
+W20 ran ``signoff run signoff/afc_chip4_release_2_1.toml --release -j 8``
+once on W19's build of release 2.1, with its own output folder, from 07:56
+to 08:27 UTC (31 minutes), beside the rebuild of section 3 and C4.
+
+.. code-block:: text
+
+   FAIL  routing      4 of 5 items passed, 628 s
+           fail top_layer: 24 nets above Metal5: bypass on TopMetal2 at 2098.000 3087.000 um, ...
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 26 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL afc_chip4_release_2_1 (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
+
+Its lock, goals and record checks passed, and routing failed on the
+top-layer item alone, since a release allows no open item. Every other
+check passed as in W19.
 
 3. Rebuilt releases
 ===================
@@ -142,7 +157,10 @@ libraries and is not counted.
    checks and equivalence; release 2.1 model tests, function and coverage checks, flow, equivalence
    and version bits; release 2.0 lock, flow, equivalence and version bits)
 
-C4_TEXT
+C4 ran the same on a clean clone of commit 3303371, which adds the
+verification scripts and records to the release commit, with
+``NUM_CORES=4`` beside W20, from 07:56 to 08:35 UTC (39 minutes), and
+passed all 18 items with the same ``ci:`` line.
 
 5. Not run
 ==========
