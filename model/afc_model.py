@@ -65,20 +65,25 @@ ADDR_ANF_RHO     = 0x11
 ADDR_ANF_COEF    = 0x12
 ADDR_NOTCH0_C    = 0x14
 
+ID_VERSION       = 2
+
 CTRL_CORE_RST    = 1 << 0
 CTRL_TDM_RST     = 1 << 1
 CTRL_HOWL_EN     = 1 << 2
 CTRL_SHIFT_EN    = 1 << 3
 CTRL_NOTCH_SHIFT = 4
+CTRL_IRQ_POL     = 1 << 8
 
 STATUS_HOWL_ENGAGE  = 1 << 0
 STATUS_HOWL_RELEASE = 1 << 1
 STATUS_OVERRUN      = 1 << 2
+STATUS_SATURATED    = 1 << 3
+STATUS_MASK         = 0xF
 
 # Writable registers: address, mask, reset value
 WRITABLE = {
-    ADDR_CTRL:            (0x0000_00FE, 0x0000_000C),
-    ADDR_IRQ_EN:          (0x0000_0007, 0x0000_0000),
+    ADDR_CTRL:            (0x0000_01FE, 0x0000_000C),
+    ADDR_IRQ_EN:          (0x0000_000F, 0x0000_0000),
     ADDR_MU0 + 0:         (0x0000_FFFF, 0x0000_0CCD),
     ADDR_MU0 + 1:         (0x0000_FFFF, 0x0000_0CCD),
     ADDR_MU0 + 2:         (0x0000_FFFF, 0x0000_0CCD),
@@ -120,6 +125,10 @@ def sat24(value):
 
 def sat32(value):
     return sat(value, 32)
+
+
+def clamps24(value):
+    return not SAMPLE_MINIMUM <= value <= SAMPLE_MAXIMUM
 
 
 def signed(value, bits):
@@ -215,6 +224,7 @@ class Shifter:
         # line[j] is v(j), line[0] the newest input
         self.line = [0] * HILBERT_LENGTH
         self.phase = 0
+        self.clamped = False
 
     def quadrature(self):
         line = self.line
@@ -227,13 +237,15 @@ class Shifter:
         self.line.pop()
         self.line.insert(0, sample)
         in_phase = self.line[HILBERT_CENTRE]
+        self.clamped = False
         if not enabled:
             return in_phase
 
         quadrature = self.quadrature()
         index = self.phase >> 22
-        mixed = in_phase * nco_cosine(index) - quadrature * nco_sine(index)
-        result = sat24(rsh(mixed, 17))
+        mixed = rsh(in_phase * nco_cosine(index) - quadrature * nco_sine(index), 17)
+        self.clamped = clamps24(mixed)
+        result = sat24(mixed)
 
         increment = min(max(setting, SHIFT_MINIMUM), SHIFT_MAXIMUM) * NCO_UNIT
         self.phase = (self.phase + increment) & PHASE_MASK
@@ -450,6 +462,7 @@ class AfcChip:
         self.lane_bank.clear()
         self.sweep_index = 0
         self.last_group = (0, 0, 0, 0, 0)
+        self.clamped = (False,) * 5
 
     def core_reset(self):
         self.clear()
@@ -475,7 +488,7 @@ class AfcChip:
             if address == ADDR_CTRL and value & CTRL_CORE_RST:
                 self.core_reset()
         elif address == ADDR_STATUS:
-            self.status &= ~value & 0x7
+            self.status &= ~value & STATUS_MASK
         elif address == ADDR_OVERRUNS:
             self.overruns = 0
 
@@ -485,7 +498,7 @@ class AfcChip:
         if address in WRITABLE:
             return self.registers[address]
         if address == ADDR_ID:
-            return 0xAFC0_0100 | self.lanes
+            return 0xAFC0_0100 | ID_VERSION << 4 | self.lanes
         if address == ADDR_STATUS:
             return self.status
         if address == ADDR_OVERRUNS:
@@ -508,7 +521,8 @@ class AfcChip:
 
     @property
     def irq(self):
-        return bool(self.status & self.registers[ADDR_IRQ_EN])
+        request = bool(self.status & self.registers[ADDR_IRQ_EN])
+        return request != bool(self.registers[ADDR_CTRL] & CTRL_IRQ_POL)
 
     def register_signed(self, address, bits):
         return signed(self.registers[address], bits)
@@ -546,6 +560,7 @@ class AfcChip:
 
         if self.bypass:
             self.last_group = tuple(microphones) + (feed,)
+            self.clamped = (False,) * 5
             return self.last_group
 
         registers = self.registers
@@ -553,10 +568,16 @@ class AfcChip:
         delta = registers[ADDR_DELTA]
 
         # errors
-        errors = [sat24(d - y) for d, y in zip(microphones, self.lane_bank.outputs)]
+        differences = [d - y for d, y in zip(microphones, self.lane_bank.outputs)]
+        errors = [sat24(value) for value in differences]
 
         # forward path
         newest = self.forward_path(feed)
+
+        # a clamped word in the group sets SATURATED at its handover
+        self.clamped = tuple(clamps24(value) for value in differences) + (self.shifter.clamped,)
+        if any(self.clamped):
+            self.status |= STATUS_SATURATED
 
         # detector
         engage, release = self.detector.update(

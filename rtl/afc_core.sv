@@ -92,6 +92,7 @@ module afc_core #(
   logic                    frame_end;
   logic [15:0]             frame_cycles;
   logic                    overrun_event;
+  logic                    saturated;
 
   // forward path and detector
   logic [3:0]              notch_en_used;
@@ -100,6 +101,7 @@ module afc_core #(
   logic signed [23:0]      notch_result;
   logic                    shifter_done;
   logic signed [23:0]      x_new;
+  logic                    x_clamped;
   logic                    notch3_en;
   logic signed [17:0]      notch3_c;
   logic                    engage_event;
@@ -240,6 +242,7 @@ module afc_core #(
     .frame_end     (frame_end),
     .frame_cycles  (frame_cycles),
     .overrun       (overrun_event),
+    .saturated     (saturated),
     .engage_event  (engage_event),
     .release_event (release_event),
     .engaged       (engaged),
@@ -274,6 +277,7 @@ module afc_core #(
     .shifter_start  (shifter_start),
     .shifter_done   (shifter_done),
     .x_new          (x_new),
+    .x_clamped      (x_clamped),
     .howl_start     (howl_start),
     .howl_done      (howl_done),
     .step_start     (step_start),
@@ -289,6 +293,7 @@ module afc_core #(
     .handover_ready (handover_ready),
     .transmit_mic   (transmit_mic),
     .transmit_dac   (transmit_dac),
+    .saturated      (saturated),
     .frame_end      (frame_end),
     .frame_cycles   (frame_cycles),
     .overrun_event  (overrun_event)
@@ -324,7 +329,8 @@ module afc_core #(
     .shift_en      (shift_en),
     .shift_setting (shift_setting),
     .done          (shifter_done),
-    .x_new         (x_new)
+    .x_new         (x_new),
+    .x_clamped     (x_clamped)
   );
 
   howl_detect u_howl_detect (

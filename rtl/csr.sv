@@ -34,6 +34,7 @@ module csr #(
   input  logic        frame_end,       // end of a frame's busy time
   input  logic [15:0] frame_cycles,    // its busy cycles
   input  logic        overrun,
+  input  logic        saturated,
   input  logic        engage_event,
   input  logic        release_event,
   input  logic        engaged,
@@ -64,7 +65,7 @@ module csr #(
   localparam logic [6:0] ADDR_ANF_COEF   = 7'h12;
   localparam logic [6:0] ADDR_NOTCH0_C   = 7'h14;
 
-  localparam logic [31:0] ID_VALUE = {24'hAFC001, 4'd0, 4'(LANES)};
+  localparam logic [31:0] ID_VALUE = {24'hAFC001, 4'd2, 4'(LANES)};
 
   // reset values
   localparam logic [6:0]  CTRL_RESET      = 7'b0000110;
@@ -82,8 +83,9 @@ module csr #(
 
   logic        core_rst_q;
   logic [6:0]  ctrl_q;            // CTRL[7:1]
-  logic [2:0]  status_q;
-  logic [2:0]  irq_en_q;
+  logic        irq_pol_q;         // CTRL[8]
+  logic [3:0]  status_q;
+  logic [3:0]  irq_en_q;
   logic [15:0] overruns_q;
   logic [15:0] frame_last_q;
   logic [15:0] frame_max_q;
@@ -98,8 +100,8 @@ module csr #(
   logic [63:0] notch_rho_q;
   logic        irq_q;
 
-  logic [2:0]  status_set;
-  logic [2:0]  status_clear;
+  logic [3:0]  status_set;
+  logic [3:0]  status_clear;
 
   // ==========================================================================
   // Control and configuration
@@ -109,6 +111,7 @@ module csr #(
     if (!rst_n) begin
       core_rst_q  <= 1'b0;
       ctrl_q      <= CTRL_RESET;
+      irq_pol_q   <= 1'b0;
       irq_en_q    <= '0;
       mu_q        <= {4{MU_RESET}};
       delta_q     <= DELTA_RESET;
@@ -123,8 +126,11 @@ module csr #(
       core_rst_q <= write_valid & (access_addr == ADDR_CTRL) & write_data[0];
       if (write_valid) begin
         case (access_addr)
-          ADDR_CTRL:      ctrl_q      <= write_data[7:1];
-          ADDR_IRQ_EN:    irq_en_q    <= write_data[2:0];
+          ADDR_CTRL: begin
+            ctrl_q    <= write_data[7:1];
+            irq_pol_q <= write_data[8];
+          end
+          ADDR_IRQ_EN:    irq_en_q    <= write_data[3:0];
           ADDR_DELTA:     delta_q     <= write_data;
           ADDR_SHIFT:     shift_q     <= write_data[7:0];
           ADDR_HOWL_ON:   howl_on_q   <= write_data[23:0];
@@ -168,16 +174,17 @@ module csr #(
   // ==========================================================================
 
   // A bit set by the core in the cycle of a clearing write stays set
-  assign status_set   = {overrun, release_event, engage_event};
-  assign status_clear = (write_valid & (access_addr == ADDR_STATUS)) ? write_data[2:0] : 3'd0;
+  assign status_set   = {saturated, overrun, release_event, engage_event};
+  assign status_clear = (write_valid & (access_addr == ADDR_STATUS)) ? write_data[3:0] : 4'd0;
 
+  // IRQ_POL acts ahead of the irq register, so the pin never glitches
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_q <= '0;
       irq_q    <= 1'b0;
     end else begin
       status_q <= (status_q & ~status_clear) | status_set;
-      irq_q    <= |(status_q & irq_en_q);
+      irq_q    <= (|(status_q & irq_en_q)) ^ irq_pol_q;
     end
   end
 
@@ -220,9 +227,9 @@ module csr #(
     read_data = 32'd0;
     case (access_addr)
       ADDR_ID:         read_data = ID_VALUE;
-      ADDR_CTRL:       read_data = {24'd0, ctrl_q, 1'b0};
-      ADDR_STATUS:     read_data = {29'd0, status_q};
-      ADDR_IRQ_EN:     read_data = {29'd0, irq_en_q};
+      ADDR_CTRL:       read_data = {23'd0, irq_pol_q, ctrl_q, 1'b0};
+      ADDR_STATUS:     read_data = {28'd0, status_q};
+      ADDR_IRQ_EN:     read_data = {28'd0, irq_en_q};
       ADDR_OVERRUNS:   read_data = {16'd0, overruns_q};
       ADDR_FRAME_LAST: read_data = {16'd0, frame_last_q};
       ADDR_FRAME_MAX:  read_data = {16'd0, frame_max_q};

@@ -24,6 +24,7 @@ module sequencer #(
   output logic               shifter_start,
   input  logic               shifter_done,
   input  logic signed [23:0] x_new,
+  input  logic               x_clamped,
   output logic               howl_start,
   input  logic               howl_done,
   output logic               step_start,
@@ -39,6 +40,7 @@ module sequencer #(
   input  logic               handover_ready,  // last group taken by the TDM side
   output logic        [95:0] transmit_mic,    // e(m) at [24m+:24]
   output logic        [23:0] transmit_dac,
+  output logic               saturated,       // a clamped word was handed over
   output logic               frame_end,
   output logic        [15:0] frame_cycles,
   output logic               overrun_event
@@ -92,6 +94,8 @@ module sequencer #(
   // error words
   logic [24:0]      difference [4];
   logic [23:0]      error_next [4];
+  logic [3:0]       error_clamped_next;
+  logic [3:0]       errors_clamped;
 
   // ==========================================================================
   // Events
@@ -267,7 +271,8 @@ module sequencer #(
     for (int m = 0; m < 4; m++) begin
       difference[m] = {received_mic[24 * m + 23], received_mic[24 * m +: 24]}
                       - {filter_out[24 * m + 23], filter_out[24 * m +: 24]};
-      if (difference[m][24] != difference[m][23]) begin
+      error_clamped_next[m] = difference[m][24] != difference[m][23];
+      if (error_clamped_next[m]) begin
         error_next[m] = {difference[m][24], {23{!difference[m][24]}}};
       end else begin
         error_next[m] = difference[m][23:0];
@@ -277,13 +282,16 @@ module sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      errors <= 96'd0;
+      errors         <= 96'd0;
+      errors_clamped <= 4'd0;
     end else if (clear) begin
-      errors <= 96'd0;
+      errors         <= 96'd0;
+      errors_clamped <= 4'd0;
     end else if (error_load) begin
       for (int m = 0; m < 4; m++) begin
         errors[24 * m +: 24] <= error_next[m];
       end
+      errors_clamped <= error_clamped_next;
     end
   end
 
@@ -316,10 +324,12 @@ module sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       handover     <= 1'b0;
+      saturated    <= 1'b0;
       transmit_mic <= 96'd0;
       transmit_dac <= 24'd0;
     end else begin
-      handover <= group_go;
+      handover  <= group_go;
+      saturated <= group_go && group_now == GROUP_FRAME && (|errors_clamped || x_clamped);
       if (group_go) begin
         case (group_now)
           GROUP_PASS: begin

@@ -11,7 +11,8 @@ module shifter (
   input  logic               shift_en,
   input  logic        [7:0]  shift_setting,
   output logic               done,
-  output logic signed [23:0] x_new
+  output logic signed [23:0] x_new,
+  output logic               x_clamped     // x_new was clamped by the mixer's saturation
 );
 
   // schedule, in cycles after start
@@ -94,6 +95,7 @@ module shifter (
   logic signed [47:0] accumulator;
   logic signed [47:0] accumulator_base;
   logic signed [23:0] rounded_sum;
+  logic               sum_clamped;
   logic signed [23:0] centre;
   logic signed [23:0] quadrature;
   logic               mix_done;
@@ -418,12 +420,14 @@ module shifter (
     end else begin
       accumulator_base = accumulator;
     end
+    sum_clamped = 1'b1;
     if (!accumulator[47] && accumulator[46:40] != 7'b0000000) begin
       rounded_sum = 24'sh7f_ffff;
     end else if (accumulator[47] && accumulator[46:40] != 7'b1111111) begin
       rounded_sum = 24'sh80_0000;
     end else begin
       rounded_sum = accumulator[40:17];
+      sum_clamped = 1'b0;
     end
   end
 
@@ -460,14 +464,17 @@ module shifter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_new <= 24'sd0;
-      done  <= 1'b0;
+      x_new     <= 24'sd0;
+      x_clamped <= 1'b0;
+      done      <= 1'b0;
     end else if (clear) begin
-      x_new <= 24'sd0;
-      done  <= 1'b0;
+      x_new     <= 24'sd0;
+      x_clamped <= 1'b0;
+      done      <= 1'b0;
     end else begin
       if (mix_done) begin
-        x_new <= shift_enable_frame ? rounded_sum : centre;
+        x_new     <= shift_enable_frame ? rounded_sum : centre;
+        x_clamped <= shift_enable_frame && sum_clamped;
       end
       done <= mix_done;
     end

@@ -19,12 +19,15 @@ module afc_chip_tb;
   localparam int OPERATION_WORDS = 8;
   localparam int MAX_OPERATIONS  = 4096;
 
+  localparam string CASES = "tests/cases/";
+
   // frame check modes
   localparam int EXACT        = 0;
   localparam int LENIENT      = 1;
   localparam int SKIP         = 2;
   localparam int LATENCY      = 4;
   localparam int PASSTHROUGH  = 8;
+  localparam int SLOT_3_CUT   = 32;
   localparam int LENGTH_SHIFT = 16;
 
   // operation kinds
@@ -37,14 +40,19 @@ module afc_chip_tb;
   localparam int OP_FIGURE     = 7;
   localparam int OP_READ_RESET = 8;
   localparam int OP_TEST_MODE  = 9;
+  localparam int OP_IRQ        = 10;
 
   // Word 7 of an operation is the compare mask of a read, and of any other
   // kind the delay in ps from its position to its start. A delayed SPI
   // transfer times its own edges, 50 ns apart, instead of the sclk grid.
+  // An irq check compares the pin with data bit 0 and, with IRQ_COUNT,
+  // the number of its changes since the last irq check with the expected
+  // word.
 
   // operation flags
   localparam int EARLY_CS      = 1 << 0;
   localparam int CHAIN         = 1 << 1;
+  localparam int IRQ_COUNT     = 1 << 2;
   localparam int NONZERO       = 1 << 3;
   localparam int BEFORE_TICK   = 1 << 4;
   localparam int ABORT_SHIFT   = 8;
@@ -131,13 +139,13 @@ module afc_chip_tb;
     frame_words[0]     = 32'hFFFF_FFFF;
     frame_words[1]     = 32'hFFFF_FFFF;
     operation_words[0] = 32'hFFFF_FFFF;
-    $readmemh({"tests/cases/", test_name, "/frames.hex"}, frame_words);
-    $readmemh({"tests/cases/", test_name, "/operations.hex"}, operation_words);
+    $readmemh({CASES, test_name, "/frames.hex"}, frame_words);
+    $readmemh({CASES, test_name, "/operations.hex"}, operation_words);
     if ($isunknown(frame_words[0]) || $isunknown(frame_words[1]) || $isunknown(operation_words[0])
         || (frame_words[1] != FULL_WORDS && frame_words[1] != COMPACT_WORDS)
         || frame_words[0] * frame_words[1] > FRAME_CAPACITY - FRAME_HEADER
         || operation_words[0] > MAX_OPERATIONS) begin
-      $display("BENCH FAIL: no vectors for run %s in tests/cases", test_name);
+      $display("BENCH FAIL: no vectors for run %s in %s", test_name, CASES);
       $error("afc_chip_tb: vectors of %s missing or too large", test_name);
       $finish;
     end
@@ -404,7 +412,7 @@ module afc_chip_tb;
     logic [31:0] mic_compare;
     logic [31:0] dac_compare;
     mode = int'(frame_word(frame, 10));
-    if ((mode & 3) == SKIP) begin
+    if ((mode & 3) == SKIP || ((mode & SLOT_3_CUT) != 0 && slot == 3)) begin
       return;
     end
 
@@ -524,6 +532,15 @@ module afc_chip_tb;
 
   bit operations_done = 1'b0;
 
+  // every change of irq after the reset at start, even a pulse of a cycle
+  int irq_changes = 0;
+
+  always @(irq) begin
+    if (reset_done) begin
+      irq_changes++;
+    end
+  end
+
   function automatic logic [31:0] operation_word(int operation, int index);
     return operation_words[1 + operation * OPERATION_WORDS + index];
   endfunction
@@ -633,6 +650,18 @@ module afc_chip_tb;
 
       OP_TEST_MODE: begin
         test_mode = data[0];
+      end
+
+      OP_IRQ: begin
+        if (irq !== data[0]) begin
+          mismatch($sformatf("operation %0d (frame %0d): irq expected %0d got %b",
+                             index, frame, data[0], irq));
+        end
+        if ((flags & IRQ_COUNT) != 0 && irq_changes != int'(expected)) begin
+          mismatch($sformatf("operation %0d (frame %0d): irq changed %0d times, expected %0d",
+                             index, frame, irq_changes, expected));
+        end
+        irq_changes = 0;
       end
 
       OP_CLOCK: begin

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import copy
 import math
 import pathlib
 import sys
@@ -28,6 +29,7 @@ LENIENT      = 1
 SKIP         = 2
 LATENCY      = 4                 # output N carries d(N-1) and f(N-32) unchanged
 PASSTHROUGH  = 8                 # output N carries d(N-1) and f(N-1) unchanged
+SLOT_3_CUT   = 32                # slot 3 of tdm_mic_out, cut by a TDM reset, not compared
 LENGTH_SHIFT = 16                # [23:16] length of a short frame in BCLK periods
 
 IRQ_ANY = 2
@@ -42,10 +44,12 @@ OP_CLOCK      = 6
 OP_FIGURE     = 7
 OP_READ_RESET = 8
 OP_TEST_MODE  = 9
+OP_IRQ        = 10
 
 # operation flags
 EARLY_CS      = 1 << 0           # spi_cs_n rises 10 ns after the last rising edge
 CHAIN         = 1 << 1           # starts after the previous operation, shortest gap
+IRQ_COUNT     = 1 << 2           # irq check also counts the changes since the last one
 NONZERO       = 1 << 3           # read value must not be 0
 BEFORE_TICK   = 1 << 4           # must end before position 122 of its frame
 ABORT_SHIFT   = 8                # [15:8] rising edges before spi_cs_n rises, 0 = all
@@ -90,11 +94,18 @@ CORE_RST = 1 << 0
 TDM_RST  = 1 << 1
 HOWL_EN  = 1 << 2
 SHIFT_EN = 1 << 3
+IRQ_POL  = 1 << 8
 
 # STATUS and IRQ_EN fields
-STATUS_ENGAGE  = 1 << 0
-STATUS_RELEASE = 1 << 1
-STATUS_OVERRUN = 1 << 2
+STATUS_ENGAGE    = 1 << 0
+STATUS_RELEASE   = 1 << 1
+STATUS_OVERRUN   = 1 << 2
+STATUS_SATURATED = 1 << 3
+STATUS_ALL       = 0xF
+
+# Busy cycles of every frame at two lanes, power sweeps included, as
+# measured on the RTL. The model does not count cycles.
+BUSY_CYCLES = 2170
 
 
 def notch_enable(mask):
@@ -164,6 +175,7 @@ class Scenario:
         self.frame_irq = None
         self.frame_open = False
         self.played = []
+        self.irq_checked = None
 
     # -------------------------------------------------------------------------
     # Operations
@@ -196,11 +208,13 @@ class Scenario:
         if complete:
             self.chip.write(address, value)
 
-    def read(self, address, flags=0, mask=FULL_MASK, abort=0, bits=0):
-        expected = self.chip.read(address)
+    def read(self, address, flags=0, mask=FULL_MASK, abort=0, bits=0, position=None,
+             value=None):
+        # value stands in for a register that the model does not keep
+        expected = self.chip.read(address) if value is None else value
         if abort:
             mask = 0
-        self.add(self.current(), None, OP_READ,
+        self.add(self.current(), position, OP_READ,
                  flags | (abort << ABORT_SHIFT) | (bits << BITS_SHIFT),
                  address, 0, expected, mask)
         return expected
@@ -244,6 +258,17 @@ class Scenario:
 
     def set_test_mode(self, level, position):
         self.add(self.current(), position, OP_TEST_MODE, 0, 0, int(level))
+
+    def check_irq(self, position, pulses=None):
+        # The pin against the model. With pulses, its changes since the last
+        # check are counted too: one for a new level and two for each pulse.
+        level = int(self.chip.irq)
+        flags = changes = 0
+        if pulses is not None:
+            flags = IRQ_COUNT
+            changes = int(level != self.irq_checked) + 2 * pulses
+        self.irq_checked = level
+        self.add(self.current(), position, OP_IRQ, flags, 0, level, changes)
 
     def place_after_tick(self, kind, time_ns, address=0, data=0):
         # An operation that starts time_ns after the rising BCLK edge of the
@@ -438,7 +463,7 @@ def echo(scenario, paths, talker=0.02):
     return result
 
 
-def settings(scenario, shift=0x70):
+def settings(scenario, shift=0x70, polarity=0):
     # a large delta keeps partition 0 from being held in a short run
     scenario.write(DELTA, FULL_MASK)
     scenario.write(MU0, 0x2000)
@@ -448,7 +473,7 @@ def settings(scenario, shift=0x70):
     scenario.write(SHIFT, shift)
     scenario.write(NOTCH_C[0], notch_coefficient(2500))
     scenario.write(NOTCH_RHO[0], 0xF000)
-    scenario.write(CTRL, HOWL_EN | SHIFT_EN | notch_enable(0b0001))
+    scenario.write(CTRL, HOWL_EN | SHIFT_EN | notch_enable(0b0001) | polarity)
 
 
 # =============================================================================
@@ -504,7 +529,8 @@ def workload(lanes):
         elif index == total - 3:
             scenario.figure()
         elif index == total - 2:
-            scenario.read(FRAME_LAST, NONZERO, 0)
+            scenario.read(FRAME_LAST, value=BUSY_CYCLES)
+            scenario.read(FRAME_MAX, value=BUSY_CYCLES)
         else:
             scenario.read(checks[index % len(checks)])
         scenario.close()
@@ -541,8 +567,8 @@ def registers(lanes):
             else:
                 scenario.read_all(EARLY_CS | CHAIN, counters=True)
 
-    # CORE_RST reads 0 and leaves registers; TDM_RST reads back
-    scenario.write(CTRL, 0xFF, EARLY_CS | CHAIN)
+    # CORE_RST reads 0 and leaves registers; TDM_RST and IRQ_POL read back
+    scenario.write(CTRL, 0x1FF, EARLY_CS | CHAIN)
     scenario.read(CTRL, CHAIN)
     scenario.write(CTRL, 0x0C, CHAIN)
     scenario.read_all(CHAIN, counters=True)
@@ -595,7 +621,7 @@ READS_PER_FRAME = 5
 
 def reset_chip(lanes):
     scenario = Scenario("reset_chip", lanes, 303)
-    settings(scenario)
+    settings(scenario, polarity=IRQ_POL)
     traffic(scenario, 8)
 
     # Reset in the middle of the sweep. test_mode rises and falls inside the
@@ -655,9 +681,10 @@ def reset_core(lanes):
         scenario.close()
 
     # the clear starts before the tick, which is then ignored, and clears
-    # the detector but no register
+    # the detector but no register. IRQ_POL, written with CORE_RST, holds
+    # irq high from here to the handover sweep.
     scenario.open(echo(scenario, ECHO_PATHS), 0)
-    scenario.write(CTRL, CORE_RST | HOWL_EN | SHIFT_EN | notch_enable(0b0001))
+    scenario.write(CTRL, CORE_RST | HOWL_EN | SHIFT_EN | notch_enable(0b0001) | IRQ_POL)
     scenario.read(ANF_COEF)
     scenario.read(HOWL_STATE)
     scenario.read(MU0)
@@ -701,12 +728,14 @@ RELEASE_EDGES    = 5
 
 
 def tdm_reset_cycle(scenario, held, first_edge=False):
-    # Reset over one or more frames, then release. The first frame seen
-    # again goes out as zeros, and its tick is taken. With first_edge the
-    # frame of the release is cut short, so that the next frame pulse comes
-    # at the first edge that the frame counter samples.
+    # Reset over one or more frames, then release. The reset cuts slot 3
+    # of the frame in which it is set, and every other slot of that frame
+    # is compared. The first frame seen again goes out as zeros, and its
+    # tick is taken. With first_edge the frame of the release is cut short,
+    # so that the next frame pulse comes at the first edge that the frame
+    # counter samples.
     signals = scenario.signals
-    scenario.open(signals.mixed_microphones(0), 0, SKIP)
+    scenario.open(signals.mixed_microphones(0), 0, SLOT_3_CUT)
     scenario.write(CTRL, 0x0C | TDM_RST)
     scenario.close("none")
     for _ in range(held):
@@ -993,6 +1022,11 @@ def overrun(lanes):
     scenario.open(signals.mixed_microphones(index), tone(index, 900, 0.3))
     scenario.set_clock(0, 90)
     scenario.close()
+
+    # OVERRUN with IRQ_POL 1 holds irq low, and its clear raises it
+    scenario.open(signals.mixed_microphones(index), tone(index, 900, 0.3))
+    scenario.write(CTRL, 0x0C | IRQ_POL)
+    scenario.close()
     scenario.open(signals.mixed_microphones(index + 1), tone(index + 1, 900, 0.3))
     scenario.write(STATUS, STATUS_OVERRUN)
     scenario.close()
@@ -1018,7 +1052,7 @@ def overrun(lanes):
 
 def bypass(lanes):
     scenario = Scenario("bypass", lanes, 909)
-    settings(scenario)
+    settings(scenario, polarity=IRQ_POL)
     traffic(scenario, 6)
     signals = scenario.signals
 
@@ -1074,24 +1108,29 @@ def howl(lanes):
         since_engage = index - engaged_at if engaged_at is not None else None
         since_release = index - released_at if released_at is not None else None
         if since_release is not None:
-            # clear the two status bits one at a time, then hand notch 3
-            # back to its registers
+            # RELEASE alone raises irq with IRQ_POL back at 0. Clear the two
+            # status bits one at a time, then hand notch 3 back to its
+            # registers.
             actions = {
                 1: ("read", STATUS),
-                2: ("write", STATUS, STATUS_RELEASE),
-                3: ("read", STATUS),
-                4: ("write", STATUS, STATUS_ENGAGE),
-                5: ("read", HOWL_STATE),
-                6: ("write", CTRL, SHIFT_EN | notch_enable(0b1000)),
-                7: ("write", NOTCH_RHO[3], 0xF800),
-                8: ("read", NOTCH_C[3]),
+                2: ("write", CTRL, HOWL_EN | SHIFT_EN),
+                3: ("write", STATUS, STATUS_RELEASE),
+                4: ("read", STATUS),
+                5: ("write", STATUS, STATUS_ENGAGE),
+                6: ("read", HOWL_STATE),
+                7: ("write", CTRL, SHIFT_EN | notch_enable(0b1000)),
+                8: ("write", NOTCH_RHO[3], 0xF800),
+                9: ("read", NOTCH_C[3]),
             }
         elif since_engage is not None:
-            # the detector owns notch 3 while it is engaged
+            # The detector owns notch 3 while it is engaged. With IRQ_POL 1,
+            # ENGAGE holds irq low, and RELEASE alone will.
             actions = {
                 1: ("read", HOWL_STATE),
                 2: ("write", NOTCH_C[3], notch_coefficient(1000)),
                 3: ("read", STATUS),
+                4: ("write", CTRL, HOWL_EN | SHIFT_EN | IRQ_POL),
+                5: ("write", IRQ_EN, STATUS_RELEASE),
             }
         else:
             actions = {}
@@ -1113,7 +1152,7 @@ def howl(lanes):
             released_at = index
         if released_at is not None and index >= released_at + 10:
             break
-    if engaged_at is None or released_at is None:
+    if engaged_at is None or released_at is None or released_at - engaged_at <= 5:
         raise RuntimeError(f"howl: engage at {engaged_at}, release at {released_at}")
     scenario.finish()
     print(f"howl: engaged in frame {engaged_at}, released in frame {released_at}")
@@ -1157,8 +1196,310 @@ def saturation(lanes):
         swing = full if (index // 16) % 2 else -full - 1
         microphones = [full, -full - 1, swing, -1 - swing]
         scenario.frame(microphones, 1 << 18)
+
+    # SATURATED from each error alone, its meetings with IRQ_POL and with
+    # STATUS writes, then from the DAC
+    held = hold_estimates(scenario)
+    clamp_each_error(scenario, held)
+    polarity_meetings(scenario, held)
+    status_meetings(scenario, held)
+    clamp_dac(scenario)
+    bypass_at_handover(scenario)
     scenario.finish()
     return scenario
+
+
+# The models are trained on fixed words towards y(0) and y(2) positive and
+# y(1) and y(3) negative, and then held. The quiet words give errors
+# exactly at the limits, which are not clamped, and the clamp words give
+# errors one step beyond them.
+LIMIT_WORDS    = [SAMPLE_MAXIMUM, SAMPLE_MINIMUM, SAMPLE_MAXIMUM, SAMPLE_MINIMUM]
+TRAINED_LEVEL  = 1 << 22
+TRAINING_LIMIT = 60
+DC_FEED        = 1 << 18
+HOLD_DELTA     = 1 << 26
+
+# STATUS is read early in a frame and cleared before its tick. irq is
+# checked ahead of that read, and ahead of a meeting's write.
+EARLY_READ      = 40
+EARLY_IRQ       = 20
+IRQ_BEFORE_TICK = 96
+
+
+class HeldWords:
+
+    def __init__(self, estimates):
+        self.estimates = tuple(estimates)
+        self.quiet = [SAMPLE_MINIMUM + y if y > 0 else SAMPLE_MAXIMUM + y for y in estimates]
+
+    def clamping(self, microphone):
+        words = list(self.quiet)
+        words[microphone] += -1 if self.estimates[microphone] > 0 else 1
+        return words
+
+
+def expect_clamped(scenario, outputs):
+    clamped = tuple(scenario.chip.clamped)
+    wanted = tuple(index in outputs for index in range(5))
+    if clamped != wanted:
+        raise RuntimeError(f"saturation: frame {len(scenario.frames) - 1} clamps {clamped}")
+
+
+def read_and_clear(scenario, position=EARLY_READ):
+    scenario.read(STATUS, position=position)
+    scenario.write(STATUS, STATUS_SATURATED)
+
+
+def hold_estimates(scenario):
+    # Every step size is still at its largest. The shifter is off, so the
+    # DC feed enters the history 31 frames after the clear. A DELTA above
+    # the energy that 34 frames of the feed bring keeps partition 0 from
+    # being held.
+    scenario.open(LIMIT_WORDS, DC_FEED)
+    scenario.write(STATUS, STATUS_ALL)
+    scenario.write(IRQ_EN, STATUS_SATURATED)
+    scenario.close()
+    scenario.open(LIMIT_WORDS, DC_FEED)
+    scenario.write(DELTA, HOLD_DELTA)
+    scenario.write(CTRL, CORE_RST)
+    scenario.read(STATUS)
+    scenario.close("ignored")
+    for index in range(TRAINING_LIMIT):
+        if min(abs(y) for y in scenario.chip.filter_outputs) >= TRAINED_LEVEL:
+            break
+        scenario.open(LIMIT_WORDS, DC_FEED)
+        if index % 8 == 0:
+            scenario.read(STATUS)
+        elif index % 8 == 4:
+            scenario.read(FRAME_LAST, value=BUSY_CYCLES)
+            scenario.read(FRAME_MAX, value=BUSY_CYCLES)
+        scenario.close()
+        expect_clamped(scenario, ())
+    else:
+        raise RuntimeError(f"saturation: estimates {scenario.chip.filter_outputs}")
+
+    # every step size 0 holds the models
+    for pair in (0, 2):
+        scenario.open(LIMIT_WORDS, DC_FEED)
+        scenario.write(MU0 + pair, 0)
+        scenario.write(MU0 + pair + 1, 0)
+        scenario.close()
+    return HeldWords(scenario.chip.filter_outputs)
+
+
+def clamp_each_error(scenario, held):
+    # Each microphone clamps alone, those that each lane serves second
+    # included. The bit raises irq through IRQ_EN bit 3 only, survives a
+    # write of 0 to it, and clears on a write of 1.
+    for microphone in range(4):
+        scenario.open(held.clamping(microphone), DC_FEED)
+        scenario.read(STATUS)
+        scenario.close()
+        expect_clamped(scenario, (microphone,))
+
+        scenario.open(held.quiet, DC_FEED)
+        if microphone == 1:
+            scenario.write(IRQ_EN, STATUS_ALL & ~STATUS_SATURATED)
+        elif microphone == 2:
+            scenario.write(STATUS, STATUS_ALL & ~STATUS_SATURATED)
+        scenario.read(STATUS)
+        scenario.close()
+
+        scenario.open(held.quiet, DC_FEED)
+        if microphone == 1:
+            scenario.write(IRQ_EN, STATUS_SATURATED)
+        scenario.write(STATUS, STATUS_SATURATED)
+        scenario.read(STATUS)
+        scenario.close()
+        expect_clamped(scenario, ())
+        if scenario.chip.filter_outputs != held.estimates:
+            raise RuntimeError("saturation: the held estimates moved")
+
+
+# Writes that meet the setting of SATURATED. Each time is that of the 40th
+# rising edge of spi_sclk after the rising BCLK edge of the tick, in core
+# cycles. The bit is set in the cycle of the handover, a write of STATUS
+# in the same cycle leaves it set, and one in the cycle after clears it. A
+# clear asked for in the cycle in which the frame asks for its handover
+# drops the group, and one a cycle later follows it. The times were
+# measured on the RTL for the frames in which they stand, and each lies
+# about half a cycle from either end of the cycle that it aims at.
+SET_BEFORE  = "set before"
+SET_SAME    = "set same"
+SET_AFTER   = "set after"
+CLEAR_SAME  = "clear same"
+CLEAR_AFTER = "clear after"
+
+STATUS_MEETINGS   = [(SET_SAME, 76.25), (SET_AFTER, 77.05), (SET_BEFORE, 74.75),
+                     (SET_SAME, 76.45), (CLEAR_AFTER, 75.15)]
+DAC_MEETING       = (CLEAR_SAME, 74.10)
+DAC_MEETING_FRAME = 40
+DAC_CLAMPS        = {39: (4,)}
+SHIFT_ON_FRAME    = 34
+MEETING_READ      = 8
+
+# Pulses of irq between the check before a meeting's write and the check
+# in the next frame, with SATURATED enabled. A write of 1 to SATURATED in
+# the cycle after the set makes a pulse of one cycle. The write of the
+# clear that follows the handover lands a cycle before the set, so the
+# change of IRQ_POL that it carries makes a pulse of one cycle too. The
+# clear that drops the group leaves the change of IRQ_POL alone.
+MEETING_PULSES = {SET_BEFORE: 0, SET_SAME: 0, SET_AFTER: 1, CLEAR_AFTER: 1, CLEAR_SAME: 0}
+
+
+def meeting(scenario, kind, edge_cycles, control=0):
+    # The frame is taken before or after the write, as the outcome needs.
+    # The write lands after the frame's irq check, which sees the level
+    # before it.
+    time_ns = edge_cycles * CORE_NS - WRITE_EDGE_NS
+    chip = scenario.chip
+    level = int(chip.irq)
+    if kind in (SET_BEFORE, SET_SAME, SET_AFTER):
+        scenario.place_after_tick(OP_WRITE, time_ns, STATUS, STATUS_SATURATED)
+        if kind == SET_AFTER:
+            scenario.close(irq=level)
+            chip.write(STATUS, STATUS_SATURATED)
+        else:
+            chip.write(STATUS, STATUS_SATURATED)
+            scenario.close(irq=level)
+    else:
+        scenario.place_after_tick(OP_WRITE, time_ns, CTRL, CORE_RST | control)
+        if kind == CLEAR_AFTER:
+            scenario.close(irq=level)
+            chip.write(CTRL, CORE_RST | control)
+        else:
+            chip.write(CTRL, CORE_RST | control)
+            scenario.close("ignored", irq=level)
+
+
+def status_meetings(scenario, held):
+    # IRQ_POL is 1 from the meetings before, and the clear writes it back
+    # to 0
+    for attempt, (kind, edge_cycles) in enumerate(STATUS_MEETINGS):
+        microphone = attempt % 4
+        scenario.open(held.clamping(microphone), DC_FEED)
+        scenario.check_irq(IRQ_BEFORE_TICK, 0)
+        meeting(scenario, kind, edge_cycles)
+        scenario.open(held.quiet, DC_FEED)
+        scenario.check_irq(EARLY_IRQ, MEETING_PULSES[kind])
+        read_and_clear(scenario)
+        scenario.close()
+
+
+# Writes of CTRL that change IRQ_POL as SATURATED is set, timed as the
+# meetings above. A change in the cycle of the set leaves irq as it was,
+# and one a cycle before or after it makes a pulse of one cycle. IRQ_POL
+# changes at every attempt, so irq is at the same level before and after
+# it. Seven attempts, 14 frames, keep the phase of the meetings that
+# follow to within 0.04 cycles.
+POLARITY_BEFORE = "polarity before"
+POLARITY_SAME   = "polarity same"
+POLARITY_AFTER  = "polarity after"
+
+POLARITY_MEETINGS = [(POLARITY_SAME, 76.30), (POLARITY_BEFORE, 75.02), (POLARITY_AFTER, 76.74),
+                     (POLARITY_SAME, 76.46), (POLARITY_BEFORE, 75.17), (POLARITY_AFTER, 76.89),
+                     (POLARITY_SAME, 75.61)]
+POLARITY_PULSES   = {POLARITY_BEFORE: 1, POLARITY_SAME: 0, POLARITY_AFTER: 1}
+
+
+def polarity_meetings(scenario, held):
+    chip = scenario.chip
+    polarity = 0
+    for attempt, (kind, edge_cycles) in enumerate(POLARITY_MEETINGS):
+        scenario.open(held.clamping(attempt % 4), DC_FEED)
+        level = int(chip.irq)
+        scenario.check_irq(IRQ_BEFORE_TICK, 0 if attempt else None)
+        polarity ^= IRQ_POL
+        time_ns = edge_cycles * CORE_NS - WRITE_EDGE_NS
+        scenario.place_after_tick(OP_WRITE, time_ns, CTRL, polarity)
+        chip.write(CTRL, polarity)
+        scenario.close(irq=level)
+        scenario.open(held.quiet, DC_FEED)
+        scenario.check_irq(EARLY_IRQ, POLARITY_PULSES[kind])
+        read_and_clear(scenario)
+        scenario.close()
+
+
+def clamp_dac(scenario):
+    # With the notch's gain of 4 at DC the notch output is clamped, which
+    # does not count, and with the shifter off it reaches the DAC as a
+    # full-scale word. With the shifter on, the mixer clamps in every frame
+    # from the moment the step of the feed passes the centre of the Hilbert
+    # filter. A clear drops the second of those groups.
+    control = notch_enable(0b0001)
+    scenario.open(LIMIT_WORDS, 0)
+    scenario.write(CTRL, CORE_RST | control)
+    scenario.close("ignored")
+    for index in range(DAC_MEETING_FRAME + 3):
+        level = -0.4 if index < 6 else 0.4
+        scenario.open(LIMIT_WORDS, level * (1 << 23))
+        if index == SHIFT_ON_FRAME:
+            scenario.write(CTRL, SHIFT_EN | control)
+        elif index == DAC_MEETING_FRAME:
+            read_and_clear(scenario, MEETING_READ)
+            scenario.check_irq(IRQ_BEFORE_TICK)
+            meeting(scenario, *DAC_MEETING, control=SHIFT_EN | control | IRQ_POL)
+        elif index == DAC_MEETING_FRAME + 1:
+            scenario.check_irq(EARLY_IRQ, MEETING_PULSES[DAC_MEETING[0]])
+            read_and_clear(scenario)
+        else:
+            read_and_clear(scenario)
+        if index != DAC_MEETING_FRAME:
+            scenario.close()
+        expect_clamped(scenario, DAC_CLAMPS.get(index, ()))
+        if index == SHIFT_ON_FRAME - 1 and scenario.chip.last_group[4] != SAMPLE_MINIMUM:
+            raise RuntimeError("saturation: no full-scale DAC word")
+
+
+# Rises of the bypass strap at the handover of a clamped DAC word, timed
+# from the rising BCLK edge of the tick in core cycles. The first is taken
+# a cycle before the handover, which drops the group and leaves SATURATED
+# clear. The second is taken in the cycle of the handover, so the group and
+# SATURATED stand. Either way the all-zero group of the clear goes out
+# next. The times were measured on the RTL for the frames in which they
+# stand, and each lies half a cycle from either end of its cycle.
+BYPASS_MEETINGS = [("drop", 75.53), ("stand", 76.75)]
+CLAMP_LIMIT     = 40
+BYPASS_FALL     = 8
+
+
+def bypass_at_handover(scenario):
+    # The clear of the DAC meeting emptied the Hilbert delay line, so the
+    # constant feed passes its centre again about 32 frames later, and the
+    # mixer then clamps in every frame. The fall of the strap clears it
+    # again for the second attempt.
+    chip = scenario.chip
+    feed = 0.4 * (1 << 23)
+    for kind, edge_cycles in BYPASS_MEETINGS:
+        for _ in range(CLAMP_LIMIT):
+            ahead = copy.deepcopy(chip)
+            ahead.frame(LIMIT_WORDS, int(feed))
+            if any(ahead.clamped):
+                break
+            scenario.frame(LIMIT_WORDS, feed)
+            expect_clamped(scenario, ())
+        else:
+            raise RuntimeError("saturation: no clamped DAC word after the clear")
+
+        status = chip.read(STATUS)
+        scenario.open(LIMIT_WORDS, feed)
+        scenario.check_irq(IRQ_BEFORE_TICK)
+        scenario.place_after_tick(OP_BYPASS, edge_cycles * CORE_NS, data=1)
+        scenario.close()
+        expect_clamped(scenario, (4,))
+
+        # the model hands every group over, so a dropped one takes its bit back
+        if kind == "drop":
+            chip.status = status
+        chip.set_bypass(True)
+
+        scenario.open(LIMIT_WORDS, feed)
+        scenario.check_irq(EARLY_IRQ, 0)
+        read_and_clear(scenario)
+        scenario.close()
+        scenario.open(LIMIT_WORDS, feed, PASSTHROUGH)
+        scenario.set_bypass(False, BYPASS_FALL)
+        scenario.close()
 
 
 def nco_turn(lanes):

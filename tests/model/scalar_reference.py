@@ -80,6 +80,7 @@ class ScalarReference:
         self.engaged = False
         self.frozen = 0
         self.status = 0
+        self.mixer_clamped = False
         self.held = []
         self.factors = []
 
@@ -120,6 +121,7 @@ class ScalarReference:
             return line[-1 - j] if j < len(line) else 0
 
         in_phase = v(31)
+        self.mixer_clamped = False
         if not self.shift_enable:
             return in_phase
         total = sum(hilbert_coefficient(m) * v(31 + m) for m in range(-31, 32))
@@ -127,7 +129,9 @@ class ScalarReference:
         index = self.phase // 2**22
         sine = table_sine(index)
         cosine = table_sine((index + 256) % 1024)
-        result = clamp(round_shift(in_phase * cosine - quadrature * sine, 17), 24)
+        mixed = round_shift(in_phase * cosine - quadrature * sine, 17)
+        result = clamp(mixed, 24)
+        self.mixer_clamped = result != mixed
         setting = max(32, min(192, self.shift))
         self.phase = (self.phase + setting * 8389) % 2**32
         return result
@@ -160,6 +164,8 @@ class ScalarReference:
         t = len(self.dac)
         errors = [clamp(d - y, 24) for d, y in zip(microphones, self.outputs)]
         newest = self.forward(feed)
+        if self.mixer_clamped or any(e != d - y for e, d, y in zip(errors, microphones, self.outputs)):
+            self.status |= 8
         self.detect(newest, errors)
         self.dac.append(newest)
 

@@ -27,7 +27,7 @@ def run_pair(chip, reference, microphones, feed):
     assert held == reference.held
     assert chip.filter_outputs == tuple(reference.outputs)
     assert np.array_equal(chip.coefficients, np.array(reference.weights, dtype=np.int64))
-    assert chip.read(0x02) & 3 == reference.status & 3
+    assert chip.read(0x02) == reference.status
     return held
 
 

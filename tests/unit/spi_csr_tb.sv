@@ -71,6 +71,7 @@ module spi_csr_tb;
   logic [15:0] frame_cycles = '0;
   logic        overrun_event = 1'b0;
   logic        engage_event = 1'b0;
+  logic        saturated_event = 1'b0;
   logic        release_event = 1'b0;
   logic        engaged = 1'b0;
   logic [17:0] frozen_c = '0;
@@ -79,12 +80,30 @@ module spi_csr_tb;
 
   // events that meet a write in the same cycle
   logic        meet_status = 1'b0;
+  logic        meet_saturated = 1'b0;
   logic        meet_overrun = 1'b0;
   logic        meet_frame = 1'b0;
   logic        overrun;
   logic        frame_end_in;
 
-  assign overrun      = overrun_event | (meet_overrun & write_valid);
+  // STATUS bits set one cycle before, in or one cycle after the cycle of a
+  // write, by the offset -1, 0 or 1
+  logic [3:0]  polarity_sources = 4'd0;
+  int          polarity_offset = 0;
+  logic        write_early;
+  logic        write_late = 1'b0;
+  logic        polarity_meet;
+  logic [3:0]  polarity_events;
+
+  assign write_early     = u_spi.request_event & u_spi.request_write_q;
+  assign polarity_meet   = polarity_offset < 0 ? write_early : polarity_offset > 0 ? write_late : write_valid;
+  assign polarity_events = polarity_sources & {4{polarity_meet}};
+
+  always @(posedge clk) begin
+    write_late <= write_valid;
+  end
+
+  assign overrun      = overrun_event | (meet_overrun & write_valid) | polarity_events[2];
   assign frame_end_in = frame_end | (meet_frame & write_valid);
 
   spi_if u_spi (
@@ -127,8 +146,9 @@ module spi_csr_tb;
     .frame_end     (frame_end_in),
     .frame_cycles  (frame_cycles),
     .overrun       (overrun),
-    .engage_event  (engage_event | (meet_status & write_valid)),
-    .release_event (release_event),
+    .saturated     (saturated_event | (meet_saturated & write_valid) | polarity_events[3]),
+    .engage_event  (engage_event | (meet_status & write_valid) | polarity_events[0]),
+    .release_event (release_event | polarity_events[1]),
     .engaged       (engaged),
     .frozen_c      (frozen_c),
     .anf_coef      (anf_coef),
@@ -150,10 +170,10 @@ module spi_csr_tb;
       reset_value[a] = '0;
       writable[a]    = 1'b0;
     end
-    reset_value['h00] = 32'hAFC0_0104;
-    mask['h01] = 32'h0000_00FE;
+    reset_value['h00] = 32'hAFC0_0124;
+    mask['h01] = 32'h0000_01FE;
     reset_value['h01] = 32'h0000_000C;
-    mask['h03] = 32'h0000_0007;
+    mask['h03] = 32'h0000_000F;
     for (int n = 0; n < 4; n++) begin
       mask['h08 + n]        = 32'h0000_FFFF;
       reset_value['h08 + n] = 32'h0000_0CCD;
@@ -204,6 +224,52 @@ module spi_csr_tb;
       clear_pulses++;
     end
   end
+
+  // ==========================================================================
+  // irq changes
+  // ==========================================================================
+  // Each rising clk edge takes a sample. The changes of irq are kept as
+  // samples after the last write of CTRL.
+
+  longint irq_sample = 0;
+  longint ctrl_sample = 0;
+  logic   irq_seen = 1'b0;
+  int     irq_changes [$];
+
+  always @(posedge clk) begin
+    irq_sample++;
+    if (write_valid && access_addr == 7'h01) begin
+      ctrl_sample = irq_sample;
+      irq_changes.delete();
+    end
+    if (irq !== irq_seen) begin
+      irq_changes.push_back(int'(irq_sample - ctrl_sample));
+    end
+    irq_seen = irq;
+  end
+
+  task automatic check_irq(input logic level, input string when);
+    if (irq !== level) begin
+      $error("irq %b %s, expected %b", irq, when, level);
+      errors++;
+    end
+  endtask
+
+  // the changes of irq after a write of CTRL, as samples after it
+  task automatic check_changes(input int first, input int second, input string when);
+    int expected [$];
+    if (first > 0) begin
+      expected.push_back(first);
+    end
+    if (second > 0) begin
+      expected.push_back(second);
+    end
+    if (irq_changes != expected) begin
+      $error("irq changed at %p samples after the CTRL write %s, expected %p", irq_changes, when,
+             expected);
+      errors++;
+    end
+  endtask
 
   // ==========================================================================
   // SPI master
@@ -309,6 +375,13 @@ module spi_csr_tb;
     overrun_event <= 1'b1;
     @(posedge clk);
     overrun_event <= 1'b0;
+  endtask
+
+  task automatic pulse_saturated();
+    @(posedge clk);
+    saturated_event <= 1'b1;
+    @(posedge clk);
+    saturated_event <= 1'b0;
   endtask
 
   task automatic end_frame(input logic [15:0] cycles);
@@ -443,6 +516,27 @@ module spi_csr_tb;
     spi_write(7'h02, 32'h0000_0002);
     check_read(7'h02, 32'h0000_0000);
 
+    pulse_saturated();
+    check_read(7'h02, 32'h0000_0008);
+    if (irq !== 1'b0) begin
+      $error("irq high with SATURATED set and its enable clear");
+      errors++;
+    end
+    spi_write(7'h03, 32'h0000_0008);
+    check_read(7'h03, 32'h0000_0008);
+    if (irq !== 1'b1) begin
+      $error("irq low with SATURATED and its enable set");
+      errors++;
+    end
+    spi_write(7'h02, 32'h0000_0007);
+    check_read(7'h02, 32'h0000_0008);
+    spi_write(7'h02, 32'h0000_0008);
+    check_read(7'h02, 32'h0000_0000);
+    if (irq !== 1'b0) begin
+      $error("irq high after SATURATED was cleared");
+      errors++;
+    end
+
     end_frame(16'd2300);
     end_frame(16'd2400);
     end_frame(16'd2350);
@@ -473,6 +567,13 @@ module spi_csr_tb;
     check_read(7'h02, 32'h0000_0005);
     spi_write(7'h02, 32'h0000_0007);
 
+    meet_saturated = 1'b1;
+    spi_write(7'h02, 32'h0000_0008);
+    meet_saturated = 1'b0;
+    check_read(7'h02, 32'h0000_0008);
+    spi_write(7'h02, 32'h0000_0008);
+    check_read(7'h02, 32'h0000_0000);
+
     meet_overrun = 1'b1;
     spi_write(7'h04, 32'h0000_0000);
     meet_overrun = 1'b0;
@@ -487,8 +588,81 @@ module spi_csr_tb;
     check_read(7'h05, 32'd2222);
 
     // ------------------------------------------------------------------------
+    // Interrupt polarity
+    // ------------------------------------------------------------------------
+    // A write of CTRL in sample w moves irq at sample w + 2. A STATUS bit
+    // set by the core in the same cycle leaves irq as it was, and one set a
+    // cycle before or after gives a pulse of one cycle.
+    spi_write(7'h02, 32'h0000_000F);
+    spi_write(7'h03, 32'h0000_000F);
+    check_irq(1'b0, "with STATUS clear and IRQ_POL 0");
+    spi_write(7'h01, 32'h0000_010C);
+    check_read(7'h01, 32'h0000_010C);
+    check_changes(2, 0, "that sets IRQ_POL");
+    check_irq(1'b1, "with STATUS clear and IRQ_POL 1");
+
+    // every source alone, at both polarities
+    for (int source = 0; source < 4; source++) begin
+      spi_write(7'h03, 32'h1 << source);
+      case (source)
+        0: pulse_engage();
+        1: pulse_release();
+        2: pulse_overrun();
+        default: pulse_saturated();
+      endcase
+      repeat (2) @(posedge clk);
+      check_irq(1'b0, $sformatf("with STATUS bit %0d set and IRQ_POL 1", source));
+      spi_write(7'h01, 32'h0000_000C);
+      check_irq(1'b1, $sformatf("with STATUS bit %0d set and IRQ_POL 0", source));
+      spi_write(7'h03, 32'h0000_0000);
+      check_irq(1'b0, $sformatf("with STATUS bit %0d disabled and IRQ_POL 0", source));
+      spi_write(7'h01, 32'h0000_010C);
+      check_irq(1'b1, $sformatf("with STATUS bit %0d disabled and IRQ_POL 1", source));
+      spi_write(7'h03, 32'h1 << source);
+      check_irq(1'b0, $sformatf("with STATUS bit %0d enabled again and IRQ_POL 1", source));
+      spi_write(7'h02, 32'h1 << source);
+      check_irq(1'b1, $sformatf("after STATUS bit %0d was cleared, IRQ_POL 1", source));
+    end
+
+    // a change of IRQ_POL meeting the set of an enabled bit, from each
+    // source in the same cycle, then one cycle before and after
+    spi_write(7'h03, 32'h0000_000F);
+    for (int meet = 0; meet < 7; meet++) begin
+      polarity_sources = meet < 4 ? 4'(1 << meet) : 4'b1000;
+      polarity_offset  = meet < 4 ? 0 : meet - 5;
+      spi_write(7'h01, (meet % 2) == 0 ? 32'h0000_000C : 32'h0000_010C);
+      repeat (4) @(posedge clk);
+      polarity_sources = 4'd0;
+      case (polarity_offset)
+        -1:      check_changes(1, 2, $sformatf("with the set a cycle before, meeting %0d", meet));
+        1:       check_changes(2, 3, $sformatf("with the set a cycle after, meeting %0d", meet));
+        default: check_changes(0, 0, $sformatf("with the set in its cycle, meeting %0d", meet));
+      endcase
+      check_irq((meet % 2) == 0 ? 1'b1 : 1'b0, $sformatf("after meeting %0d", meet));
+      spi_write(7'h02, 32'h0000_000F);
+    end
+    polarity_offset = 0;
+
+    // a write with CORE_RST stores IRQ_POL and the clear keeps it
+    pulses_before = clear_pulses;
+    spi_write(7'h01, 32'h0000_0109);
+    if (clear_pulses != pulses_before + 1) begin
+      $error("CORE_RST with IRQ_POL gave %0d clear pulses", clear_pulses - pulses_before);
+      errors++;
+    end
+    check_read(7'h01, 32'h0000_0108);
+    check_changes(2, 0, "with CORE_RST that sets IRQ_POL");
+    check_irq(1'b1, "after CORE_RST with IRQ_POL 1");
+    pulse_overrun();
+    repeat (2) @(posedge clk);
+    check_irq(1'b0, "with OVERRUN set after CORE_RST");
+    spi_write(7'h02, 32'h0000_0004);
+    check_irq(1'b1, "with OVERRUN cleared after CORE_RST");
+
+    // ------------------------------------------------------------------------
     // Chip reset in mid-transfer
     // ------------------------------------------------------------------------
+    // IRQ_POL is 1 here, so irq must fall with the reset and stay low.
     // The reset ends while the write still runs, so it is ignored; a
     // transfer that starts during the reset is ignored too. The next
     // transfers are taken in full.
@@ -502,8 +676,10 @@ module spi_csr_tb;
       end
     join
     model_reset();
+    check_irq(1'b0, "after the chip reset with IRQ_POL 1 before it");
     pulses_before = write_pulses;
     check_all();
+    check_irq(1'b0, "after the chip reset");
 
     fork
       spi_write(7'h09, 32'h0000_2222);
