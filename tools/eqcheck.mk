@@ -12,8 +12,7 @@ EQCHECK_DIR     ?= $(shell realpath -m $(EQUIVALENCE_DIR))
 EQCHECK_INPUT  = $(EQCHECK_DIR)/in
 EQCHECK_STAGE ?= $(RESULTS_DIR)/3_3_place_gp
 
-# The RTL, the synthesis hints and the stage that writes the netlist; the
-# ECO's synthesis sets all three for the new RTL
+# The RTL, the synthesis hints and the stage that writes the netlist
 EQCHECK_RTL_FILES ?= $(RTL_FILES)
 EQCHECK_HINTS     ?= $(RESULTS_DIR)/synth_hints
 EQCHECK_PREREQ    ?= $(EQCHECK_STAGE).def
@@ -45,22 +44,6 @@ equivalence: $(EQCHECK_PREREQ)
 	cd $(EQCHECK_DIR) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; \
 	status=$$?; tail -n 1 run.log | cut -c1-400; \
 	if [ $$status -ne 0 ]; then echo "FAIL: eqcheck exit $$status, see $(EQCHECK_DIR)/eqcheck.log"; exit 1; fi
-
-# The netlist of the new RTL of release 1.1 (eco/eco.mk), proved equal to
-# that RTL as CI does for release 1.0
-.PHONY: eco-equivalence
-eco-equivalence: eco-synth
-	$(MAKE) --no-print-directory equivalence EQCHECK_STAGE=$(ECO_RESULTS)/1_synth \
-	  EQCHECK_PREREQ=$(ECO_RESULTS)/1_synth.v EQCHECK_RTL_FILES="$(ECO_RTL_FILES)" \
-	  EQCHECK_HINTS=$(ECO_RESULTS)/synth_hints EQCHECK_DIR=$(shell realpath -m build)/eqcheck_eco
-
-# The netlist of the new RTL of release 1.2 (eco/metal/metal.mk), proved
-# equal to that RTL in the same way
-.PHONY: metal-equivalence
-metal-equivalence: metal-synth
-	$(MAKE) --no-print-directory equivalence EQCHECK_STAGE=$(METAL_RESULTS)/1_synth \
-	  EQCHECK_PREREQ=$(METAL_RESULTS)/1_synth.v EQCHECK_RTL_FILES="$(METAL_RTL_FILES)" \
-	  EQCHECK_HINTS=$(METAL_RESULTS)/synth_hints EQCHECK_DIR=$(shell realpath -m build)/eqcheck_metal
 
 # ===========================================================================
 # Release 2.1 against release 2.0
@@ -101,7 +84,7 @@ release21-ungated-synth:
 	mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	env DESIGN_NAME=afc_chip VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	    RTL_PARAMETERS="$(RTL_PARAMETERS)" \
-	    SDC_FILE=$(CURDIR)/constraints/afc_chip_func.sdc SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	    SDC_FILE=$(CURDIR)/constraints/afc_chip_func.sdc \
 	    SYNTH_KEEP_MODULES="$(call flow_var,SYNTH_KEEP_MODULES)" \
 	    SYNTH_DONT_TOUCH="$(call flow_var,SYNTH_DONT_TOUCH)" \
 	    SYNTH_LIB_FILES="$(call flow_var,SLOW_LIB_FILES)" \

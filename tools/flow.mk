@@ -17,10 +17,6 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
        OBJECTS_DIR=$(OBJECTS_DIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
        PNR_TOOL=laypnr
 
-# gatesyn reads the constraints itself, and they source the sign-off
-# helper for port budgets.
-SIGNOFF_SDC_DIR ?= /opt/signoff
-
 # ===========================================================================
 # Synthesis
 # ===========================================================================
@@ -31,7 +27,7 @@ define run_synthesis
 	mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	env DESIGN_NAME=afc_chip VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	    RTL_PARAMETERS="$(RTL_PARAMETERS)" \
-	    SDC_FILE=$(CURDIR)/constraints/afc_chip_func.sdc SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	    SDC_FILE=$(CURDIR)/constraints/afc_chip_func.sdc \
 	    SYNTH_KEEP_MODULES="$(call flow_var,SYNTH_KEEP_MODULES)" \
 	    SYNTH_DONT_TOUCH="$(call flow_var,SYNTH_DONT_TOUCH)" \
 	    SYNTH_LIB_FILES="$(call flow_var,SLOW_LIB_FILES)" \

@@ -52,7 +52,7 @@ set_tie_cells -per_port -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 # The pads drive the ports, so placement adds no port buffers.
 set_layout_estimate -no_port_buffers
 
-read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
+read_sdc $::env(SDC_FILE)
 
 # ===========================================================================
 # Clock gating
