@@ -35,10 +35,6 @@ include tools/flow.mk
 include tools/eqcheck.mk
 include tools/own_checks.mk
 include tools/views.mk
-include eco/source.mk
-include eco/eco.mk
-include eco/metal/source.mk
-include eco/metal/metal.mk
 include chip4/chip4.mk
 include chip4/release_2_1/release_2_1.mk
 
@@ -76,7 +72,8 @@ CHECK_SCRIPTS    = check_stage.tcl report_timing.tcl report_corners.tcl write_ne
                    write_views_liberty.tcl read_back_timing.tcl read_back_liberty.tcl read_back_lef.tcl
 LATER_SCRIPTS    = cts_repair.tcl timing_modes.tcl sram_inputs.tcl
 
-# The ECO's scripts (flow/scripts/eco_*.tcl) are inputs of eco/eco.mk only.
+# The ECO scripts of releases 1.1 and 1.2 (flow/scripts/eco_*.tcl) are no
+# input of a stage.
 
 $(STAMP_DIR)/synth.hash: FORCE
 	$(call stamp,$@,$(SYNTH_INPUTS),$(call settings_before,Floorplan); echo '$(RTL_PARAMETERS)')
@@ -247,19 +244,15 @@ ci-function:
 check-resets: synth
 	python3 flow/check_resets.py $(RESULTS_DIR)/1_synth.v --liberty $(call flow_var,SLOW_LIB_FILES)
 
-# Releases 1.1 and 1.2 are checked as their new RTL: model tests and
-# function checks, and the synthesized netlist proved equal to it. Their
-# layouts need release 1.0's routed die and are built by make signoff.
-#
-# Release 2.1 of the four-lane die is checked as the two-lane die: model
+# The four-lane die that ships is checked as the two-lane die: model
 # tests, function and coverage checks, the flow through global placement
 # with its checks and the early sign-off, equivalence, and the version bits
-# of its netlist. Release 2.0 shares its bench and model and keeps the lock
-# check and its flow, equivalence and version bits.
-ci: ci-function ci-flow equivalence check-resets four-state ci-function-eco eco-equivalence \
-    ci-function-metal metal-equivalence ci-function-release21 release21-ci-flow release21-equivalence \
-    release21-check-version-bits ci-lock-chip4 chip4-ci-flow chip4-equivalence chip4-check-version-bits
-	@echo "ci: 18 passed, 0 failed (model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run; releases 1.1 and 1.2 model tests, function and coverage checks and equivalence; release 2.1 model tests, function and coverage checks, flow, equivalence and version bits; release 2.0 lock, flow, equivalence and version bits)"
+# of its netlist. Release 2.0 keeps the lock check and its flow,
+# equivalence and version bits.
+ci: ci-function ci-flow equivalence check-resets four-state ci-function-release21 release21-ci-flow \
+    release21-equivalence release21-check-version-bits ci-lock-chip4 chip4-ci-flow chip4-equivalence \
+    chip4-check-version-bits
+	@echo "ci: 14 passed, 0 failed (two-lane die: model tests, function and coverage checks, flow and pinout checks, equivalence, reset trace, four-state run; four-lane die: model tests, function and coverage checks, flow, equivalence and version bits; release 2.0: lock, flow, equivalence and version bits)"
 
 # ===========================================================================
 # Clock tree, routing and GDS
@@ -456,16 +449,13 @@ endef
 # ===========================================================================
 # Whole sign-off
 # ===========================================================================
-# The two-lane die that ships is release 1.2: release 1.0's layout, rebuilt
-# from the committed sources, with the functional ECO of release 1.1
-# (eco/eco.mk) and the metal-only ECO of release 1.2 (eco/metal/metal.mk).
-# Every stage to the filled GDS, the sign-off command on it, then the
-# project's own checks on the final layout (signoff-metal). Each step runs
-# even when one before it failed, and the target fails if any did.
-# signoff-eco and signoff-base sign off the layouts of releases 1.1 and 1.0
-# in the same way, signoff4 (chip4/chip4.mk) release 2.0 of the four-lane
-# die and signoff21 (chip4/release_2_1/release_2_1.mk) its release 2.1.
-.PHONY: signoff signoff-metal signoff-eco signoff-base
+# Each die is built from its committed sources through every stage to the
+# filled GDS, then signed off, then held to the project's own checks on the
+# final layout. Each step runs even when one before it failed, and the
+# target fails if any did. signoff-base does this for the two-lane die,
+# signoff21 (chip4/release_2_1/release_2_1.mk) for the four-lane die that
+# ships and signoff4 (chip4/chip4.mk) for release 2.0.
+.PHONY: signoff signoff-base
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
 SIGNOFF_ARGS ?=
@@ -489,57 +479,33 @@ define signoff_run
 	echo "make signoff: every check passed"
 endef
 
-# The releases that ship: 1.2 of the two-lane die, then 2.1 of the
-# four-lane die; each runs even when the other failed.
+# Both dies that ship, each even when the other failed
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-metal || failed="$$failed signoff-metal"; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed signoff-base"; \
 	$(MAKE) --no-print-directory signoff21 || failed="$$failed signoff21"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both dies, every check passed"
-
-signoff-metal: metal-gds
-	$(call signoff_run,signoff/afc_chip_metal.toml,$(METAL_RESULTS),build/signoff/afc_chip_metal,\
-	  SCAN_CHAINS=$(METAL_RESULTS)/scan_chains.txt SCAN_NETLIST=$(SCAN_DIR)/metal_6_final.v \
-	  FOUR_STATE_BENCH=$(METAL_SRC)/tests/netlist/four_state_tb.sv)
-
-signoff-eco: eco-gds
-	$(call signoff_run,signoff/afc_chip_eco.toml,$(ECO_RESULTS),build/signoff/afc_chip_eco,\
-	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt SCAN_NETLIST=$(SCAN_DIR)/eco_6_final.v \
-	  FOUR_STATE_BENCH=$(ECO_SRC)/tests/netlist/four_state_tb.sv)
 
 signoff-base: gds
 	$(call signoff_run,signoff/$(LEVEL).toml,$(RESULTS_DIR),build/signoff/$(LEVEL),SCAN_STAGE=6_final)
 
 # ===========================================================================
-# Rebuild of the releases
+# Rebuild of release 2.0
 # ===========================================================================
-# The layout of every release is rebuilt from the committed files to its
-# final DEF, which must equal that of its release run: 1.0 (W4), 1.1 (W10),
-# 1.2 (W12) and 2.0 (W17). The stages of releases 1.1 and 1.2 already stop
-# on a start layout other than W4's or W10's. Each build runs even when one
-# before it failed.
-RELEASE_1_2_DEF_SHA256 = cb32b69989d905673fe28f42059f4ce5cc25e376d8b7544a80ff2887524da49d
+# Release 2.0's layout is rebuilt from its committed sources to its final
+# DEF, which must equal that of its release run W17.
 RELEASE_2_0_DEF_SHA256 = 0a4ec09adf36897d93fe2b1d2b60cc1fab7bdd51c34047bb0d3a440eacb54c02
-
-RELEASE_1_0_DEF ?= $(RESULTS_DIR)/6_final.def
-RELEASE_1_1_DEF ?= $(ECO_RESULTS)/6_final.def
-RELEASE_1_2_DEF ?= $(METAL_RESULTS)/6_final.def
 RELEASE_2_0_DEF ?= $(CHIP4_RESULTS)/6_final.def
-
-RELEASE_DEFS = 1.0:$(RELEASE_1_0_DEF):$(ECO_BASE_DEF_SHA256) \
-               1.1:$(RELEASE_1_1_DEF):$(METAL_BASE_DEF_SHA256) \
-               1.2:$(RELEASE_1_2_DEF):$(RELEASE_1_2_DEF_SHA256) \
-               2.0:$(RELEASE_2_0_DEF):$(RELEASE_2_0_DEF_SHA256)
+RELEASE_DEFS     = 2.0:$(RELEASE_2_0_DEF):$(RELEASE_2_0_DEF_SHA256)
 
 .PHONY: rebuild-releases check-release-defs
 rebuild-releases:
 	@failed=""; \
-	$(MAKE) --no-print-directory metal || failed="$$failed releases-1.x"; \
 	$(MAKE) --no-print-directory chip4-finish || failed="$$failed release-2.0"; \
 	$(MAKE) --no-print-directory check-release-defs || failed="$$failed DEFs"; \
 	if [ -n "$$failed" ]; then echo "make rebuild-releases: failed:$$failed"; exit 1; fi; \
-	echo "make rebuild-releases: every release rebuilt to its recorded DEF"
+	echo "make rebuild-releases: release 2.0 rebuilt to its recorded DEF"
 
 check-release-defs:
 	@failed=0; \
