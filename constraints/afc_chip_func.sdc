@@ -120,7 +120,8 @@ set_false_path -hold -from [get_clocks sclk] -to $sync_first_stages
 set_max_delay 9.7 -ignore_clock_latency -from [get_clocks clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks clk] -to $sync_first_stages
 
-# Received microphone and feed words, held for 256 bit clocks after the tick
+# Received microphone and feed words, held from the tick until the next
+# tick, at least 128 bit clocks
 set rx_words [get_cells -hierarchical {*rx_mic_q* *rx_feed_q*}]
 set_max_delay 9.7 -ignore_clock_latency -from $rx_words -to [get_clocks clk]
 set_false_path -hold -from $rx_words -to [get_clocks clk]

@@ -118,9 +118,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CTS_SKEW_ARGS)
 
-# Port budgets count from the built tree, so the tree step repairs nothing
-# and the hook reads the constraints again before it repairs. SDC_FILE is
-# not passed to the stage, hence names of its own.
+# The tree step repairs nothing, and its hook repairs against the
+# constraints of both modes, which it reads again. SDC_FILE is not passed
+# to the stage, hence names of its own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
 export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/afc_chip_func.sdc

@@ -179,7 +179,7 @@ scheme = "qualified"
 from   = ["u_core.u_tdm_if.rx_mic_q", "u_core.u_tdm_if.rx_feed_q"]
 to     = ["u_core.u_sequencer.received_mic", "u_core.u_sequencer.feed_sample"]
 modes  = ["func"]
-reason = "The received words are loaded in bclk at the same edge as the tick toggle and held for 256 bit clocks. The core loads them only in the cycle after the synchronized toggle changes."
+reason = "The received words are loaded in bclk at the same edge as the tick toggle and held until the next tick, at least 128 bit clocks later, since a frame pulse just after a tick restarts the count. The core loads them only in the cycle after the synchronized toggle changes."
 
 [[crossing]]
 scheme = "qualified"

@@ -2,8 +2,8 @@
 # cts_repair.tcl : timing repair against the built clock tree
 # ---------------------------------------------------------------------------
 
-# Port budgets count from the mean clock arrival at the registers, which
-# exists only once the tree is built, so the constraints are read again.
+# Repair after the tree sees both modes with propagated clocks, so the
+# constraints of both are read again here.
 source [file join [file dirname [info script]] timing_modes.tcl]
 
 # The tree builder left some of its smallest inverters and buffers driving

@@ -12,8 +12,6 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(ODB_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The tree is built, so port budgets count from its mean arrival.
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   read_spef $::env(SPEF_FILE)

@@ -4,9 +4,7 @@
 
 # Repair sees both modes, because shift adds hold paths that the functional
 # constraints leave out: the chains, and the crossings, whose flip-flops all
-# run on clk behind the test clock multiplexers. Port budgets count from the
-# built tree.
-set ::clock_tree_built 1
+# run on clk behind the test clock multiplexers.
 
 # Hold into the SRAM inputs lost 0.08 ns from repair's wire estimates to
 # sign-off's extraction at the fast corner, so repair aims 0.1 ns further
