@@ -154,13 +154,13 @@ No power-up order of the core and I/O supplies has been analysed, so the
 board must hold ``rst_n`` low until both supplies and ``clk`` are stable.
 The sequence below follows the rise of ``rst_n``.
 
-1. The core leaves reset after two rising edges of ``clk`` and clears every
-   SRAM word in 1,024 core cycles (about 10 us). Frame ticks during the clear
-   are ignored.
+1. The core leaves reset after two rising edges of ``clk``, clears its
+   registers in one cycle and then every SRAM word in 1,024 core cycles
+   (about 10 us). Frame ticks during the clear are ignored.
 2. The TDM interface leaves reset after a few edges of ``tdm_bclk`` and keeps
    both outputs low until it sees a frame pulse. The frame of that first pulse
-   is also sent as zeros. The next frame is processed from a cleared state,
-   and its results leave one frame later.
+   is also sent as zeros. The core processes that frame from a cleared state,
+   with its tick at position 127, and its results leave in the next frame.
 3. The SPI port ignores every transfer until ``spi_cs_n`` has been seen high
    in the core clock domain. The host must keep ``spi_cs_n`` high for at
    least 100 ns after ``rst_n`` rises and between transfers.

@@ -68,10 +68,15 @@ to 7 of ``tdm_dac_out``, are driven low.
 The frame tick is raised at the rising edge of position 127, when bit 0 of
 slot 3 has been received. Microphone words d(0) to d(3) (slots 0 to 3 of
 ``tdm_mic_in``) and the feed word f (slot 0 of ``tdm_feed_in``) are then
-moved into held registers, where they stay for 256 BCLK periods.
+moved into held registers, where they stay until the next tick, at least 128
+BCLK periods.
 
-The core hands over one transmit group a frame, e(0) to e(3) and ``x_new``,
-about 160 core cycles after the tick. At the falling edge that launches
+The core takes the tick in the cycle that begins at the second rising edge
+of ``clk`` after the rising edge of ``tdm_bclk`` at position 127. Core cycles
+of a frame are counted from that cycle, cycle 0. The core hands over one
+transmit group a frame, e(0) to e(3) and ``x_new``, in cycle 77, and the TDM
+interface takes the group at the third rising edge of ``tdm_bclk`` after the
+handover. Each synchronizer on the way may take one cycle more. At the falling edge that launches
 position 0 of the next frame, the TDM interface loads the last group that it
 has received. An output frame therefore carries the group of the previous
 frame's tick. If no new group has arrived since the last frame, as after an
@@ -82,8 +87,11 @@ TDM reset, both outputs are low and no tick is raised. The frame whose pulse
 is the first one seen is also sent as zeros, because its first bit was
 launched before the pulse; the held group goes out from the next frame. A
 frame pulse at an unexpected position restarts the count without reloading
-the output shifters, so the rest of that output frame carries the remaining
-bits of the group being sent, and the next frame is complete again.
+the output shifters. The output shifters move only at data bit positions, so
+the remaining data bits of the group fill the data bit positions (bits 31 to
+8 of slots 0 to 3, and of slot 0 of ``tdm_dac_out``) of the restarted count,
+with bits 7 to 0 low and zeros after the last. The next frame is complete
+again.
 
 2.3 Bypass
 ----------
@@ -93,7 +101,9 @@ and each frame's received words are handed over unchanged: d(l) in slot l of
 ``tdm_mic_out`` and f in slot 0 of ``tdm_dac_out``, one frame later. Ticks in
 bypass are never overruns. When ``bypass`` falls, the datapath clears its
 memories as after a core datapath reset, with an all-zero transmit group, and
-the next tick taken is sweep 0. ``bypass`` is synchronized into ``clk``.
+the next tick taken is sweep 0. ``bypass`` is synchronized into ``clk`` by a
+two-flop synchronizer. A level shorter than two ``clk`` periods may be
+missed.
 
 3. SPI interface
 ================
@@ -115,8 +125,10 @@ sent most significant first.
    Read   1 bit 1, 7 address bits, 8 turnaround bits, 32 data bits on ``spi_miso``     48
    ====== ============================================================================ =====
 
-A write takes effect once its 40th bit has been sampled. Bits after the 40th
-are ignored. A write that ends early, with ``spi_cs_n`` rising before bit 40,
+A write takes effect once its 40th bit has been sampled. It completes in the
+core cycle that begins at the third rising edge of ``clk`` after the 40th
+rising edge of ``spi_sclk``, or one cycle later, since the request passes a
+synchronizer. Bits after the 40th are ignored. A write that ends early, with ``spi_cs_n`` rising before bit 40,
 is discarded. A read samples the register after the 8th bit. The turnaround
 bits give the request time to reach the core and the data time to return as a
 held word. The data bit 31 is launched on the falling edge after the 16th
@@ -145,6 +157,9 @@ synchronizer and the release of the hold, which take 6 core cycles.
 Registers are 32 bits wide at 7-bit addresses. Unused bits and unused
 addresses read 0, and writes to them are ignored. The reset values below are
 taken at the chip reset. The core datapath reset does not change registers.
+HOWL_STATE and ANF_COEF show the detector, which the core datapath reset and
+``bypass`` clear to 0. The core acts on CORE_RST and TDM_RST from the cycle
+after the write completes.
 
 .. table:: Register map
 
@@ -159,8 +174,11 @@ taken at the chip reset. The core datapath reset does not change registers.
                                                 a 1 written clears
    0x03    IRQ_EN          RW     0             [3:0] enables for the STATUS bits
    0x04    OVERRUNS        RO/WC  0             [15:0] overrun count, saturating; any write clears it
-   0x05    FRAME_LAST      RO     0             [15:0] busy cycles of the last processed frame
-   0x06    FRAME_MAX       RO/WC  0             [15:0] largest busy cycles since cleared; any write clears it
+   0x05    FRAME_LAST      RO     0             [15:0] busy cycles of the last processed frame; a frame cut short by
+                                                a core datapath reset or a ``bypass`` edge leaves it unchanged
+   0x06    FRAME_MAX       RO/WC  0             [15:0] largest busy cycles since cleared; any write clears it; a frame
+                                                cut short by a core datapath reset or a ``bypass`` edge leaves it
+                                                unchanged
    0x07    HOWL_STATE      RO     0             [31] engaged, [17:0] frozen notch coefficient
    0x08    MU0             RW     0x0000_0CCD   [15:0] step size of lane 0 (Q0.16)
    0x09    MU1             RW     0x0000_0CCD   [15:0] lane 1
@@ -222,9 +240,13 @@ clamp: the notch outputs, the Hilbert output Q, the lane estimates y(l), the
 step factors, the coefficient updates, the partition powers and the energy
 sums of the partition-0 hold.
 
-The core sets the bit in the cycle in which it hands over a transmit group
-that holds a clamped word, about 77 core cycles after the tick, so the bit is
-set before those words are sent in the next frame. The group that ``bypass``
+The status bits are set in fixed core cycles of the frame, counted from the
+cycle in which the core takes the tick (section 2.2). A tick that overruns
+sets OVERRUN in cycle 1, the handover sets SATURATED in cycle 77, and the
+detector sets HOWL_ENGAGE or HOWL_RELEASE in cycle 94. SATURATED is set in
+the cycle in which the core hands over a transmit group that holds a
+clamped word, so the bit is set before those words are sent in the next
+frame. The group that ``bypass``
 passes and the all-zero group of a clear never set it, and a group that is
 sent again after an overrun does not set it again. The bit stays set until a
 1 is written to it, requests an interrupt while IRQ_EN bit 3 is set, and is
@@ -302,15 +324,18 @@ below.
    Core datapath reset or ``bypass`` edge, handover of   A clear or edge that the core takes before the cycle of the
    a clamped group                                       handover drops the group, which is never sent, and leaves
                                                          SATURATED as it was. One taken in that cycle or later lets
-                                                         the handover and SATURATED stand. If it comes before the
+                                                         the handover and SATURATED stand. The core takes a CORE_RST
+                                                         in the cycle after its write completes (section 4.1), so a
+                                                         write that completes in the cycle before the handover lets
+                                                         the group and SATURATED stand. If it comes before the
                                                          next frame starts, the all-zero group replaces the clamped
                                                          words (row below), so the bit is set for words that are
                                                          never sent
    SPI write to OVERRUNS, overrun in the same cycle      The count is 0; that overrun is not counted
    SPI write to FRAME_MAX, end of a frame in the same    FRAME_MAX is 0; FRAME_LAST takes the frame's count
    cycle
-   SPI write to CTRL with CORE_RST, tick in the same     The tick is ignored; the clear starts
-   cycle
+   SPI write to CTRL with CORE_RST, tick in the cycle    The tick is ignored; the clear starts
+   after the write completes
    SPI write to CTRL that changes IRQ_POL, core sets     ``irq`` keeps its level in every cycle. Up to cycle n + 1 it
    an enabled STATUS bit in the same cycle n, with no    shows no request at the old IRQ_POL, and from cycle n + 2 a
    other request pending                                 request at the new IRQ_POL, which is the same level
@@ -338,8 +363,9 @@ below.
    TDM reset during a frame                              Shifters stop; outputs low; the core takes no tick; the held
                                                          transmit group stays and is sent from the frame after the
                                                          first frame pulse seen again
-   Detector engage and SPI write of NOTCH3_* while       The detector owns notch 3; the registers take effect when the
-   HOWL_EN is 1                                          detector is disabled
+   Detector engage and SPI write of NOTCH3_* while       The detector owns notch 3. NOTCH3_C takes effect when the
+   HOWL_EN is 1                                          detector is disabled; NOTCH3_RHO also sets the radius of the
+                                                         engaged notch
    ===================================================== ============================================================
 
 6. Reset outcomes
@@ -354,16 +380,25 @@ any time.
    Reset                 Outcome at the ports
    ===================== ============================================================================================
    Chip reset            All outputs low. Registers take their reset values. After release the core clears its
-                         memories (1,024 cycles), the TDM interface waits for a frame pulse, and the SPI port waits
-                         for ``spi_cs_n`` high. The first frame after the frame pulse is processed, with zero state.
+                         registers in one cycle and then its memories in 1,024 cycles, the TDM interface waits for a
+                         frame pulse, and the SPI port waits for ``spi_cs_n`` high. The core processes the frame that
+                         the first frame pulse starts, with zero state and its tick at position 127, and sends its
+                         results in the next frame.
                          IRQ_POL is 0, so ``irq`` stays low until IRQ_POL or a request changes it. A board with an
                          active-low interrupt line sees that as a request.
-   Core datapath reset   The core hands over an all-zero transmit group, clears the datapath state and memories,
-                         and then takes the next tick as sweep 0. The registers, IRQ_POL among them, the overrun
-                         count, ``irq`` and the TDM and SPI interfaces are unchanged.
-   TDM reset             While set, TDM outputs are low and no tick is raised or taken. After release the interface
-                         waits for the next frame pulse, and the core takes ticks again from the first one that
-                         follows. The datapath state is kept.
+   Core datapath reset   The core takes the reset in cycle c, the cycle after the CTRL write completes or the first
+                         cycle in which the synchronized ``bypass`` is low. It hands over an all-zero transmit
+                         group, also in bypass, where the all-zero group replaces the pass-through group if it comes
+                         after a tick and before the next frame starts. It clears the datapath registers in cycle
+                         c + 1 and the memories in cycles c + 2 to c + 1,025, and takes ticks again from cycle
+                         c + 1,026, which is 1,027 cycles after the CTRL write completes. The next tick taken is
+                         sweep 0. The registers, IRQ_POL among them, the overrun count, ``irq`` and the TDM and SPI
+                         interfaces are unchanged.
+   TDM reset             While set, TDM outputs are low and no tick is raised or taken. The bit passes a two-flop
+                         synchronizer in ``tdm_bclk`` and then clears the shifters asynchronously, so both outputs
+                         go low a few ns after the second rising edge of ``tdm_bclk`` after the write, not at a
+                         falling edge. After release the interface waits for the next frame pulse, and the core
+                         takes ticks again from the first one that follows. The datapath state is kept.
    SPI transfer reset    The transfer in progress is abandoned; a write not yet complete is discarded.
    ===================== ============================================================================================
 
@@ -374,8 +409,8 @@ Release 2.0 is built with ``LANES`` = 4. Each lane serves one microphone
 with a model of 2,048 taps in 16 partitions, and MUn sets the step size of
 lane n, which serves microphone n. The ports, pads, bus formats, register map,
 interrupt, meeting requests and reset outcomes are those of release 1.2
-(sections 1 to 6). The transmit group is handed over about 77 core cycles
-after the tick at either lane count, so the SATURATED timing of section 4.2
+(sections 1 to 6). The transmit group is handed over in cycle 77 of the
+frame (section 2.2) at either lane count, so the SATURATED timing of section 4.2
 and the handover rows of section 5 hold unchanged.
 
 The items that depend on ``LANES`` are listed below.
@@ -396,5 +431,5 @@ The items that depend on ``LANES`` are listed below.
 
 FRAME_MAX holds the largest FRAME_LAST since it was cleared, so it reads the
 same figure while every frame runs at the nominal clock. The clear after a
-reset takes 1,024 cycles at either lane count, because every lane clears its
-own SRAMs in parallel.
+reset takes one cycle for the registers, then 1,024 for the memories, at
+either lane count, because every lane clears its own SRAMs in parallel.

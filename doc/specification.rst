@@ -81,8 +81,9 @@ between the macro output and the register.
 
 Every SRAM content is undefined at power-up. After a chip reset, a core
 datapath reset or the release of the bypass strap, the sequencer clears every
-coefficient, history and delay-line word. The clears run in parallel and take
-1,024 cycles, which is less than one frame.
+coefficient, history and delay-line word. The clear takes one cycle for the
+registers, then 1,024 for the memories, which are cleared in parallel, so it
+ends well within one frame.
 
 4. Number formats and rounding
 ==============================
@@ -111,6 +112,7 @@ s > 0. ``satN(v)`` clamps v to the N-bit two's complement range. A plain
    Regularisation delta   32       unsigned     same units as P
    Notch coefficient c    18       Q2.16        signed
    Notch radius rho       16       Q0.16        unsigned
+   Detector state q       34       Q11.23       q0, q1 and q2 of section 6.4; saturated at q0
    Hilbert coefficient    18       Q1.17        table in section 6.2
    Sine table value       18       Q1.17        table in section 6.3
    NCO phase              32       unsigned     one turn is 2^32
@@ -118,7 +120,8 @@ s > 0. ``satN(v)`` clamps v to the N-bit two's complement range. A plain
 
 Each multiply-accumulate keeps the full product and enough guard bits for its
 longest sum: 11 for the 2,048-tap filter, 3 for a biquad and 6 for the
-Hilbert filter.
+Hilbert filter. The detector's adaptive notch carries its state with 10 guard
+bits for the gain of its all-pole half (section 6.4).
 
 Two of these saturations are reported at the registers: that of the errors
 (section 5.1) and that of the mixer (section 6.3). The others, at the notch
@@ -336,15 +339,22 @@ adaptive notch on ``x_new``, with coefficient a (18 bits, Q2.16) and radius
 
     b1  = rsh(rho_a * a, 16)
     b2  = rsh(rho_a * rho_a, 16)
-    q0  = sat24(x_new - rsh(b1 * q1 + b2 * q2, 16))
+    q0  = sat34(x_new - rsh(b1 * q1 + b2 * q2, 16))
     o   = sat24(q0 + rsh(a * q1, 16) + q2)
 
-where q1 and q2 are the previous two values of q0. While the detector is
-enabled and not engaged, a is then updated by sign-sign LMS,
-``a = clamp(a - step * sgn(o) * sgn(q1))`` to the 18-bit range, with
-``sgn(0) = 0`` and step the register HOWL_STEP. Then q2 takes q1 and q1 takes
-q0. The sum ``rsh(b1 * q1 + b2 * q2, 16)`` rounds the sum of both products
-once.
+where q1 and q2 are the previous two values of q0. The state q0, q1 and q2
+is 34 bits wide (Q11.23), because q0 is the output of the all-pole half
+``1 / (1 + b1 z^-1 + b2 z^-2)``, whose gain at a tone on its pole is about
+``1 / ((1 - rho_a) * 2 sin(w0))``: 36 dB at 1.36 kHz and 45 dB at 500 Hz with
+ANF_RHO = 0xF852. With 10 guard bits a full-scale tone stays inside the range
+down to about 90 Hz at that radius, so the recursion stays linear and a
+settles at ``-2 cos(w0) * 2^16``. Only q0 is saturated.
+
+While the detector is enabled and not engaged, a is then updated by
+sign-sign LMS, ``a = clamp(a - step * sgn(o) * sgn(q1))`` to the 18-bit
+range, with ``sgn(0) = 0`` and step the register HOWL_STEP. Then q2 takes q1
+and q1 takes q0. The sum ``rsh(b1 * q1 + b2 * q2, 16)`` rounds the sum of
+both products once.
 
 The residual level L follows the largest error magnitude over the
 microphones, ``r = max |e(l)|``, as ``L = max(r, L - (L >> 7))`` (24 bits,
@@ -358,14 +368,16 @@ order is: adaptive notch output, update of a, shift of q1 and q2, level L,
 then engage or release; both never happen in one frame. A disabled detector
 keeps running q1 and q2, leaves a, L and the frozen coefficient unchanged, and
 drops the engaged state at its next frame without setting the release bit, so
-notch 3 returns to its register settings.
+notch 3 returns to its register settings. Notch 3 follows its registers in
+every frame whose forward path reads HOWL_EN = 0.
 
 7. Frame schedule
 =================
 
 The TDM interface raises one frame tick per frame, when the last bit of slot
 3 has been received. The four microphone words and the feed word are then in
-held registers that stay stable for 256 BCLK periods. The tick crosses into
+held registers that stay stable until the next tick, at least 128 BCLK
+periods. The tick crosses into
 the core as a toggle through a two-flop synchronizer. After the synchronized
 tick the core runs the steps below, in core cycles.
 
