@@ -127,6 +127,10 @@ def sat32(value):
     return sat(value, 32)
 
 
+def sat34(value):
+    return sat(value, 34)
+
+
 def clamps24(value):
     return not SAMPLE_MINIMUM <= value <= SAMPLE_MAXIMUM
 
@@ -287,7 +291,7 @@ class HowlDetector:
         a = self.coefficient
         b1 = rsh(radius * a, 16)
         b2 = rsh(radius * radius, 16)
-        q0 = sat24(sample - rsh(b1 * self.q1 + b2 * self.q2, 16))
+        q0 = sat34(sample - rsh(b1 * self.q1 + b2 * self.q2, 16))
         output = sat24(q0 + rsh(a * self.q1, 16) + self.q2)
 
         # sign-sign update

@@ -12,6 +12,16 @@ import sys
 
 ROOT = pathlib.Path.cwd()
 
+# Folder of each unit's own file. The detector of release 2.1 carries its
+# notch state at 34 bits where release 2.0's has 24, so its own file is
+# proved. The other units are release 2.0's.
+UNIT_FOLDERS = {
+    "notch_bank":  "chip4/rtl",
+    "shifter":     "chip4/rtl",
+    "howl_detect": "chip4/release_2_1/rtl",
+    "step_unit":   "chip4/rtl",
+}
+
 # Sources of each unit besides its own file
 UNIT_FILES = {
     "notch_bank":  ["chip4/rtl/pipelined_multiplier.sv"],
@@ -85,15 +95,15 @@ def clock_request(unit):
     return " ".join(match.group(1).split())
 
 
-# Release 2.0's unit with release 2.1's clock request added as a wire. The
-# unit's own concurrent checks are left out, so that none of them narrows
-# the inputs.
+# The unit with release 2.1's clock request added as a wire. The unit's
+# own concurrent checks are left out, so that none of them narrows the
+# inputs.
 def unit_source(unit, request):
-    text = (ROOT / "chip4/rtl" / f"{unit}.sv").read_text()
+    text = (ROOT / UNIT_FOLDERS[unit] / f"{unit}.sv").read_text()
     text = re.sub(r"\n\s*assert property\b.*?;", "\n", text, flags=re.S)
     end = text.rfind("endmodule")
     if end < 0:
-        sys.exit(f"FAIL: no endmodule in release 2.0's {unit}")
+        sys.exit(f"FAIL: no endmodule in {UNIT_FOLDERS[unit]}/{unit}.sv")
     return text[:end] + f"  wire formal_active;\n  assign formal_active = {request};\n\n" + text[end:]
 
 

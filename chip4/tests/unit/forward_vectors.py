@@ -221,21 +221,30 @@ def shifter_vectors(rng):
 
 # Segments: general tones, a steady input that drives the coefficient to its
 # lower limit (stopping at -2^17 + 1, so the next step of 2 meets the limit
-# exactly), an alternating one that drives it to the upper limit in steps of
-# 128 (so it meets 2^17 exactly), full-scale samples, the alternating input
-# again with steps that stop at a = 2^15, small samples with unit steps around
-# that value, where a q1 meets rounding ties, and tones with noise. The
-# steady, alternating and approach segments start from a clear.
+# exactly), the same coefficient at the largest radius, where a steady input
+# of either sign drives q0 into its 34-bit limits, an alternating input that
+# drives the coefficient to the upper limit in steps of 128 (so it meets
+# 2^17 exactly), full-scale samples, the alternating input again with steps
+# that stop at a = 2^15, small samples with unit steps around that value,
+# where a q1 meets rounding ties, loud steady tones that the coefficient
+# settles on, and tones with noise. The steady, alternating, approach and
+# loud tone segments start from a clear.
 DETECTOR_SEGMENTS = (
     ("tone", 800),
     ("steady", 600),
+    ("pole", 300),
     ("alternating", 1100),
     ("full_scale", 600),
     ("approach", 256),
     ("small", 600),
+    ("loud_tone", 1500),
     ("noisy_tone", 800),
 )
-STEERED = ("steady", "alternating", "approach", "small")
+STEERED = ("steady", "pole", "alternating", "approach", "small", "loud_tone")
+
+# Loud tones, 500 frames each: the all-pole half lifts them 30 to 46 dB
+# above the sample, far beyond the 24-bit range of the sample itself.
+LOUD_TONES = ((1000, 1.0), (400, 0.5), (3000, 0.9))
 
 
 def detector_vectors(rng):
@@ -271,26 +280,36 @@ def detector_vectors(rng):
         if steered:
             enabled = 1
             level_on = 0xFF_FFFF
-            step = {"steady": 0xFF, "alternating": 0x80, "approach": 0xFF, "small": 1}[segment]
+            step = {"steady": 0xFF, "pole": 1, "alternating": 0x80, "approach": 0xFF, "small": 1,
+                    "loud_tone": 0xFF}[segment]
             if segment == "steady":
                 distance = detector.coefficient + (1 << 17) - 1
                 step = min(0xFF, distance) if distance > 0 else 2
             if segment == "approach":
                 step = min(0xFF, abs((1 << 15) - detector.coefficient))
-            radius = 0xF852
+            radius = 0xFFFF if segment == "pole" else 0xF852
             loud = False
+        if segment == "loud_tone":
+            frequency, amplitude = LOUD_TONES[(frame - schedule.index("loud_tone")) // 500]
+            if abs(detector.coefficient - notch_coefficient(frequency)) < 2 * 0xFF:
+                step = 0x10
 
         # input
         if segment == "tone":
             sample = clip24(tone(frame, frequency, 0.5) + noise(rng, 0.02))
         elif segment == "steady":
             sample = clip24(0.6 * FULL_SCALE + noise(rng, 0.05))
+        elif segment == "pole":
+            polarity = 1 if frame - schedule.index("pole") < 150 else -1
+            sample = clip24(polarity * 0.9 * FULL_SCALE + noise(rng, 0.05))
         elif segment in ("alternating", "approach"):
             sample = clip24((1 if frame % 2 else -1) * 0.6 * FULL_SCALE + noise(rng, 0.05))
         elif segment == "full_scale":
             sample = rng.choice([-FULL_SCALE, FULL_SCALE - 1, rng.randint(-FULL_SCALE, FULL_SCALE - 1)])
         elif segment == "small":
             sample = rng.randint(-8, 8)
+        elif segment == "loud_tone":
+            sample = tone(frame, frequency, amplitude)
         else:
             sample = clip24(tone(frame, frequency, 0.8) + noise(rng, 0.1))
         level = 0.5 if loud else 0.01
@@ -299,7 +318,7 @@ def detector_vectors(rng):
             errors[rng.randint(0, 3)] = -FULL_SCALE
 
         control = control_for(rng, frame, 0.0 if steered else 0.02)
-        if first and segment in ("steady", "alternating", "approach"):
+        if first and segment in ("steady", "alternating", "approach", "loud_tone"):
             control = CLEAR_BEFORE
         if control != RUN:
             detector.clear()
@@ -319,6 +338,7 @@ def detector_vectors(rng):
         fields += [(notch3_enable, 1), (notch3_coefficient, 18), (control, 2)]
         fields += [(effective_enable, 1), (effective_coefficient, 18), (int(engage), 1), (int(release), 1)]
         fields += [(int(detector.engaged), 1), (detector.frozen, 18), (detector.coefficient, 18)]
+        fields += [(detector.q1, 34)]
         records.append(pack(fields))
     records.append(pack([(0, 212), (END, 2)]))
     return records

@@ -60,6 +60,7 @@ module howl_detect_tb;
   logic signed [17:0] frozen_c;
   logic signed [17:0] anf_coef;
   logic               done;
+  logic               active;
 
   howl_detect dut (
     .clk           (clk),
@@ -82,7 +83,8 @@ module howl_detect_tb;
     .engaged       (engaged),
     .frozen_c      (frozen_c),
     .anf_coef      (anf_coef),
-    .done          (done)
+    .done          (done),
+    .active        (active)
   );
 
   // ==========================================================================
@@ -132,8 +134,8 @@ module howl_detect_tb;
   // Expected state
   // ==========================================================================
 
-  logic [271:0]       records [RECORDS];
-  logic [271:0]       record;
+  logic [305:0]       records [RECORDS];
+  logic [305:0]       record;
   int                 control;
   logic               expected_notch3_en;
   logic signed [17:0] expected_notch3_c;
@@ -142,6 +144,7 @@ module howl_detect_tb;
   logic               expected_engaged;
   logic signed [17:0] expected_frozen;
   logic signed [17:0] expected_coefficient;
+  logic signed [33:0] expected_q1;
 
   task automatic check_state(int frame);
     if (notch3_en !== expected_notch3_en || notch3_c !== expected_notch3_c) begin
@@ -154,6 +157,9 @@ module howl_detect_tb;
     end
     if (anf_coef !== expected_coefficient) begin
       fail($sformatf("frame %0d: coefficient %0d, model %0d", frame, anf_coef, expected_coefficient));
+    end
+    if (dut.q1 !== expected_q1) begin
+      fail($sformatf("frame %0d: q1 %0d, model %0d", frame, dut.q1, expected_q1));
     end
   endtask
 
@@ -205,6 +211,7 @@ module howl_detect_tb;
       expected_engaged     = record[235];
       expected_frozen      = record[253:236];
       expected_coefficient = record[271:254];
+      expected_q1          = record[305:272];
 
       if (control == CLEAR_BEFORE) begin
         clear = 1'b1;

@@ -205,6 +205,8 @@ module unit_gates_tb;
       `SAME(engaged)
       `SAME(frozen_c)
       `SAME(anf_coef)
+      `SAME(u_howl_detect.q1)
+      `SAME(u_howl_detect.q2)
       `SAME(engage_event)
       `SAME(release_event)
       `SAME(howl_done)
