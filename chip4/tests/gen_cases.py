@@ -14,7 +14,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.afc_model import AfcChip  # noqa: E402
+from model.afc_model import AfcChip, signed  # noqa: E402
 
 
 # =============================================================================
@@ -1568,6 +1568,14 @@ LONG_ECHO_PATHS = [
 ]
 LONG_STEPS = (0x0800, 0x0C00, 0x1000, 0x0600)
 
+# ANF_COEF and HOWL_STATE are read once more in the frames after the two
+# limits. The frames are fixed, so that the stimulus of the run does not
+# move when the detector's arithmetic does: the upper limit is met in frame
+# 521, and the lower one, which the 50 Hz tone reaches only in the dither
+# of the largest step, from frame 1,806 on, where the reads every 128
+# frames show it.
+LIMIT_READS = (522, 1712)
+
 
 def nco_turn(lanes):
     scenario = Scenario("nco_turn", lanes, 1111)
@@ -1602,7 +1610,7 @@ def nco_turn(lanes):
         scenario.open(echo(scenario, LONG_ECHO_PATHS, talker=0.001), feed)
         if index == 0:
             scenario.set_clock(13500, 0)
-        if index - 1 in limits.values():
+        if index in LIMIT_READS:
             scenario.read(ANF_COEF)
             scenario.read(HOWL_STATE)
         elif index % 128 == 64:
@@ -1623,6 +1631,128 @@ def nco_turn(lanes):
     return scenario
 
 
+# A steady tone at half of full scale, first at 1 kHz and then at 400 Hz,
+# which the adaptive notch's all-pole half lifts 38 and 46 dB above the
+# sample. The coefficient follows the change of tone without a core reset,
+# as it must when a howl moves, and the run is 500 frames shorter than one
+# that climbs from 0 twice. ANF_COEF is read in every frame of whole tone
+# periods once it has settled, and its mean is held to the tone. Then the
+# microphones hear the tone loud, the detector engages, and the DAC shows
+# the depth of notch 3 at the tone once its transient has decayed.
+#
+# At 400 Hz a step of 0x10 moves the notch by 8 Hz, and the coefficient
+# dithers over about 100 Hz around the tone, so the depth depends on the
+# frame in which it is frozen. The bound of 15 dB therefore stands well
+# under the 22 dB that this run gives.
+TONE_FREQUENCIES = (1000, 400)
+TONE_AMPLITUDE   = 0.5
+TONE_SETTLE      = {1000: 128, 400: 100}
+TONE_READS       = {1000: 64, 400: 160}
+TONE_LIMIT_HZ    = 6.0
+NOTCH_DECAY      = 90
+DEPTH_FRAMES     = 80
+NOTCH_DEPTH_DB   = 15.0
+NEAR_STEPS       = 2
+
+
+def tone_coefficient(frequency):
+    return -2 * math.cos(2 * math.pi * frequency / 32000) * 65536
+
+
+def coefficient_frequency(coefficient):
+    return math.acos(min(max(-coefficient / 65536 / 2, -1.0), 1.0)) * 32000 / (2 * math.pi)
+
+
+def tone_amplitude(samples, frequency, first):
+    # amplitude of one tone over whole periods, frame numbers from first
+    index = np.arange(first, first + len(samples))
+    phase = 2 * np.pi * frequency * index / 32000
+    values = np.asarray(samples, dtype=float)
+    return 2 * math.hypot(np.mean(values * np.sin(phase)), np.mean(values * np.cos(phase)))
+
+
+def howl_tone(lanes):
+    scenario = Scenario("howl_tone", lanes, 1313)
+    signals = scenario.signals
+    detector = scenario.chip.detector
+
+    # 13.5 ns, as in nco_turn, saves a quarter of the simulated cycles
+    scenario.set_clock(13500, 0)
+
+    def quiet():
+        return [clip(signals.noise(0.0002)) for _ in range(4)]
+
+    def loud(index, frequency):
+        return [clip(tone(index, frequency, 0.4, m) + signals.noise(0.0002)) for m in range(4)]
+
+    # HOWL_EN alone, no adaptation
+    setup = [[(CTRL, HOWL_EN), (HOWL_STEP, 0xFF)], [(MU0, 0), (MU1, 0)], [(MU2, 0), (MU3, 0)]]
+    index = 0
+    means = {}
+    spans = {}
+    for frequency in TONE_FREQUENCIES:
+        target = tone_coefficient(frequency)
+        step = 0xFF
+        settle = None
+        reads = []
+        first = index
+        while len(reads) < TONE_READS[frequency]:
+            if index > 2000:
+                raise RuntimeError(f"howl_tone: no settled coefficient at {frequency} Hz")
+            scenario.open(quiet(), tone(index, frequency, TONE_AMPLITUDE))
+            for address, value in setup[index] if index < len(setup) else []:
+                scenario.write(address, value)
+
+            # 0xFF until the coefficient is near the tone, then 0x10
+            if index == first and index > 0:
+                scenario.write(HOWL_STEP, step)
+            if step == 0xFF and abs(detector.coefficient - target) < NEAR_STEPS * 0xFF:
+                step = 0x10
+                settle = TONE_SETTLE[frequency]
+                scenario.write(HOWL_STEP, step)
+            if settle == 0:
+                reads.append(signed(scenario.read(ANF_COEF), 32))
+            elif settle is not None:
+                settle -= 1
+            scenario.close()
+            index += 1
+        means[frequency] = coefficient_frequency(float(np.mean(reads)))
+        spans[frequency] = (coefficient_frequency(max(reads)), coefficient_frequency(min(reads)))
+        before = (index - len(reads), scenario.played[index - len(reads):index])
+
+    # loud microphones engage the detector
+    frequency = TONE_FREQUENCIES[-1]
+    engaged_at = None
+    while engaged_at is None or index < engaged_at + 1 + 31 + NOTCH_DECAY + DEPTH_FRAMES:
+        scenario.open(loud(index, frequency), tone(index, frequency, TONE_AMPLITUDE))
+        if engaged_at is not None and index in (engaged_at + 1, engaged_at + 2):
+            scenario.read(HOWL_STATE if index == engaged_at + 1 else STATUS)
+        scenario.close()
+        if engaged_at is None and detector.engaged:
+            engaged_at = index
+        index += 1
+    scenario.finish()
+
+    # notch 3 acts from the frame after the engage, 31 frames ahead of the DAC
+    first = engaged_at + 1 + 31 + NOTCH_DECAY
+    after = scenario.played[first:first + DEPTH_FRAMES]
+    depth = 20 * math.log10(tone_amplitude(before[1], frequency, before[0])
+                            / tone_amplitude(after, frequency, first))
+    frozen = coefficient_frequency(detector.frozen)
+    for tone_frequency, mean in means.items():
+        print(f"howl_tone: {tone_frequency} Hz, ANF_COEF mean {mean:.1f} Hz over "
+              f"{TONE_READS[tone_frequency]} reads, from {spans[tone_frequency][0]:.1f} "
+              f"to {spans[tone_frequency][1]:.1f} Hz")
+    print(f"howl_tone: engaged in frame {engaged_at}, frozen at {frozen:.1f} Hz, "
+          f"notch 3 lowers the tone at the DAC by {depth:.1f} dB")
+    if any(abs(mean - tone_frequency) > TONE_LIMIT_HZ for tone_frequency, mean in means.items()):
+        raise RuntimeError(f"howl_tone: ANF_COEF more than {TONE_LIMIT_HZ} Hz from the tone")
+    if depth < NOTCH_DEPTH_DB:
+        raise RuntimeError(f"howl_tone: notch 3 lowers the tone by {depth:.1f} dB, "
+                           f"less than {NOTCH_DEPTH_DB} dB")
+    return scenario
+
+
 RUNS = {
     "workload":      workload,
     "registers":     registers,
@@ -1636,6 +1766,7 @@ RUNS = {
     "howl":          howl,
     "saturation":    saturation,
     "nco_turn":      nco_turn,
+    "howl_tone":     howl_tone,
 }
 
 
