@@ -27,6 +27,7 @@ SAMPLE_MINIMUM   = -(1 << 23)
 SAMPLE_MAXIMUM   = (1 << 23) - 1
 COEF_MINIMUM     = -(1 << 31)
 COEF_MAXIMUM     = (1 << 31) - 1
+ANF_STATE_BITS   = 34
 
 # H(m) for odd m = 1 to 31
 HILBERT = {
@@ -125,6 +126,10 @@ def sat24(value):
 
 def sat32(value):
     return sat(value, 32)
+
+
+def sat34(value):
+    return sat(value, ANF_STATE_BITS)
 
 
 def clamps24(value):
@@ -275,7 +280,7 @@ class HowlDetector:
         a = self.coefficient
         b1 = rsh(radius * a, 16)
         b2 = rsh(radius * radius, 16)
-        q0 = sat24(sample - rsh(b1 * self.q1 + b2 * self.q2, 16))
+        q0 = sat34(sample - rsh(b1 * self.q1 + b2 * self.q2, 16))
         output = sat24(q0 + rsh(a * self.q1, 16) + self.q2)
 
         # sign-sign update

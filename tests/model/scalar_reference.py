@@ -141,7 +141,7 @@ class ScalarReference:
         q1, q2 = self.anf_history
         b1 = round_shift(self.anf_rho * a, 16)
         b2 = round_shift(self.anf_rho * self.anf_rho, 16)
-        q0 = clamp(sample - round_shift(b1 * q1 + b2 * q2, 16), 24)
+        q0 = clamp(sample - round_shift(b1 * q1 + b2 * q2, 16), 34)
         output = clamp(q0 + round_shift(a * q1, 16) + q2, 24)
         if self.howl_enable and not self.engaged:
             direction = (output > 0) - (output < 0)
