@@ -27,8 +27,8 @@ module howl_detect (
   output logic               active            // clock needed next cycle
 );
 
-  // Issue slots. Every product takes two passes through the 18 x 13
-  // multiplier, the low 12 bits of its second factor first.
+  // Issue slots. Every product takes two passes through the 18 x 18
+  // multiplier, the low 17 bits of its second factor first.
   localparam logic [3:0] SLOT_B2_LOW    = 4'd0;    // rho * -rho, gives -b2
   localparam logic [3:0] SLOT_B2_HIGH   = 4'd1;
   localparam logic [3:0] SLOT_B1_LOW    = 4'd2;    // a * -rho, gives -b1
@@ -53,42 +53,42 @@ module howl_detect (
   logic        [3:0]  slot;
   logic               enable_frame;
   logic        [15:0] radius;
-  logic signed [23:0] minus_radius;
+  logic signed [33:0] minus_radius;
   logic signed [17:0] next_a;
-  logic signed [23:0] next_factor;
-  logic signed [12:0] next_b;
+  logic signed [33:0] next_factor;
+  logic signed [17:0] next_b;
 
   // multiplier pipeline
   logic signed [17:0] operand_a;
-  logic signed [12:0] operand_b;
+  logic signed [17:0] operand_b;
   logic               operand_valid;
   logic        [3:0]  operand_slot;
   logic               partial_valid;
   logic        [3:0]  partial_slot;
   logic               product_valid;
   logic        [3:0]  product_slot;
-  logic signed [30:0] product;
+  logic signed [35:0] product;
 
   // sums
-  logic signed [44:0] accumulator;
-  logic signed [44:0] accumulator_base;
-  logic signed [44:0] accumulator_term;
-  logic signed [44:0] accumulator_next;
+  logic signed [53:0] accumulator;
+  logic signed [53:0] accumulator_base;
+  logic signed [53:0] accumulator_term;
+  logic signed [53:0] accumulator_next;
   logic signed [17:0] minus_b1;
   logic signed [17:0] minus_b2;
-  logic signed [25:0] feed_term;
+  logic signed [35:0] feed_term;
 
   // adaptive notch
   logic               q0_valid;
-  logic signed [23:0] q0_next;
-  logic signed [23:0] q0;
-  logic signed [26:0] notch_output;
+  logic signed [33:0] q0_next;
+  logic signed [33:0] q0;
+  logic signed [36:0] notch_output;
   logic               output_valid;
   logic               update_valid;
   logic               output_negative;
   logic               output_zero;
-  logic signed [23:0] q1;
-  logic signed [23:0] q2;
+  logic signed [33:0] q1;
+  logic signed [33:0] q2;
   logic               step_down;
   logic               step_up;
   logic signed [18:0] coefficient_moved;
@@ -141,7 +141,7 @@ module howl_detect (
   end
 
   always_comb begin
-    minus_radius = -$signed({8'd0, radius});
+    minus_radius = -$signed({18'd0, radius});
     case (slot)
       SLOT_B2_LOW, SLOT_B2_HIGH: begin
         next_a      = $signed({2'b00, radius});
@@ -165,11 +165,11 @@ module howl_detect (
       end
     endcase
 
-    // the low pass takes bits 11:0 as unsigned, the high pass bits 23:12
+    // the low pass takes bits 16:0 as unsigned, the high pass bits 33:17
     if (slot[0]) begin
-      next_b = $signed(next_factor[23:12]);
+      next_b = $signed(next_factor[33:17]);
     end else begin
-      next_b = $signed({1'b0, next_factor[11:0]});
+      next_b = $signed({1'b0, next_factor[16:0]});
     end
   end
 
@@ -208,7 +208,7 @@ module howl_detect (
 
   pipelined_multiplier #(
     .A_WIDTH (18),
-    .B_WIDTH (13)
+    .B_WIDTH (18)
   ) u_multiplier (
     .clk     (clk),
     .a       (operand_a),
@@ -223,14 +223,15 @@ module howl_detect (
   // A low pass starts a sum, except for -b1 q1, which joins the q0 sum. The
   // starting values hold the rounding: 2^15 - 1 with a negated product gives
   // -rsh(x, 16), and q0 starts from x_new << 16 plus 2^15 - 1 so that
-  // q0 = x_new - rsh(b1 q1 + b2 q2, 16).
+  // q0 = x_new - rsh(b1 q1 + b2 q2, 16). At 54 bits the accumulator holds
+  // x_new << 16 and two full 52-bit products without wrapping.
   always_comb begin
     case (product_slot)
       SLOT_B2_LOW, SLOT_B1_LOW: begin
-        accumulator_base = 45'sd32767;
+        accumulator_base = 54'sd32767;
       end
       SLOT_FEED_LOW: begin
-        accumulator_base = 45'sd32768;
+        accumulator_base = 54'sd32768;
       end
       SLOT_Q2_LOW: begin
         accumulator_base = $signed({x_new, 16'h7fff});
@@ -240,7 +241,7 @@ module howl_detect (
       end
     endcase
     if (product_slot[0]) begin
-      accumulator_term = $signed({product, 12'd0});
+      accumulator_term = $signed({product, 17'd0});
     end else begin
       accumulator_term = product;
     end
@@ -258,7 +259,7 @@ module howl_detect (
       minus_b1 <= accumulator_next[33:16];
     end
     if (product_valid && product_slot == SLOT_FEED_HIGH) begin
-      feed_term <= accumulator_next[41:16];
+      feed_term <= accumulator_next[51:16];
     end
   end
 
@@ -266,31 +267,35 @@ module howl_detect (
   // Adaptive notch
   // ==========================================================================
 
+  // q0, q1 and q2 carry 10 guard bits above the sample, because the gain of
+  // the all-pole half reaches about 45 dB near its pole at the reset radius.
+  // They saturate only at 34 bits, so a loud tone keeps the recursion linear.
   always_comb begin
-    if (!accumulator[44] && accumulator[43:39] != 5'b00000) begin
-      q0_next = 24'sh7f_ffff;
-    end else if (accumulator[44] && accumulator[43:39] != 5'b11111) begin
-      q0_next = 24'sh80_0000;
+    if (!accumulator[53] && accumulator[52:49] != 4'b0000) begin
+      q0_next = 34'sh1_ffff_ffff;
+    end else if (accumulator[53] && accumulator[52:49] != 4'b1111) begin
+      q0_next = 34'sh2_0000_0000;
     end else begin
-      q0_next = accumulator[39:16];
+      q0_next = accumulator[49:16];
     end
     notch_output = q0 + feed_term + q2;
   end
 
-  // The sign of o is all that the update uses, and saturation keeps it.
+  // The sign of o is all that the update uses. The sum is kept at its full
+  // width, so its sign and zero are those of sat24(o).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q0_valid        <= 1'b0;
       output_valid    <= 1'b0;
       update_valid    <= 1'b0;
-      q0              <= 24'sd0;
+      q0              <= 34'sd0;
       output_negative <= 1'b0;
       output_zero     <= 1'b0;
     end else if (clear) begin
       q0_valid        <= 1'b0;
       output_valid    <= 1'b0;
       update_valid    <= 1'b0;
-      q0              <= 24'sd0;
+      q0              <= 34'sd0;
       output_negative <= 1'b0;
       output_zero     <= 1'b0;
     end else begin
@@ -301,16 +306,16 @@ module howl_detect (
         q0 <= q0_next;
       end
       if (output_valid) begin
-        output_negative <= notch_output[26];
-        output_zero     <= (notch_output == 27'sd0);
+        output_negative <= notch_output[36];
+        output_zero     <= (notch_output == 37'sd0);
       end
     end
   end
 
   // sign-sign step, a - step sgn(o) sgn(q1)
   always_comb begin
-    step_down = !output_zero && q1 != 24'sd0 && (output_negative == q1[23]);
-    step_up   = !output_zero && q1 != 24'sd0 && (output_negative != q1[23]);
+    step_down = !output_zero && q1 != 34'sd0 && (output_negative == q1[33]);
+    step_up   = !output_zero && q1 != 34'sd0 && (output_negative != q1[33]);
     if (step_down) begin
       coefficient_moved = anf_coef - $signed({11'd0, howl_step});
     end else if (step_up) begin
@@ -371,8 +376,8 @@ module howl_detect (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       anf_coef      <= 18'sd0;
-      q1            <= 24'sd0;
-      q2            <= 24'sd0;
+      q1            <= 34'sd0;
+      q2            <= 34'sd0;
       level         <= 24'd0;
       engaged       <= 1'b0;
       frozen_c      <= 18'sd0;
@@ -381,8 +386,8 @@ module howl_detect (
       done          <= 1'b0;
     end else if (clear) begin
       anf_coef      <= 18'sd0;
-      q1            <= 24'sd0;
-      q2            <= 24'sd0;
+      q1            <= 34'sd0;
+      q2            <= 34'sd0;
       level         <= 24'd0;
       engaged       <= 1'b0;
       frozen_c      <= 18'sd0;
