@@ -224,8 +224,9 @@ def shifter_vectors(rng):
 # exactly), an alternating one that drives it to the upper limit in steps of
 # 128 (so it meets 2^17 exactly), full-scale samples, the alternating input
 # again with steps that stop at a = 2^15, small samples with unit steps around
-# that value, where a q1 meets rounding ties, and tones with noise. The
-# steady, alternating and approach segments start from a clear.
+# that value, where a q1 meets rounding ties, tones with noise, and loud
+# tones that the coefficient follows from one to the next. The steady,
+# alternating, approach and loud segments start from a clear.
 DETECTOR_SEGMENTS = (
     ("tone", 800),
     ("steady", 600),
@@ -234,8 +235,18 @@ DETECTOR_SEGMENTS = (
     ("approach", 256),
     ("small", 600),
     ("noisy_tone", 800),
+    ("loud", 1000),
 )
-STEERED = ("steady", "alternating", "approach", "small")
+STEERED = ("steady", "alternating", "approach", "small", "loud")
+CLEARED = ("steady", "alternating", "approach", "loud")
+
+# Loud tones, 250 frames each, in steps of 0xFF for their first 150 frames
+# and 0x10 after that. Tuned to such a tone, q0 leaves the 24-bit range in
+# most frames, so a clamp there would show.
+LOUD_TONES  = ((7000, 0.9), (5000, 0.5), (3000, 1.0), (2000, 0.7))
+LOUD_LENGTH = 250
+LOUD_FAST   = 150
+LOUD_FRAMES = 400
 
 
 def detector_vectors(rng):
@@ -250,7 +261,9 @@ def detector_vectors(rng):
     notch3_coefficient = 0
     frequency = 1000.0
     loud = False
+    wide = 0
     schedule = [name for name, length in DETECTOR_SEGMENTS for _ in range(length)]
+    starts = {name: schedule.index(name) for name, _ in DETECTOR_SEGMENTS}
     for frame, segment in enumerate(schedule):
         first = frame == 0 or schedule[frame - 1] != segment
         steered = segment in STEERED
@@ -271,12 +284,14 @@ def detector_vectors(rng):
         if steered:
             enabled = 1
             level_on = 0xFF_FFFF
-            step = {"steady": 0xFF, "alternating": 0x80, "approach": 0xFF, "small": 1}[segment]
+            step = {"steady": 0xFF, "alternating": 0x80, "approach": 0xFF, "small": 1, "loud": 0x10}[segment]
             if segment == "steady":
                 distance = detector.coefficient + (1 << 17) - 1
                 step = min(0xFF, distance) if distance > 0 else 2
             if segment == "approach":
                 step = min(0xFF, abs((1 << 15) - detector.coefficient))
+            if segment == "loud" and (frame - starts["loud"]) % LOUD_LENGTH < LOUD_FAST:
+                step = 0xFF
             radius = 0xF852
             loud = False
 
@@ -291,6 +306,9 @@ def detector_vectors(rng):
             sample = rng.choice([-FULL_SCALE, FULL_SCALE - 1, rng.randint(-FULL_SCALE, FULL_SCALE - 1)])
         elif segment == "small":
             sample = rng.randint(-8, 8)
+        elif segment == "loud":
+            frequency, level = LOUD_TONES[(frame - starts["loud"]) // LOUD_LENGTH]
+            sample = tone(frame, frequency, level)
         else:
             sample = clip24(tone(frame, frequency, 0.8) + noise(rng, 0.1))
         level = 0.5 if loud else 0.01
@@ -299,13 +317,15 @@ def detector_vectors(rng):
             errors[rng.randint(0, 3)] = -FULL_SCALE
 
         control = control_for(rng, frame, 0.0 if steered else 0.02)
-        if first and segment in ("steady", "alternating", "approach"):
+        if first and segment in CLEARED:
             control = CLEAR_BEFORE
         if control != RUN:
             detector.clear()
         engage = release = False
         if control != CLEAR_DURING:
             engage, release = detector.update(sample, errors, bool(enabled), step, radius, level_on, level_off)
+        if segment == "loud" and not -FULL_SCALE <= detector.q1 < FULL_SCALE:
+            wide += 1
 
         if enabled:
             effective_enable = int(detector.engaged)
@@ -319,8 +339,12 @@ def detector_vectors(rng):
         fields += [(notch3_enable, 1), (notch3_coefficient, 18), (control, 2)]
         fields += [(effective_enable, 1), (effective_coefficient, 18), (int(engage), 1), (int(release), 1)]
         fields += [(int(detector.engaged), 1), (detector.frozen, 18), (detector.coefficient, 18)]
+        fields += [(detector.q1, 34), (detector.q2, 34)]
         records.append(pack(fields))
     records.append(pack([(0, 212), (END, 2)]))
+    if wide < LOUD_FRAMES:
+        raise RuntimeError(f"loud tones took q0 beyond 24 bits in {wide} frames only")
+    print(f"howl_detect: q0 beyond 24 bits in {wide} of {LOUD_LENGTH * len(LOUD_TONES)} loud frames")
     return records
 
 

@@ -132,8 +132,8 @@ module howl_detect_tb;
   // Expected state
   // ==========================================================================
 
-  logic [271:0]       records [RECORDS];
-  logic [271:0]       record;
+  logic [339:0]       records [RECORDS];
+  logic [339:0]       record;
   int                 control;
   logic               expected_notch3_en;
   logic signed [17:0] expected_notch3_c;
@@ -142,6 +142,8 @@ module howl_detect_tb;
   logic               expected_engaged;
   logic signed [17:0] expected_frozen;
   logic signed [17:0] expected_coefficient;
+  logic signed [33:0] expected_q1;
+  logic signed [33:0] expected_q2;
 
   task automatic check_state(int frame);
     if (notch3_en !== expected_notch3_en || notch3_c !== expected_notch3_c) begin
@@ -154,6 +156,13 @@ module howl_detect_tb;
     end
     if (anf_coef !== expected_coefficient) begin
       fail($sformatf("frame %0d: coefficient %0d, model %0d", frame, anf_coef, expected_coefficient));
+    end
+
+    // The notch state is read inside the unit, because a clamp of q0 shows
+    // at the coefficient only some frames later.
+    if (dut.q1 !== expected_q1 || dut.q2 !== expected_q2) begin
+      fail($sformatf("frame %0d: q1 %0d q2 %0d, model %0d %0d", frame, dut.q1, dut.q2,
+                     expected_q1, expected_q2));
     end
   endtask
 
@@ -205,6 +214,8 @@ module howl_detect_tb;
       expected_engaged     = record[235];
       expected_frozen      = record[253:236];
       expected_coefficient = record[271:254];
+      expected_q1          = record[305:272];
+      expected_q2          = record[339:306];
 
       if (control == CLEAR_BEFORE) begin
         clear = 1'b1;
