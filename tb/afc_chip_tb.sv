@@ -15,7 +15,7 @@ module afc_chip_tb;
   localparam int FULL_WORDS      = 12;
   localparam int COMPACT_WORDS   = 2;
   localparam int FRAME_HEADER    = 2;
-  localparam int FRAME_CAPACITY  = 8192;
+  localparam int FRAME_CAPACITY  = 16384;
   localparam int OPERATION_WORDS = 8;
   localparam int MAX_OPERATIONS  = 4096;
 
@@ -116,8 +116,13 @@ module afc_chip_tb;
   // ==========================================================================
   // Run selection and vectors
   // ==========================================================================
+  // +then names a second case, which runs after the first from the chip
+  // reset at start, with the bench state cleared and the clocks stopped and
+  // started again at their offsets. Each case therefore sees exactly the
+  // stimulus of a run of its own.
 
   string       test_name       = "workload";
+  string       next_name       = "";
   int          seed            = 1;
   real         period_ns       = 9.708;
   real         core_period_ns  = 9.708;
@@ -127,14 +132,9 @@ module afc_chip_tb;
   logic [31:0] frame_words     [0:FRAME_CAPACITY - 1];
   logic [31:0] operation_words [0:OPERATION_WORDS * MAX_OPERATIONS];
   bit          loaded          = 1'b0;
+  int          case_number     = 0;
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    core_period_ns = period_ns;
-    void'($urandom(seed));
-
+  task automatic load_case();
     // a missing file leaves the count words at their fill value
     frame_words[0]     = 32'hFFFF_FFFF;
     frame_words[1]     = 32'hFFFF_FFFF;
@@ -154,6 +154,16 @@ module afc_chip_tb;
     operation_count = int'(operation_words[0]);
     $display("run %s: %0d frames, %0d operations, seed %0d, core clock %0.3f ns",
              test_name, frame_count, operation_count, seed, period_ns);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", next_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_period_ns = period_ns;
+    void'($urandom(seed));
+    load_case();
     loaded = 1'b1;
   end
 
@@ -188,34 +198,45 @@ module afc_chip_tb;
   // ==========================================================================
   // The three clocks start at unrelated offsets that move with the seed.
   // spi_sclk pulses only inside transfers, on the edges of a free-running
-  // 100 ns grid, except in a delayed transfer.
+  // 100 ns grid, except in a delayed transfer. At the end of a case each
+  // clock stops low.
 
-  logic spi_grid = 1'b0;
+  logic spi_grid       = 1'b0;
+  int   stopped_clocks = 0;
 
   initial begin
-    wait (loaded);
-    #(0.731 + 0.389 * (seed % 13));
     forever begin
-      #(core_period_ns / 2.0);
-      clk = ~clk;
+      wait (loaded);
+      #(0.731 + 0.389 * (seed % 13));
+      while (loaded || clk) begin
+        #(core_period_ns / 2.0);
+        clk = ~clk;
+      end
+      stopped_clocks++;
     end
   end
 
   initial begin
-    wait (loaded);
-    #(3.217 + 1.733 * (seed % 7));
     forever begin
-      #61.0;
-      tdm_bclk = ~tdm_bclk;
+      wait (loaded);
+      #(3.217 + 1.733 * (seed % 7));
+      while (loaded || tdm_bclk) begin
+        #61.0;
+        tdm_bclk = ~tdm_bclk;
+      end
+      stopped_clocks++;
     end
   end
 
   initial begin
-    wait (loaded);
-    #(17.291 + 3.917 * (seed % 11));
     forever begin
-      #50.0;
-      spi_grid = ~spi_grid;
+      wait (loaded);
+      #(17.291 + 3.917 * (seed % 11));
+      while (loaded || spi_grid) begin
+        #50.0;
+        spi_grid = ~spi_grid;
+      end
+      stopped_clocks++;
     end
   end
 
@@ -256,17 +277,21 @@ module afc_chip_tb;
   realtime last_reset_rise = 0.0;
 
   initial begin
-    #2.0;
-    rst_n = 1'b0;
-    #250.0;
-    rst_n = 1'b1;
-    last_reset_rise = $realtime;
-    #100.0;
-    spi_cs_n = 1'b0;
-    #100.0;
-    spi_cs_n = 1'b1;
-    last_cs_rise = $realtime;
-    reset_done = 1'b1;
+    forever begin
+      wait (loaded);
+      #2.0;
+      rst_n = 1'b0;
+      #250.0;
+      rst_n = 1'b1;
+      last_reset_rise = $realtime;
+      #100.0;
+      spi_cs_n = 1'b0;
+      #100.0;
+      spi_cs_n = 1'b1;
+      last_cs_rise = $realtime;
+      reset_done = 1'b1;
+      wait (!loaded);
+    end
   end
 
   // ==========================================================================
@@ -476,54 +501,58 @@ module afc_chip_tb;
     logic [31:0] mic_received;
     logic [31:0] dac_received;
     int          length;
-    mic_received = '0;
-    dac_received = '0;
 
-    // random bits on the data lines until the first frame pulse
-    wait (loaded);
-    while (!traffic_start) begin
-      @(negedge tdm_bclk);
-      tdm_mic_in  = 1'($urandom);
-      tdm_feed_in = 1'($urandom);
-    end
+    forever begin
+      mic_received = '0;
+      dac_received = '0;
 
-    for (int frame = 0; frame < frame_count; frame++) begin
-      length = int'(frame_word(frame, 10) >> LENGTH_SHIFT) & 8'hFF;
-      if (length == 0) begin
-        length = FRAME_BITS;
-      end
-      for (int slot = 0; slot < 8; slot++) begin
-        mic_slots[slot]  = $urandom;
-        feed_slots[slot] = $urandom;
-      end
-      for (int slot = 0; slot < 4; slot++) begin
-        mic_slots[slot][31:8] = frame_sample(frame, slot);
-      end
-      feed_slots[0][31:8] = frame_sample(frame, 4);
-
-      for (int position = 0; position < length; position++) begin
+      // random bits on the data lines until the first frame pulse
+      wait (loaded);
+      while (!traffic_start) begin
         @(negedge tdm_bclk);
-        tdm_fsync   = position == 0;
-        tdm_mic_in  = mic_slots[position / 32][31 - position % 32];
-        tdm_feed_in = feed_slots[position / 32][31 - position % 32];
+        tdm_mic_in  = 1'($urandom);
+        tdm_feed_in = 1'($urandom);
+      end
 
-        @(posedge tdm_bclk);
-        mic_received = {mic_received[30:0], tdm_mic_out};
-        dac_received = {dac_received[30:0], tdm_dac_out};
-        tdm_frame    = frame;
-        tdm_position = position;
-        -> position_event;
-        if (position % 32 == 31) begin
-          check_slot(frame, position / 32, mic_received, dac_received);
+      for (int frame = 0; frame < frame_count; frame++) begin
+        length = int'(frame_word(frame, 10) >> LENGTH_SHIFT) & 8'hFF;
+        if (length == 0) begin
+          length = FRAME_BITS;
         end
-        if (position == IRQ_POSITION) begin
-          check_irq(frame);
+        for (int slot = 0; slot < 8; slot++) begin
+          mic_slots[slot]  = $urandom;
+          feed_slots[slot] = $urandom;
+        end
+        for (int slot = 0; slot < 4; slot++) begin
+          mic_slots[slot][31:8] = frame_sample(frame, slot);
+        end
+        feed_slots[0][31:8] = frame_sample(frame, 4);
+
+        for (int position = 0; position < length; position++) begin
+          @(negedge tdm_bclk);
+          tdm_fsync   = position == 0;
+          tdm_mic_in  = mic_slots[position / 32][31 - position % 32];
+          tdm_feed_in = feed_slots[position / 32][31 - position % 32];
+
+          @(posedge tdm_bclk);
+          mic_received = {mic_received[30:0], tdm_mic_out};
+          dac_received = {dac_received[30:0], tdm_dac_out};
+          tdm_frame    = frame;
+          tdm_position = position;
+          -> position_event;
+          if (position % 32 == 31) begin
+            check_slot(frame, position / 32, mic_received, dac_received);
+          end
+          if (position == IRQ_POSITION) begin
+            check_irq(frame);
+          end
         end
       end
+      @(negedge tdm_bclk);
+      tdm_fsync = 1'b0;
+      traffic_done = 1'b1;
+      wait (!loaded);
     end
-    @(negedge tdm_bclk);
-    tdm_fsync = 1'b0;
-    traffic_done = 1'b1;
   end
 
   // ==========================================================================
@@ -683,12 +712,15 @@ module afc_chip_tb;
   endtask
 
   initial begin : operations
-    wait (loaded && reset_done);
-    for (int index = 0; index < operation_count; index++) begin
-      run_operation(index);
+    forever begin
+      wait (loaded && reset_done);
+      for (int index = 0; index < operation_count; index++) begin
+        run_operation(index);
+      end
+      traffic_start = 1'b1;
+      operations_done = 1'b1;
+      wait (!loaded);
     end
-    traffic_start = 1'b1;
-    operations_done = 1'b1;
   end
 
   // ==========================================================================
@@ -724,21 +756,72 @@ module afc_chip_tb;
   // ==========================================================================
 
   initial begin : watchdog
-    real limit_ns;
-    wait (loaded);
-    limit_ns = 50_000.0 + real'(frame_count + 2) * 31_232.0 * 1.2
-               + real'(operation_count) * 8_000.0;
-    #(limit_ns);
-    $display("BENCH FAIL: watchdog after %0.1f us, frame %0d position %0d",
-             limit_ns / 1000.0, tdm_frame, tdm_position);
-    $error("afc_chip_tb: run %s did not finish", test_name);
-    $finish;
+    real     limit_ns;
+    realtime deadline;
+    int      number;
+    forever begin
+      wait (loaded);
+      number   = case_number;
+      limit_ns = 50_000.0 + real'(frame_count + 2) * 31_232.0 * 1.2
+                 + real'(operation_count) * 8_000.0;
+      deadline = $realtime + limit_ns;
+      while (case_number == number && $realtime < deadline) begin
+        #(deadline - $realtime < 1000.0 ? deadline - $realtime : 1000.0);
+      end
+      if (case_number == number) begin
+        $display("BENCH FAIL: watchdog after %0.1f us, frame %0d position %0d",
+                 limit_ns / 1000.0, tdm_frame, tdm_position);
+        $error("afc_chip_tb: run %s did not finish", test_name);
+        $finish;
+      end
+    end
   end
 
+  // next case, from the state of the bench at time 0
+  task automatic next_case();
+    wait (traffic_done);
+    loaded = 1'b0;
+    wait (stopped_clocks == 3);
+    stopped_clocks  = 0;
+    test_name       = next_name;
+    next_name       = "";
+    core_period_ns  = period_ns;
+    reset_done      = 1'b0;
+    last_cs_rise    = $realtime;
+    last_reset_rise = $realtime;
+    tdm_frame       = -1;
+    tdm_position    = 0;
+    traffic_start   = 1'b0;
+    traffic_done    = 1'b0;
+    operations_done = 1'b0;
+    irq_changes     = 0;
+    tdm_fsync       = 1'b0;
+    tdm_mic_in      = 1'b0;
+    tdm_feed_in     = 1'b0;
+    spi_sclk        = 1'b0;
+    spi_cs_n        = 1'b1;
+    spi_mosi        = 1'b0;
+    bypass          = 1'b0;
+    rst_n           = 1'b1;
+    scan_en         = 1'b0;
+    test_mode       = 1'b0;
+    scan_in         = 4'b0000;
+    void'($urandom(seed));
+    load_case();
+    case_number++;
+    loaded = 1'b1;
+  endtask
+
   initial begin : finish
-    wait (loaded && reset_done);
-    wait (operations_done && (frame_count == 0 || traffic_done));
-    #1000.0;
+    forever begin
+      wait (loaded && reset_done);
+      wait (operations_done && (frame_count == 0 || traffic_done));
+      #1000.0;
+      if (next_name == "") begin
+        break;
+      end
+      next_case();
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

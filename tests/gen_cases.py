@@ -14,7 +14,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.afc_model import AfcChip  # noqa: E402
+from model.afc_model import AfcChip, signed  # noqa: E402
 
 
 # =============================================================================
@@ -1551,6 +1551,172 @@ def nco_turn(lanes):
     return scenario
 
 
+# A steady tone at half of full scale in the feed, 1 kHz and then about
+# 400 Hz, with every step size at 0, so each error is its microphone word.
+# HOWL_STEP takes the adaptive notch to each tone in steps of 0xFF, then
+# 0x10 once the coefficient is near it, and 0x01 once it meets it. At 0x10
+# the sign-sign loop keeps swinging about 130 around the tone (65 Hz at
+# 400 Hz), and unit steps hold it within about 20. The mean of the reads
+# must lie within 3 Hz of the tone and every read within 10 Hz. The second
+# tone follows the first without a clear, so the coefficient moves about
+# 2,100 to it in ten frames, against about 510 frames from 0.
+TONE_LEVEL     = 0.5
+TONES          = (1000, 400)
+RATE           = 32000
+HILBERT_DELAY  = 31
+QUIET_LEVEL    = 1000
+NEAR_UNITS     = 600
+MEET_UNITS     = 16
+TRACK_LIMIT    = 700
+SETTLE_FRAMES  = 96
+READ_FRAMES    = 64
+READ_SPACING   = 4
+TONE_TOLERANCE = 3.0
+READ_TOLERANCE = 10.0
+
+# Loud microphones then engage the detector, which freezes its coefficient
+# into notch 3. The notch starts from a zero state and its transient falls
+# by rho a frame, so the depth at the DAC is measured from 128 frames after
+# the engage, and the level L falls below HOWL_OFF only about 200 frames
+# after the loud frames.
+LOUD_LEVEL     = 0.3
+LOUD_FRAMES    = 4
+DEPTH_FIRST    = 128
+DEPTH_FRAMES   = 64
+DEPTH_DB       = 20.0
+
+
+def tone_coefficient(frequency):
+    return -2 * math.cos(2 * math.pi * frequency / RATE) * 65536
+
+
+def coefficient_frequency(coefficient):
+    cosine = min(max(-coefficient / 131072, -1.0), 1.0)
+    return math.acos(cosine) * RATE / (2 * math.pi)
+
+
+def tone_amplitude(samples, frequency, first):
+    phase = 2 * math.pi * frequency * np.arange(first, first + len(samples)) / RATE
+    samples = np.asarray(samples, dtype=float)
+    return 2 * math.hypot(np.dot(samples, np.sin(phase)), np.dot(samples, np.cos(phase))) / len(samples)
+
+
+def howl_tone(lanes):
+    scenario = Scenario("howl_tone", lanes, 1313)
+    random = scenario.signals.random
+    detector = scenario.chip.detector
+    dac = []
+    feed = {"phase": 0.0, "frequency": TONES[0], "switch": None}
+
+    def quiet():
+        return [int(value) for value in random.integers(-QUIET_LEVEL, QUIET_LEVEL + 1, 4)]
+
+    def open_frame(microphones=None):
+        # the feed keeps its phase across the change of tone
+        index = len(scenario.frames)
+        if index == feed["switch"]:
+            feed["frequency"] = TONES[1]
+        sample = TONE_LEVEL * (1 << 23) * math.sin(feed["phase"])
+        feed["phase"] += 2 * math.pi * feed["frequency"] / RATE
+        scenario.open(quiet() if microphones is None else microphones, sample)
+
+    def close_frame():
+        scenario.close()
+        dac.append(scenario.chip.last_group[4])
+
+    # The core clock of 13.5 ns ends every frame's busy time before the
+    # next tick and saves a quarter of the simulated cycles.
+    open_frame()
+    scenario.set_clock(13500, 0)
+    scenario.write(CTRL, HOWL_EN)
+    scenario.write(HOWL_STEP, 0xFF)
+    close_frame()
+    for pair in (MU0, MU2):
+        open_frame()
+        scenario.write(pair, 0)
+        scenario.write(pair + 1, 0)
+        close_frame()
+
+    results = []
+    for number, frequency in enumerate(TONES):
+        target = tone_coefficient(frequency)
+
+        # the tone reaches the detector after the Hilbert delay
+        arrival = HILBERT_DELAY + (feed["switch"] if number else 0)
+        while len(scenario.frames) < arrival:
+            open_frame()
+            close_frame()
+        if number:
+            open_frame()
+            scenario.write(HOWL_STEP, 0xFF)
+            close_frame()
+
+        # near, then meeting the tone
+        start = len(scenario.frames)
+        for step, units in ((0x10, NEAR_UNITS), (0x01, MEET_UNITS)):
+            while abs(detector.coefficient - target) >= units:
+                if len(scenario.frames) - start > TRACK_LIMIT:
+                    raise RuntimeError(f"howl_tone: coefficient {detector.coefficient} not near "
+                                       f"{target:.0f} for {frequency} Hz")
+                open_frame()
+                close_frame()
+            open_frame()
+            scenario.write(HOWL_STEP, step)
+            close_frame()
+
+        # The next tone enters the feed so that it reaches the detector as
+        # the reads end.
+        reads = []
+        first = len(scenario.frames) + SETTLE_FRAMES
+        if number + 1 < len(TONES):
+            feed["switch"] = first + READ_FRAMES - HILBERT_DELAY
+        while len(scenario.frames) < first + READ_FRAMES:
+            open_frame()
+            if len(scenario.frames) > first and (len(scenario.frames) - first) % READ_SPACING == 0:
+                reads.append(signed(scenario.read(ANF_COEF), 32))
+            close_frame()
+        mean = coefficient_frequency(sum(reads) / len(reads))
+        spread = [coefficient_frequency(value) for value in (max(reads), min(reads))]
+        results.append(f"{frequency} Hz read as {mean:.2f} Hz ({spread[0]:.1f} to {spread[1]:.1f} Hz)")
+        worst = max(abs(value - frequency) for value in spread)
+        if abs(mean - frequency) > TONE_TOLERANCE or worst > READ_TOLERANCE:
+            raise RuntimeError(f"howl_tone: {results[-1]}")
+
+    # engage on the last tone, with the status and the frozen coefficient
+    frequency = TONES[-1]
+    engaged_at = None
+    for _ in range(LOUD_FRAMES):
+        index = len(scenario.frames)
+        open_frame([clip(tone(index, frequency, LOUD_LEVEL, m)) for m in range(4)])
+        close_frame()
+        if engaged_at is None and detector.engaged:
+            engaged_at = index
+    if engaged_at is None:
+        raise RuntimeError("howl_tone: the detector did not engage")
+    frozen = coefficient_frequency(detector.frozen)
+    open_frame()
+    scenario.read(HOWL_STATE)
+    scenario.read(STATUS)
+    close_frame()
+
+    # depth of notch 3 at the tone
+    while len(scenario.frames) < engaged_at + DEPTH_FIRST + DEPTH_FRAMES:
+        open_frame()
+        close_frame()
+        if not detector.engaged:
+            raise RuntimeError(f"howl_tone: released in frame {len(scenario.frames) - 1}")
+    before = tone_amplitude(dac[engaged_at - DEPTH_FRAMES : engaged_at], frequency, engaged_at - DEPTH_FRAMES)
+    first = engaged_at + DEPTH_FIRST
+    after = tone_amplitude(dac[first : first + DEPTH_FRAMES], frequency, first)
+    depth = 20 * math.log10(before / max(after, 1.0))
+    results.append(f"engaged in frame {engaged_at} at {frozen:.1f} Hz, tone {depth:.1f} dB lower")
+    if depth < DEPTH_DB:
+        raise RuntimeError(f"howl_tone: notch 3 lowers the tone by {depth:.1f} dB only")
+    scenario.finish()
+    print("howl_tone: " + ", ".join(results))
+    return scenario
+
+
 RUNS = {
     "workload":      workload,
     "registers":     registers,
@@ -1564,6 +1730,7 @@ RUNS = {
     "howl":          howl,
     "saturation":    saturation,
     "nco_turn":      nco_turn,
+    "howl_tone":     howl_tone,
 }
 
 
@@ -1578,10 +1745,11 @@ def main():
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
 
-    for name in arguments.runs:
-        scenario = RUNS[name](arguments.lanes)
-        scenario.save(pathlib.Path(arguments.output) / name)
-        print(f"{name}: {len(scenario.frames)} frames, {len(scenario.operations)} operations")
+    # every run is built before any is saved, so a failed check writes nothing
+    scenarios = [RUNS[name](arguments.lanes) for name in arguments.runs]
+    for scenario in scenarios:
+        scenario.save(pathlib.Path(arguments.output) / scenario.name)
+        print(f"{scenario.name}: {len(scenario.frames)} frames, {len(scenario.operations)} operations")
 
 
 if __name__ == "__main__":
