@@ -66,13 +66,13 @@
       "+test=reset_chip",
       "+test=reset_core",
       "+test=reset_tdm",
-      "+test=spi_abort",
-      "+test=reset_in_read",
+      "+test=spi_abort +then=reset_in_read",
       "+test=overrun",
       "+test=bypass",
       "+test=howl",
       "+test=saturation",
-      "+test=nco_turn"
+      "+test=nco_turn",
+      "+test=howl_tone"
     ]
   },
   "spec": "doc/specification.rst",
