@@ -224,9 +224,10 @@ def shifter_vectors(rng):
 # exactly), an alternating one that drives it to the upper limit in steps of
 # 128 (so it meets 2^17 exactly), full-scale samples, the alternating input
 # again with steps that stop at a = 2^15, small samples with unit steps around
-# that value, where a q1 meets rounding ties, tones with noise, and loud
-# tones that the coefficient follows from one to the next. The steady,
-# alternating, approach and loud segments start from a clear.
+# that value, where a q1 meets rounding ties, tones with noise, loud tones
+# that the coefficient follows from one to the next, and a steady input at
+# the largest radius that takes q0 to both of its 34-bit limits. The
+# steady, alternating, approach, loud and rail segments start from a clear.
 DETECTOR_SEGMENTS = (
     ("tone", 800),
     ("steady", 600),
@@ -236,9 +237,10 @@ DETECTOR_SEGMENTS = (
     ("small", 600),
     ("noisy_tone", 800),
     ("loud", 1000),
+    ("rail", 1000),
 )
-STEERED = ("steady", "alternating", "approach", "small", "loud")
-CLEARED = ("steady", "alternating", "approach", "loud")
+STEERED = ("steady", "alternating", "approach", "small", "loud", "rail")
+CLEARED = ("steady", "alternating", "approach", "loud", "rail")
 
 # Loud tones, 250 frames each, in steps of 0xFF for their first 150 frames
 # and 0x10 after that. Tuned to such a tone, q0 leaves the 24-bit range in
@@ -247,6 +249,10 @@ LOUD_TONES  = ((7000, 0.9), (5000, 0.5), (3000, 1.0), (2000, 0.7))
 LOUD_LENGTH = 250
 LOUD_FAST   = 150
 LOUD_FRAMES = 400
+
+# The rail input changes sign once q0 has met its upper limit.
+RAIL_FLIP  = 750
+STATE_HIGH = (1 << 33) - 1
 
 
 def detector_vectors(rng):
@@ -262,6 +268,7 @@ def detector_vectors(rng):
     frequency = 1000.0
     loud = False
     wide = 0
+    rails = {STATE_HIGH: 0, -STATE_HIGH - 1: 0}
     schedule = [name for name, length in DETECTOR_SEGMENTS for _ in range(length)]
     starts = {name: schedule.index(name) for name, _ in DETECTOR_SEGMENTS}
     for frame, segment in enumerate(schedule):
@@ -284,7 +291,8 @@ def detector_vectors(rng):
         if steered:
             enabled = 1
             level_on = 0xFF_FFFF
-            step = {"steady": 0xFF, "alternating": 0x80, "approach": 0xFF, "small": 1, "loud": 0x10}[segment]
+            step = {"steady": 0xFF, "alternating": 0x80, "approach": 0xFF, "small": 1, "loud": 0x10,
+                    "rail": 0xFF}[segment]
             if segment == "steady":
                 distance = detector.coefficient + (1 << 17) - 1
                 step = min(0xFF, distance) if distance > 0 else 2
@@ -292,7 +300,7 @@ def detector_vectors(rng):
                 step = min(0xFF, abs((1 << 15) - detector.coefficient))
             if segment == "loud" and (frame - starts["loud"]) % LOUD_LENGTH < LOUD_FAST:
                 step = 0xFF
-            radius = 0xF852
+            radius = 0xFFFF if segment == "rail" else 0xF852
             loud = False
 
         # input
@@ -309,6 +317,8 @@ def detector_vectors(rng):
         elif segment == "loud":
             frequency, level = LOUD_TONES[(frame - starts["loud"]) // LOUD_LENGTH]
             sample = tone(frame, frequency, level)
+        elif segment == "rail":
+            sample = clip24((1 if frame - starts["rail"] < RAIL_FLIP else -1) * 0.6 * FULL_SCALE)
         else:
             sample = clip24(tone(frame, frequency, 0.8) + noise(rng, 0.1))
         level = 0.5 if loud else 0.01
@@ -326,6 +336,8 @@ def detector_vectors(rng):
             engage, release = detector.update(sample, errors, bool(enabled), step, radius, level_on, level_off)
         if segment == "loud" and not -FULL_SCALE <= detector.q1 < FULL_SCALE:
             wide += 1
+        if segment == "rail" and detector.q1 in rails:
+            rails[detector.q1] += 1
 
         if enabled:
             effective_enable = int(detector.engaged)
@@ -344,7 +356,10 @@ def detector_vectors(rng):
     records.append(pack([(0, 212), (END, 2)]))
     if wide < LOUD_FRAMES:
         raise RuntimeError(f"loud tones took q0 beyond 24 bits in {wide} frames only")
-    print(f"howl_detect: q0 beyond 24 bits in {wide} of {LOUD_LENGTH * len(LOUD_TONES)} loud frames")
+    if 0 in rails.values():
+        raise RuntimeError(f"q0 at its 34-bit limits in {rails} frames")
+    print(f"howl_detect: q0 beyond 24 bits in {wide} of {LOUD_LENGTH * len(LOUD_TONES)} loud frames, "
+          f"at its upper and lower limits in {rails[STATE_HIGH]} and {rails[-STATE_HIGH - 1]}")
     return records
 
 
