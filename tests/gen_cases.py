@@ -1502,6 +1502,14 @@ def bypass_at_handover(scenario):
         scenario.close()
 
 
+# ANF_COEF and HOWL_STATE are read once more in the frames after the two
+# limits. The frames are fixed, so that the stimulus of the run does not
+# move when the detector's arithmetic does: the upper limit is met in frame
+# 521, and the lower one from frame 1,806 on, where the reads every 128
+# frames show it.
+LIMIT_READS = (522, 1712)
+
+
 def nco_turn(lanes):
     scenario = Scenario("nco_turn", lanes, 1111, compact=True)
 
@@ -1534,7 +1542,7 @@ def nco_turn(lanes):
         scenario.open([0, 0, 0, 0], feed)
         if index == 0:
             scenario.set_clock(13500, 0)
-        if index - 1 in limits.values():
+        if index in LIMIT_READS:
             scenario.read(ANF_COEF)
             scenario.read(HOWL_STATE)
         elif index % 128 == 64:
