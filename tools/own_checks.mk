@@ -95,3 +95,41 @@ scan-shift: $(SCAN_NETLIST)
 	if [ "$$delayed" -lt 20 ]; then echo "FAIL: $$delayed flip-flop outputs delayed in the cell models"; exit 1; fi
 	$(call netlist_files,$(SCAN_CELL_MODELS) $(KIT_PRIMITIVES),$(SCAN_NETLIST),tests/netlist/scan_shift_tb.sv,$(SCAN_RUN_DIR)/files.f)
 	$(call run_simulation,$(SCAN_RUN_DIR),scan_shift_tb,-I .,SCAN SHIFT PASS)
+
+# ===========================================================================
+# Bench run on the RTL beside the sign-off bench
+# ===========================================================================
+# The sign-off bench takes twelve runs, and the locked four-lane bench
+# already has twelve, so the run howl_tone of its vectors runs here: the
+# bench and RTL of the design file, with the kit's cell, pad and SRAM
+# models, in four states from the project's root, where the bench finds its
+# vectors. It passes on a last line BENCH PASS with no mismatch.
+BENCH_RUN     ?= howl_tone
+BENCH_RUN_DIR ?= build/own_checks/bench_$(BENCH_RUN)
+
+.PHONY: bench-run
+bench-run:
+	@test -n "$(SIM_EXE)" || { echo "FAIL: the simulator poppy is not installed"; exit 1; }
+	rm -rf $(BENCH_RUN_DIR)
+	mkdir -p $(BENCH_RUN_DIR)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  models = sys.argv[3:] + [sys.argv[2] + "/" + macro + ".v" for macro in design["macros"]]; \
+	  print("\n".join(models + design["files"] + design["bench"]["files"])); \
+	  print(design["bench"]["top"], design["bench"].get("timescale") or "1ns/1ps", \
+	        design["clocks"][0]["period_ns"], file=sys.stderr)' \
+	  $(DESIGN_JSON) $(KIT_REF)/sg13g2_sram/verilog $(KIT_CELL_MODELS) $(KIT_PRIMITIVES) $(KIT_IO_MODELS) \
+	  $(KIT_SRAM_CORES) > $(BENCH_RUN_DIR)/files.f 2> $(BENCH_RUN_DIR)/bench.txt
+	@for file in $$(cat $(BENCH_RUN_DIR)/files.f); do \
+	  test -s $$file || { echo "FAIL: no file $$file"; exit 1; }; done
+	read top timescale period < $(BENCH_RUN_DIR)/bench.txt; \
+	timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(BENCH_RUN_DIR)/files.f -DFUNCTIONAL --top $$top --seed 1 \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale $$timescale \
+	  +test=$(BENCH_RUN) +period_ns=$$period > $(BENCH_RUN_DIR)/run.log 2>&1; \
+	status=$$?; tail -n 3 $(BENCH_RUN_DIR)/run.log; \
+	if [ $$status -eq 124 ]; then echo "FAIL: simulation stopped after $(SIM_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "FAIL: simulator exit $$status, see $(BENCH_RUN_DIR)/run.log"; exit 1; fi; \
+	if grep -q 'MISMATCH\|BENCH FAIL' $(BENCH_RUN_DIR)/run.log; then \
+	  echo "FAIL: mismatches in $(BENCH_RUN_DIR)/run.log"; exit 1; fi; \
+	test "$$(tail -n 1 $(BENCH_RUN_DIR)/run.log)" = "BENCH PASS" \
+	  || { echo "FAIL: run $(BENCH_RUN) did not end with BENCH PASS"; exit 1; }; \
+	echo "bench run $(BENCH_RUN): PASS"
