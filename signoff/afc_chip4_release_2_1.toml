@@ -274,6 +274,19 @@ says    = "version bit 2: no Metal2 of its net"
 needs   = ["$results/6_final.def"]
 
 # ---------------------------------------------------------------------------
+# Loud-tone run of the detector
+# ---------------------------------------------------------------------------
+
+# The locked bench already has the twelve runs that the bench check takes,
+# so its run howl_tone, which the vectors hold too, counts for mutants and
+# coverage here, and make release21-bench-run runs it on the RTL.
+[[extra_bench]]
+top       = "afc_chip_tb"
+files     = ["chip4/tb/afc_chip_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=howl_tone"]
+
+# ---------------------------------------------------------------------------
 # Goals and record of the release
 # ---------------------------------------------------------------------------
 
