@@ -20,7 +20,8 @@ found in the review and development runs of the metal-only change of release 1.2
 (section 15). D1 to D4 come from a review of the plan of the four-lane die
 (section 16), D5 and D6 from its placement runs, and D7 to D15 from its
 closure on the locked outline, its bench runs and its hand-off. D16 to D23 come from the review of release 2.1's unit clock gates
-and version partners (section 17). Each finding below held for the plan, and the
+and version partners (section 17), and D24 from a loud-tone case of the
+detector found after release 2.1 (section 18). Each finding below held for the plan, and the
 specification has been corrected for each. The last column names the test or
 run that covers it and says whether it exists yet.
 
@@ -323,4 +324,11 @@ The findings are listed below with their failing case, severity and fix.
    D23  low      A unit gate held open changes no         The power check and the power            Power breakdown of release 2.1 (run V3):
                  function, so the locked bench cannot     breakdown's gate table show each unit    unit gates open in 0.6% to 67% of cycles.
                  catch it, and such a mutant survives.    gate's open fraction.                    No bench run covers it.
+   D24  high     A tone at half of full scale at 1 kHz    The detector state q0, q1 and q2 is      Run howl_tone of both benches fails on
+                 drives q0 of the adaptive notch into     34 bits wide with 10 guard bits and      the 24-bit detector and passes on the
+                 its 24-bit clamp, since the all-pole     saturates only there (specification,     mended one; model tests of tones from
+                 half lifts it about 40 dB. The           sections 6.4 and 18). Both dies are      200 Hz to 7 kHz at up to full scale;
+                 coefficient then settles at its lower    laid out again as releases 1.3 and 2.2.  unit benches with loud tones (Detector
+                 limit, and an engaged notch 3 lowers                                              mend runs). Exists.
+                 the howl by a few dB only.
    ==== ======== ======================================== ======================================== ==========================================

@@ -286,25 +286,29 @@ stores it.
 4.4 Releases
 ------------
 
-Software tells the releases apart by bits 7 to 0 of ID. The version field
-(bits 7 to 4) gives the function, and bits 3 to 0 give ``LANES``, which tells
-the two-lane die from the four-lane die (section 7). The releases are listed
-below with their ID values on the die.
+The version field of ID (bits 7 to 4) gives the function, and bits 3 to 0
+give ``LANES``, which tells the two-lane die from the four-lane die (section
+7). The releases are listed below with their ID values on the die.
 
 .. table:: Releases
 
    =======  =======  ============  ====================================================================
-   Release  Version  ID            Difference from the next release
+   Release  Version  ID            Difference from the next release of the same die
    =======  =======  ============  ====================================================================
    1.0      0        0xAFC0_0102   No SATURATED: STATUS bit 3 and IRQ_EN bit 3 read 0 and take no writes
    1.1      1        0xAFC0_0112   No IRQ_POL: CTRL bit 8 reads 0 and takes no writes, and ``irq`` is
                                    high on a request
-   1.2      2        0xAFC0_0122   Two lanes, each serving two microphones with models of 1,024 taps
-   2.0      2        0xAFC0_0124   --
+   1.2      2        0xAFC0_0122   The detector's adaptive notch clamps its state at 24 bits, so a loud
+                                   tone moves ANF_COEF and the engaged notch 3 away from the tone
+   1.3      2        0xAFC0_0122   --
+   2.0      2        0xAFC0_0124   More workload power, the function of release 2.1
+   2.1      2        0xAFC0_0124   As release 1.2
+   2.2      2        0xAFC0_0124   --
    =======  =======  ============  ====================================================================
 
 Releases 1.0 and 1.1 therefore drive ``irq`` high on a request whatever is
-written to CTRL bit 8.
+written to CTRL bit 8. Releases 1.2 and 1.3 read the same ID, and so do
+releases 2.0 to 2.2, so software tells them apart only by their behaviour.
 
 5. Meeting requests
 ===================
@@ -405,20 +409,21 @@ any time.
 7. Four-lane die
 ================
 
-Release 2.0 is built with ``LANES`` = 4. Each lane serves one microphone
-with a model of 2,048 taps in 16 partitions, and MUn sets the step size of
-lane n, which serves microphone n. The ports, pads, bus formats, register map,
-interrupt, meeting requests and reset outcomes are those of release 1.2
-(sections 1 to 6). The transmit group is handed over in cycle 77 of the
-frame (section 2.2) at either lane count, so the SATURATED timing of section 4.2
-and the handover rows of section 5 hold unchanged.
+The four-lane die of releases 2.0 to 2.2 is built with ``LANES`` = 4. Each
+lane serves one microphone with a model of 2,048 taps in 16 partitions, and
+MUn sets the step size of lane n, which serves microphone n. The ports,
+pads, bus formats, register map, interrupt, meeting requests and reset
+outcomes are those of releases 1.2 and 1.3 (sections 1 to 6). The transmit
+group is handed over in cycle 77 of the frame (section 2.2) at either lane
+count, so the SATURATED timing of section 4.2 and the handover rows of
+section 5 hold unchanged.
 
 The items that depend on ``LANES`` are listed below.
 
 .. table:: Items that depend on ``LANES``
 
    ============================= ========================================== ==========================================
-   Item                          Release 1.2, ``LANES`` = 2                 Release 2.0, ``LANES`` = 4
+   Item                          Two-lane die, ``LANES`` = 2                Four-lane die, ``LANES`` = 4
    ============================= ========================================== ==========================================
    ID                            0xAFC0_0122                                0xAFC0_0124
    Model of a microphone         1,024 taps in 8 partitions. Lane 0 serves  2,048 taps in 16 partitions. Lane n

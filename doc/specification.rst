@@ -735,7 +735,21 @@ The runs of the testbench are listed below.
                      writes of 0 and 1 to it, and the meetings of section 13.1
    ``nco_turn``      The NCO phase through three quarters of a turn at 12 Hz, and the
                      adaptive-notch coefficient at both limits
+   ``howl_tone``     A steady tone at half of full scale in the feed, 1 kHz and then 400 Hz,
+                     with every step size at 0 and quiet microphones: ANF_COEF read after
+                     the adaptive notch has settled on each tone, then loud microphones, the
+                     engage, and the tone at the DAC under the engaged notch 3
    ================= ==========================================================================
+
+Sign-off takes twelve runs of a bench, so ``spi_abort`` and
+``reset_in_read`` share one entry of the two-lane bench, which runs the
+second from its own chip reset after the first (``+then``). The generator
+writes no vectors unless the model's mean ANF_COEF in ``howl_tone`` lies
+within 3 Hz of each tone, every read within 10 Hz, and the engaged notch
+lowers the tone at the DAC by at least 20 dB. The model gives 1,000.5 Hz,
+400.8 Hz and 29.5 dB, and with q0 clamped at 24 bits 990.6 Hz, 361.4 Hz and
+10.1 dB. The run therefore fails on a detector that clamps q0 at 24 bits,
+and it does on the RTL of release 1.2 (Detector mend runs, section 2).
 
 Each reset of section 8.2 is tested on its own, in mid-traffic and with an
 access in the first cycle after it ends, as listed below.
@@ -1259,6 +1273,16 @@ compared are left out, and bypass frames keep the pass-through check. The
 samples, so that the upper half of each model (SRAM B and partitions 8 to 15)
 is written and read.
 
+The locked four-lane bench has twelve runs, so its vectors of
+``howl_tone`` (section 13) run beside the bench check. They count for the
+mutant and coverage checks as a second bench entry of sign-off, and
+``make release21-bench-run`` runs them on the RTL. The four-lane generator
+holds the means of ANF_COEF within 6 Hz of each tone and the depth of notch
+3 at the tone to at least 15 dB. The model gives 999.1 Hz, 399.1 Hz and
+21.8 dB, and with q0 clamped at 24 bits 818.5 Hz, 86.3 Hz and 1.0 dB. The
+depth at 400 Hz follows the frame in which the coefficient freezes, because
+HOWL_STEP = 0x10 lets it swing about 55 Hz around the tone.
+
 16.6 Version field and spare cells
 ----------------------------------
 
@@ -1444,3 +1468,62 @@ are proved to be read only after a flight in which the gate stayed open. The equ
 copy held at ``scan_en`` = 1 across core resets, register writes and scan
 shifts (Runs Z1 to Z9: unit clock gates of release 2.1 against release 2.0).
 ID reads 0xAFC0_0124 as in release 2.0, because the locked bench reads it.
+
+18. Detector mend (releases 1.3 and 2.2)
+========================================
+
+Up to release 2.1 the adaptive notch of the detector clamped q0 at 24 bits.
+Its all-pole half lifts a tone near its pole by up to about 45 dB at the
+reset radius, so a tone above about -30 dBFS drove q0 into the clamp. The
+recursion was then no longer linear, and the sign-sign update settled where
+the clamping balanced, away from the tone: a 1 kHz tone at half of full scale
+took the coefficient to its lower limit, and the notch that an engage froze
+lowered a howl at the DAC by a few dB only. Releases 1.3 of the two-lane die
+and 2.2 of the four-lane die carry the state at 34 bits (section 6.4). The
+ID, registers, schedule and pinout are those of releases 1.2 and 2.1.
+
+18.1 Detector
+-------------
+
+The time-shared multiplier of the detector is 18 by 18 bits, and each
+34-bit factor passes in two issue slots, bits 16 to 0 as an unsigned number
+and then bits 33 to 17 with the sign. The accumulator has 54 bits, so that
+``x_new << 16`` and two full products of 52 bits cannot wrap. The feed term
+``rsh(a * q1, 16)`` is kept at 36 bits and the notch output at 37, so that
+its sign and zero are exact. The issue slots are unchanged, so the detector
+still ends 17 cycles after its start, and HOWL_ENGAGE and HOWL_RELEASE are
+set in the same cycle of the frame as before. Synthesis gives the two-lane
+die 34,969 cells (34,262 in release 1.2) and the four-lane die 45,510
+(44,842 in release 2.1) (Detector mend runs, section 3).
+
+18.2 Sources and layouts
+------------------------
+
+The two-lane die is laid out again from its RTL. Its sources in ``rtl/``,
+``tb/``, ``model/`` and ``tests/`` hold the function of release 1.2 with the
+changes of releases 1.1 and 1.2 written into them, and the mend. The
+engineering change of release 1.1 and the metal-only change of release 1.2
+(sections 14 and 15), with their patches and stages in ``eco/``, are no
+longer part of the build, and they run at commit a0636fa. The four-lane
+die is laid out again from the sources of release 2.1 in
+``chip4/release_2_1``, whose detector carries the mend. Release 2.0's
+sources stay as released, so that its layout still rebuilds to its final
+DEF.
+
+18.3 Verification
+-----------------
+
+Both reference models and the scalar references of the model tests carry
+the state at 34 bits. The model tests hold the coefficient within 3 Hz of
+tones from 200 Hz to 7 kHz at 0.001, 0.5 and 1.0 of full scale, and the
+engaged notch 3 to a depth at the tone, and most of them fail with q0
+clamped at 24 bits. The unit benches of the detector compare q1 and q2 at
+34 bits in every frame and play loud tones that leave the 24-bit range. The
+vectors of both dies are written again by the mended models. The stimulus
+of every earlier run is unchanged, and only ``nco_turn`` expects other
+ANF_COEF values, because its 50 Hz tone at 0.45 of full scale no longer
+clamps q0. The run ``howl_tone`` (sections 13 and 16.5) fails on the RTL of
+releases 1.2 and 2.1 and passes on the mended RTL.
+
+The saturation of q0 at 34 bits is reached by the unit benches only, since
+no tone of the chip benches leaves that range at the reset radius.
