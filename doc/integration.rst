@@ -22,13 +22,15 @@ loudspeaker to microphone at 32 kHz. The ID register reads 0xAFC0_0122 on
 release 1.2 (0xAFC0_0102 on release 1.0 and 0xAFC0_0112 on release 1.1), and
 MU0 to MU3 set the step sizes of microphones 0 to 3.
 
-The notes describe release 1.2, the die that ships. Its figures come from
+The notes describe the two-lane die of release 1.2. Its figures come from
 run W12, the release run of release 1.2: the whole sign-off from a clean
 checkout of commit fee6dc3, on release 1.0's routed layout with the
 engineering change of release 1.1 and the metal-only change of release 1.2,
 unless another run is named. Release 1.2 changes no cell of release 1.1, so
-the supply, pad and clock figures below are those of W10 as well. The design
-is not signed off (section 14).
+the supply, pad and clock figures below are those of W10 as well. Releases
+1.3 and 2.2, which ship, take the boards of releases 1.2 and 2.1 unchanged,
+and section 17 gives their figures. The design is not signed off (section
+14).
 
 2. Connections
 ==============
@@ -770,3 +772,41 @@ from run V3) meets all 88 path checks at the slow and fast corners. The
 hand-off views are written from the release layout into
 ``build/chip4_release_2_1/views`` by ``make signoff21`` and read back, 37
 items passed in run V3.
+
+17. Releases 1.3 and 2.2
+========================
+
+Releases 1.3 of the two-lane die and 2.2 of the four-lane die carry the
+detector's adaptive-notch state at 34 bits, so that the detector tracks a
+loud tone and the notch that it engages takes the tone out (Bellwort-AFC
+design specification, section 18). The pins, pad order, bond tables, clocks,
+port timing, register map and ID are those of releases 1.2 and 2.1, so
+their boards and host software take the new dies unchanged. Software cannot
+tell the new dies from the old ones by ID. A host that programs HOWL_ON for
+loud howls can rely on ANF_COEF and the frozen coefficient of HOWL_STATE at
+every level that the DAC carries. Neither die is signed off, for the
+top-layer item of section 14.
+
+The figures of both dies from their release run W21 are listed below.
+
+.. table:: Releases 1.3 and 2.2 (run W21)
+
+   ================================  ==============================  ==============================
+   Item                              Release 1.3                     Release 2.2
+   ================================  ==============================  ==============================
+   ID                                0xAFC0_0122                     0xAFC0_0124
+   Power, workload, typical corner   18.28 mW (release 1.2: 18.2)    20.98 mW (release 2.1: 21.40)
+   Core current, VDD, six pads       15.15 mA                        17.39 mA (release 2.1: 17.74)
+   Cells after synthesis             34,969 (release 1.2: 34,262)    45,510 (release 2.1: 44,842)
+   Board paths                       88 of 88                        88 of 88
+   Scan chain length                 1,497                           1,897 to 1,898
+   Spare cells                       none                            15 clusters, as release 2.1
+   ================================  ==============================  ==============================
+
+The scan chains of release 1.3 are those of a new layout, so a tester
+program of release 1.2 needs its chain order again from
+``build/flow/results/scan_chains.txt``. Release 1.3 has no spare cells for a
+metal-only change, since those of release 1.1 were added by its engineering
+change. The board timing summaries (``doc/board_timing.rst`` and
+``doc/board_timing4_2_1.rst``) and the hand-off views come from W21.
+

@@ -1,23 +1,57 @@
 .. ---------------------------------------------------------------------------
-.. releases.rst : releases 1.0 to 1.2 of the two-lane die
+.. releases.rst : releases 1.0 to 1.3 of the two-lane die
 .. ---------------------------------------------------------------------------
 
 =====================================
-Releases 1.0 to 1.2 (two-lane die)
+Releases 1.0 to 1.3 (two-lane die)
 =====================================
 
 The two-lane die ``afc_chip`` is built with ``LANES`` = 2, each lane serving
 two microphones with models of 1,024 taps, on a die of 2,673 um square. It
-was released three times. Release 1.0 is the implementation from the RTL,
+was released four times. Release 1.0 is the implementation from the RTL,
 release 1.1 adds the SATURATED status bit by an engineering change on the
-routed database, and release 1.2 adds IRQ_POL and ID version 2 by a
-metal-only change. None of them is signed off: each ends SIGNOFF OPEN on the
-pending top-layer item of routing alone. Their sources stay frozen in
-``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``eco/``, and ``make signoff``
-still rebuilds all three and checks each final DEF against its release run.
+routed database, release 1.2 adds IRQ_POL and ID version 2 by a metal-only
+change, and release 1.3 is laid out again from the RTL with the function of
+release 1.2 and the detector mend (Bellwort-AFC design specification,
+section 18). None of them is signed off: each ends SIGNOFF OPEN on the
+pending top-layer item of routing alone. The sources of release 1.3 are
+``rtl/``, ``tb/``, ``model/`` and ``tests/``. Releases 1.0 to 1.2 are built
+at commit a0636fa, whose ``make signoff`` rebuilds all three from release
+1.0's sources and the changes in ``eco/``, and checks each final DEF
+against its release run.
 
-1. Release 1.2
+1. Release 1.3
 ==============
+
+Release 1.3 is commit 4c23af9. Its layout is built by the flow from the
+RTL, with the settings and scripts of release 1.0 (``make gds``), and
+``make signoff-base`` signs it off with the project's own checks. Its RTL
+holds the changes of releases 1.1 and 1.2, written into the sources, and
+the detector state of 34 bits. The ID, registers, pinout, outline and
+schedule are those of release 1.2, so the board and software of release 1.2
+take it unchanged, and software tells the two releases apart only by the
+detector's behaviour on loud tones. It has no spare cells, since the spare
+clusters of release 1.1 were placed by its engineering change.
+
+Its release run, W21, ran ``make signoff`` from a clean clone of that
+commit with an empty ``build/`` (Detector mend runs, section 4). The design
+is **not signed off**. W21 ends SIGNOFF FAIL for ``afc_chip`` with 28
+checks passed, open on the pending top-layer item of routing, tried again
+with sign-off 1.6d on this machine with the same message, and failed on one
+item of the gate-level runs: the run ``nco_turn`` of the final netlist gave
+no verdict within sign-off's 20 minutes while three other runs shared the
+machine. Run J11 repeated the gate-level runs on W21's build with the
+machine nearly idle and got no verdict for that run again, so
+``signoff/pending`` lists it as a miss with its figure. Every own check of ``make signoff-base`` passed. The final DEF
+has the SHA-256 prefix ``132b1e111c07cee3``, which the development run J3
+gave as well. The run ``howl_tone`` of the bench (Bellwort-AFC design
+specification, section 13) fails on release 1.2's RTL and passes on
+release 1.3's.
+
+2. Release 1.2
+==============
+
+The sources and commands of sections 2 to 4 are those of commit a0636fa.
 
 Release 1.2 is commit fee6dc3. It is release 1.1's routed layout with a metal-only change that
 adds CTRL.IRQ_POL, the polarity of ``irq``, and sets the ID version to 2
@@ -57,7 +91,7 @@ sign-off of all three layouts still fails the top-layer item alone, in the
 same words. The record of the change and of its runs is
 ``runs/metal_release.rst``.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is commit 42b2b20. It is release 1.0's routed layout with one functional change,
@@ -88,7 +122,7 @@ with 31 checks passed and routing, on that item alone, failed, since a
 release allows no open item; its lock, goals and record checks passed. The record of the ECO
 and of both runs is ``runs/eco_release.rst``.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is commit baea680, with release runs W4
@@ -96,61 +130,56 @@ and W5 (``runs/signoff_release.rst``). ``make signoff-base`` still signs off
 its layout, ``make signoff-eco`` that of release 1.1, and the flow's full
 implementation from the RTL (``make gds``) builds release 1.0.
 
-4. Checks and hand-off
+5. Checks and hand-off
 ======================
 
-The new RTL of releases 1.1 and 1.2 is checked by ``make ci`` with the
-model tests of each patched model, the lock, design, bench, mutant and
-coverage checks of ``signoff/afc_chip_eco.toml`` and
-``signoff/afc_chip_metal.toml``, and the equivalence of each synthesized
-netlist with its RTL. Their layouts need release 1.0's routed die, so only
-``make signoff`` builds and signs them off. The shipped RTL of release 1.2
-is read in ``build/metal/src/rtl`` after ``make metal-source``.
+The RTL of release 1.3 is checked by ``make ci`` with the model tests, the
+lock, design, bench, mutant and coverage checks of ``signoff/afc_chip.toml``,
+the flow through global placement and the equivalence of its last netlist
+with the RTL. ``make signoff`` builds and signs off its layout.
 
 The die is handed over as the views that ``make views`` writes from the
-release 1.2 layout (GDS, LEF, Liberty at three corners, netlists, SPEF per
-corner from sign-off's extraction and SDC per mode, read back in
-``runs/views.rst``), with the Pinout and bond table (``doc/pinout.rst``),
-the Board timing summary (``doc/board_timing.rst``) and the integration
-notes (``doc/integration.rst``). The release of the SPI shifter's clear is
-timed by the board timing only, as the specification's section 8.4
-explains.
+release 1.3 layout (GDS, LEF, Liberty at three corners, netlists, SPEF per
+corner from sign-off's extraction and SDC per mode, read back by ``make
+signoff-base``), with the Pinout and bond table (``doc/pinout.rst``), the
+Board timing summary (``doc/board_timing.rst``) and the integration notes
+(``doc/integration.rst``). The release of the SPI shifter's clear is timed
+by the board timing only, as the specification's section 8.4 explains.
 
-5. Targets and results
+6. Targets and results
 ======================
 
 The targets of the two-lane die are compared with the results of release
-1.2 below. Each figure names the run that gave it (Flow runs, section 1).
+1.3 below. Each figure names the run that gave it (Flow runs, section 1).
+The figures of release 1.2 are given in its release record
+(``runs/metal_release.rst``).
 
-.. table:: Targets and results of release 1.2
+.. table:: Targets and results of release 1.3
 
    ==================================  =============================  ======================================================  =========
    Target                              Limit                          Result                                                  Run
    ==================================  =============================  ======================================================  =========
-   Core clock, slow corner, 5% OCV     9.708 ns                       func setup +0.955 ns, hold +0.246 ns                    W12
-   Hold, fast corner                   0 ns                           func +0.086 ns, shift +0.086 ns                         W12
-   Scan shift at 25 MHz                40 ns                          setup +3.534 ns; 4 chains shift through (2,996 cycles)  W12
-   Frame load (``frame_cycles``)       at most 3,200 cycles           2,170 cycles                                            W12 bench
-   Cells, ``LANES`` = 2                about 32,000 planned           34,262 after synthesis of the new RTL, 44,644 placed    W12
-   Microphone latency                  one frame                      one frame, asserted in every frame                      W12 bench
-   Feed latency                        one frame plus 31 samples      one frame plus 31 samples, asserted                     W12 bench
-   SATURATED status bit                interface specification 4.2    each output clamped alone, clear, irq, meeting rows     W12 bench
-   IRQ_POL and ID version 2            interface spec. 4.3, 4.4       read-back, both polarities per source, reset, meetings  W12 bench
-   Bench on the RTL and netlists       all pass                       12 runs; gate-level 24 of 24 items                      W12
-   Mutants caught, all and control     85% and 70%                    90% and 80%; 7 survivors argued                         W12, B3
-   Coverage, lines and branches        90% (from RTL freeze)          99.76% and 99.39%, no exclusion                         W12
-   Netlist equal to the RTL            proved                         patched layout equal to the new RTL's netlist and RTL   W12, CI
-   Changed only where the ECO reaches  release 1.0 frozen             279 cells added, 42 removed, 0 moved or resized         W10
-   Metal-only change (release 1.2)     release 1.1 frozen             0 cells added, removed, moved or resized; 20 nets       W12
-   Spare cells for metal fixes         --                             5 of 120 used by release 1.2, 85 logic cells left       W12
-   Clock domain crossings              listed schemes                 4,851 crossings, all listed, both modes                 W12
-   Clock tree                          port skew 1.2 ns (shift)       port skew 0.64 ns; flip-flops within 0.61 ns            W12
-   Board paths through the pads        every budget met               84 of 84 (TDM, SPI, scan, asynchronous pins)            W12
-   Utilization at RTL freeze           56%                            56.0% placed (N10), 57.3% routed with the ECOs          N10, W12
-   Die                                 2,673 um square (locked goal)  2,673 um, 7,144,929 um2                                 W12
-   Routing                             Metal1 to Metal5               0 violations, 0 antennas; ports on bond pads pending    W12
-   Static IR drop                      3% per rail                    2.92 mV (0.24%)                                         W12
-   DC electromigration                 kit limits                     worst 1.9% (VDD pad rail)                               W12
-   Power, workload                     --                             18.2 mW at the typical corner                           W12
-   DRC, LVS                            clean                          clean (main deck and density; extra rules left out)     W12
+   Core clock, slow corner, 5% OCV     9.708 ns                       func setup +1.179 ns, hold +0.295 ns                    W21
+   Hold, fast corner                   0 ns                           func +0.085 ns, shift +0.085 ns                         W21
+   Scan shift at 25 MHz                40 ns                          setup +5.582 ns; 4 chains shift through (3,026 cycles)  W21
+   Frame load (``frame_cycles``)       at most 3,200 cycles           2,170 cycles                                            W21 bench
+   Cells, ``LANES`` = 2                about 32,000 planned           34,969 after synthesis, 43,990 placed                   W21
+   Microphone latency                  one frame                      one frame, asserted in every frame                      W21 bench
+   Feed latency                        one frame plus 31 samples      one frame plus 31 samples, asserted                     W21 bench
+   Detector on loud tones              specification 6.4              ``howl_tone``: within 1 Hz of 1 kHz and 400 Hz          W21 bench
+   Bench on the RTL and netlists       all pass                       12 runs; gate-level 23 of 24, ``nco_turn`` pending      W21, J11
+   Mutants caught, all and control     85% and 70%                    90% and 80%; 7 survivors argued                         W21
+   Coverage, lines and branches        90% (from RTL freeze)          99.51% and 99.08%, no exclusion                         W21
+   Netlist equal to the RTL            proved                         final to synthesized proved; RTL 5,577 of 5,990         W21
+                                                                      registers proved, the rest matched on random cycles
+   Clock domain crossings              listed schemes                 4,881 crossings, all listed, both modes                 W21
+   Clock tree                          port skew 3.66 ns (bclk)       port skew 0.44 ns (bclk), 0.70 ns (sclk)                W21
+   Board paths through the pads        every budget met               88 of 88 (TDM, SPI, scan, asynchronous pins)            W21
+   Utilization at RTL freeze           56%                            57.3% routed                                            W21
+   Die                                 2,673 um square (locked goal)  2,673 um, 7,144,929 um2                                 W21
+   Routing                             Metal1 to Metal5               0 violations, 0 antennas; ports on bond pads pending    W21
+   Static IR drop                      3% per rail                    0.188% VDD, 0.178% VSS                                  W21
+   DC electromigration                 kit limits                     worst 1.9% (VDD pad)                                    W21
+   Power, workload                     --                             18.28 mW at the typical corner                          W21
+   DRC, LVS                            clean                          clean (main deck and density; extra rules left out)     W21
    ==================================  =============================  ======================================================  =========

@@ -108,6 +108,14 @@ V3    2026-12-23  c5f99ce   whole sign-off 2.1, record      +1.000 / +3.923  0.0
 V4    2026-12-23  fb9f09a   DRC of V3 refilled, Metal4      --               --           --        --        0    57.0%   44,842   ``power_release_2_1.rst``
 W19   2026-12-23  8b4e172   release 2.1 and 1.2, clean      +1.000 / +3.923  0.0 / 0.0    +0.077    --        0    57.0%   44,842   ``release_2_1.rst``
 W20   2026-12-23  8b4e172   release run of sign-off on W19  +1.000 / +3.923  0.0 / 0.0    +0.077    --        0    57.0%   44,842   ``release_2_1.rst``
+J1    2026-12-23  1920f70   GDS, four-lane 2.1 again        --               --           --       --        --   --      44,842   ``detector_mend.rst``
+J2    2026-12-23  c2c3345   whole sign-off, two-lane 1.2    +1.146 / --      0.0 / 0.0    +0.085   --        0    57.3%   34,262   ``detector_mend.rst``
+J3    2026-12-23  d681381   GDS, two-lane mended, timing    +1.179 / --      0.0 / 0.0    +0.085   --        --   --      34,969   ``detector_mend.rst``
+J4    2026-12-23  d681381   GDS, four-lane mended, timing   +1.043 / --      0.0 / 0.0    +0.088   --        --   --      45,510   ``detector_mend.rst``
+J5    2026-12-23  c2c3345   rebuild of release 2.0          --               --           --       --        --   --      45,382   ``detector_mend.rst``
+W21   2026-12-23  4c23af9   release 1.3 and 2.2, clean      +1.179 / +5.582  0.0 / 0.0    +0.085   --        0    57.3%   34,969   ``detector_mend.rst``
+W21   2026-12-23  4c23af9   (four-lane die)                 +1.043 / +3.380  0.0 / 0.0    +0.088   --        0    56.9%   45,510   ``detector_mend.rst``
+J11   2026-12-23  4c23af9   gate-level runs, W21 two-lane   --               --           --       --        --   --      34,969   ``detector_mend.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -222,4 +230,14 @@ with an empty ``build/``: it rebuilt releases 1.0 to 1.2 and signed off
 release 1.2, then built and signed off release 2.1 of the four-lane die.
 Its figures are release 2.1's, and its layout equals V3's. W20 ran sign-off's
 release bars once on W19's build of release 2.1.
+
+J1 to J5 and J11 are development runs of the detector mend of releases 1.3
+and 2.2 on a new machine, and W21 is their release run, ``make signoff``
+from a clean clone, which signs off the two-lane die and then the four-lane
+die (``detector_mend.rst``). J2 laid the two-lane die out again from its
+folded sources before the mend, J3 and J4 both dies with it, and J5 rebuilt
+release 2.0 to its recorded DEF after the changes of comments and of the
+synthesis script. The setup slack of J3 and J4 is the worst of sign-off's
+slack check in both modes, and J11 repeated the gate-level runs of W21's
+two-lane build. The W21 rows give the two-lane die first.
 
