@@ -246,3 +246,14 @@ Release 1.2 was the layout of release 1.0 with two changes on it, and
 release 1.3 is a new layout from the RTL, so its figures move more than
 the mend alone would move them. No ``signoff run --release`` was run on
 W21's build.
+
+5. CI runs
+==========
+
+C5 ran ``.ci/run`` on a clean clone of commit a0636fa with an empty
+``HOME``, to see this machine give the results of the earlier one: 18 items
+passed in 49 minutes on four cores. C6 ran it on commit c83149a, which
+holds all the code of releases 1.3 and 2.2, and passed the 14 items of the
+new list in 34 minutes on four cores beside W21. C7 ran it on commit
+53493d0, with the records of W21, and passed the 14 items in 21 minutes on
+eight cores.
