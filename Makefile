@@ -211,6 +211,21 @@ em:
 	  --tech-lef $(call flow_var,TECH_LEF) --nets VDD VSS \
 	  --pad-lefs $(filter %/sg13g2_io.lef %/bondpad_70x70.lef,$(call flow_var,ADDITIONAL_LEFS))
 
+# The kit's recommended TopMetal2 rule TM2.bR on the final GDS, which the
+# sign-off decks do not report on these dies
+TOPMETAL2_GDS ?= $(RESULTS_DIR)/6_final.gds
+TOPMETAL2_DIR ?= build/own_checks/$(LEVEL)/topmetal2_space
+
+.PHONY: topmetal2-space
+topmetal2-space:
+	@test -s $(TOPMETAL2_GDS) || { echo "FAIL: no GDS $(TOPMETAL2_GDS)"; exit 1; }
+	rm -rf $(TOPMETAL2_DIR)
+	mkdir -p $(TOPMETAL2_DIR)
+	klayout -b -r flow/topmetal2_space.drc -rd input=$(abspath $(TOPMETAL2_GDS)) \
+	  -rd report=$(abspath $(TOPMETAL2_DIR))/markers.lyrdb > $(TOPMETAL2_DIR)/drc.log 2>&1 \
+	  || { echo "FAIL: the TopMetal2 deck stopped, see $(TOPMETAL2_DIR)/drc.log"; exit 1; }
+	python3 flow/count_markers.py $(TOPMETAL2_DIR)/markers.lyrdb --rule TM2.bR
+
 # Core supply current through each supply pad, from the same currents, for
 # the integration notes
 .PHONY: pad-currents
@@ -459,7 +474,8 @@ endef
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
 SIGNOFF_ARGS ?=
-OWN_CHECKS    = four-state scan-shift utilization em board-timing check-floorplan check-scan-enable views pad-currents
+OWN_CHECKS    = four-state scan-shift utilization em board-timing check-floorplan check-scan-enable views pad-currents \
+                topmetal2-space
 
 # $(1) configuration, $(2) results folder, $(3) sign-off folder, $(4) more
 # variables for the own checks
@@ -472,6 +488,7 @@ define signoff_run
 	    BOARD_TIMING_SPEF=$(3)/parasitics FLOORPLAN_DEF=$(2)/6_final.def \
 	    SCAN_ENABLE_DEF=$(2)/6_final.def EM_IR_DIR=$(3)/ir EM_DEF=$(2)/6_final.def \
 	    VIEWS_ODB=$(2)/6_final.odb VIEWS_GDS=$(2)/6_final.gds VIEWS_SIGNOFF_REPORT=$(3)/report.json \
+	    TOPMETAL2_GDS=$(2)/6_final.gds \
 	    VIEWS_SPEF_DIR=$(3)/parasitics $(4) \
 	    || failed="$$failed $$check"; \
 	done; \

@@ -83,7 +83,7 @@ check-version-bits: $(if $(filter $(RESULTS_DIR)/1_synth.v,$(VERSION_BITS_NETLIS
 # check stands in for the DC limits of the I/O supply pads, which sign-off's
 # IR check does not analyse.
 CHIP4_OWN_CHECKS = four-state scan-shift utilization em board-timing check-floorplan check-scan-enable \
-                   views pad-currents io-currents check-version-bits
+                   views pad-currents io-currents check-version-bits topmetal2-space
 
 .PHONY: signoff4
 signoff4:

@@ -77,6 +77,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/keepouts.tcl
 export TAPCELL_TCL          = $(FLOW_DIR)/scripts/cut_rows.tcl
 
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export CORE_RING_SPACING = 5.0
 
 # ===========================================================================
 # Placement

@@ -89,6 +89,10 @@ export TAPCELL_TCL          = $(FLOW_DIR)/scripts/cut_rows.tcl
 
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
+# Release 2.0 keeps its rings 3 um apart as released, which breaks the
+# kit's recommended rule TM2.bR (integration notes, section 14).
+export CORE_RING_SPACING = 3.0
+
 # Every timing repair keeps a setup margin, the floorplan's first one
 # included, since repair to zero on the outline of the freeze left an
 # 18 x 24 multiply in lane 1 at +0.881 ns against the first pass's +1.079

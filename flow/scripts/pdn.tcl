@@ -23,10 +23,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ===========================================================================
 # The ring on TopMetal1 and TopMetal2 is fed from the twelve core supply
 # pads. Metal1 rails meet TopMetal1 straps directly, and TopMetal2 straps
-# cross them.
+# cross them. The two 10 um rings run side by side along each core edge,
+# so the kit's recommended rule TM2.bR asks for 5 um between them.
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings $::env(CORE_RING_SPACING) \
   -core_offsets 5.0 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring

@@ -67,7 +67,7 @@ export SYNTH_DONT_TOUCH = u_core.u_csr.g_version*
 # 784.48 x 64.36). The core is sqrt(3,339,376 / 0.56) = 2,441.96, so
 # 2,442 um square. The die adds 375 um a side as on the two-lane die: seal
 # ring and its offset (70), bond pad (70), pad cell (180) and 55 um for the
-# core ring (two 10 um rings 3 um apart, 5 um off the core) and its
+# core ring (two 10 um rings 5 um apart, 5 um off the core) and its
 # clearance. So the die is 2,442 + 2 x 375 = 3,192 um square.
 # The core origin snaps to the site width and row height, so that the cells
 # sit on the routing tracks.
@@ -95,6 +95,7 @@ export POST_MACRO_PLACE_TCL = $(CHIP4_FLOW_DIR)/scripts/floorplan_regions.tcl
 export TAPCELL_TCL          = $(FLOW_DIR)/scripts/cut_rows.tcl
 
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export CORE_RING_SPACING = 5.0
 
 # Every timing repair keeps a setup margin, the floorplan's first one
 # included, since repair to zero on the outline of the freeze left an
