@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=reset_chip",
+      "+test=reset_chip +then=hold_edge",
       "+test=reset_core",
       "+test=reset_tdm",
       "+test=spi_abort +then=reset_in_read",

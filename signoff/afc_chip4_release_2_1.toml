@@ -287,6 +287,20 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=howl_tone"]
 
 # ---------------------------------------------------------------------------
+# Partition-0 hold at its limit
+# ---------------------------------------------------------------------------
+
+# The run hold_edge of the same vectors sets DELTA so that E equals
+# P(0) + delta before one sweep, where partition 0 must still be updated.
+# It counts for mutants and coverage beside howl_tone, and make
+# release21-bench-run runs it on the RTL.
+[[extra_bench]]
+top       = "afc_chip_tb"
+files     = ["chip4/tb/afc_chip_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=hold_edge"]
+
+# ---------------------------------------------------------------------------
 # Goals and record of the release
 # ---------------------------------------------------------------------------
 

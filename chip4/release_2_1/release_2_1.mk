@@ -25,6 +25,7 @@ RELEASE21_VARS = LEVEL=afc_chip4_release_2_1 DESIGN_JSON=chip4/release_2_1/desig
                  FOUR_STATE_DIR=build/chip4_release_2_1/own_checks/four_state \
                  FOUR_STATE_BENCH=chip4/tests/netlist/four_state_tb.sv \
                  SCAN_DIR=build/chip4_release_2_1/own_checks/scan_shift \
+                 BENCH_RUN_ROOT=build/chip4_release_2_1/own_checks \
                  EQUIVALENCE_DIR=build/chip4_release_2_1/equivalence \
                  BOARD_TIMING_WORK=build/chip4_release_2_1/board_timing \
                  BOARD_TIMING_OUT=doc/board_timing4_2_1.rst \
@@ -47,8 +48,8 @@ release21-%: FORCE
 # Function checks
 # ===========================================================================
 # The four-lane model and its tests, then the lock, design, bench, mutant
-# and coverage checks of the RTL, with the run howl_tone counted for mutants
-# and coverage, and that run on the RTL.
+# and coverage checks of the RTL, with the runs howl_tone and hold_edge
+# counted for mutants and coverage, and those runs on the RTL.
 .PHONY: ci-function-release21
 ci-function-release21:
 	cd chip4 && python3 -m pytest -q -p no:cacheprovider tests/model
@@ -60,8 +61,8 @@ ci-function-release21:
 # Sign-off
 # ===========================================================================
 # The layout of the four-lane die that ships to the filled GDS, the sign-off
-# command on it and the own checks of the four-lane die, with the run
-# howl_tone on the RTL
+# command on it and the own checks of the four-lane die, with the runs
+# howl_tone and hold_edge on the RTL
 .PHONY: signoff21
 signoff21:
 	+$(MAKE) --no-print-directory $(RELEASE21_VARS) OWN_CHECKS="$(CHIP4_OWN_CHECKS) bench-run" \

@@ -14,7 +14,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.afc_model import AfcChip, signed  # noqa: E402
+from model.afc_model import POWER_PERIOD, AfcChip, signed  # noqa: E402
 
 
 # =============================================================================
@@ -1753,6 +1753,85 @@ def howl_tone(lanes):
     return scenario
 
 
+# The partition-0 hold at its limit. A DC feed on the plain forward path
+# reaches the history 31 frames after the reset, so power sweep 32 sums one
+# sample into P(0), and each later sweep adds the same energy to E. DELTA is
+# set from the model so that E equals P(0) + delta exactly before sweep
+# HOLD_EDGE_SWEEP, in the middle of that power set's use: partition 0 is
+# updated there and held from the next sweep to the end of the set. Every
+# other partition still sees zero history, so a step unit that holds one
+# sweep early leaves every model short of one update, and all four errors
+# differ from the next group on.
+HOLD_EDGE_FEED  = 3 << 18
+HOLD_EDGE_SWEEP = 40
+HOLD_EDGE_WORDS = [1 << 20, -(1 << 20), 3 << 18, -(3 << 18)]
+HOLD_EDGE_STEPS = (0x1000, 0x0C00, 0x1400, 0x0800)
+HOLD_EDGE_AFTER = 4
+
+
+def next_hold(chip):
+    # E, P(0) and the hold of the next sweep, from a copy of the step unit
+    unit = copy.deepcopy(chip.step_unit)
+    unit.begin_sweep(chip.sweep_index, chip.read(DELTA))
+    return unit.energy_in_use, unit.powers_in_use[0], unit.held
+
+
+def raised_frame(chip, microphones, feed):
+    # The step unit whose E_pend starts each power sweep at 1 instead of 0
+    power_sweep = chip.sweep_index % POWER_PERIOD == 0
+    chip.frame(microphones, feed)
+    if power_sweep:
+        chip.step_unit.energy_pending += 1
+
+
+def hold_edge(lanes):
+    scenario = Scenario("hold_edge", lanes, 1414)
+
+    # E and P(0) follow the feed alone, so a first pass gives DELTA
+    probe = AfcChip(lanes)
+    probe.write(CTRL, 0)
+    for _ in range(HOLD_EDGE_SWEEP):
+        probe.frame(HOLD_EDGE_WORDS, HOLD_EDGE_FEED)
+    energy, power, _ = next_hold(probe)
+    delta = energy - power
+    if not 0 < delta <= FULL_MASK:
+        raise RuntimeError(f"hold_edge: E {energy} and P(0) {power} give no DELTA")
+
+    scenario.write(DELTA, delta)
+    for microphone, step in enumerate(HOLD_EDGE_STEPS):
+        scenario.write(MU0 + microphone, step)
+    scenario.write(CTRL, 0)
+    scenario.read(DELTA)
+
+    # the same frames through a copy with the faulty step unit
+    chip = scenario.chip
+    raised = copy.deepcopy(chip)
+    differs = None
+    while differs is None or len(scenario.frames) < differs + HOLD_EDGE_AFTER:
+        sweep = chip.sweep_index
+        if sweep > HOLD_EDGE_SWEEP + POWER_PERIOD:
+            raise RuntimeError("hold_edge: the faulty step unit gives the same errors")
+        energy, power, held = next_hold(chip)
+        raised_held = next_hold(raised)[2]
+        if sweep == HOLD_EDGE_SWEEP:
+            edge = (energy, power)
+            if energy != power + delta or held or not raised_held:
+                raise RuntimeError(f"hold_edge: sweep {sweep} has E {energy}, P(0) {power}, "
+                                   f"hold {held}, and {raised_held} with E_pend from 1")
+        elif held != raised_held:
+            raise RuntimeError(f"hold_edge: the faulty step unit differs at sweep {sweep}")
+        scenario.frame(HOLD_EDGE_WORDS, HOLD_EDGE_FEED)
+        raised_frame(raised, HOLD_EDGE_WORDS, HOLD_EDGE_FEED)
+        if differs is None and raised.last_group != chip.last_group:
+            if any(raised.last_group[m] == chip.last_group[m] for m in range(4)):
+                raise RuntimeError(f"hold_edge: sweep {sweep} leaves some errors unchanged")
+            differs = len(scenario.frames)
+    scenario.finish()
+    print(f"hold_edge: DELTA {delta:#010x}, E {edge[0]} = P(0) {edge[1]} + DELTA before sweep "
+          f"{HOLD_EDGE_SWEEP}, errors with E_pend from 1 differ from frame {differs}")
+    return scenario
+
+
 RUNS = {
     "workload":      workload,
     "registers":     registers,
@@ -1767,6 +1846,7 @@ RUNS = {
     "saturation":    saturation,
     "nco_turn":      nco_turn,
     "howl_tone":     howl_tone,
+    "hold_edge":     hold_edge,
 }
 
 
