@@ -97,18 +97,32 @@ scan-shift: $(SCAN_NETLIST)
 	$(call run_simulation,$(SCAN_RUN_DIR),scan_shift_tb,-I .,SCAN SHIFT PASS)
 
 # ===========================================================================
-# Bench run on the RTL beside the sign-off bench
+# Bench runs on the RTL beside the sign-off bench
 # ===========================================================================
 # The sign-off bench takes twelve runs, and the locked four-lane bench
-# already has twelve, so the run howl_tone of its vectors runs here: the
-# bench and RTL of the design file, with the kit's cell, pad and SRAM
-# models, in four states from the project's root, where the bench finds its
-# vectors. It passes on a last line BENCH PASS with no mismatch.
-BENCH_RUN     ?= howl_tone
-BENCH_RUN_DIR ?= build/own_checks/bench_$(BENCH_RUN)
+# already has twelve, so the runs howl_tone and hold_edge of its vectors run
+# here: the bench and RTL of the design file, with the kit's cell, pad and
+# SRAM models, in four states from the project's root, where the bench finds
+# its vectors. A run passes on a last line BENCH PASS with no mismatch, and
+# bench-run fails when any run fails. BENCH_RUN picks the runs, and
+# BENCH_RUN_DIR names the folder of a single run.
+BENCH_RUN      ?= howl_tone hold_edge
+BENCH_RUN_ROOT ?= build/own_checks
+BENCH_RUN_DIR  ?= $(BENCH_RUN_ROOT)/bench_$*
 
 .PHONY: bench-run
 bench-run:
+	@test -n "$(strip $(BENCH_RUN))" || { echo "FAIL: no bench run named"; exit 1; }
+	@if [ $(words $(BENCH_RUN)) -gt 1 ] && [ "$(origin BENCH_RUN_DIR)" != file ]; then \
+	  echo "FAIL: BENCH_RUN_DIR names the folder of one run, not of $(BENCH_RUN)"; exit 1; fi
+	@failed=""; \
+	for run in $(BENCH_RUN); do \
+	  $(MAKE) --no-print-directory bench-run-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: bench runs failed:$$failed"; exit 1; fi; \
+	echo "bench runs $(BENCH_RUN): PASS"
+
+bench-run-%:
 	@test -n "$(SIM_EXE)" || { echo "FAIL: the simulator poppy is not installed"; exit 1; }
 	rm -rf $(BENCH_RUN_DIR)
 	mkdir -p $(BENCH_RUN_DIR)
@@ -124,12 +138,12 @@ bench-run:
 	read top timescale period < $(BENCH_RUN_DIR)/bench.txt; \
 	timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(BENCH_RUN_DIR)/files.f -DFUNCTIONAL --top $$top --seed 1 \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale $$timescale \
-	  +test=$(BENCH_RUN) +period_ns=$$period > $(BENCH_RUN_DIR)/run.log 2>&1; \
+	  +test=$* +period_ns=$$period > $(BENCH_RUN_DIR)/run.log 2>&1; \
 	status=$$?; tail -n 3 $(BENCH_RUN_DIR)/run.log; \
 	if [ $$status -eq 124 ]; then echo "FAIL: simulation stopped after $(SIM_TIMEOUT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "FAIL: simulator exit $$status, see $(BENCH_RUN_DIR)/run.log"; exit 1; fi; \
 	if grep -q 'MISMATCH\|BENCH FAIL' $(BENCH_RUN_DIR)/run.log; then \
 	  echo "FAIL: mismatches in $(BENCH_RUN_DIR)/run.log"; exit 1; fi; \
 	test "$$(tail -n 1 $(BENCH_RUN_DIR)/run.log)" = "BENCH PASS" \
-	  || { echo "FAIL: run $(BENCH_RUN) did not end with BENCH PASS"; exit 1; }; \
-	echo "bench run $(BENCH_RUN): PASS"
+	  || { echo "FAIL: run $* did not end with BENCH PASS"; exit 1; }; \
+	echo "bench run $*: PASS"
