@@ -708,10 +708,11 @@ def reset_core(lanes):
         scenario.frame(echo(scenario, ECHO_PATHS), tone(index, 600, 0.3))
 
     # core datapath resets and bypass edges across the transmit handover,
-    # then in the middle of a sweep and at the end of the clear
+    # then in the middle of a sweep, at the end of the clear and during it
     handover_sweep(scenario)
     clear_in_sweep(scenario)
     clear_end(scenario)
+    clear_restart(scenario)
     scenario.finish()
     return scenario
 
@@ -881,6 +882,51 @@ def clear_end(scenario):
         scenario.chip.write(CTRL, CORE_RST | control)
         scenario.close(tick)
         scenario.open(signals.mixed_microphones(index + 1), tone(index + 1, 700, 0.25))
+        scenario.read(OVERRUNS)
+        scenario.close()
+        traffic(scenario, 1)
+
+
+# A core datapath reset asked for during a clear starts it again from its
+# first word. The second request stands 900 cycles after the first, so the
+# first lands in the sweep of the frame before, after its handover, and the
+# second finds the first clear at word 898. The phases, in cycles, put the
+# two ticks of the restarted clear about half a cycle from either end of
+# their cycles, as measured on the RTL.
+RESTART_CYCLES = 900
+RESTART_PHASES = (-0.1, 0.5)
+FRAME_NS       = 256 * BCLK_NS
+
+
+def clear_restart(scenario):
+    signals = scenario.signals
+    control = SHIFT_EN | notch_enable(0b0001)
+
+    # A tick in the last cycle of the restarted clear is ignored, and one in
+    # its first idle cycle is taken as sweep 0. A clear that went on from
+    # the word where the first one stopped would end 898 cycles early and
+    # take the first of these ticks.
+    attempts = ((CLEAR_IDLE_CYCLES - 1, "ignored"), (CLEAR_IDLE_CYCLES, "taken"))
+    for (cycle, tick), phase in zip(attempts, RESTART_PHASES):
+        second_cycles = cycle + WRITE_CYCLES + phase
+        first_cycles = second_cycles + RESTART_CYCLES
+
+        # first clear, in the sweep of a normal frame
+        index = len(scenario.frames)
+        scenario.open(signals.mixed_microphones(index), tone(index, 700, 0.25))
+        write_time = FRAME_NS - first_cycles * CORE_NS - WRITE_EDGE_NS
+        scenario.place_after_tick(OP_WRITE, write_time, CTRL, CORE_RST | control)
+        scenario.close()
+        scenario.chip.write(CTRL, CORE_RST | control)
+
+        # second clear, while the first runs
+        scenario.open(signals.mixed_microphones(index + 1), tone(index + 1, 700, 0.25))
+        write_time = -second_cycles * CORE_NS - WRITE_EDGE_NS
+        scenario.place_after_tick(OP_WRITE, write_time, CTRL, CORE_RST | control)
+        scenario.chip.write(CTRL, CORE_RST | control)
+        scenario.close(tick)
+
+        scenario.open(signals.mixed_microphones(index + 2), tone(index + 2, 700, 0.25))
         scenario.read(OVERRUNS)
         scenario.close()
         traffic(scenario, 1)
