@@ -362,6 +362,9 @@ below.
    over                                                  frame that starts after that
    Tick while a frame is processed                       Overrun (specification, section 7)
    Tick during a clear, a TDM reset or bypass            Ignored, not counted
+   Core datapath reset or ``bypass`` edge during a       The clear starts again from its first word, and ticks are
+   clear                                                 taken again from cycle c + 1,026 of the new reset
+                                                         (section 6)
    Chip reset during an SPI transfer                     The transfer is ignored to its end (section 3.2)
    Core datapath reset during a transfer                 The transfer completes normally
    TDM reset during a frame                              Shifters stop; outputs low; the core takes no tick; the held

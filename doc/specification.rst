@@ -605,7 +605,10 @@ forward path and register file are placed in the spine and the south band.
 SRAMs get halos of 40 um. The pads stand at a pitch of about 162 um, in the
 order given in the pinout document (Pinout and bond table, section 2).
 
-The core ring is on TopMetal1 and TopMetal2 and joins the supply pads. The
+The core ring is on TopMetal1 and TopMetal2 and joins the supply pads. Its
+VDD and VSS rings are 10 um wide, 5 um off the core and 5 um apart, because
+the kit's recommended rule TM2.bR asks for 5 um beside a TopMetal2 line
+wider than 5 um. Release 2.0 keeps the 3 um of its release run. The
 standard-cell grid is Metal1 rails with TopMetal1 and TopMetal2 straps. Over
 each SRAM, Metal5 straps cross the macro's Metal4 supply pins and join
 TopMetal1. Signals use Metal1 to Metal5.
@@ -712,7 +715,9 @@ The runs of the testbench are listed below.
                      first transfer after it, and every register at its reset value
    ``reset_core``    Core datapath reset with the detector engaged, core datapath resets and
                      ``bypass`` edges stepped across the transmit handover, a reset in the
-                     middle of a sweep, and ticks at the end of the clear
+                     middle of a sweep, ticks at the end of the clear, and a reset 900
+                     cycles into a clear, whose restarted clear ignores a tick in its last
+                     cycle and takes one in its first idle cycle as sweep 0
    ``reset_tdm``     TDM reset after an odd and an even number of ticks, a release just
                      before a frame pulse, and a frame pulse at an unexpected position; the
                      frame in which the reset is set is compared but for slot 3 of
@@ -739,11 +744,19 @@ The runs of the testbench are listed below.
                      with every step size at 0 and quiet microphones: ANF_COEF read after
                      the adaptive notch has settled on each tone, then loud microphones, the
                      engage, and the tone at the DAC under the engaged notch 3
+   ``hold_edge``     A DC feed with DELTA set so that E equals P(0) + delta exactly before
+                     sweep 40 (section 5.5): partition 0 is updated in that sweep and held
+                     from sweep 41, which every error from frame 42 on shows
    ================= ==========================================================================
 
 Sign-off takes twelve runs of a bench, so ``spi_abort`` and
 ``reset_in_read`` share one entry of the two-lane bench, which runs the
-second from its own chip reset after the first (``+then``). The generator
+second from its own chip reset after the first (``+then``), and so do
+``reset_chip`` and ``hold_edge``. In ``hold_edge`` the feed is 0x0C0000,
+so each sweep adds 9,437,184 to E, P(0) of power sweep 32 is 9,437,184 and
+DELTA is 0x03F0_0000. The generator writes no vectors unless the model
+shows the equality before sweep 40 and a model whose E_pend starts each
+power sweep at 1 gives other errors. The generator
 writes no vectors unless the model's mean ANF_COEF in ``howl_tone`` lies
 within 3 Hz of each tone, every read within 10 Hz, and the engaged notch
 lowers the tone at the DAC by at least 20 dB. The model gives 1,000.5 Hz,
@@ -762,9 +775,10 @@ access in the first cycle after it ends, as listed below.
    Chip reset            ``reset_chip``    ``reset_chip`` (in a sweep),            ``reset_chip``: a transfer 100 ns after ``rst_n``
                                            ``reset_in_read`` (in a read and in a   rises, and a frame pulse at the third rising edge
                                            write)                                  of ``tdm_bclk`` after it
-   Core datapath reset   ``reset_core``    ``reset_core`` (across the handover and ``reset_core``: a tick in the first idle cycle
-                                           in a sweep)                             after the clear, taken as sweep 0, and one in its
-                                                                                   last cycle, ignored
+   Core datapath reset   ``reset_core``    ``reset_core`` (across the handover, in ``reset_core``: a tick in the first idle cycle
+                                           a sweep and in a clear)                 after the clear, taken as sweep 0, and one in its
+                                                                                   last cycle, ignored, after a single clear and
+                                                                                   after a restarted one
    TDM reset             ``reset_tdm``     ``reset_tdm`` (in a frame, after odd    ``reset_tdm``: a frame pulse at the fifth rising
                                            and even tick counts)                   edge of ``tdm_bclk`` after CTRL.TDM_RST falls
    SPI transfer reset    ``spi_abort``     ``spi_abort`` (cut transfers during     ``spi_abort``: the next transfer 100 ns after
@@ -1274,9 +1288,9 @@ samples, so that the upper half of each model (SRAM B and partitions 8 to 15)
 is written and read.
 
 The locked four-lane bench has twelve runs, so its vectors of
-``howl_tone`` (section 13) run beside the bench check. They count for the
-mutant and coverage checks as a second bench entry of sign-off, and
-``make release21-bench-run`` runs them on the RTL. The four-lane generator
+``howl_tone`` and ``hold_edge`` (section 13) run beside the bench check.
+They count for the mutant and coverage checks as further bench entries of
+sign-off, and ``make release21-bench-run`` runs them on the RTL. The four-lane generator
 holds the means of ANF_COEF within 6 Hz of each tone and the depth of notch
 3 at the tone to at least 15 dB. The model gives 999.1 Hz, 399.1 Hz and
 21.8 dB, and with q0 clamped at 24 bits 818.5 Hz, 86.3 Hz and 1.0 dB. The
