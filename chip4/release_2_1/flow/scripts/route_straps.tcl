@@ -44,9 +44,10 @@ foreach strap $straps {
 # ===========================================================================
 # Straps
 # ===========================================================================
-# The strap runs from the router's Via1 on the tie's output to the far edge
-# of the partner's output, on the same track and without a via there. A
-# version change then moves that one Via1 from one pin to the other.
+# The strap runs on the track from the far edge of the tie's output, past
+# the router's Via1 there, to the far edge of the partner's output, without
+# a via on the partner. It covers both pins whole, so a version change moves
+# that one Via1 from one pin to anywhere on the other.
 set path       [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach strap $straps {
@@ -93,9 +94,11 @@ foreach strap $straps {
   }
 
   if {[lindex $partner_pin 1] > [lindex $tie_pin 1]} {
-    set end_y [lindex $partner_pin 3]
+    set start_y [expr {min($via_y, [lindex $tie_pin 1])}]
+    set end_y   [lindex $partner_pin 3]
   } else {
-    set end_y [lindex $partner_pin 1]
+    set start_y [expr {max($via_y, [lindex $tie_pin 3])}]
+    set end_y   [lindex $partner_pin 1]
   }
 
   # The strap is encoded as a wire of a scratch net and appended, which
@@ -105,7 +108,7 @@ foreach strap $straps {
   set encoder [odb::dbWireEncoder]
   $encoder begin $scratch_wire
   $encoder newPath $metal ROUTED
-  $encoder addPoint $track $via_y
+  $encoder addPoint $track $start_y
   $encoder addPoint $track $end_y
   $encoder end
   $wire append $scratch_wire
@@ -114,7 +117,7 @@ foreach strap $straps {
 
   puts [format "Version bit %d: Metal2 strap of %s at x %.2f from %.2f to %.2f" $bit \
     [string map {\\ {}} [$net getName]] [expr {double($track) / $dbu}] \
-    [expr {double($via_y) / $dbu}] [expr {double($end_y) / $dbu}]]
+    [expr {double($start_y) / $dbu}] [expr {double($end_y) / $dbu}]]
 }
 
 # ===========================================================================
