@@ -37,14 +37,19 @@ if len(vias) != 1:
     sys.exit("%d Via1 cuts on the tie cell of version bit 2, expected 1" % len(vias))
 via_x, via_y = vias[0]
 
-# Metal2 from that cut towards the partner
-segment = re.compile(r"Metal2 \( %d %d \) \( \* (\d+) \)" % (via_x, via_y))
-straps = [match for match in segment.finditer(net.group(0)) if (int(match.group(1)) > via_y) == north]
+# Metal2 over that cut, running on towards the partner
+segment = re.compile(r"Metal2 \( %d (\d+) \) \( \* (\d+) \)" % via_x)
+straps = []
+for match in segment.finditer(net.group(0)):
+    ends = [int(match.group(1)), int(match.group(2))]
+    far = 1 if (ends[1] > ends[0]) == north else 0
+    if min(ends) <= via_y <= max(ends) and (ends[far] > via_y) == north and ends[far] != via_y:
+        straps.append((match, far + 1))
 if len(straps) != 1:
-    sys.exit("%d Metal2 straps from the Via1 of version bit 2, expected 1" % len(straps))
-strap = straps[0]
+    sys.exit("%d Metal2 straps over the Via1 of version bit 2, expected 1" % len(straps))
+strap, far_group = straps[0]
 end = via_y + dbu if north else via_y - dbu
-body = net.group(0)[:strap.start(1)] + str(end) + net.group(0)[strap.end(1):]
+body = net.group(0)[:strap.start(far_group)] + str(end) + net.group(0)[strap.end(far_group):]
 text = text[:net.start()] + body + text[net.end():]
 with open(path, "w") as handle:
     handle.write(text)
