@@ -420,7 +420,17 @@ The items below limit the hand-off or are still open.
   planned at four lanes, so a longer acoustic path is cancelled only in part.
 - DRC ran the kit's main deck and density rules, without the extra rules, and
   treats the SRAMs as black boxes. Antenna rules are not checked at the bond
-  pads and the 16 mA output pads, whose views carry no antenna data.
+  pads and the 16 mA output pads, whose views carry no antenna data. The
+  kit's recommended rule TM2.bR, which sign-off does not report on these
+  dies, is checked on the final GDS by ``make topmetal2-space``.
+- The core rings of releases 1.0 to 1.2, 2.0 and 2.1 run 3 um apart, so
+  their TopMetal2 sides break the kit's recommended rule TM2.bR (5 um beside
+  a line wider than 5 um over a run of more than 50 um) along the south and
+  north core edges: ``afc_chip4:drc:rule/TM2.bR`` at (1595.76, 357.72) and
+  (1595.76, 2832.60) on release 2.0 (run A4), and by the same ring setting
+  ``afc_chip:drc:rule/TM2.bR`` on releases 1.0 to 1.2 and
+  ``afc_chip4_release_2_1:drc:rule/TM2.bR`` on release 2.1, which were not
+  run. Releases 1.3 and 2.2 have their rings 5 um apart.
 - Power, IR drop and electromigration are analysed at the typical corner with
   mean currents only. The I/O rails are not analysed.
 - Board timing covers the slow and fast corners at 10 pF. The typical corner
@@ -784,19 +794,22 @@ port timing, register map and ID are those of releases 1.2 and 2.1, so
 their boards and host software take the new dies unchanged. Software cannot
 tell the new dies from the old ones by ID. A host that programs HOWL_ON for
 loud howls can rely on ANF_COEF and the frozen coefficient of HOWL_STATE at
-every level that the DAC carries. Neither die is signed off, for the
-top-layer item of section 14.
+every level that the DAC carries. Their core rings stand 5 um apart, so
+that the rings meet the kit's recommended rule TM2.bR (section 14). Neither
+die is signed off, for the top-layer item of section 14 and, on release
+1.3, a gate-level run that gives no verdict within sign-off's time.
 
-The figures of both dies from their release run W21 are listed below.
+The figures of both dies from their release runs W22 (release 1.3) and W23
+(release 2.2) are listed below.
 
-.. table:: Releases 1.3 and 2.2 (run W21)
+.. table:: Releases 1.3 and 2.2 (runs W22 and W23)
 
    ================================  ==============================  ==============================
    Item                              Release 1.3                     Release 2.2
    ================================  ==============================  ==============================
    ID                                0xAFC0_0122                     0xAFC0_0124
-   Power, workload, typical corner   18.28 mW (release 1.2: 18.2)    20.98 mW (release 2.1: 21.40)
-   Core current, VDD, six pads       15.15 mA                        17.39 mA (release 2.1: 17.74)
+   Power, workload, typical corner   18.78 mW (release 1.2: 18.2)    21.13 mW (release 2.1: 21.40)
+   Core current, VDD, six pads       15.56 mA                        17.52 mA (release 2.1: 17.74)
    Cells after synthesis             34,969 (release 1.2: 34,262)    45,510 (release 2.1: 44,842)
    Board paths                       88 of 88                        88 of 88
    Scan chain length                 1,497                           1,897 to 1,898
@@ -808,5 +821,6 @@ program of release 1.2 needs its chain order again from
 ``build/flow/results/scan_chains.txt``. Release 1.3 has no spare cells for a
 metal-only change, since those of release 1.1 were added by its engineering
 change. The board timing summaries (``doc/board_timing.rst`` and
-``doc/board_timing4_2_1.rst``) and the hand-off views come from W21.
+``doc/board_timing4_2_1.rst``) and the hand-off views come from W22 and
+W23.
 

@@ -13,8 +13,9 @@ release 1.1 adds the SATURATED status bit by an engineering change on the
 routed database, release 1.2 adds IRQ_POL and ID version 2 by a metal-only
 change, and release 1.3 is laid out again from the RTL with the function of
 release 1.2 and the detector mend (Bellwort-AFC design specification,
-section 18). None of them is signed off: each ends SIGNOFF OPEN on the
-pending top-layer item of routing alone. The sources of release 1.3 are
+section 18). None of them is signed off: releases 1.0 to 1.2 end SIGNOFF
+OPEN on the pending top-layer item of routing alone, and release 1.3 also
+on its pending gate-level run ``nco_turn``. The sources of release 1.3 are
 ``rtl/``, ``tb/``, ``model/`` and ``tests/``. Releases 1.0 to 1.2 are built
 at commit a0636fa, whose ``make signoff`` rebuilds all three from release
 1.0's sources and the changes in ``eco/``, and checks each final DEF
@@ -23,30 +24,31 @@ against its release run.
 1. Release 1.3
 ==============
 
-Release 1.3 is commit 4c23af9. Its layout is built by the flow from the
+Release 1.3 is commit 07cd20a. Its layout is built by the flow from the
 RTL, with the settings and scripts of release 1.0 (``make gds``), and
 ``make signoff-base`` signs it off with the project's own checks. Its RTL
 holds the changes of releases 1.1 and 1.2, written into the sources, and
 the detector state of 34 bits. The ID, registers, pinout, outline and
 schedule are those of release 1.2, so the board and software of release 1.2
 take it unchanged, and software tells the two releases apart only by the
-detector's behaviour on loud tones. It has no spare cells, since the spare
-clusters of release 1.1 were placed by its engineering change.
+detector's behaviour on loud tones. Its core rings stand 5 um apart, so
+that they meet the kit's recommended rule TM2.bR. It has no spare cells,
+since the spare clusters of release 1.1 were placed by its engineering
+change.
 
-Its release run, W21, ran ``make signoff`` from a clean clone of that
-commit with an empty ``build/`` (Detector mend runs, section 4). The design
-is **not signed off**. W21 ends SIGNOFF FAIL for ``afc_chip`` with 28
-checks passed, open on the pending top-layer item of routing, tried again
-with sign-off 1.6d on this machine with the same message, and failed on one
-item of the gate-level runs: the run ``nco_turn`` of the final netlist gave
-no verdict within sign-off's 20 minutes while three other runs shared the
-machine. Run J11 repeated the gate-level runs on W21's build with the
-machine nearly idle and got no verdict for that run again, so
-``signoff/pending`` lists it as a miss with its figure. Every own check of ``make signoff-base`` passed. The final DEF
-has the SHA-256 prefix ``132b1e111c07cee3``, which the development run J3
-gave as well. The run ``howl_tone`` of the bench (Bellwort-AFC design
-specification, section 13) fails on release 1.2's RTL and passes on
-release 1.3's.
+Its release run, W22, ran ``make signoff`` from a clean clone of commit
+446eec2 with an empty ``build/``, and the later commits change no input of
+the two-lane layout (Core ring space and uncaught fault runs,
+section 3). The design is **not signed off**. W22 ends SIGNOFF OPEN for
+``afc_chip`` with 28 checks passed, open on two pending items: the
+top-layer item of routing, tried again with sign-off 1.6d on this machine
+with the same message, and the gate-level run ``nco_turn`` of the final
+netlist, which gives no verdict within sign-off's 20 minutes, as in runs
+W21 and J11. Every own check of ``make signoff-base`` passed, the TopMetal2
+rule check among them. The final DEF has the SHA-256 prefix
+``c7e327872c08e028``, which the development run A1 gave as well. The run
+``howl_tone`` of the bench (Bellwort-AFC design specification, section 13)
+fails on release 1.2's RTL and passes on release 1.3's.
 
 2. Release 1.2
 ==============
@@ -159,27 +161,27 @@ The figures of release 1.2 are given in its release record
    ==================================  =============================  ======================================================  =========
    Target                              Limit                          Result                                                  Run
    ==================================  =============================  ======================================================  =========
-   Core clock, slow corner, 5% OCV     9.708 ns                       func setup +1.179 ns, hold +0.295 ns                    W21
-   Hold, fast corner                   0 ns                           func +0.085 ns, shift +0.085 ns                         W21
-   Scan shift at 25 MHz                40 ns                          setup +5.582 ns; 4 chains shift through (3,026 cycles)  W21
-   Frame load (``frame_cycles``)       at most 3,200 cycles           2,170 cycles                                            W21 bench
-   Cells, ``LANES`` = 2                about 32,000 planned           34,969 after synthesis, 43,990 placed                   W21
-   Microphone latency                  one frame                      one frame, asserted in every frame                      W21 bench
-   Feed latency                        one frame plus 31 samples      one frame plus 31 samples, asserted                     W21 bench
-   Detector on loud tones              specification 6.4              ``howl_tone``: within 1 Hz of 1 kHz and 400 Hz          W21 bench
-   Bench on the RTL and netlists       all pass                       12 runs; gate-level 23 of 24, ``nco_turn`` pending      W21, J11
-   Mutants caught, all and control     85% and 70%                    90% and 80%; 7 survivors argued                         W21
-   Coverage, lines and branches        90% (from RTL freeze)          99.51% and 99.08%, no exclusion                         W21
-   Netlist equal to the RTL            proved                         final to synthesized proved; RTL 5,577 of 5,990         W21
+   Core clock, slow corner, 5% OCV     9.708 ns                       func setup +0.900 ns, hold +0.264 ns                    W22
+   Hold, fast corner                   0 ns                           func +0.074 ns, shift +0.023 ns                         W22
+   Scan shift at 25 MHz                40 ns                          setup +3.570 ns; 4 chains shift through (3,026 cycles)  W22
+   Frame load (``frame_cycles``)       at most 3,200 cycles           2,170 cycles                                            W22 bench
+   Cells, ``LANES`` = 2                about 32,000 planned           34,969 after synthesis, 44,399 placed                   W22
+   Microphone latency                  one frame                      one frame, asserted in every frame                      W22 bench
+   Feed latency                        one frame plus 31 samples      one frame plus 31 samples, asserted                     W22 bench
+   Detector on loud tones              specification 6.4              ``howl_tone``: within 1 Hz of 1 kHz and 400 Hz          W22 bench
+   Bench on the RTL and netlists       all pass                       12 entries; gate-level 23 of 24, ``nco_turn`` pending   W22, J11
+   Mutants caught, all and control     85% and 70%                    90% and 80%; 7 survivors argued                         W22
+   Coverage, lines and branches        90% (from RTL freeze)          99.51% and 99.08%, no exclusion                         W22
+   Netlist equal to the RTL            proved                         final to synthesized proved; RTL 5,580 of 5,990         W22
                                                                       registers proved, the rest matched on random cycles
-   Clock domain crossings              listed schemes                 4,881 crossings, all listed, both modes                 W21
-   Clock tree                          port skew 3.66 ns (bclk)       port skew 0.44 ns (bclk), 0.70 ns (sclk)                W21
-   Board paths through the pads        every budget met               88 of 88 (TDM, SPI, scan, asynchronous pins)            W21
-   Utilization at RTL freeze           56%                            57.3% routed                                            W21
-   Die                                 2,673 um square (locked goal)  2,673 um, 7,144,929 um2                                 W21
-   Routing                             Metal1 to Metal5               0 violations, 0 antennas; ports on bond pads pending    W21
-   Static IR drop                      3% per rail                    0.188% VDD, 0.178% VSS                                  W21
-   DC electromigration                 kit limits                     worst 1.9% (VDD pad)                                    W21
-   Power, workload                     --                             18.28 mW at the typical corner                          W21
-   DRC, LVS                            clean                          clean (main deck and density; extra rules left out)     W21
+   Clock domain crossings              listed schemes                 4,881 crossings, all listed, both modes                 W22
+   Clock tree                          port skew 3.66 ns (bclk)       port skew 0.50 ns (bclk), 0.65 ns (sclk)                W22
+   Board paths through the pads        every budget met               88 of 88 (TDM, SPI, scan, asynchronous pins)            W22
+   Utilization at RTL freeze           56%                            57.4% routed                                            W22
+   Die                                 2,673 um square (locked goal)  2,673 um, 7,144,929 um2                                 W22
+   Routing                             Metal1 to Metal5               0 violations, 0 antennas; ports on bond pads pending    W22
+   Static IR drop                      3% per rail                    0.188% VDD, 0.187% VSS                                  W22
+   DC electromigration                 kit limits                     worst 1.9% (VDD pad)                                    W22
+   Power, workload                     --                             18.78 mW at the typical corner                          W22
+   DRC, LVS                            clean                          clean: main deck, density, own TM2.bR; no extra rules   W22
    ==================================  =============================  ======================================================  =========

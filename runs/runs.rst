@@ -116,6 +116,14 @@ J5    2026-12-23  c2c3345   rebuild of release 2.0          --               -- 
 W21   2026-12-23  4c23af9   release 1.3 and 2.2, clean      +1.179 / +5.582  0.0 / 0.0    +0.085   --        0    57.3%   34,969   ``detector_mend.rst``
 W21   2026-12-23  4c23af9   (four-lane die)                 +1.043 / +3.380  0.0 / 0.0    +0.088   --        0    56.9%   45,510   ``detector_mend.rst``
 J11   2026-12-23  4c23af9   gate-level runs, W21 two-lane   --               --           --       --        --   --      34,969   ``detector_mend.rst``
+A1    2026-12-24  0a692bd   GDS, two-lane, 5 um rings       +0.900 / +3.570  0.0 / 0.0    +0.023   --        0    57.4%   34,969   ``ring_space.rst``
+A2    2026-12-24  0a692bd   GDS, four-lane, 5 um rings      +1.113 / +2.024  0.0 / 0.0    +0.084   --        0    56.9%   45,510   ``ring_space.rst``
+A4    2026-12-24  446eec2   rebuild of release 2.0, TM2.bR  --               --           --       --        --   --      45,382   ``ring_space.rst``
+W22   2026-12-24  446eec2   release 1.3 and 2.2, clean      +0.900 / +3.570  0.0 / 0.0    +0.023   --        0    57.4%   34,969   ``ring_space.rst``
+W22   2026-12-24  446eec2   (four-lane die)                 +1.113 / +2.024  0.0 / 0.0    +0.084   --        0    56.9%   45,510   ``ring_space.rst``
+A7    2026-12-24  02fe401   GDS, four-lane, version straps  --               --           --       --        --   --      45,510   ``ring_space.rst``
+W23   2026-12-24  02fe401   release 2.2, clean              +1.113 / +2.024  0.0 / 0.0    +0.084   --        0    56.9%   45,510   ``ring_space.rst``
+W24   2026-12-24  07cd20a   planted faults, W23 build       --               --           --       --        --   --      45,510   ``ring_space.rst``
 ====  ==========  ========  ==============================  ===============  ===========  =======  ========  ===  ======  =======  ============================
 
 From run K1 on, slack is read with propagated clocks at both corners, and
@@ -240,4 +248,12 @@ release 2.0 to its recorded DEF after the changes of comments and of the
 synthesis script. The setup slack of J3 and J4 is the worst of sign-off's
 slack check in both modes, and J11 repeated the gate-level runs of W21's
 two-lane build. The W21 rows give the two-lane die first.
+
+A1, A2, A4 and A7 are development runs of the core ring space and of the
+version straps (``ring_space.rst``). W22 is the release run of releases 1.3
+and 2.2, ``make signoff`` from a clean clone, whose four-lane die failed the
+floorplan check. W23 ran ``make signoff21`` from a clean clone after the
+mend of the version straps, and W24 ran sign-off's planted faults on W23's
+build after the mend of one fault. The W22 rows give the two-lane die
+first.
 
