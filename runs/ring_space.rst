@@ -222,4 +222,6 @@ C8 ran ``.ci/run`` on a clean clone of commit 446eec2 with an empty
 80% with 7 survivors, 99.51% and 99.08% on the two-lane die, and 86.7% and
 80%, 99.52% and 99.08% on the four-lane die. The commits after it change
 the version straps, one planted fault and documents, which CI does not
-build.
+build. C9 ran ``.ci/run`` the same way on commit f20bf46, with the records
+of W22 to W24, on eight cores alone, and passed all 14 items in 1,510 s
+(25 minutes).
